@@ -1,0 +1,61 @@
+# UNIT TESTS
+# Each bench is built on its own. The *_slow, *_corrupt and sram_conflict runs
+# feed a deliberate bad input and pass only when the check fails with the
+# expected message.
+TEST_DIR := $(BUILD)/tests
+TEST_TIMEOUT := 10
+TEST_RTL := rtl/txs_sched.v rtl/txs_wrr_arb.v rtl/txs_credit_pool.v \
+  rtl/txs_replay.v rtl/txs_sram_1p.v rtl/txs_stamp.v rtl/txs_clock_gate.v \
+  rtl/models/fakeram_256x128.v tests/models/ICGx1_ASAP7_75t_L.v
+TEST_BENCHES := tests/tb_credit_latency.sv tests/tb_core.sv tests/tb_sram_conflict.sv
+TEST_FLAGS := --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-LATCH
+
+credit_latency_TOP := tb_credit_latency
+credit_latency_slow_TOP := tb_credit_latency
+credit_latency_slow_ARGS := -GRETURN_DELAY=2
+credit_latency_slow_EXPECT := credit_to_grant 5 exceeds 4
+
+nack_latency_TOP := tb_core
+nack_latency_ARGS := -GTEST=0
+nack_latency_slow_TOP := tb_core
+nack_latency_slow_ARGS := -GTEST=0 -GOBSERVE_DELAY=1
+nack_latency_slow_EXPECT := nack_to_fifo_write 9 exceeds 8
+
+replay_data_TOP := tb_core
+replay_data_ARGS := -GTEST=1
+replay_data_corrupt_TOP := tb_core
+replay_data_corrupt_ARGS := -GTEST=1 -GCORRUPT=1
+replay_data_corrupt_EXPECT := replayed flit differs from the first one
+
+sram_conflict_TOP := tb_sram_conflict
+sram_conflict_EXPECT := Assertion failed in tb_sram_conflict.u_sram
+
+UNIT_PASS := credit_latency nack_latency replay_data
+UNIT_FAIL := credit_latency_slow nack_latency_slow replay_data_corrupt sram_conflict
+
+test: $(UNIT_PASS:%=$(TEST_DIR)/%/pass) $(UNIT_FAIL:%=$(TEST_DIR)/%/fail)
+	@grep -h "^LATENCY" $(UNIT_PASS:%=$(TEST_DIR)/%/run.log)
+	@echo "tests: $(words $^) passed, 0 failed"
+
+.PRECIOUS: $(TEST_DIR)/%/sim
+
+$(TEST_DIR)/%/sim: $(TEST_BENCHES) $(TEST_RTL) tests/tests.mk
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(VERILATOR) $(TEST_FLAGS) --top-module $($*_TOP) $($*_ARGS) -Mdir $(@D) -o sim \
+	  tests/$($*_TOP).sv $(TEST_RTL) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+$(TEST_DIR)/%/pass: $(TEST_DIR)/%/sim
+	rm -f $@
+	timeout $(TEST_TIMEOUT) $< > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; echo "$*: FAILED"; exit 1; }
+	grep -q "^$($*_TOP): pass" $(@D)/run.log || { echo "$*: no pass line"; exit 1; }
+	touch $@
+
+# Exit codes from 124 up are a time-out or a signal, never the expected failure.
+$(TEST_DIR)/%/fail: $(TEST_DIR)/%/sim
+	rm -f $@
+	timeout $(TEST_TIMEOUT) $< > $(@D)/run.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] || [ $$status -ge 124 ]; then \
+	    tail -20 $(@D)/run.log; echo "$*: exit $$status, expected a failed check"; exit 1; fi
+	grep -q -F "$($*_EXPECT)" $(@D)/run.log || { tail -20 $(@D)/run.log; echo "$*: wrong failure"; exit 1; }
+	@echo "$*: failed as expected ($($*_EXPECT))"
+	touch $@
