@@ -40,3 +40,18 @@ reason = "scan flops and chains are inserted after the floorplan and stitched af
 [power]
 mode = "func"
 workload = "test=workload"
+
+# PORTS
+# The driver and load that the SDC sets on every port, and the shift mode's
+# budget against shift_clk, which the specification leaves to the project.
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
