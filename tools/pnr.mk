@@ -1,0 +1,22 @@
+# The router runs the open flow's make stages and the project's own Tcl, with
+# laypnr standing in for openroad. Pictures come from openroad itself, because
+# laypnr draws none.
+PNR_EXE     = /usr/local/bin/laypnr
+PICTURE_EXE = $(shell command -v openroad)
+PNR_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_VARS)
+
+flow_stages = mkdir -p $(FLOW_RESULTS) \
+	&& cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v \
+	&& cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc \
+	&& $(PNR_MAKE) OPENROAD_EXE=$(PNR_EXE) $(1)
+
+flow_script = $(PNR_MAKE) OPENROAD_EXE=$(PNR_EXE) run \
+	RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
+
+flow_picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(1)) PICTURE_FILE=$(abspath $(2)) \
+	$(PNR_MAKE) OPENROAD_EXE=$(PICTURE_EXE) run \
+	RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=3_10_picture
+
+# The equivalence check proves the placed, scan-stitched netlist.
+EQCHECK_NETLIST = $(FLOW_PLACED_NETLIST)
+eqcheck: place-netlist
