@@ -11,7 +11,7 @@
 SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 4
-FIFO_DEPTH ?= 6
+FIFO_DEPTH ?= 7
 
 .PHONY: all sim test model synth place ci signoff clean
 all: sim

@@ -1,6 +1,6 @@
 // Transmit scheduler of one scale-up link, from fabric flits to four sublinks.
 module kaimai_txs #(
-  parameter FIFO_DEPTH = 6
+  parameter FIFO_DEPTH = 7
 ) (
   input  wire         core_clk,
   input  wire         tx_clk,
