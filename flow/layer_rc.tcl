@@ -1,0 +1,5 @@
+# M8 AND M9
+# The platform leaves the two top layers without resistance, which stops the
+# drop analysis. Values are the extraction rules'.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

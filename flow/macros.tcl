@@ -1,0 +1,71 @@
+# MACRO PLACEMENT
+# Positions are shares of the core, so they follow the outline that the netlist sets.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set core_width [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Hooks run inside a procedure, so the grid is read again here.
+proc place_on_grid {inst x y orientation} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [expr {double([$site getWidth]) / $dbu}]
+  set row_height [expr {double([$site getHeight]) / $dbu}]
+  set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+  set core_y [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+  set x [expr {$core_x + round(($x - $core_x) / $site_width) * $site_width}]
+  set y [expr {$core_y + round(($y - $core_y) / $row_height) * $row_height}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# VC QUEUES
+# Two columns of two, pins mirrored to the east edge toward the scheduler, with
+# their east halo on the line of the west third. The channel between the columns
+# takes the pins of the west column.
+set queues [macros_of fakeregfile_128x64]
+if {[llength $queues] != 4} {
+  error "expected 4 VC queue macros, found [llength $queues]"
+}
+set queue_master [[lindex $queues 0] getMaster]
+set queue_width [expr {double([$queue_master getWidth]) / $dbu}]
+set queue_height [expr {double([$queue_master getHeight]) / $dbu}]
+set queue_channel 10.0
+set queue_gap 6.0
+set queue_halo 2.0
+set queue_x [expr {$core_x + $core_width / 3 - 2 * $queue_width - $queue_channel - $queue_halo}]
+set queue_y [expr {$core_y + ($core_height - 2 * $queue_height - $queue_gap) / 2}]
+foreach inst $queues column {0 0 1 1} row {0 1 0 1} {
+  set x [expr {$queue_x + $column * ($queue_width + $queue_channel)}]
+  set y [expr {$queue_y + $row * ($queue_height + $queue_gap)}]
+  place_on_grid $inst $x $y MY
+}
+
+# REPLAY BUFFER
+# Flush with the south edge, pins west toward the stamp stage. The rows above
+# them stay at least 14 um high, so they keep their taps.
+set replays [macros_of fakeram_256x128]
+if {[llength $replays] != 2} {
+  error "expected 2 replay macros, found [llength $replays]"
+}
+set replay_width [expr {double([[[lindex $replays 0] getMaster] getWidth]) / $dbu}]
+set replay_channel 12.0
+set replay_x [expr {$core_x + 0.52 * $core_width}]
+foreach inst $replays column {0 1} {
+  set x [expr {$replay_x + $column * ($replay_width + $replay_channel)}]
+  place_on_grid $inst $x $core_y R0
+}

@@ -1,0 +1,52 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# RENDER
+# Cells are drawn only at about one pixel per row or more, so the image is wide.
+# The supply straps would hide them and are left out.
+set raw_file [file rootname $::env(PICTURE_FILE)].ppm
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $raw_file
+
+# PALETTE
+# A full colour image of this size is about 1 MB. Cut to 3-3-2 bits a channel
+# it fits one byte a pixel and compresses well.
+set channel [open $raw_file rb]
+set data [read $channel]
+close $channel
+file delete $raw_file
+regexp {^P6\s+(\d+)\s+(\d+)\s+255\s} $data header width height
+binary scan $data @[string length $header]cu* values
+
+set rows {}
+set index 0
+for {set y 0} {$y < $height} {incr y} {
+  set row [list 0]
+  for {set x 0} {$x < $width} {incr x} {
+    lassign [lrange $values $index [expr {$index + 2}]] red green blue
+    lappend row [expr {($red & 0xe0) | (($green & 0xe0) >> 3) | ($blue >> 6)}]
+    incr index 3
+  }
+  append rows [binary format cu* $row]
+}
+
+set palette {}
+for {set colour 0} {$colour < 256} {incr colour} {
+  lappend palette [expr {($colour & 0xe0) * 255 / 0xe0}] \
+    [expr {(($colour >> 2) & 0x7) * 255 / 7}] [expr {($colour & 0x3) * 255 / 3}]
+}
+
+proc png_chunk {type body} {
+  return [binary format Ia4a*I [string length $body] $type $body [zlib crc32 $type$body]]
+}
+set png [binary format H* 89504e470d0a1a0a]
+append png [png_chunk IHDR [binary format IIccccc $width $height 8 3 0 0 0]]
+append png [png_chunk PLTE [binary format cu* $palette]]
+append png [png_chunk IDAT [zlib compress $rows 9]]
+append png [png_chunk IEND ""]
+set channel [open $::env(PICTURE_FILE) wb]
+puts -nonewline $channel $png
+close $channel
