@@ -33,7 +33,7 @@ module txs_replay (
   output reg  [15:0]  cnt_timeout
 );
 
-  localparam WINDOW_MAX = 9'd224;
+  localparam WINDOW_MAX = 9'd192;
 
   // RETURN REGISTERS
   reg        ack_valid;
