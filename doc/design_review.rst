@@ -1,0 +1,245 @@
+=========================
+Kaimai-TXS design review
+=========================
+
+The plan of Kaimai-TXS was reviewed twice against the requirements before any
+design work, by working concrete cases through it. The first review covered
+budgets, clocking, power, the floorplan and the pipeline (rows 1 to 14). The
+second looked again at the replay protocol and the resets (rows 15 to 19).
+Each row gives the failing case, the fix now in the specification, and the
+test or run that covers it. A cover marked *planned* is not built yet.
+
+Testbench runs are the ``+test=`` runs of ``tb/kaimai_txs_tb.sv`` (``make
+sim``). Unit tests are the runs in ``tests/`` (``make test``), each with a
+bad variant that must fail. Model runs are those of ``make model``. Sign-off
+items are checks of the sign-off command on the routed database.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 30
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - In shift one clock drives all three trees. Their insertion delays
+       (300, 150 and 100 ps) would give shift_clk a skew of 200 to 260 ps
+       against the 80 ps limit, and cross-tree paths are timed in shift
+       because the scan flop's D hold arc has no condition.
+     - serious
+     - The tx_clk and pclk roots are padded to the core_clk insertion.
+       Crossings into core_clk end on synchronizers and held-data registers,
+       and the APB load value is registered in the core domain before the
+       credit counters.
+     - Skew script on shift_clk at SS, TT and FF (planned). Sign-off
+       ``slack`` in shift at FF (planned).
+   * - 2
+     - With ``scan_en`` held at 1, the timer passes no clock through a clock
+       gate, so about 7,000 gated flops get no shift hold repair in the flow
+       and fail at sign-off.
+     - serious
+     - The flow's constraints leave ``scan_en`` free. Only the sign-off shift
+       mode holds it at 1.
+     - The flow's shift report shows no unclocked register and the same hold
+       endpoints as sign-off (planned). Sign-off ``slack`` in shift
+       (planned).
+   * - 3
+     - Replayed flits re-enter at S2, and S2 wrote the single-port replay
+       buffer. A NACK with several flits outstanding made the write-back of
+       tag t collide with the read of t+2, and wrong data left with a fresh,
+       valid CRC.
+     - serious
+     - Only a fresh flit in S2 writes the replay buffer.
+     - Unit tests ``sram_conflict`` (the single-port model fails on a read
+       and a write in one cycle) and ``replay_data`` (replayed data checked
+       against the first copy). Model runs ``pipeline`` and
+       ``pipeline_write_back`` (the write-back must fail). ``ack_nack``
+       run.
+   * - 4
+     - With a two-flop reset synchronizer and a registered ready, flits were
+       accepted at edges where the reset was already on its way, and lost.
+       The FIFO room flags lagged in the same way.
+     - serious
+     - ``fab_ready`` and the room flags are cleared from an earlier stage of
+       the reset synchronizer than the logic, and the specification gives
+       the assertion latency (see also row 16).
+     - ``resets`` and ``reset_min`` runs (core reset in mid-traffic and in
+       each cycle of a flit's way to the sublink, with the fabric offering
+       flits).
+   * - 5
+     - A tx reset alone left the core-side FIFO reservations stale. Kept,
+       they blocked the sublink for good (link load 75 to 84%). Cleared
+       carelessly, flits in flight overfilled the FIFO, one tag was sent
+       twice and another lost.
+     - serious
+     - The write-half reset clears that sublink's reservations and room at
+       once, flits in flight to it are dropped at the FIFO and recovered by
+       replay, and the minimum tx reset covers the grant-to-write pipeline.
+     - ``resets`` run (tx reset at each offset from a grant, then link load
+       back to 99%) and ``reset_min`` run (tx reset at its minimum length in
+       each tx_clk cycle of a flit's crossing). The receive model checks that
+       each tag is delivered once.
+   * - 6
+     - A core reset alone restarted tags at 0 while the receiver expected 40,
+       so the new flit 40 was taken for the old one and its acknowledgment
+       freed 41 flits.
+     - serious
+     - A core reset is a link reset, and the receive layer resets its
+       expected tag with ``core_rst_n`` (integration notes). Only tx resets
+       are recovered by replay.
+     - ``resets`` run with a core reset in mid-traffic and the receive model
+       reset with it.
+   * - 7
+     - The block was sized for the whole 2% IR-drop limit at its pins,
+       but the top's drop adds to it (1.3 to 2.7% on tops in this kit).
+     - serious
+     - The block takes 0.5% per rail (3.5 mV at 0.7 V) as its locked limit,
+       and the integration notes leave 1.5% to the top.
+     - Sign-off ``ir`` at 0.5% (planned, first routed database).
+   * - 8
+     - With RVT clock cells, or a trunk that reaches the east before the west
+       sinks branch off, the core_clk insertion comes to 344 to 375 ps
+       against 350 ps.
+     - serious
+     - LVT flops and clock buffers. The west and middle sinks are tapped off
+       the trunk on its way east, and each trunk segment has a budget.
+     - Insertion script after clock-tree synthesis and on the routed
+       database, at SS with derates (planned).
+   * - 9
+     - Under a hand-built trunk, gated nets were not balanced with free ones
+       (84 ps of skew with 72 gates on this kit).
+     - moderate
+     - The tree builder builds each gated net below a trunk tap, and short
+       branches are padded before timing repair.
+     - Skew script on core_clk after clock-tree synthesis, at SS and FF
+       (planned).
+   * - 10
+     - A pclk-only reset split the configuration handshake. A toggle
+       handshake replayed a phantom write with a reset data bus, and a
+       four-phase one completed the first access after release on a stale
+       acknowledgment.
+     - moderate
+     - Four-phase handshake. ``presetn`` is synchronized into the core domain
+       and resets the core side of the handshake but no register, and
+       ``apb_ready`` stays low after the release until the core side is idle.
+     - ``apb`` run with ``presetn`` in each pclk cycle of a write, then a
+       write in the first cycle after release, checked against the reference
+       model. ``resets`` run (presetn in mid-traffic).
+   * - 11
+     - A timer reloaded only on acknowledgments and replays expired on a flit
+       granted after a long idle gap.
+     - moderate
+     - The timer is held while the window is empty and reloads on the grant
+       that makes it non-empty.
+     - ``ack_nack`` run with an idle gap of 0.9 times the timeout, then one
+       flit with a normal acknowledgment delay and no replay.
+   * - 12
+     - Blocking grants only after the window check put the first replayed
+       FIFO write at 9 cycles against a bound of 8.
+     - moderate
+     - A registered NACK blocks the next grant whatever its tag. Latencies
+       count from the sampling edge to the edge that registers the grant or
+       writes the FIFO.
+     - Unit test ``nack_latency`` (8 edges, its bad variant at 9 must fail)
+       and ``credit_latency`` (3 edges against 4). Model runs
+       ``pipeline_nack_late`` and ``pipeline_slow_start``, which must fail.
+   * - 13
+     - The polynomial and initial value alone do not fix the order of the 256
+       message bits, so the testbench and the RTL could disagree.
+     - moderate
+     - Bit 0 first, bit 255 last, crc field taken as zero, and a check value
+       in the specification.
+     - Reference-model vectors in ``tests/cases/crc_vectors.txt`` (all zero,
+       single bits at 0, 8 and 255). The testbench checks the CRC of each
+       flit it receives in all runs.
+   * - 14
+     - At 2:1 and 52%, a smaller cell area gave a core under 100 um high and
+       less than 14 um of rows above an 84 um replay macro.
+     - moderate
+     - The core height stays at 103 um or more and the width follows from the
+       area.
+     - ``make check-floorplan`` (``flow/check_floorplan.tcl``): core height,
+       row band above each replay macro (17.1 um placed), taps in each row.
+       ``make check-floorplan-bad`` shows it rejecting a bad macro placement
+       among other bad inputs.
+
+The first review also recomputed these and found them sound: credit return to
+grant in 2 to 3 cycles, the one-cycle credit loop (about 600 ps of 1.14 ns),
+the macro read paths, Johnson pointers at depths 4 to 7, egress throughput at
+every depth, pin counts on every edge, M6 tracks over the macros, the port
+budgets and a hold-buffer estimate near 6% of standard-cell area (which needs
+a cell area near 7,000 um2). The first synthesis gives 4,774 um2 of cells at
+depth 7, counting scan flops, so that margin is smaller than estimated, and the account on the
+routed database will settle it. The first review also accepted the 255-flit
+window, which the second review showed to be unsafe (row 15).
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 30
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 15
+     - Sublinks overtake each other, so the receiver must accept tags out of
+       order. With a 255-flit window and 8-bit tags, a replayed old flit
+       falls among the tags the receiver takes as new, and is accepted as
+       new.
+     - serious
+     - The receiver reorders within 32 tags (integration notes). Grants
+       first stopped at 224 (224 + 32 = 256). The message model then showed
+       that a replayed copy can also be passed by up to 31 fresh flits after
+       a late acknowledgment ends the replay, so grants now stop at 192
+       (192 + 32 + 31 <= 256).
+     - ``window`` run (grants stop at the window limit, tags outside the
+       window across the tag wrap). Model runs ``messages`` (passes at the
+       scaled window) and ``messages_window6`` and ``messages_window7``
+       (must fail with an old flit taken as new). Case
+       ``model_window_overtake`` in the testbench (planned).
+   * - 16
+     - ``fab_ready`` and the room flags were driven from the first stage of
+       the reset synchronizer, which can be metastable.
+     - serious
+     - Three-stage reset synchronizer. The flags come from stage 2 and the
+       logic from stage 3.
+     - ``resets`` and ``reset_min`` runs. Sign-off ``crossings``
+       (planned).
+   * - 17
+     - A flit whose header vc differs from ``fab_vc`` is queued and charged
+       by ``fab_vc`` but returned by the header's VC, so a credit moves from
+       one pool to another.
+     - moderate
+     - The header vc is overwritten with the queue's VC before the replay
+       write and the CRC.
+     - ``workload`` and ``apb`` runs, which offer mismatched headers (2% and
+       30% of flits) and check each delivered header against the reference
+       model.
+   * - 18
+     - A tx reset in the middle of a flit leaves the far receiver counting
+       beats from the wrong place, so it misframes every later flit.
+     - serious
+     - A low ``slN_valid`` discards a partial flit and the next valid beat is
+       a header (interface and integration notes).
+     - ``resets`` and ``reset_min`` runs, with tx resets in each tx_clk cycle
+       of a flit. The receive model discards partial flits by the framing
+       rule and counts them.
+   * - 19
+     - Acknowledgments and credits from before a core reset were applied to
+       the new traffic.
+     - serious
+     - The receive layer flushes before credits are loaded, and the block
+       ignores returns, acknowledgments and NACKs until ``CTRL.LINK_EN`` is
+       set.
+     - ``resets`` run (core reset in mid-traffic, then the start-up order).
+       ``reset_min`` run (resets from a random state with noise on all
+       inputs).

@@ -1,0 +1,299 @@
+====================
+Kaimai-TXS interface
+====================
+
+The block has four functional interfaces and a scan port. Flits enter from the
+fabric on the west edge and leave on four sublinks on the east edge. The
+receive layer returns credits, acknowledgments and NACKs on the south edge,
+and software reaches the registers over APB on the north edge. The rules that
+decide what the block sends (arbitration, striping, replay and the header) are
+in *Kaimai-TXS specification*. This document gives what is seen at each port
+and register, and the outcome wherever requests meet.
+
+Ports
+=====
+
+Ports on core_clk, tx_clk and pclk are sampled or launched at the rising edge.
+All resets are active low and asynchronous to the clocks.
+
+================= === ===== ======== =====================================================
+port              dir width clock    meaning
+================= === ===== ======== =====================================================
+``core_clk``      in  1              core clock, 850 MHz, from the GPU clock spine
+``tx_clk``        in  1              sublink clock, 781.25 MHz, from the PHY transmit PLL
+``pclk``          in  1              APB clock, 100 MHz
+``core_rst_n``    in  1     async    core (link) reset
+``tx_rst_n``      in  1     async    sublink reset
+``presetn``       in  1     async    APB reset
+``fab_valid``     in  1     core_clk a flit is offered
+``fab_vc``        in  3     core_clk VC of the offered flit
+``fab_data``      in  256   core_clk the flit, header in [31:0]
+``fab_ready``     out 8     core_clk bit v: VC v accepts a flit at the next edge (registered)
+``rx_crd_inc``    in  32    core_clk bits [4v+3:4v]: credits returned for VC v (0 to 15)
+``rx_ack_valid``  in  1     core_clk an acknowledgment is present
+``rx_ack_seq``    in  8     core_clk tag acknowledged, with all older outstanding tags
+``rx_nack_valid`` in  1     core_clk a NACK is present
+``rx_nack_seq``   in  8     core_clk tag from which to replay
+``slN_data``      out 64    tx_clk   one beat of a flit on sublink N (N = 0 to 3, registered)
+``slN_valid``     out 1     tx_clk   ``slN_data`` holds a beat (registered)
+``apb_addr``      in  12    pclk     byte address, [1:0] ignored
+``apb_sel``       in  1     pclk     APB select
+``apb_enable``    in  1     pclk     APB access phase
+``apb_write``     in  1     pclk     1 for a write
+``apb_wdata``     in  32    pclk     write data
+``apb_rdata``     out 32    pclk     read data, valid with ``apb_ready``
+``apb_ready``     out 1     pclk     the access completes in this cycle
+``apb_slverr``    out 1     pclk     the access failed, valid with ``apb_ready``
+``scan_en``       in  1              0 in functional mode, 1 in scan shift
+``scan_in``       in  16    shift    chain inputs
+``scan_out``      out 16    shift    chain outputs (0 in the RTL, chains are stitched in
+                                     the netlist)
+================= === ===== ======== =====================================================
+
+In the module header the ports are ordered clocks, resets, ``fab_``, ``rx_``,
+``sl0`` to ``sl3``, ``apb_`` and ``scan_``. The block has one parameter,
+``FIFO_DEPTH`` (4 to 7, default 7), which changes no port behavior except
+how many flits a sublink can hold.
+
+Port budgets
+------------
+
+The budgets are the share of the clock period that the outside world takes.
+Fabric, return and APB budgets count from the mean clock arrival at the port
+registers, because the top balances core_clk from the spine. Sublink budgets
+count from the ``tx_clk`` pin, because the PHY captures them on its own PLL
+clock, which our tree does not delay.
+
+============ ======= ============= ======================================
+ports        edge    clock         external delay
+============ ======= ============= ======================================
+``fab_*``    west    core_clk      530 ps in, 530 ps out (45%)
+``rx_*``     south   core_clk      590 ps in (50%)
+``slN_*``    east    tx_clk        512 ps out (40%), from the pin
+``apb_*``    north   pclk          5 ns in, 5 ns out
+``scan_*``   south   shift_clk     set for the shift mode
+============ ======= ============= ======================================
+
+Fabric ingress
+==============
+
+A flit moves at a rising core_clk edge at which ``fab_valid`` and
+``fab_ready[fab_vc]`` are both high. At most one flit moves per cycle.
+
+* ``fab_ready`` is registered and does not depend on ``fab_valid``. The
+  source may change or withdraw an offer at any edge at which it did not move.
+* ``fab_ready[v]`` after an edge is high when VC v holds at most 15 flits
+  after that edge and the core domain is out of reset. A flit counts from the
+  edge at which it moves until the edge at which its queue slot is read,
+  which is the edge after its grant is registered. A flit that moved is
+  therefore not refused later, and a full VC reopens after the edge that
+  reads its oldest flit.
+* ``fab_ready`` does not depend on ``CTRL.LINK_EN``. Flits can be queued
+  before the link is enabled.
+* The header's vc field should equal ``fab_vc``. When it does not, the flit is
+  queued by ``fab_vc``, ``VC_MISMATCH_COUNT`` counts it and the header leaves
+  the block with vc equal to ``fab_vc``.
+* Bits ``[7:3]`` (len) and ``[255:32]`` leave unchanged. Bits ``[15:8]`` and
+  ``[31:16]`` of the offered flit are ignored and replaced by the sequence tag
+  and the CRC.
+
+Receive returns
+===============
+
+All return ports are sampled at each core_clk edge.
+
+* ``rx_crd_inc`` has no valid bit. Each 4-bit field is the number of credits
+  returned for its VC in that cycle, so 0 means none. A return sampled at edge
+  1 is in the counter at edge 2 and can be spent by a grant at edge 3. A
+  counter saturates at 1023, and credits returned beyond that are lost.
+* ``rx_ack_seq`` with ``rx_ack_valid`` acknowledges that tag and all older
+  outstanding tags. A tag outside the window is counted in
+  ``ACK_IGNORED_COUNT`` and has no other effect.
+* ``rx_nack_seq`` with ``rx_nack_valid`` asks for a replay from that tag to
+  the newest flit. A tag outside the window is counted in
+  ``NACK_IGNORED_COUNT``. Any NACK, inside the window or not, holds off the
+  grant at the next edge.
+* While ``CTRL.LINK_EN`` is 0, and while the core domain is in reset, credit
+  returns, acknowledgments and NACKs are ignored and not counted.
+
+Sublinks
+========
+
+A flit leaves a sublink as four beats on four consecutive tx_clk cycles. Beat
+k carries ``data[64k+63:64k]``, so the header beat (k = 0) comes first.
+``slN_valid`` is high for exactly the four beats of each flit and stays high
+across flits sent back to back.
+
+* The beats of a flit are separated only by a reset that reaches the
+  sublink. ``slN_valid`` then goes low at once, mid-flit if need be.
+* Framing rule for the receiver: a low ``slN_valid`` discards any partial
+  flit, and the next beat with ``slN_valid`` high is a header.
+* Flits on one sublink leave in the order they were granted or replayed. The
+  stripe spreads consecutive tags over the unmasked sublinks, so tags on one
+  sublink are not consecutive. A flit can be overtaken by at most
+  4 x (``FIFO_DEPTH`` + 1) - 1 later flits on the other sublinks, which is 31
+  at the largest depth.
+* A replayed flit is sent with the header, tag and CRC that it first had.
+* A masked sublink sends the flits it already holds and then keeps
+  ``slN_valid`` low.
+* The receiver sees duplicates after a replay (a NACK that restarts a replay
+  behind replay reads already issued sends those flits again) and drops them
+  as old tags.
+
+APB
+===
+
+The slave follows APB3. The setup phase has ``apb_sel`` high and
+``apb_enable`` low. The access phase has both high and lasts until
+``apb_ready`` is high, and ``apb_rdata`` and ``apb_slverr`` are valid in that
+cycle only. The registers sit in the core domain, so each access crosses into
+core_clk and back through a four-phase handshake and takes several pclk
+cycles. An access takes 5 pclk cycles from its setup phase (3 wait states),
+and back-to-back accesses take 6, because the slave starts the next access
+only after it has seen the previous acknowledgment drop. The master must not
+rely on either count.
+
+* A write has taken effect in the core domain by the cycle in which it
+  completes. A read returns a value sampled in the core domain during the
+  access.
+* An address outside the map completes with ``apb_slverr`` high and read
+  data 0, and has no effect.
+* A write to a read-only register is ignored without an error.
+* Bits not listed below read as 0 and are ignored on write.
+
+Register map
+------------
+
+========== ====================== ====== =========================================== =======
+offset     name                   access bits                                        reset
+========== ====================== ====== =========================================== =======
+0x000      ``CTRL``               RW     [0] ``LINK_EN``                             0
+0x004      ``SUBLINK_MASK``       RW     [3:0], bit N = 1 masks sublink N off        0
+0x008      ``REPLAY_TIMEOUT``     RW     [15:0] core_clk cycles, 0 turns it off      0x0400
+0x00C      ``STATUS``             RO     [8:0] outstanding flits, [9] replay         0
+                                         running, [10] ``LINK_EN``
+0x010      ``VC_MISMATCH_COUNT``  RO     [15:0]                                      0
+0x014      ``ACK_IGNORED_COUNT``  RO     [15:0]                                      0
+0x018      ``NACK_IGNORED_COUNT`` RO     [15:0]                                      0
+0x01C      ``REPLAY_COUNT``       RO     [15:0]                                      0
+0x020      ``TIMEOUT_COUNT``      RO     [15:0]                                      0
+0x040+4v   ``CREDIT[v]``          RW     write [9:0] loads the counter, read gives   0
+                                         the current count (v = 0 to 7)
+0x060+4v   ``WEIGHT[v]``          RW     [3:0] grants in a row for VC v, 0 acts as 1 1
+========== ====================== ====== =========================================== =======
+
+The five counters saturate at 0xFFFF and are cleared only by a core reset.
+Every register is in the core domain and takes its reset value on a core
+reset. A pclk reset leaves them all unchanged.
+
+Start-up after a core reset:
+
+#. The receive layer flushes its state and resets its expected tag.
+#. Software writes ``CREDIT[v]``, ``WEIGHT[v]``, ``SUBLINK_MASK`` and
+   ``REPLAY_TIMEOUT``.
+#. Software sets ``CTRL.LINK_EN``. Grants start and returns are counted from
+   then on.
+
+Resets at the ports
+===================
+
+No port accepts a transfer while the logic behind it is in reset. The lengths
+and the internal latency of each reset are given in *Kaimai-TXS
+specification*, section Resets.
+
+=============== ================== ================== ================ ======================
+reset alone     fabric             returns            sublinks         APB
+=============== ================== ================== ================ ======================
+``core_rst_n``  ``fab_ready`` low  ignored            FIFOs emptied,   accesses end with
+                                                      each sublink     ``apb_slverr``
+                                                      ends the flit
+                                                      it is sending
+``tx_rst_n``    unaffected         unaffected         ``slN_valid``    unaffected
+                                                      low, flits in
+                                                      flight dropped
+``presetn``     unaffected         unaffected         unaffected       ``apb_ready`` low
+                                                                       until the core side
+                                                                       of the handshake is
+                                                                       idle
+=============== ================== ================== ================ ======================
+
+A flit dropped by a tx reset is still in the replay buffer. It is sent again
+after the receiver's NACK or the replay timeout.
+
+Where requests meet
+===================
+
+One credit counter: load, return and grant in one cycle
+   The three meet at the counter when the return was sampled one edge
+   earlier, the APB load value has just been registered in the core domain
+   and a grant of that VC is being registered. The counter takes ``clamp((load ? load_value : count) + inc - grant, 0,
+   1023)``. The load replaces the old count, the return is added to the
+   loaded value and the grant is still spent. For example a count of 5, a
+   load of 20, a return of 3 and a grant give 22. The grant was decided on the
+   old count, so a load of 0 together with a grant and no return leaves 0.
+
+Acknowledgment and NACK in one cycle
+   The acknowledgment is applied first and the NACK is checked against the
+   window that it leaves. With tags 10 to 20 outstanding, an acknowledgment of
+   15 and a NACK of 12 free tags 10 to 15 and count the NACK as ignored. An
+   acknowledgment of 15 and a NACK of 17 free tags 10 to 15 and replay 17
+   to 20.
+
+NACK during a replay
+   A NACK inside the window restarts the replay from its tag, whether that is
+   ahead of the replay pointer or behind it. A NACK outside the window is
+   counted as ignored and the replay goes on.
+
+Acknowledgment during a replay
+   The flits it covers are freed. If it passes the replay pointer, the pointer
+   moves to the new oldest flit. If it frees all outstanding flits, the
+   replay ends and grants resume.
+
+Mask change with flits queued for that sublink
+   Queued flits have no sublink until they are granted, so they simply go to
+   the other unmasked sublinks. Flits already granted or replayed to the newly
+   masked sublink are written into its FIFO and sent. A sublink that is
+   unmasked again joins the stripe when the stripe pointer next reaches it.
+   With all four sublinks masked, flits wait in the queues.
+
+Weight change during a run
+   The new weight applies at the next grant. The run count is kept, so if it
+   already reaches the new weight the pointer moves on after that grant.
+
+APB access to a domain in reset
+   The registers are all in the core domain, and the core side of the
+   handshake is reset only by ``presetn``, so it keeps answering during a
+   core reset. An access that reaches the core side while the core domain is
+   in reset completes with ``apb_slverr`` high and read data 0, and has no
+   effect. An access that reached it just before the reset completes
+   normally, and a write it carried is then cleared by the reset. A tx reset
+   does not affect APB. While ``presetn`` is low the slave is in reset and
+   must not be accessed.
+
+pclk reset in the middle of an access
+   The access is abandoned and does not complete. A write that it carried is
+   applied whole or not at all, depending on whether the core side had taken
+   the request before the reset reached it. A read has no effect. After the
+   release ``apb_ready`` stays low until the slave has seen the core side
+   idle, so the first access after the release completes normally and is not
+   answered by the handshake of the abandoned one. An access whose setup
+   phase falls in the first pclk cycle after the release gets extra wait
+   states.
+
+Fabric transfer and grant on one VC
+   The queue has separate write and read ports, so a flit can move in while
+   another flit of the same VC is read out. A flit that moves at edge E is
+   written into the queue at edge E+1 and can be granted at edge E+2 at the
+   earliest.
+
+NACK and timeout in one cycle
+   The NACK wins. The replay starts from the NACK's tag, ``REPLAY_COUNT``
+   counts one start and ``TIMEOUT_COUNT`` is unchanged. An acknowledgment
+   that frees a flit in the cycle in which the timer would expire reloads the
+   timer, and no timeout occurs.
+
+Link disabled during traffic
+   Clearing ``CTRL.LINK_EN`` stops new grants at once, and from then on
+   returns are ignored and the timer holds. A replay that is running goes on
+   to its end. Clearing ``LINK_EN`` is therefore meant for taking the link
+   down before a core reset.

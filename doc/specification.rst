@@ -1,0 +1,681 @@
+========================
+Kaimai-TXS specification
+========================
+
+Kaimai-TXS is the transmit scheduler of one link of the GPU scale-up fabric.
+Flits of 256 bits arrive from the fabric on eight virtual channels (VCs) and
+wait in a queue for each VC. Every core_clk cycle the scheduler grants one VC
+that has a flit, a credit and downstream room, chosen by weighted round robin.
+The granted flit is stamped with the next 8-bit sequence tag and a CRC-16,
+copied into the replay buffer until the receiver acknowledges it, and written
+into the FIFO of one of four sublinks. Each sublink sends the flit as four
+64-bit beats on the PHY's tx_clk.
+
+The GPU carries 18 links, so the block is hardened once in ASAP7 at 850 MHz
+and placed 18 times by the top. We keep it as one flat level, ``kaimai_txs``.
+It places in under a minute, and a partition boundary would cut the credit
+loop and the four clock-domain crossings without saving any run time.
+
+The ports, the register map and the outcome of colliding requests are given
+in *Kaimai-TXS interface*. This document gives the rules behind them, the
+pipeline timing and the physical plan.
+
+Units
+=====
+
+A flit moves from west to east through the units below, from the ingress
+into the VC queue macros, then at its grant through the stamp stage into the
+replay buffer and one egress FIFO, and from there through a gearbox on
+tx_clk.
+
+================================ ==================================================================
+module                           function
+================================ ==================================================================
+``txs_ingress``                  port register, VC check, tail pointers and counts, ``fab_ready``
+``txs_vc_queue``                 four 128x64 two-port macros behind ``txs_sram_2p``
+``txs_credit_pool``              eight 10-bit credit counters
+``txs_wrr_arb``                  weighted round robin over the eight VCs
+``txs_sched``                    eligibility, grant, stripe, FIFO slot reservation, tag
+``txs_stamp``                    read-data register, replay merge, VC and tag stamp, CRC-16
+``txs_replay``                   window, acknowledgments, NACKs, timeout, two 256x128 macros
+``txs_egress_fifo`` (4)          asynchronous FIFO, storage flops on core_clk, Johnson pointers
+``txs_gearbox`` (4)              256-to-64 gearbox and sublink output registers on tx_clk
+``txs_apb_regs``                 APB slave, register file, four-phase handshake into core_clk
+wrappers                         ``txs_sync`` (two flops), ``txs_reset_sync`` (three flops),
+                                 ``txs_clock_gate`` (ICGx1), ``txs_sram_2p``, ``txs_sram_1p``
+================================ ==================================================================
+
+``txs_sched`` contains the arbiter and the credit pool, because the credit
+loop closes through all three in one cycle.
+
+Clocks and modes
+================
+
+=========== ================================ =========== ============================ ==============
+clock       pin                              frequency   relation                     setup uncert.
+=========== ================================ =========== ============================ ==============
+core_clk    ``core_clk``, northwest corner   850 MHz     reference, GPU clock spine   35.3 ps
+tx_clk      ``tx_clk``, east edge            781.25 MHz  asynchronous, PHY PLL        38.4 ps
+pclk        ``pclk``, north edge             100 MHz     asynchronous, APB            300 ps
+shift_clk   all three clock pins             100 MHz     scan shift only              300 ps
+=========== ================================ =========== ============================ ==============
+
+Setup uncertainty is 3% of each period. Hold uncertainty is 10 ps for all
+clocks.
+
+The block has two modes:
+
+* ``func``, with core_clk, tx_clk and pclk running independently.
+* ``shift``, in which the test controller drives one 100 MHz clock onto all
+  three clock pins, ``scan_en`` is held at 1 and the clock gates are open.
+  The block has full scan in 16 chains.
+
+Resets
+======
+
+Each domain has an active-low reset pin (``core_rst_n``, ``tx_rst_n``
+and ``presetn``). Every register is reset synchronously, because ASAP7's scan
+flops have no asynchronous reset. Each pin enters its domain through a
+three-flop reset synchronizer:
+
+* stage 1 samples the pin and may go metastable, so nothing else reads it.
+* stage 2 (``rst_early_n``) clears the registered flags that admit transfers,
+  which are ``fab_ready`` and the FIFO room flags.
+* stage 3 (``rst_n``) resets the logic.
+
+Because the flags are registered from stage 2, they fall at the same edge as
+stage 3, and no port can accept a transfer while the logic behind it is in
+reset. On release the flags rise only after both stages are high.
+
+What each reset does alone
+--------------------------
+
+core_rst_n
+   A core reset is a link reset. It empties the VC queues, clears the credit
+   counters, the replay window and the sequence counter, and returns all
+   core-domain registers to their reset values, so ``CTRL.LINK_EN`` is 0 after
+   it. The egress FIFO pairs are reset too (write halves directly, read halves
+   through the pair rule below), so the FIFOs are emptied. The gearboxes are
+   on tx_clk and not reset, so each sublink finishes the flit it is sending.
+   The core side of the APB handshake is not reset, and it answers accesses
+   with an error while the core domain is in reset. The first flit after the
+   reset carries tag 0, so the receive layer must reset its expected tag with
+   ``core_rst_n``.
+
+tx_rst_n
+   A tx reset clears the FIFO read halves and the gearboxes and holds all
+   ``slN_valid`` low, which cuts any flit that was on a sublink. On the core
+   side each write half enters reset through the pair rule, the scheduler
+   clears that sublink's reservations at once and its room flag one cycle
+   later. A flit granted in that cycle, or still in flight to the sublink, is
+   dropped at the FIFO. Its copy stays in the replay buffer, so the
+   receiver's NACK or the replay timeout recovers it. The queues, credits,
+   window and registers are untouched.
+
+presetn
+   A pclk reset clears the APB slave and the pclk side of the configuration
+   handshake. ``presetn`` also enters the core domain through a synchronizer
+   of its own, which resets the core side of the handshake and no register,
+   so the configuration survives. After the release ``apb_ready`` stays low
+   until the slave has seen the core side idle.
+
+Egress FIFO pair rule
+   Each half exports only its own reset request, and each request is
+   synchronized into the other half. The write half is held in reset while
+   the core reset (either stage) or the synchronized tx reset is low, and
+   for 8 more core_clk cycles after that. The 8 cycles are longer than the 4
+   from a grant to its FIFO write, so a flit granted before the reset is
+   dropped rather than written into a FIFO that is coming out of reset. The
+   read half is held while the tx reset is low or the synchronized write
+   hold is high. The write side reports no room until both halves are out
+   of reset, and the write half always leaves reset first, so the read
+   pointer is 0 when writing starts again. The scheme needs tx_clk above
+   about 330 MHz (three tx periods inside the 8-cycle hold). The free-slot
+   pulse into core_clk needs tx_clk below four times core_clk, because it
+   can report at most one freed slot per core_clk cycle.
+
+Assertion latency
+-----------------
+
+Edges are counted in the named clock, with edge 1 the first edge that
+samples the pin low and edge R the first that samples it high again. The
+synchronizer gives ``rst_early_n`` low after edge 2 and ``rst_n`` low after
+edge 3, so the logic is in reset at edge 4. On release the logic runs from
+edge R+3.
+
+============== ============================================ ============================================
+reset          assertion                                    release
+============== ============================================ ============================================
+core_rst_n     ``fab_ready``, room flags and FIFO write     logic runs from R+3, ``fab_ready`` high
+               hold after edge 3, logic in reset at edge 4  after R+3, first transfer at R+4, write
+                                                            halves out after R+10, room again near R+16
+tx_rst_n       FIFO read data gone after tx edge 3,         gearbox runs from tx R+3, sublink usable
+               ``slN_valid`` low after tx edge 4, write     again after about 15 core_clk plus 6 tx_clk
+               hold 3 to 4 core_clk cycles after tx edge 3  cycles (about 25 ns after R)
+presetn        core side of the handshake in reset at core  slave runs from pclk R+3, first access
+               edge 4, APB slave in reset at pclk edge 4    starts at pclk R+5
+============== ============================================ ============================================
+
+A flit on the fabric port can still move at edges 1 to 3 of a core reset. It
+is accepted before the logic is in reset and is then flushed with the rest of
+the link state at edge 4.
+
+Minimum lengths
+---------------
+
+Each register is cleared by a single synchronous reset edge, so a pulse only
+has to be sampled reliably. A pulse of two periods is sampled low at least
+once without relying on a metastable first flop. The clearing that takes
+longer (the FIFO pairs, the flits in flight and the APB handshake) is timed
+by the logic itself and does not depend on the pulse length. All clocks are
+assumed to be running.
+
+============== ==================== ============================================= ======== =======
+reset          needs                because                                       minimum  margin
+============== ==================== ============================================= ======== =======
+core_rst_n     2 core_clk periods   the 8-cycle write hold (9.4 ns) covers the    40 ns    16x
+               (2.4 ns)             4-stage grant pipeline and spans more than
+                                    3 tx periods, so the tx synchronizer sees it
+tx_rst_n       3 tx_clk periods     stage 3 must stay low for 2 tx cycles so      20 ns    5x
+               (3.9 ns)             that the core synchronizer sees it, and the
+                                    flits in flight are left to the 8-cycle hold
+presetn        2 pclk periods       one reliable pclk sample clears the slave,    40 ns    2x
+               (20 ns)              the core side clears in one core cycle, and
+                                    neither side depends on when the other
+                                    leaves reset
+============== ==================== ============================================= ======== =======
+
+Resets applied together need nothing more. A core reset during a tx reset, or
+the reverse, only lengthens the hold of the FIFO pairs. The testbench applies
+exactly the minimum lengths, alone and together, from a random state and at
+each cycle of a transfer between clocks.
+
+Flit header and CRC
+===================
+
+The header is the low word of the flit.
+
+======== ======= ============================================================
+bits     field   at the sublink
+======== ======= ============================================================
+[2:0]    vc      the VC of the queue that held the flit
+[7:3]    len     carried unchanged
+[15:8]   seq     sequence tag, stamped at grant
+[31:16]  crc     CRC-16 of the stamped flit, stamped at grant
+[255:32] payload carried unchanged
+======== ======= ============================================================
+
+The flit is queued by ``fab_vc``. When the header's vc field differs, the
+mismatch is counted (``VC_MISMATCH_COUNT``) and the field is overwritten with
+the queue's VC before the replay write and the CRC. Without the overwrite, a
+receiver that returns credits by the header field would move a credit from
+one pool to another.
+
+The CRC uses the polynomial 0x1021 with initial value 0xFFFF, no reflection
+and no final XOR. The message is the 256 bits of the stamped flit with the crc
+field taken as zero, fed one bit at a time from bit 0 to bit 255. In serial
+form each bit ``b`` gives ``fb = crc[15] ^ b`` and
+``crc = {crc[14:0], 1'b0} ^ (fb ? 16'h1021 : 16'h0000)``. The RTL computes
+the same result in parallel in one cycle.
+
+The check value is the CRC of the all-zero flit, 0xF14C. The reference
+model's vectors in ``tests/cases/crc_vectors.txt`` add single set bits, which
+fix the bit order:
+
+================= ========
+message           CRC
+================= ========
+all zero          0xF14C
+bit 0 set         0xB7A2
+bit 8 set         0xDDEF
+bit 255 set       0xE16D
+================= ========
+
+Grant pipeline
+==============
+
+Everything runs on core_clk. Edge 1 is the first edge that samples the input
+in question.
+
+===== ==================================================== ===================================
+cycle fresh flit                                           NACK and replay
+===== ==================================================== ===================================
+0     arbiter picks VC v. Grant, tag and sublink           NACK sampled at edge 1
+      registered at edge 1
+1     queue read address from the grant register,          window check, no grant at edge 2
+      read at edge 2
+2     queue data out, vc and seq stamped, S2 at edge 3     grants from edge 1 drain
+3     replay buffer written from S2 at edge 4, CRC,
+      S3 at edge 4
+4     FIFO entry written from S3 at edge 5                 first replay read at edge 5
+5                                                          replay data out, S2 at edge 6
+6                                                          CRC, S3 at edge 7
+7                                                          first replayed FIFO entry at edge 8
+===== ==================================================== ===================================
+
+The replay buffer holds each stamped flit with its crc field at zero.
+Replayed flits leave the buffer and re-enter the pipeline at S2, so one CRC
+unit serves both paths and a replayed flit goes out with the header and CRC
+it was first sent with. Only a fresh flit in S2 writes the replay buffer. A
+replayed flit is not written back. Replay reads can then run back to back,
+and the single port does not see a read and a write in one cycle. The first
+replay read waits until no granted flit can still write the buffer (none in
+the grant register, none one cycle older and no fresh flit in S2), which
+puts it at edge 5 at the latest.
+
+Each grant and each replay read reserves one slot in the chosen sublink's
+FIFO at the edge that registers it, and the slot is freed when the read side
+has taken the flit and that fact has crossed back into core_clk. A flit in
+flight therefore always has room.
+
+The credit loop closes in one cycle. The credit, queue-count and FIFO-room
+flags are registered, and each next value is computed for both outcomes of
+the grant. The loop path is flags, eligibility, the 8-way arbiter, the grant
+register and the select of the next flags, about 600 ps of the 1.14 ns left
+after uncertainty.
+
+Credits
+=======
+
+Each VC has a 10-bit counter, updated at each core_clk edge::
+
+   count_next = clamp((load ? load_value : count) + inc - grant, 0, 1023)
+
+A load from ``CREDIT[v]`` replaces the count, returns of the same cycle add to
+the loaded value, and a grant of the same cycle is still spent. The return
+field ``rx_crd_inc`` is registered at edge 1 and added at edge 2, and the APB
+load value is registered in the core domain before it reaches the counter, so
+neither crossing nor port ends in the credit loop. Credits are spent once, at
+the first grant of a flit. A replay spends none.
+
+While ``CTRL.LINK_EN`` is 0 the block ignores credit returns, acknowledgments
+and NACKs. After a core reset, software loads the credits and then sets
+``LINK_EN``, and the receive layer must have flushed its state before the
+load. Returns from traffic before the reset then cannot reach the new
+counters.
+
+Weighted round robin
+====================
+
+The arbiter holds a pointer ``p`` (0 to 7) and a run count ``r``. The weight
+``W[v]`` of VC v is ``WEIGHT[v]`` (1 to 15), and 0 acts as 1. A VC is
+eligible when all of these hold:
+
+* ``LINK_EN`` is 1.
+* no replay is running or pending, and no NACK was registered this cycle.
+* fewer than 192 flits are outstanding or in flight.
+* the VC has a queued flit and a credit.
+* at least one unmasked sublink has room.
+
+In a cycle with an eligible VC, the winner ``w`` is the first eligible VC
+among ``p, p+1, ..., p+7`` (mod 8). The run length is ``used = r + 1`` when
+``w = p`` and 1 otherwise. If ``used >= W[w]`` the pointer moves on
+(``p = w + 1 mod 8``, ``r = 0``), else it stays (``p = w``, ``r = used``).
+With no eligible VC, ``p`` and ``r`` hold. Both are 0 after reset. A VC with
+weight W thus takes up to W grants in a row before the next VC is offered,
+and a VC that runs dry gives up the rest of its turn.
+
+Striping
+========
+
+A stripe pointer ``s`` (0 to 3) picks the sublink for each flit, fresh or
+replayed. The flit goes to the first sublink among ``s, s+1, s+2, s+3``
+(mod 4) that is unmasked and has room, and ``s`` moves to one past the chosen
+sublink. A sublink has room while its reservations are below ``FIFO_DEPTH``
+and its FIFO write half is out of reset.
+
+Masking a sublink in ``SUBLINK_MASK`` (for lane repair) stops new writes to
+it. Flits already reserved in its FIFO are written and sent. With all four
+sublinks masked there is no grant and no replay read, and flits wait in the
+queues.
+
+Replay
+======
+
+Window
+------
+
+Tags are 8 bits. The first flit after a core reset carries tag 0 and each
+fresh grant adds one, modulo 256. The window holds the outstanding tags, from
+``base`` (the oldest unacknowledged flit) to the newest. Grants stop while
+192 flits are outstanding or in flight (``WINDOW_MAX``).
+
+The limit comes from the receiver and the link. Flits on different sublinks
+overtake each other, so the receiver takes a tag as new when it lies within a
+reorder window of 32 tags from its expected tag, and as a copy otherwise. A
+flit can be passed by at most 4 x (``FIFO_DEPTH`` + 1) - 1 later flits held
+in the other FIFOs and gearboxes, which is 31 at the largest depth, so 32
+tags cover the worst overtaking.
+
+A replayed copy must never fall into the reorder window. Two effects put the
+expected tag ahead of a replayed copy of tag t:
+
+* the receiver can hold every flit of the window while their
+  acknowledgments are still on the way back, so the expected tag can be a
+  whole window ahead of ``base``.
+* a late acknowledgment can end a replay while copies are still in the
+  FIFOs. Grants resume, and up to 31 fresh flits granted after the copy can
+  reach the receiver before it.
+
+The copy is therefore seen with the expected tag up to window + 31 past t.
+It stays outside the reorder window only if window + 31 + 32 <= 256, so the
+window is at most 193, and we use 192. A window of 224, which covers the
+first effect alone, lets the old copy of tag 0 be taken for tag 256 (case
+``model_window_overtake`` in ``tests/cases``).
+
+The replay buffer has 256 entries addressed by tag, so a full window leaves
+64 of them unused.
+
+Rules
+-----
+
+* An acknowledgment of tag t inside the window frees all flits up to and
+  including t, and ``base`` becomes t + 1. Outside the window it is counted in
+  ``ACK_IGNORED_COUNT`` and ignored.
+* A NACK of tag t inside the window replays from t to the newest flit.
+  Outside the window it is counted in ``NACK_IGNORED_COUNT`` and ignored. A
+  registered NACK blocks the grant of the next edge whatever its tag, and the
+  window check only decides whether a replay starts.
+* When an acknowledgment and a NACK arrive together, the acknowledgment is
+  applied first and the NACK is checked against the window it leaves.
+* A NACK during a replay restarts the replay from its tag. An acknowledgment
+  during a replay that passes the replay pointer moves the pointer to the new
+  ``base``. One that frees all outstanding flits ends the replay.
+* New grants stop while a replay runs and resume after the last replay read.
+  A timer expiry blocks the next grant in the same way as a NACK.
+* The timer counts ``REPLAY_TIMEOUT`` core_clk cycles (1024 after reset, 0
+  turns it off). It counts only while ``LINK_EN`` is 1 and the window is not
+  empty. It reloads on the grant that makes the window non-empty, on an
+  acknowledgment that frees a flit and when a replay starts, and it expires
+  exactly ``REPLAY_TIMEOUT`` cycles after the last reload. The replay then
+  starts from ``base`` and ``TIMEOUT_COUNT`` counts it. A timer loaded with
+  0 reloads instead of expiring, so turning the timeout on later does not
+  start a replay at once.
+* The window registers count a flit from the edge after its grant is
+  registered. An acknowledgment or NACK of the tag still in the grant
+  register (which the receiver cannot have seen) is outside the window.
+* Each replay start, by NACK or timeout, counts in ``REPLAY_COUNT``.
+
+Holding the timer while the window is empty keeps an idle gap from expiring
+on the first flit after it.
+
+Model checking
+--------------
+
+We model-checked the replay rules in Murphi before the replay RTL was
+written, with two models at the smallest size at which requests collide.
+Both keep each tag relative to the window base, so states that differ only
+by a shift of all tags are one state. ``make model`` runs them, together with
+variants that must fail.
+
+========================= ============================================ ============= =========================
+model                     size                                         result        left out
+========================= ============================================ ============= =========================
+``model/txs_messages.m``  8 tags, window 5, reorder window 2, one      32.3 M        credits, VCs, payload,
+                          overtaking flit, 4 sublinks of one flit,     states, 143 s masks, resets, pipeline
+                          2 returns in flight                                        timing
+``model/txs_pipeline.m``  8 tags, window 4, 2 sublinks of 2 FIFO       64,645        masks, tx reset,
+                          entries, one rule for each core_clk edge     states, 92 s  credits and WRR, the
+                                                                                     receiver
+========================= ============================================ ============= =========================
+
+In the message model flits can be lost, corrupted or overtaken and returns
+can be lost, and a message that a state does not expect is an error. It
+checks that no old flit is taken as new, that delivery is in order and that
+no flit is freed before delivery. The pipeline model has each register of
+the grant and replay path, with only the stalls described above, and takes
+the returns as free inputs. It checks the single port, the replayed data,
+the FIFO depth and the NACK bound of 8 edges.
+
+Each fault the models found became a case in ``tests/cases``:
+
+============================== ============================================== ==================================
+case                           found                                          decision
+============================== ============================================== ==================================
+``model_window_overtake``      a replayed copy passed by a fresh flit after   ``WINDOW_MAX`` 192, not 224
+                               a late acknowledgment is taken as new
+``model_window_alias``         window plus reorder window over 256 aliases    run that must fail, checks the
+                               a replayed copy (window 7)                     receiver check
+``model_replay_write_back``    a replayed flit written back meets the read    only a fresh flit in S2 writes
+                               of a later tag on the single port              the buffer
+``model_nack_grant_block``     a NACK that does not block the next grant      a registered NACK blocks the
+                               lets its buffer write meet the first read      next grant, whatever its tag
+``model_timeout_grant_block``  the same for a timer expiry                    an expiry blocks the next grant
+``model_replay_start_latency`` one more cycle before the first replay read    first replay read at edge 5
+                               puts the FIFO write at edge 9
+============================== ============================================== ==================================
+
+Writing the message model also fixed what the receiver can send. Besides
+tags in the window, it can acknowledge the tag just behind the window (a
+stale acknowledgment) and NACK the next tag to be granted (it waits for a
+flit that has not been sent). Any other tag is unreachable in the model. The
+block treats both of these as outside the window and counts them, so the
+ignore counters can rise in normal operation.
+
+Latency bounds
+==============
+
+Both bounds count core_clk edges, with edge 1 the edge that samples the input
+and the bound the number of the edge that registers the result. They hold
+without contention, which means the VC has a queued flit, a free sublink has
+room and no replay is running.
+
+================================ ============================== ===== ======== =================
+from                             path (edge numbers)            bound measured unit test
+================================ ============================== ===== ======== =================
+credit return on ``rx_crd_inc``  registered 1, counted 2,       4     3        ``credit_latency``
+to the grant register            grant 3
+NACK on ``rx_nack_seq`` to the   grants blocked 2, last buffer  8     8        ``nack_latency``
+first replayed FIFO write        write 4, replay read 5, S2 6,
+                                 S3 7, FIFO write 8
+================================ ============================== ===== ======== =================
+
+The unit tests use back-to-back grants and a NACK in each phase of the
+pipeline, and each has a variant with one more cycle that must fail.
+
+Memories
+========
+
+============== ====================== ===== ================ =====================================
+use            macro                  count size (um)        organization
+============== ====================== ===== ================ =====================================
+VC queues      ``fakeregfile_128x64`` 4     8.36 x 33.6      one 64-bit slice of the flit each,
+                                                             address {VC, slot}, 16 slots per VC
+replay buffer  ``fakeram_256x128``    2     16.72 x 84       one 128-bit half of the flit each,
+                                                             address = sequence tag
+============== ====================== ===== ================ =====================================
+
+Both ports of the VC queue macros run on core_clk. Both macro types have
+their pins on the west edge on M4 and only a typical timing view, so they
+carry a 10% derate and timing figures that rest on them are estimates.
+We write the simulation models of both macros, because the platform's
+register-file model has the wrong ports and its RAM model ORs a write into the
+old data.
+
+Size estimate and FIFO depth
+============================
+
+The estimate was about 53,000 cells, more than half in the egress FIFOs,
+whose storage flops sit on core_clk (256 x ``FIFO_DEPTH`` x 4, so 7,168 flops
+at depth 7). ``FIFO_DEPTH`` moves the size most. The table compares the estimate
+with the first synthesis of the full RTL (``make synth`` at depth 6 and
+``make synth-depths`` at 4 to 7, SS corner, before scan insertion).
+Synthesis optimizes across unit borders, so a cell is counted where it was
+placed. The FIFO read multiplexer lands mostly in the gearboxes.
+
+=================================== ============ ========= ========= =========
+unit                                estimate     depth 4   depth 6   depth 7
+=================================== ============ ========= ========= =========
+``txs_ingress``                     2,650        789       784       786
+``txs_vc_queue`` (glue)             macros       256       256       257
+``txs_sched``, arbiter, credits     4,240        1,503     1,535     1,535
+``txs_stamp``                       6,360        1,578     1,582     1,574
+``txs_replay`` (glue)               2,120        794       784       785
+``txs_egress_fifo`` (4)             29,150       4,534     6,740     7,851
+``txs_gearbox`` (4)                 5,300        4,938     5,359     6,146
+``txs_apb_regs``                    2,650        716       706       699
+reset synchronizers                 530          20        20        20
+top-level glue                      \-           993       1,027     1,037
+**total cells**                     **53,000**   16,121    18,793    20,690
+flops                               \-           6,758     8,862     9,914
+cell area (um2)                     7,000        2,919     3,661     4,051
+=================================== ============ ========= ========= =========
+
+Depth 5 gives 17,297 cells. The egress FIFOs and gearboxes together are 59
+to 68% of the cells, as planned, but the total at depth 7 is 2.6 times below
+the estimate. Each FIFO entry has its own clock gate, so a storage bit is a
+single flop with no enable multiplexer, and the stamp stage and the control
+units came out far smaller than planned. The SLVT share is 0.8 to 1.0% at
+every depth.
+
+Rule for ``FIFO_DEPTH``. Any depth from 4 to 7 sustains the link rate and
+crosses safely, because the pointers are Johnson counters of ``FIFO_DEPTH``
+bits that count modulo twice the depth and change one bit a step. The depth
+is therefore set for size alone, to the value from 4 to 7 whose synthesized
+count comes nearest 53,000. Each step of depth adds 1,150 to 1,900 cells, so
+no depth in the range comes near. The rule picks 7 (20,690 cells, 32,000
+short), and ``FIFO_DEPTH`` is 7 from here on. No logic is added to reach the
+estimate.
+
+Floorplan
+=========
+
+The data flows from west to east, so the core is a wide rectangle at a
+starting utilization of 52%, about 2:1 when the cell area allows it.
+Utilization counts the macros, and counts each flop at the area of the scan
+flop that replaces it. The floorplan script computes the outline from the
+synthesized netlist, rounded up to whole rows and sites, and the outline is
+fixed at RTL freeze.
+
+=============================== ======================= =======================
+quantity                        estimate                synthesis, depth 7
+=============================== ======================= =======================
+standard cells (scan flops)     7,000 um2               4,774 um2
+macros (4 x 8.36 x 33.6 and     3,933 um2               3,933 um2
+2 x 16.72 x 84)
+core area at 52%                21,024 um2              16,743 um2
+height at 2:1                   102.5 um                91.5 um
+core height                     103 um                  103.14 um (the floor)
+core width                      204 um                  162.38 um
+aspect                          2.0:1                   1.6:1
+die (2.16 um margin)            208.3 x 107.3 um        166.70 x 107.46 um
+=============================== ======================= =======================
+
+The core height does not go below 103 um. A replay macro is 84 um tall and
+sits flush with the south edge of the core. Above it come a 2 um halo and a
+band of at least 14 um of rows with their taps, 100 um in all, and the floor
+of 103 um keeps 3 um of margin for the rows and the macro to snap to the
+placement grid. With the height at the floor the band above the replay
+macros is 17.1 um. Below the estimate the height stays at the floor and the
+width follows from the area, so the synthesized design gives a core of about
+1.6:1 rather than 2:1. The first placement (at depth 6) measured 54.0%
+utilization, inside the band of 49 to 57% that the floorplan check allows.
+
+::
+
+    north: core_clk (west end)    pclk, presetn, core_rst_n, apb_* (30-50%)
+    +-------+--------------+--------------+------+--------------+--------------+---+
+    |       |  VC queue    |              |      |              | egress 0 gb0 |   | sl0_*
+    | fab_* |  macros      | credit, WRR, |stamp |              |--------------|   |
+    | pins, |  [Q] 10 [Q]  | sched,       | CRC, |  14 um rows  | egress 1 gb1 |   | sl1_*
+    | in-   |   6 um gap   | replay       | S2,  | [R]  12  [R] |--------------|   | tx_clk
+    | gress |  [Q]    [Q]  | control,     | S3   | [R]      [R] | egress 2 gb2 |   | tx_rst_n
+    |       |  pins east   | APB regs     |      | [R]      [R] |--------------|   |
+    |       |              |              |      | pins west    | egress 3 gb3 |   | sl3_*
+    +-------+--------------+--------------+------+--------------+--------------+---+
+    south:        scan_* (22-33%)   rx_* (34-50%)
+    x:      0.18 W                                0.52 W
+
+* The four VC queue macros stand in two columns of two from 18% of the core
+  width, with a 10 um channel between the columns for the pins of the west
+  column and a 6 um gap between the rows. They are mirrored so that their
+  pins face east toward the scheduler and stamp stage. The ingress bus crosses
+  them on M6.
+* The two replay macros stand side by side on the south edge from 52% of the
+  core width, 12 um apart, with their pins facing west toward the stamp stage.
+* Each egress FIFO and its gearbox form a slab at the east edge, level with
+  its sublink's pins. Sublink 0 is the northernmost, and ``tx_clk`` and
+  ``tx_rst_n`` sit at the middle of the east edge.
+* Pins sit on the edge that faces their logic: west 268 (fabric), east 262
+  (sublinks, ``tx_clk``, ``tx_rst_n``), north 85 (clocks, resets, APB) and
+  south 83 (returns and scan). Pins are on M4 on the east and west edges and
+  on M5 on the north and south edges, with room to spare on all four edges.
+* Signals route on M1 to M7. M8 and M9 carry power only.
+
+Clock plan
+==========
+
+Flops and clock buffers are LVT, listed first in the synthesis and flow
+settings. With RVT clock cells the core_clk insertion would exceed 350 ps.
+
+core_clk enters at the northwest corner, but most of its sinks, the FIFO
+storage flops and the replay macros, lie near the east edge. A trunk on M6
+and M7, built of wide buffers on a non-default rule, runs east, and the
+west and middle sinks are tapped off it on the way, so no sink's clock runs
+east and back. Each trunk segment has a latency budget. The macros hang on
+the register tree rather than a separate tree.
+
+============================== ========== =========
+figure (SS corner)             target     limit
+============================== ========== =========
+core_clk insertion from pin    300 ps     350 ps
+tx_clk insertion from pin      300 ps     350 ps
+skew within each clock         60 ps      80 ps
+============================== ========== =========
+
+Skew is the spread of clock arrival over all register and macro clock pins
+of one clock, at each corner. Gated branches are balanced with free ones, so
+the tree builder builds each gated net below a trunk tap, and short branches
+are padded before timing repair.
+
+* Clock gates (ICGx1, test enable on ``scan_en``) gate each FIFO entry, the
+  wide pipeline registers (port register, S2, S3) and the register file.
+* shift_clk is one clock over all three trees, so the 80 ps skew limit binds
+  it as well. The tx_clk and pclk trees are padded at their roots to about
+  300 ps, the insertion of core_clk. This keeps tx_clk inside 350 ps and the
+  sublink path inside its budget, which is 1280 - 512 - 38.4 = 729.6 ps for
+  insertion, clock-to-output and wire after the output delay and uncertainty.
+* The 16 chains are balanced to within one flop and ordered by tree. Where a
+  chain passes from one tree to another it goes through a lockup latch
+  (DLLx1) on the launching clock.
+* In shift, the scan flop's D pin is still timed, because its hold arc has no
+  condition. The crossings from tx_clk and pclk into core_clk become
+  same-clock paths there. They end on synchronizers and held-data registers
+  with setup slack to spare, which take the shift hold buffers, and no
+  crossing ends in the credit loop.
+* The flow's constraints leave ``scan_en`` free, since the timer passes no
+  clock through a clock gate whose test enable is held at 1. Only the
+  sign-off shift mode holds ``scan_en`` at 1.
+* Hold buffers are tagged by cause as they are inserted (cross-tree in shift,
+  macro pins, same domain), so the account for each mode and corner is read
+  from the routed database against the budget of 8% of standard-cell area.
+
+Power plan
+==========
+
+The grid has M1 and M2 rails on every row, M5 and M6 straps at a pitch of
+5.4 um and M8 and M9 straps 1.6 um wide at a pitch of 10.8 um over the whole
+block. The macros' M4 rails are reached from the M5 straps. The supply pins
+are the M9 straps, on which the top lands its grid.
+
+The static drop limit of 2% per rail applies to the sum of the block's drop
+and the top's. We take 0.5% in the block (3.5 mV at 0.7 V) and leave 1.5% to
+the top grid. The block's figure is computed at the workload's power, with
+2.0 mW for each 256x128 macro and 1.2 mW for each 128x64 macro.
+
+Throughput
+==========
+
+The link carries 781.25 M flits/s (four sublinks of 64 bits at 781.25 MHz,
+four beats a flit). The scheduler grants up to 850 M flits/s, so the link is
+the limit in normal operation. The testbench reports two figures, and both
+must reach 99%:
+
+========================= ====================================================
+figure                    measured as
+========================= ====================================================
+``link_load_pct``         flits sent on all sublinks in steady state, as a
+                          share of 781.25 M flits/s, at the specified clocks
+``grant_rate_pct``        flits sent per core_clk cycle in steady state, with
+                          tx_clk fast enough that the link is not the limit
+========================= ====================================================
