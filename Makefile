@@ -20,6 +20,8 @@ include tools/tools.mk
 -include tb/tb.mk
 -include tests/tests.mk
 -include tests/smoke.mk
+-include tests/scan.mk
+-include tests/xprop.mk
 -include model/model.mk
 -include flow/flow.mk
 

@@ -1,0 +1,9 @@
+# Cut the scan input of the first scan flop in the file and tie it low.
+/^ *SDFH/,/;/{
+  s/\.SI([^)]*)/.SI(1'b0)/
+  t rest
+}
+b
+:rest
+n
+b rest
