@@ -151,7 +151,8 @@ module txs_apb_regs (
   assign write_strobe = perform & access_write & core_ready & index_valid;
 
   // REGISTER FILE
-  wire regfile_clk;
+  wire    regfile_clk;
+  integer vc;
 
   txs_clock_gate u_regfile_gate (
     .clk     (clk),
@@ -176,8 +177,10 @@ module txs_apb_regs (
       if (access_index == 10'd2) begin
         cfg_timeout <= access_wdata[15:0];
       end
-      if (is_weight) begin
-        cfg_weight[4*access_index[2:0]+:4] <= access_wdata[3:0];
+      for (vc = 0; vc < 8; vc = vc + 1) begin
+        if (is_weight && access_index[2:0] == vc[2:0]) begin
+          cfg_weight[4*vc +: 4] <= access_wdata[3:0];
+        end
       end
     end
   end

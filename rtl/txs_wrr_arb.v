@@ -36,7 +36,17 @@ module txs_wrr_arb (
     end
   end
 
-  wire [3:0] pointer_weight = cfg_weight[4*pointer +: 4];
+  reg  [3:0] pointer_weight;
+
+  always @* begin
+    pointer_weight = 4'd0;
+    for (v = 0; v < 8; v = v + 1) begin
+      if (pointer == v[2:0]) begin
+        pointer_weight = cfg_weight[4*v +: 4];
+      end
+    end
+  end
+
   wire [4:0] run_used = {1'b0, run} + 5'd1;
   wire       run_done = (run_used >= {1'b0, pointer_weight});
   wire       at_pointer = grant_onehot[pointer];
