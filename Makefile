@@ -13,7 +13,7 @@ BUILD ?= build
 THREADS ?= 4
 FIFO_DEPTH ?= 7
 
-.PHONY: all sim test model synth place ci signoff clean
+.PHONY: all sim test model synth place ci signoff clean function early
 all: sim
 
 include tools/tools.mk
@@ -27,3 +27,27 @@ include tools/tools.mk
 
 clean:
 	rm -rf $(BUILD)/*
+
+# SIGN-OFF GROUPS USED IN CI
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
+
+early: $(FLOW_RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(BUILD)/signoff_early
+
+# CI
+# Each step runs even when an earlier one failed, so one run shows every failure.
+CI_STEPS := function test place place-checks place-checks-bad check-floorplan-bad eqcheck early scan-sim scan-sim-bad
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	test -z "$$failures" || echo "failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
