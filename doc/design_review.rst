@@ -202,17 +202,26 @@ Second review
        a late acknowledgment ends the replay, so grants now stop at 192
        (192 + 32 + 31 <= 256).
      - ``window`` run (grants stop at the window limit, tags outside the
-       window across the tag wrap). Model runs ``messages`` (passes at the
-       scaled window) and ``messages_window6`` and ``messages_window7``
-       (must fail with an old flit taken as new). Case
-       ``model_window_overtake`` in the testbench (planned).
+       window across the tag wrap). Its overtaking phase plays case
+       ``model_window_overtake``: a timeout replay of a full window is ended
+       by a late acknowledgment while one sublink is delayed, 31 fresh flits
+       follow, and the receiver with a reorder window of 32 must take no old
+       copy as new. Model runs ``messages`` (passes at the scaled window) and
+       ``messages_window6`` and ``messages_window7`` (must fail with an old
+       flit taken as new).
    * - 16
      - ``fab_ready`` and the room flags were driven from the first stage of
        the reset synchronizer, which can be metastable.
      - serious
      - Three-stage reset synchronizer. The flags come from stage 2 and the
        logic from stage 3.
-     - ``resets`` and ``reset_min`` runs. Sign-off ``crossings``
+     - Unit test ``reset_meta`` (``tests/tb_reset_meta.sv``). It applies
+       random core reset pulses while flits are offered on random VCs, lets
+       the first stage resolve one edge late at random on each assertion and
+       release, and checks every cycle that no ``fab_ready`` bit is high and
+       no flit moves while the ingress logic is in reset. Its variant
+       ``reset_meta_stage1`` takes the flag reset from stage 1 and must fail.
+       ``resets`` and ``reset_min`` runs. Sign-off ``crossings``
        (planned).
    * - 17
      - A flit whose header vc differs from ``fab_vc`` is queued and charged
@@ -221,18 +230,23 @@ Second review
      - moderate
      - The header vc is overwritten with the queue's VC before the replay
        write and the CRC.
-     - ``workload`` and ``apb`` runs, which offer mismatched headers (2% and
-       30% of flits) and check each delivered header against the reference
-       model.
+     - The mismatch stimulus of the testbench (``mismatch_per_mille``)
+       offers mismatched headers in the ``workload``, ``apb`` and ``random``
+       runs (2%, 30% and 5% of flits). Each delivered header is checked
+       against the reference model, credits are returned by the delivered
+       header's VC, and ``VC_MISMATCH_COUNT`` is compared at the end.
    * - 18
      - A tx reset in the middle of a flit leaves the far receiver counting
        beats from the wrong place, so it misframes every later flit.
      - serious
      - A low ``slN_valid`` discards a partial flit and the next valid beat is
        a header (interface and integration notes).
-     - ``resets`` and ``reset_min`` runs, with tx resets in each tx_clk cycle
-       of a flit. The receive model discards partial flits by the framing
-       rule and counts them.
+     - The tx reset mid-flit checks of the ``resets`` run, with tx resets in
+       mid-traffic and at each offset from a flit's grant. The receive model
+       discards partial flits by the framing rule and counts them, and fails
+       the run if ``slN_valid`` drops mid-flit without a tx reset or is high
+       while the tx domain is in reset. The ``reset_min`` run adds a tx reset
+       in each tx_clk cycle of a flit's crossing.
    * - 19
      - Acknowledgments and credits from before a core reset were applied to
        the new traffic.
@@ -240,6 +254,9 @@ Second review
      - The receive layer flushes before credits are loaded, and the block
        ignores returns, acknowledgments and NACKs until ``CTRL.LINK_EN`` is
        set.
-     - ``resets`` run (core reset in mid-traffic, then the start-up order).
-       ``reset_min`` run (resets from a random state with noise on all
-       inputs).
+     - The ``apb`` run's phase "returns, acks and NACKs while LINK_EN is
+       low" sends credit returns, acknowledgments and NACKs before
+       ``LINK_EN`` is set and checks that no credit, counter or window
+       changed. ``resets`` run (core reset in mid-traffic, then the start-up
+       order). ``reset_min`` run (resets from a random state with noise on
+       all inputs).
