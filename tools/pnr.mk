@@ -3,7 +3,11 @@
 # laypnr draws none.
 PNR_EXE     = /usr/local/bin/laypnr
 PICTURE_EXE = $(shell command -v openroad)
-PNR_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_VARS)
+# laypnr's tree builder spends skew on setup unless -max_skew bounds it, and the
+# stock arguments are replaced whole, so they are repeated here. The buffer list
+# is the flow's own and is expanded by the flow's make.
+PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$$(CTS_BUF_LIST)} -max_skew 25
+PNR_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_VARS) 'CTS_ARGS=$(PNR_CTS_ARGS)'
 
 flow_stages = mkdir -p $(FLOW_RESULTS) \
 	&& cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v \
@@ -20,3 +24,8 @@ flow_picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(1)) PICTURE_FIL
 # The equivalence check proves the placed, scan-stitched netlist.
 EQCHECK_NETLIST = $(FLOW_PLACED_NETLIST)
 eqcheck: place-netlist
+
+# Hand-off views are written by the router in sessions of their own, with their
+# logs under the views folder, so that the flow's folders stay untouched.
+views_script = $(PNR_MAKE) WORK_HOME=$(VIEWS_WORK) NUM_CORES=$(VIEWS_THREADS) \
+	OPENROAD_EXE=$(PNR_EXE) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=$(1)
