@@ -129,21 +129,67 @@ Scan
 Hand-off views
 ==============
 
-The Makefile builds these views from the final routed database.
+The views are written from the final routed database by ``make views``, after
+``make gds``. It takes about 20 seconds, and its logs are kept in
+``build/views/work``. The GDS is the one that sign-off reads.
 
-=================== ==========================================================
-view                content
-=================== ==========================================================
-GDS                 the merged layout of ``kaimai_txs`` with its macros
-LEF                 the abstract: outline, pins by edge, M1 to M7 blockage,
-                    M9 supply straps
-Liberty             one timing model for each corner (SS 0.63 V 100 C, TT,
-                    FF), with the insertion delay of each clock
-netlist             the final Verilog netlist with the scan chains stitched
-SPEF                parasitics of the final layout, for each corner
-SDC                 one constraint file for each mode (``func``, ``shift``)
-=================== ==========================================================
+=================== =================================== ================================================
+view                file                                content and how it is made
+=================== =================================== ================================================
+GDS                 ``build/flow/final/kaimai_txs.gds`` the merged layout of ``kaimai_txs``, written by
+                                                        ``make gds``
+LEF                 ``build/views/kaimai_txs.lef``      the abstract: a 166.644 um by 107.46 um outline,
+                                                        698 signal pins on M4 and M5 at the edges, and
+                                                        ``VDD`` and ``VSS`` as the M9 straps
+Liberty             ``build/views/kaimai_txs_ss.lib``,  one timing model of the cell ``kaimai_txs`` for
+                    ``_tt.lib``, ``_ff.lib``            each corner, with the insertion delay of each
+                                                        clock, in ps and fF
+netlist             ``build/views/kaimai_txs.v``        the final Verilog netlist with the scan chains
+                                                        stitched, without supply pins and without fill,
+                                                        tap and decap cells
+SPEF                ``build/views/kaimai_txs_ss.spef``, parasitics extracted from the final layout, one
+                    ``_tt.spef``, ``_ff.spef``          file for each corner
+SDC                 ``build/views/kaimai_txs.sdc``,     copies of the constraints of the ``func`` and
+                    ``kaimai_txs_shift.sdc``            ``shift`` modes
+=================== =================================== ================================================
+
+The corners are those of the cell library:
+
+====== ======= ===========
+corner supply  temperature
+====== ======= ===========
+SS     0.63 V  100 C
+TT     0.70 V  25 C
+FF     0.77 V  0 C
+====== ======= ===========
+
+Every layer that the block uses, M1 to M9, is blocked over the whole outline
+in the LEF. The top therefore routes around the block and lands its grid on
+the M9 straps only.
+
+Each corner is written in a session of its own, which reads only that
+corner's libraries, extracts the layout and times it with the parasitics just
+written. With several corners in one session the fast model would get the
+slow corner's clock-to-output delays, which hides hold misses at the top. The
+models are timed with a copy of ``constraints/kaimai_txs.sdc`` from which the
+build filters the ``set_driving_cell`` lines, because the model writer would
+otherwise add the input driver to every arc, the clock ports' included. The
+build stops if a driving cell is left in that copy. Path exceptions given
+with ``-to`` are not carried into the models. In this SDC they bound the paths
+between clocks and the paths to ``scan_out``, and neither changes the delay
+of an arc at the ports.
+
+The kit has one set of extraction rules, so the three SPEF files hold the same
+total capacitance on every net. Only the numbering
+of some internal nodes and the last digits of some couplings differ between
+them, because each corner is extracted anew. They come from the
+router's extraction, which gives about 10% more total net capacitance than
+the extraction that sign-off runs (20% more on the median net).
+
+The SDC copies source the sign-off helper for the mean clock arrival
+(``at_mean_arrival``), so a top that reads them must provide it.
 
 The macros have only a typical timing view, so timing figures in the Liberty
 models that rest on macro paths are estimates, with a 10% derate on the macro
-arcs.
+arcs. Neither macro has a layout in the kit, so both are empty cells in the
+GDS, and their layouts must be merged at the top.

@@ -53,11 +53,6 @@ export PLACE_DENSITY                 = 0.62
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 
-# CLOCK TREE
-# Port budgets follow the tree, so timing repair runs in the post-tree hook.
-export SKIP_CTS_REPAIR_TIMING = 1
-# In ps, the library's time unit.
-export HOLD_SLACK_MARGIN      = 20
-
-# FINISH
-export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl
+# CLOCK TREE, ROUTING AND FINISH
+# Kept in a file of their own, so that a change there leaves the placement be.
+include $(FLOW_SCRIPTS)/route_config.mk

@@ -4,6 +4,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/kaimai_txs/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/kaimai_txs/base
 FLOW_NETLIST ?= $(BUILD)/synth/kaimai_txs.v
 FLOW_SDC     ?= constraints/kaimai_txs.sdc
+FLOW_SHIFT_SDC ?= constraints/kaimai_txs_shift.sdc
 FLOW_THREADS = 8
 
 # The recipes below come from the router's make include. Without it they would
@@ -16,6 +17,8 @@ FLOW_VARS = WORK_HOME=$(FLOW_WORK) \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
 	SDC_FILE=$(abspath $(FLOW_SDC)) \
+	FUNC_SDC=$(abspath $(FLOW_SDC)) \
+	SHIFT_SDC=$(abspath $(FLOW_SHIFT_SDC)) \
 	NUM_CORES=$(FLOW_THREADS)
 
 .PHONY: place place-checks place-checks-bad place-report picture check-floorplan \
@@ -121,3 +124,148 @@ FLOW_PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v
 $(FLOW_PLACED_NETLIST): $(FLOW_RESULTS)/3_place.def
 
 place-netlist: $(FLOW_PLACED_NETLIST)
+
+# CLOCK TREE
+CTS_SOURCES = $(addprefix flow/,route_config.mk pre_cts.tcl post_cts.tcl clock_sinks.tcl \
+	hold_tag.tcl scan_trace.tcl)
+
+.PHONY: cts route gds
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.def $(CTS_SOURCES) $(FLOW_SHIFT_SDC)
+	$(flow_tools)
+	$(call flow_stages,do-cts)
+
+# ROUTING
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/pre_global_route.tcl
+	$(flow_tools)
+	$(call flow_stages,do-route)
+
+# FINISH AND GDS
+# Sign-off reads the final DEF and GDS from build/flow/final.
+FLOW_FINAL = $(FLOW_WORK)/final
+
+gds: $(FLOW_FINAL)/kaimai_txs.gds $(FLOW_FINAL)/kaimai_txs.def
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb flow/layer_rc.tcl
+	$(flow_tools)
+	$(call flow_stages,do-finish)
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(flow_tools)
+	$(call flow_stages,do-gds)
+
+$(FLOW_FINAL)/kaimai_txs.gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(FLOW_FINAL)/kaimai_txs.def: $(FLOW_RESULTS)/6_final.odb flow/write_final.tcl
+	$(flow_tools)
+	mkdir -p $(@D)
+	FINAL_DEF=$@ $(call flow_script,flow/write_final.tcl,6_9_final_def)
+
+# OWN CHECKS ON THE ROUTED DESIGN
+# Insertion and skew, the hold-buffer account, the SLVT share and utilization,
+# each at the corners that it is judged at, one corner a session.
+MEASURE_CORNERS = slow typical fast
+MEASURE_LOGS    = $(FLOW_WORK)/logs/asap7/kaimai_txs/base
+MEASURE_VERDICT = ^(Clock check|Hold account|Cell check).*: (PASS|FAIL)
+
+.PHONY: own-checks own-checks-bad
+own-checks: $(FLOW_RESULTS)/6_final.odb
+	$(flow_tools)
+	@status=0; \
+	for corner in $(MEASURE_CORNERS); do \
+	  for check in clocks hold; do \
+	    MEASURE_CORNER=$$corner $(call flow_script,flow/measure_$$check.tcl,7_$${check}_$$corner) \
+	      > /dev/null 2>&1 || status=1; \
+	    cat $(FLOW_REPORTS)/7_$${check}_$$corner.rpt 2>/dev/null; \
+	    grep -h -E "$(MEASURE_VERDICT)" $(MEASURE_LOGS)/7_$${check}_$$corner.log \
+	      || { echo "$$check ($$corner): no verdict"; status=1; }; \
+	  done; \
+	done; \
+	$(call flow_script,flow/measure_cells.tcl,7_cells) > /dev/null 2>&1 || status=1; \
+	cat $(FLOW_REPORTS)/7_cells.rpt 2>/dev/null; \
+	grep -h -E "$(MEASURE_VERDICT)" $(MEASURE_LOGS)/7_cells.log || { echo "cells: no verdict"; status=1; }; \
+	exit $$status
+
+# Each bad case tightens one limit of one check, which must then fail.
+MEASURE_BAD_CASES = $(wildcard tests/cases/measure_bad_*.tcl)
+
+own-checks-bad: $(FLOW_RESULTS)/6_final.odb
+	$(flow_tools)
+	@test -n "$(MEASURE_BAD_CASES)" || { echo "no bad measurement cases"; exit 1; }
+	@for case in $(MEASURE_BAD_CASES); do \
+	  name=$$(basename $$case .tcl); \
+	  check=$$(echo $$name | cut -d_ -f3); \
+	  if MEASURE_CASE=$(abspath .)/$$case \
+	       $(call flow_script,flow/measure_$$check.tcl,7_9_$$name) >/dev/null 2>&1; then \
+	    echo "FAIL $$name: the check passed a bad input"; exit 1; \
+	  fi; \
+	  grep -h -E "$(MEASURE_VERDICT)" $(MEASURE_LOGS)/7_9_$$name.log | grep -q FAIL \
+	    || { echo "FAIL $$name: the check did not run to a verdict"; exit 1; }; \
+	  echo "PASS $$name: rejected"; \
+	done
+
+# SIGN-OFF
+# Every level is rebuilt from an empty build folder to GDS, then judged by the
+# sign-off command and by the own checks. Both run to the end, so one run shows
+# every miss.
+SIGNOFF_OUT = $(BUILD)/signoff/kaimai_txs
+
+signoff:
+	rm -rf $(BUILD)/synth $(FLOW_WORK)
+	$(MAKE) --no-print-directory gds
+	@status=0; \
+	signoff run signoff/kaimai_txs.toml -j $(FLOW_THREADS) --record --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory test || status=1; \
+	$(MAKE) --no-print-directory scan-sim xprop-sim GATE_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	exit $$status
+
+# HAND-OFF VIEWS
+# Abstract, netlist, timing models and parasitics of the final layout, and the
+# constraints of both modes. Each corner is written in a session of its own.
+# They depend on the final database, so while a rebuild of the flow is under
+# way this target would start the same stages a second time: run it after.
+VIEWS         = $(BUILD)/views
+VIEWS_WORK    = $(abspath $(VIEWS))/work
+VIEWS_CORNERS = ss tt ff
+VIEWS_THREADS = 4
+VIEWS_SOURCES = $(FLOW_RESULTS)/6_final.odb flow/views.tcl $(VIEWS_WORK)/kaimai_txs_model.sdc
+
+.PHONY: views
+views: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/kaimai_txs.lef $(VIEWS)/kaimai_txs.v \
+	$(VIEWS_CORNERS:%=$(VIEWS)/kaimai_txs_%.lib) $(VIEWS_CORNERS:%=$(VIEWS)/kaimai_txs_%.spef) \
+	$(VIEWS)/kaimai_txs.sdc $(VIEWS)/kaimai_txs_shift.sdc
+
+# The timing models are written without the driving cells of the inputs, which
+# would otherwise be counted into every arc, the clock ports' included.
+$(VIEWS_WORK)/kaimai_txs_model.sdc: $(FLOW_SDC)
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+	@! grep -n set_driving_cell $@ || { echo "$@: a driving cell is left"; rm $@; exit 1; }
+
+$(VIEWS)/kaimai_txs_ss.lib $(VIEWS)/kaimai_txs_ss.spef $(VIEWS)/kaimai_txs.lef $(VIEWS)/kaimai_txs.v &: \
+		$(VIEWS_SOURCES)
+	$(flow_tools)
+	VIEWS_CORNER=ss VIEWS_DB=$(abspath $<) VIEWS_SDC=$(VIEWS_WORK)/kaimai_txs_model.sdc \
+	  VIEWS_LIB=$(abspath $(VIEWS))/kaimai_txs_ss.lib VIEWS_SPEF=$(abspath $(VIEWS))/kaimai_txs_ss.spef \
+	  VIEWS_LEF=$(abspath $(VIEWS))/kaimai_txs.lef VIEWS_NETLIST=$(abspath $(VIEWS))/kaimai_txs.v \
+	  $(call views_script,views_ss)
+
+$(VIEWS)/kaimai_txs_%.lib $(VIEWS)/kaimai_txs_%.spef: $(VIEWS_SOURCES)
+	$(flow_tools)
+	VIEWS_CORNER=$* VIEWS_DB=$(abspath $<) VIEWS_SDC=$(VIEWS_WORK)/kaimai_txs_model.sdc \
+	  VIEWS_LIB=$(abspath $(VIEWS))/kaimai_txs_$*.lib VIEWS_SPEF=$(abspath $(VIEWS))/kaimai_txs_$*.spef \
+	  $(call views_script,views_$*)
+
+$(VIEWS)/kaimai_txs.sdc: $(FLOW_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/kaimai_txs_shift.sdc: $(FLOW_SHIFT_SDC)
+	mkdir -p $(@D)
+	cp $< $@

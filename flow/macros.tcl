@@ -27,8 +27,11 @@ proc place_on_grid {inst x y orientation} {
   set row_height [expr {double([$site getHeight]) / $dbu}]
   set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
   set core_y [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+  # The pins sit on M4 at a 48 nm pitch, so the origin moves in steps of
+  # 8 rows (2.16 um, 45 tracks). Off that step the router finds no access to them.
+  set y_step [expr {8 * $row_height}]
   set x [expr {$core_x + round(($x - $core_x) / $site_width) * $site_width}]
-  set y [expr {$core_y + round(($y - $core_y) / $row_height) * $row_height}]
+  set y [expr {$core_y + round(($y - $core_y) / $y_step) * $y_step}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
@@ -49,8 +52,26 @@ set queue_gap 6.0
 set queue_halo 2.0
 set queue_x [expr {$core_x + $core_width / 3 - 2 * $queue_width - $queue_channel - $queue_halo}]
 set queue_y [expr {$core_y + ($core_height - 2 * $queue_height - $queue_gap) / 2}]
+# An M5 track right at the pin edge puts the pins' vias against the macro's M4
+# supply pins (628 spacing faults at one column). Each column therefore moves by
+# whole sites until its pin edge lies midway between two M5 tracks.
+proc clear_of_tracks {x width} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+  lassign [$grid getGridPatternX 0] origin count pitch
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set core_x [[$block getCoreArea] xMin]
+  set x [expr {round(($x * $dbu - $core_x) / $site) * $site + $core_x}]
+  for {set step 0} {$step < $pitch} {incr step} {
+    set edge [expr {$x + round($width * $dbu)}]
+    if {abs(($edge - $origin) % $pitch - $pitch / 2) <= $pitch / 8} break
+    set x [expr {$x + $site}]
+  }
+  return [expr {double($x) / $dbu}]
+}
 foreach inst $queues column {0 0 1 1} row {0 1 0 1} {
-  set x [expr {$queue_x + $column * ($queue_width + $queue_channel)}]
+  set x [clear_of_tracks [expr {$queue_x + $column * ($queue_width + $queue_channel)}] $queue_width]
   set y [expr {$queue_y + $row * ($queue_height + $queue_gap)}]
   place_on_grid $inst $x $y MY
 }
@@ -68,4 +89,34 @@ set replay_x [expr {$core_x + 0.52 * $core_width}]
 foreach inst $replays column {0 1} {
   set x [expr {$replay_x + $column * ($replay_width + $replay_channel)}]
   place_on_grid $inst $x $core_y R0
+}
+
+# PIN EDGE BANDS
+# The wires into a macro fan out along its pin edge. With full rows there the
+# global route overflowed on M3 and M5 beside the upper replay macro, so the
+# global placer keeps a band 6 um wide in front of each pin edge, outside the
+# halo, free of cells. The band is soft, because taps stand in it and detailed
+# placement may still use it.
+proc pin_band {inst side} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set box [$inst getBBox]
+  set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+  set width [expr {6 * $dbu}]
+  if {$side eq "east"} {
+    set x_low [expr {[$box xMax] + $halo}]
+    set x_high [expr {min($x_low + $width, [$core xMax])}]
+  } else {
+    set x_high [expr {[$box xMin] - $halo}]
+    set x_low [expr {max($x_high - $width, [$core xMin])}]
+  }
+  set band [odb::dbBlockage_create $block $x_low [$box yMin] $x_high [$box yMax]]
+  $band setSoft
+}
+foreach inst $queues {
+  pin_band $inst east
+}
+foreach inst $replays {
+  pin_band $inst west
 }

@@ -5,12 +5,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M9 straps are the block's supply pins. M7 carries signals only.
+# M9 straps are the block's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0 \
   -extend_to_boundary
@@ -19,13 +20,23 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M6 and M8 both run east to west, so each M8 strap lies over a pair of M6
-# straps and joins them along its length. The default via arrays break the cut
-# spacing of V6 and V8.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+# M6 and M8 both run east to west and meet only through M7, whose shapes may
+# be at most 0.64 um wide across its direction, so M7 carries narrow straps too.
+# The VC queues draw their current through the few M7 and M8 crossings over
+# them, and at 10.8 um or 5.4 um their drop stayed over the limit, so the M7
+# straps stand at 2.7 um. M7 carries few signal wires.
+# The default via arrays break the cut spacing of V6 and V8.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
-# The macros' rails are M4, reached from the core grid's M5 straps.
-define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo 2.0
+# The macros' rails are M4. One core M5 strap of each net crosses a VC queue,
+# which fed its whole current and dropped 8.5 mV there, so the macro grid adds
+# M5 straps at 2.16 um over each macro. Its halo stops short of the rows' own
+# 2 um, so the first rail beside a macro still meets the core grid's straps.
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo 1.8
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M2 M5}

@@ -1,0 +1,25 @@
+# CLOCK TREE
+# LVT clock cells, because RVT would put core_clk's insertion over its limit.
+# With BUFx4 allowed, the tree put it on long trunk wires at 70 ps a stage, and
+# about 800 registers came 50 ps after the rest.
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL  = $(FLOW_SCRIPTS)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# Port budgets follow the tree, so timing repair runs in the post-tree hook,
+# which reads the constraints of both modes from these two files.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC  ?= $(REPO_ROOT)/constraints/kaimai_txs.sdc
+export SHIFT_SDC ?= $(REPO_ROOT)/constraints/kaimai_txs_shift.sdc
+# In ps, the library's time unit. It covers most of the step from placement
+# estimates to extraction, which was up to 5 ps on register paths.
+export HOLD_SLACK_MARGIN = 8
+
+# ROUTING
+# Hold is repaired only after the tree, where each buffer is tagged with its
+# cause, so the repair after global routing is left out.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/pre_global_route.tcl
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl

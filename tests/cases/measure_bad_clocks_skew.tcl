@@ -1,0 +1,2 @@
+# A skew limit that no routed tree meets.
+set skew_limit 1.0

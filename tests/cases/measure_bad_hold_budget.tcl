@@ -1,0 +1,2 @@
+# A budget smaller than the hold buffers already placed.
+set budget_pct 0.1
