@@ -1,0 +1,130 @@
+=========================
+Kaimai-TXS verification
+=========================
+
+The block is verified at three levels. A self-checking top-level testbench,
+written from *Kaimai-TXS specification* and *Kaimai-TXS interface* against a
+transaction-level reference model, drives every port. Unit tests in
+``tests/`` measure the two latency bounds and the properties that the ports
+cannot show. Two Murphi models check the replay protocol and its pipeline.
+The netlists are then checked by equivalence, by a scan shift simulation
+through every chain and by a four-state reset simulation.
+
+Top-level testbench
+===================
+
+``tb/kaimai_txs_tb.sv`` holds a model of each PHY receiver, a model of the
+receive layer (reorder window of 32 tags, CRC check, credit returns, delayed
+acknowledgments, deliberate corruption and lost acknowledgments), an APB
+driver that assumes no fixed access length, and the fabric driver.
+``tb/kaimai_txs_model.sv`` is the reference model: CRC-16, header stamping,
+weighted round robin, the stripe rule, the credit rule, the replay window and
+the register map with its reset values.
+
+Every run checks that each accepted flit is delivered exactly once, in order
+within its VC, with the right header, tag, CRC and payload, that a replayed
+copy equals its first copy, that no grant is made without a credit, and that
+``fab_ready`` and ``slN_valid`` fall at the edges that the specification gives
+after each reset.
+
+====================  ====================================================================
+run                   what it covers
+====================  ====================================================================
+``workload``          all eight VCs backlogged at the specification's clocks; prints
+                      ``FIGURE link_load_pct`` and is the power workload
+``grant_rate``        tx_clk at 0.8 ns, so the link is not the limit; prints
+                      ``FIGURE grant_rate_pct``
+``credits_weights``   credit loads, returns and grants together, exhaustion, weight shares,
+                      and every grant predicted by the model with some VCs idle or out of
+                      credit mid-turn
+``ack_nack``          acknowledgments, NACKs and timeouts, an idle gap of 0.9 T, an
+                      acknowledgment and a NACK in one cycle, a NACK during a replay, a NACK
+                      in each cycle of a burst, short timeouts
+``window``            the full window of 192 and the tag wrap, stale and out-of-window
+                      acknowledgments, and the overtaking case from the message model
+``masks``             sublink masks, a mask change with flits queued, all four masked
+``resets``            each reset alone in mid-traffic, an access in the first cycle after
+                      each, a tx reset at each offset from a grant and in mid-flit
+``reset_min``         the resets at their minimum lengths, alone and together, in each
+                      cycle of a transfer between clocks
+``apb``               every register, unmapped addresses, presetn in each cycle of a write,
+                      access to a domain in reset, random bus values while PSEL is low,
+                      returns ignored while LINK_EN is low
+``random`` (two)      randomized traffic at other clock ratios (tx_clk 1.6 and 1.05 ns,
+                      pclk 7 and 13 ns)
+====================  ====================================================================
+
+Results, from the sign-off command's function checks on the commit that this
+document was last changed with: every run passes, both figures read 100%, the
+runs take about 2 s in the simulator together, lines are 100% covered (402 of
+402) and branches 99.5% (182 of 183; the one arm left is the register file's
+write condition, whose clock gate only opens on a write). Mutants: 30 of 30
+caught over all modules and 19 of 20 in control logic.
+
+The surviving mutant holds the APB slave's capture condition of the request
+address at 1, so the captured address follows the bus in cycles where nothing
+reads it. A test that drives random bus values while PSEL is low, and one that
+breaks the APB rules between setup and access phase, showed no difference at
+any port or in any register. We list it as a survivor that no port shows.
+
+Not covered at the top level:
+
+- The cycle in which an APB credit load lands, which no port shows. A load of
+  0 during grants and exhaustion are checked exactly; a load during
+  continuous returns is checked within bounds.
+- A weight change in the middle of a turn, and counter saturation at 0xFFFF.
+- The exact stripe order under saturation; a masked sublink going quiet is
+  checked.
+- The latency bounds, which the unit tests measure.
+- Other FIFO depths than the design's 7, and the scan ports.
+- For an access that straddles the start of a core reset, either outcome is
+  accepted; accesses made entirely during the reset must give an error.
+
+Unit tests
+==========
+
+====================  ====================================================================
+test                  what it checks
+====================  ====================================================================
+``credit_latency``    a credit return sampled at edge 1 gives a grant at edge 3 (bound 4)
+``nack_latency``      a NACK in each phase of back-to-back grants reaches the first replayed
+                      FIFO write within 8 cycles (worst 8)
+``replay_data``       a NACK with 10 flits outstanding is replayed back to back with the
+                      stored data, and the replay port never sees a read and a write together
+``reset_meta``        late-resolving first stages of the core reset synchronizer, forced at
+                      random; no ``fab_ready`` is high while the ingress is held in reset
+====================  ====================================================================
+
+Each has a variant that must fail with its own message: the credit return
+delayed two cycles, the FIFO write observed one cycle late, one bit of every
+replay read corrupted, the RAM wrapper driven with a read and a write in one
+cycle, and the ready flags taken from the synchronizer's first stage.
+
+The unit tests do not cover the weight rule, stripe order, masking, the
+window limit or the tag wrap, which the top-level testbench covers.
+
+Netlist checks
+==============
+
+- Equivalence of the placed, scan-stitched netlist with the RTL, with
+  ``scan_en`` at 0 and the scan outputs removed (``make eqcheck``, in CI).
+- Scan shift simulation (``make scan-sim``): the chains are traced from each
+  ``scan_in`` to its ``scan_out`` through buffers, scan flops and lockup
+  latches, and a pattern is shifted through all 16 chains with one clock on
+  the three clock pins. A broken chain and a stuck scan enable are rejected.
+  Lockup timing is not visible in a zero-delay simulation; only the chain
+  trace checks the lockups' structure.
+- Four-state reset simulation (``make xprop-sim``): the netlist starts from
+  all-X, the resets are applied at their minimum lengths, and no control
+  output may be unknown after them. A netlist with a cut reset is rejected.
+- The sign-off command also runs the testbench on the synthesized and final
+  netlists from random and all-ones starts.
+
+Protocol models
+===============
+
+``model/README.rst`` describes the two Murphi models, their sizes, what they
+leave out and what they found. The message model found that the window, the
+receiver's reorder window and the largest overtaking between sublinks must
+together stay within 256 tags, which set the window limit to 192. Each
+counterexample is a case in ``tests/cases/`` and a phase of the testbench.
