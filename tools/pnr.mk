@@ -23,7 +23,7 @@ flow_picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(1)) PICTURE_FIL
 
 # The equivalence check proves the placed, scan-stitched netlist.
 EQCHECK_NETLIST = $(FLOW_PLACED_NETLIST)
-eqcheck: place-netlist
+equivalence: place-netlist
 
 # Hand-off views are written by the router in sessions of their own, with their
 # logs under the views folder, so that the flow's folders stay untouched.

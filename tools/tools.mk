@@ -48,7 +48,7 @@ define run_synthesis
 	tail -1 $(@D)/cells_by_unit.txt
 endef
 
-.PHONY: synth synth-depths eqcheck
+.PHONY: synth synth-depths equivalence
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(SYNTH_INPUTS) $(SYNTH_DEPTH_STAMP)
@@ -62,7 +62,7 @@ $(BUILD)/synth_d%/$(TOP).v: $(SYNTH_INPUTS)
 # EQUIVALENCE
 # The check proves the last netlist of the flow against the RTL. The flow sets
 # EQCHECK_NETLIST to its placed, scan-stitched netlist and adds that file as a
-# prerequisite of eqcheck; until then it is the synthesized netlist.
+# prerequisite of equivalence; until then it is the synthesized netlist.
 # The scan outputs exist only once the chains are stitched, so they are left out of
 # both sides, and scan_en is held at 0.
 EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
@@ -70,7 +70,7 @@ EQCHECK_DIR := $(BUILD)/eqcheck
 EQCHECK_WALL_S ?= 3600
 EQCHECK_LIBS = $(subst $(space),$(comma)$(space),$(strip $(SLOW_LIB_FILES:%='%')))
 
-eqcheck: $(SYNTH_NETLIST) tools/eqcheck/job.yaml tools/eqcheck/strip_port.py
+equivalence: $(SYNTH_NETLIST) tools/eqcheck/job.yaml tools/eqcheck/strip_port.py
 	test -f $(EQCHECK_NETLIST) || { echo "eqcheck: no netlist $(EQCHECK_NETLIST)"; exit 1; }
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
 	$(SYNTH) ref --top $(TOP) -G FIFO_DEPTH=$(FIFO_DEPTH) $(SLOW_LIB_FILES:%=--lib %) --remove-port scan_out \
