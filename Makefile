@@ -39,7 +39,7 @@ early: $(FLOW_RESULTS)/3_place.def
 
 # CI
 # Each step runs even when an earlier one failed, so one run shows every failure.
-CI_STEPS := function test place place-checks place-checks-bad check-floorplan-bad eqcheck early scan-sim scan-sim-bad
+CI_STEPS := function test place place-checks place-checks-bad check-floorplan-bad equivalence early scan-sim scan-sim-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -609,11 +609,20 @@ Flops and clock buffers are LVT, listed first in the synthesis and flow
 settings. With RVT clock cells the core_clk insertion would exceed 350 ps.
 
 core_clk enters at the northwest corner, but most of its sinks, the FIFO
-storage flops and the replay macros, lie near the east edge. A trunk on M6
-and M7, built of wide buffers on a non-default rule, runs east, and the
-west and middle sinks are tapped off it on the way, so no sink's clock runs
-east and back. Each trunk segment has a latency budget. The macros hang on
-the register tree rather than a separate tree.
+storage flops and the replay macros, lie near the east edge. The plan was a
+hand-built trunk on M6 and M7 running east, with the west and middle sinks
+tapped off it on the way. We measured the tree builder's own tree first, with
+LVT buffers of BUFx8 and up, clock wires priced on M5 and a skew bound, and it
+met both targets with margin (266 ps insertion and 36 ps skew at SS in run
+2026-12-23-signoff7), so the trunk was not built. Every gated net is built by
+the tree builder with the rest of the tree.
+
+The macros hang on the register tree rather than a separate tree. Their clock
+pins are taken off before the tree is built, and each macro then gets a clock
+buffer of its own that is moved up the tree one level at a time until the
+macro is clocked no later than the mean of the registers. This took the
+core_clk skew from 105 to 55 ps and the hold buffers at the macro pins from
+1,380 to 552.
 
 ============================== ========== =========
 figure (SS corner)             target     limit
@@ -654,9 +663,16 @@ Power plan
 ==========
 
 The grid has M1 and M2 rails on every row, M5 and M6 straps at a pitch of
-5.4 um and M8 and M9 straps 1.6 um wide at a pitch of 10.8 um over the whole
-block. The macros' M4 rails are reached from the M5 straps. The supply pins
-are the M9 straps, on which the top lands its grid.
+5.4 um, M7 straps 0.544 um wide at a pitch of 2.7 um, and M8 and M9 straps
+1.6 um wide at a pitch of 10.8 um over the whole block. The macros' M4 rails
+are reached from M5 straps over them at 2.16 um. The supply pins are the M9
+straps, on which the top lands its grid.
+
+The M7 straps are not in the plan. Without them the vias from M6 straight to
+M8 broke the deck's V6 spacing rule in 4,446 places, and the drop was 1.22%.
+With them the layout is clean and the drop is 0.445% (run
+2026-12-23-signoff7). They take a share of M7 that signal routing did not
+use (4.4% of its tracks).
 
 The static drop limit of 2% per rail applies to the sum of the block's drop
 and the top's. We take 0.5% in the block (3.5 mV at 0.7 V) and leave 1.5% to

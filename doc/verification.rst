@@ -107,7 +107,7 @@ Netlist checks
 ==============
 
 - Equivalence of the placed, scan-stitched netlist with the RTL, with
-  ``scan_en`` at 0 and the scan outputs removed (``make eqcheck``, in CI).
+  ``scan_en`` at 0 and the scan outputs removed (``make equivalence``, in CI).
 - Scan shift simulation (``make scan-sim``): the chains are traced from each
   ``scan_in`` to its ``scan_out`` through buffers, scan flops and lockup
   latches, and a pattern is shifted through all 16 chains with one clock on
