@@ -21,7 +21,7 @@ FLOW_VARS = WORK_HOME=$(FLOW_WORK) \
 	SHIFT_SDC=$(abspath $(FLOW_SHIFT_SDC)) \
 	NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: place place-checks place-checks-bad place-report picture check-floorplan \
+.PHONY: place place-checks place-checks-bad place-report picture picture-routed check-floorplan \
 	check-floorplan-bad hold-tag-dry-run place-netlist flow-script
 
 place: $(FLOW_RESULTS)/3_place.def check-floorplan
@@ -52,14 +52,22 @@ place-report:
 	$(flow_tools)
 	$(call flow_script,flow/report_place.tcl,3_7_report)
 
-# PICTURE
-PICTURE ?= doc/layout_placed.png
+# PICTURES
+# One of the placement, and one of the routed layout from the final DEF.
+PICTURE        ?= doc/layout_placed.png
+ROUTED_PICTURE ?= doc/layout.png
 
 picture: $(PICTURE)
+
+picture-routed: $(ROUTED_PICTURE)
 
 $(PICTURE): $(FLOW_RESULTS)/3_place.def flow/picture.tcl
 	$(flow_tools)
 	$(call flow_picture,$<,$@)
+
+$(ROUTED_PICTURE): $(FLOW_WORK)/final/kaimai_txs.def flow/picture.tcl
+	$(flow_tools)
+	PICTURE_WIDTH=1000 $(call flow_picture,$<,$@)
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
@@ -149,9 +157,26 @@ FLOW_FINAL = $(FLOW_WORK)/final
 
 gds: $(FLOW_FINAL)/kaimai_txs.gds $(FLOW_FINAL)/kaimai_txs.def
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb flow/layer_rc.tcl
+# HOLD ECO
+# Sign-off times the ports against the mean clock arrival on extracted wires,
+# which the repair after the tree could only estimate. The routed, filled
+# database gets hold buffers where that view still misses, at the fast corner
+# and then the typical one, and the final report is written from the result
+# under the name that it reads.
+ECO_SOURCES = $(addprefix flow/,eco_hold.tcl hold_tag.tcl scan_trace.tcl layer_rc.tcl pre_global_route.tcl)
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(ECO_SOURCES)
 	$(flow_tools)
-	$(call flow_stages,do-finish)
+	$(call flow_stages,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc)
+	ECO_CORNER=fast ECO_INPUT=6_1_fill.odb ECO_OUTPUT=6_2_hold_fast.odb \
+	  $(call flow_script,flow/eco_hold.tcl,6_2_hold_fast)
+	ECO_CORNER=typical ECO_INPUT=6_2_hold_fast.odb ECO_OUTPUT=6_3_hold_typical.odb \
+	  $(call flow_script,flow/eco_hold.tcl,6_3_hold_typical)
+	cp $(FLOW_RESULTS)/6_3_hold_typical.odb $(FLOW_RESULTS)/6_1_fill.odb
+	$(call flow_stages,do-6_report)
+
+.PHONY: eco
+eco: $(FLOW_RESULTS)/6_final.odb
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(flow_tools)

@@ -7,9 +7,11 @@ read_def $::env(PICTURE_DEF)
 
 # RENDER
 # Cells are drawn only at about one pixel per row or more, so the image is wide.
-# The supply straps would hide them and are left out.
+# The supply straps would hide them and are left out. The routed layout is
+# mostly wires, which compress less, so its picture is drawn narrower.
 set raw_file [file rootname $::env(PICTURE_FILE)].ppm
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $raw_file
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $raw_file
 
 # PALETTE
 # A full colour image of this size is about 1 MB. Cut to 3-3-2 bits a channel

@@ -45,23 +45,135 @@ if {$total < $chain_count} {
   error "only $total scan flops"
 }
 
+# CHAIN ENDS
+# With scan_en low, each scan output shows its chain's last flop, which must be
+# known once reset has run. A flop qualifies when its D cone reaches a reset
+# synchronizer's output and holds no macro output and no flop that does not
+# qualify itself. The egress FIFO entries and the gearbox data have no reset
+# and are left out by name, and so are the reset synchronizers themselves.
+proc data_cone {inst} {
+  set pending [list [[$inst findITerm D] getNet]]
+  set seen [dict create]
+  set flops {}
+  for {set index 0} {$index < [llength $pending]} {incr index} {
+    if {$index >= 4000} { return {0 {}} }
+    set net [lindex $pending $index]
+    if {$net eq "NULL"} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set source [$driver getInst]
+    if {[dict exists $seen [$source getId]]} continue
+    dict set seen [$source getId] 1
+    set master [$source getMaster]
+    if {[$master isBlock]} { return {0 {}} }
+    if {[regexp {^(SDFH|DLL)} [$master getName]]} {
+      lappend flops [$source getName]
+      continue
+    }
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend pending [$iterm getNet] }
+    }
+  }
+  return [list 1 [lsort -unique $flops]]
+}
+
+set reset_outputs {*_rst_sync.stage[23]*}
+set qualified [dict create]
+foreach entry $ordered {
+  set name [[lindex $entry 1] getName]
+  if {[string match {u_egress*.g_entry*.entry_data*} $name] || [string match u_gearbox* $name]} continue
+  lassign [data_cone [lindex $entry 1]] complete sources
+  if {!$complete || [lsearch $sources $reset_outputs] < 0} continue
+  dict set qualified $name $sources
+}
+set changed 1
+while {$changed} {
+  set changed 0
+  dict for {name sources} $qualified {
+    foreach flop $sources {
+      if {[string match $reset_outputs $flop] || [dict exists $qualified $flop]} continue
+      dict unset qualified $name
+      set changed 1
+      break
+    }
+  }
+}
+
+# A flop whose cone holds a flop of another tree is a synchronizer's first
+# stage, which no chain may end on.
+set flop_tree [dict create]
+foreach entry $ordered {
+  dict set flop_tree [[lindex $entry 1] getName] [lindex $entry 0]
+}
+set end_candidates {}
+foreach entry $ordered {
+  lassign $entry tree inst
+  set name [$inst getName]
+  if {![dict exists $qualified $name] || [string match *_rst_sync.* $name] || [first_stage $inst $tree]} continue
+  set crossing 0
+  foreach flop [dict get $qualified $name] {
+    if {[dict exists $flop_tree $flop] && [dict get $flop_tree $flop] ne $tree} { set crossing 1 }
+  }
+  if {!$crossing} { lappend end_candidates $entry }
+}
+puts "Scan stitch: [llength $end_candidates] flops cleared by reset can end a chain"
+
+proc pick_end {tree near candidates taken} {
+  lassign [location $near] near_x near_y
+  set best NULL
+  set best_distance 0
+  foreach entry $candidates {
+    lassign $entry candidate_tree inst
+    if {$candidate_tree ne $tree || [dict exists $taken [$inst getName]]} continue
+    lassign [location $inst] x y
+    set distance [expr {abs($x - $near_x) + abs($y - $near_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # CHAINS
+# The cleared flops lie mostly early in the order, so each chain's end is
+# chosen first: the flop where an even cut of the order would end the chain if
+# reset clears it, or else the nearest cleared flop of the same tree that no
+# other chain ends on. The other flops are then cut into chains in order.
+set lengths {}
+set ends {}
+set taken [dict create]
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
+  lappend lengths $length
+  incr start $length
+  lassign [lindex $ordered [expr {$start - 1}]] tree last
+  set end [pick_end $tree $last $end_candidates $taken]
+  if {$end eq "NULL"} {
+    error "chain $chain: no flop cleared by reset left in tree $tree"
+  }
+  lappend ends [list $tree $end]
+  dict set taken [$end getName] 1
+}
+set rest {}
+foreach entry $ordered {
+  if {![dict exists $taken [[lindex $entry 1] getName]]} { lappend rest $entry }
+}
+
 set scan_enable [$block findNet scan_en]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 set start 0
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
-  set members [lrange $ordered $start [expr {$start + $length - 1}]]
-  incr start $length
-
-  for {set last [expr {$length - 1}]} {$last > 0} {incr last -1} {
-    lassign [lindex $members $last] tree inst
-    if {![first_stage $inst $tree]} break
+  set length [lindex $lengths $chain]
+  set members [lrange $rest $start [expr {$start + $length - 2}]]
+  incr start [expr {$length - 1}]
+  lassign [lindex $ends $chain] end_tree end
+  if {[lindex $members end 0] ne $end_tree} {
+    error "chain $chain: its end [$end getName] is on $end_tree, its other flops end on [lindex $members end 0]"
   }
-  if {$last != $length - 1} {
-    set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
-  }
+  lappend members [lindex $ends $chain]
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set previous NULL

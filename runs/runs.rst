@@ -1,16 +1,18 @@
 Runs
 ====
 
-Layout runs of kaimai_txs after placement, at FIFO_DEPTH 7. Setup and hold are the worst over
-both modes and the slow and fast corners. Up to cts3 they come from the flow's own timing on
-placement estimates, and from gds1 on they are sign-off's, on extracted parasitics. Overflow
-counts the global route's gcells over capacity. DRC gives the router's markers, then those of
-the KLayout deck that stock blocks do not have. Area is standard-cell area without fill and
-taps. Each run has a record under its name.
+Layout runs of kaimai_txs from placement on. The first placement is at FIFO_DEPTH 6 and all
+later runs at 7. Setup and hold are the worst over both modes and the slow and fast corners. The
+placement runs give setup at the slow corner with ideal clocks, and up to cts3 the figures come
+from the flow's own timing on placement estimates. From gds1 on they are sign-off's, on
+extracted parasitics. Overflow counts the global route's gcells over capacity. DRC gives the
+router's markers, then those of the KLayout deck that stock blocks do not have. Area is
+standard-cell area without fill and taps. Each run has a record under its name.
 
 ===================  =============  ========  ========  =================  ========  =============  ==========
 run                  stage          WNS (ps)  TNS (ps)  hold (ps)          overflow  DRC            area (um2)
 ===================  =============  ========  ========  =================  ========  =============  ==========
+2026-12-23-place1    placement      -277.7    -277.7    not run            not run   not run        not read
 2026-12-23-cts1      tree, stopped  met       0         9,158 ends at cap  not run   not run        not read
 2026-12-23-cts2      tree           met       0         -0.6 at cap        not run   not run        5,636.8
 2026-12-23-cts3      tree           +117.5    0         +5.1               not run   not run        5,600.9
@@ -24,4 +26,7 @@ run                  stage          WNS (ps)  TNS (ps)  hold (ps)          overf
 2026-12-23-signoff5  GDS, sign-off  +146.7    0         +0.15              0         0 / 0          5,533.1
 2026-12-23-signoff6  GDS, sign-off  +120.9    0         -0.033             0         0 / 0          5,500.2
 2026-12-23-signoff7  GDS, sign-off  +119.6    0         -1.96              0         0 / 0          5,496.6
+2026-12-23-place2    placement      +46.7     0         not run            not run   not run        5,017.4
+2026-12-23-eco1      hold ECO       +118.2    0         +3.7               not read  0 / not run    5,573.2
+2026-12-23-signoff8  GDS, sign-off  +118.2    0         +3.7               0         0 / 0          5,573.2
 ===================  =============  ========  ========  =================  ========  =============  ==========

@@ -1,0 +1,123 @@
+source [file join [file dirname [info script]] hold_tag.tcl]
+
+# ONE CORNER
+# A session holds the views of one corner only, as sign-off does, because the
+# port budgets count from a reference register that is chosen at each corner.
+set corner $::env(ECO_CORNER)
+switch $corner {
+  fast    { set libraries $::env(FAST_LIB_FILES) }
+  typical { set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] }
+  default { error "no hold ECO at corner $corner" }
+}
+foreach library $libraries {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+set block [ord::get_db_block]
+
+# EXTRACTION
+source [file join [file dirname [info script]] layer_rc.tcl]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/6_hold_$corner.spef
+write_spef $spef
+read_spef $spef
+
+# The SDCs are read only now, so that the port budgets count from the mean
+# clock arrival on extracted wires.
+set ::clock_tree_built 1
+# In ps. This session's port paths read up to 2 ps better than sign-off's,
+# and the rerouted wires move them a little more.
+set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 4.0}]
+set hold_cell HB1xp67_ASAP7_75t_R
+set most_ends 200
+
+proc hold_ends {margin} {
+  return [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
+}
+
+# One hold cell goes in front of each endpoint that misses the margin. The
+# repair command, given the same misses, added hundreds of buffers elsewhere.
+proc repair_mode {mode margin corner} {
+  set ends [hold_ends $margin]
+  set worst [expr {[llength $ends] ? [format %.2f [get_property [lindex $ends 0] slack]] : "none"}]
+  puts "Hold ECO: $mode at $corner, [llength $ends] endpoints under $margin ps, worst $worst"
+  if {[llength $ends] > $::most_ends} {
+    error "hold ECO: [llength $ends] endpoints in $mode at $corner, more than an ECO should mend"
+  }
+  # The names get a running number appended.
+  hold_tag_mark
+  foreach path $ends {
+    set pin [get_property $path endpoint]
+    puts [format "Hold ECO:   %6.2f ps  %s -> %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name $pin]]
+    insert_buffer -buffer_cell $::hold_cell -load_pins $pin \
+      -buffer_name eco_${mode}_${corner}_ -net_name eco_${mode}_${corner}_
+  }
+  set added [hold_tag_new]
+  hold_tag_record $added $::env(REPORTS_DIR)/6_hold_${mode}_$corner.rpt
+  foreach inst $added {
+    odb::dbStringProperty_create $inst hold_mode $mode
+    odb::dbStringProperty_create $inst hold_stage eco
+  }
+  set ends [hold_ends 0]
+  puts "Hold ECO: $mode at $corner, [llength $added] buffers, [llength $ends] endpoints under 0 ps left"
+  return $added
+}
+
+# The router follows the changes from here on, with the flow's layer settings.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] pre_global_route.tcl]
+global_route -start_incremental
+
+# FUNCTIONAL MODE
+source $::env(FUNC_SDC)
+set added [repair_mode func $margin $corner]
+
+# SHIFT MODE
+# As in the flow's repair after the tree, scan_en stays free and the
+# functional port bounds are taken out.
+source $::env(SHIFT_SDC)
+unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -from [all_inputs]
+unset_path_exceptions -to [all_outputs]
+set added [concat $added [repair_mode shift $margin $corner]]
+
+# PLACEMENT OF THE NEW CELLS
+# Every other cell is locked, so that only the hold buffers move.
+set locked {}
+set new_names [dict create]
+foreach inst $added { dict set new_names [$inst getName] 1 }
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# ROUTING OF THE TOUCHED NETS
+set touched [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+puts "Hold ECO: [llength $added] buffers, [dict size $touched] nets rerouted"
+if {[llength $added] > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_hold_${corner}_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
