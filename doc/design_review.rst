@@ -36,8 +36,10 @@ First review
        Crossings into core_clk end on synchronizers and held-data registers,
        and the APB load value is registered in the core domain before the
        credit counters.
-     - Skew script on shift_clk at SS, TT and FF (planned). Sign-off
-       ``slack`` in shift at FF (planned).
+     - Own clock check (``flow/measure_clocks.tcl``, ``make own-checks``)
+       on the routed database: shift_clk skew 33.0, 23.2 and 21.5 ps at SS,
+       TT and FF in run 2026-12-23-signoff8. Sign-off ``slack`` in shift at
+       FF: +3.7 ps in that run.
    * - 2
      - With ``scan_en`` held at 1, the timer passes no clock through a clock
        gate, so about 7,000 gated flops get no shift hold repair in the flow
@@ -45,9 +47,12 @@ First review
      - serious
      - The flow's constraints leave ``scan_en`` free. Only the sign-off shift
        mode holds it at 1.
-     - The flow's shift report shows no unclocked register and the same hold
-       endpoints as sign-off (planned). Sign-off ``slack`` in shift
-       (planned).
+     - The flow's shift hold pass (``flow/post_cts.tcl``) runs with
+       ``scan_en`` free. The hold account of run 2026-12-23-signoff8 holds 74
+       shift buffers, 6 of them from the hold ECO.
+       Sign-off ``slack`` in shift passes at SS, TT and FF in that run. A
+       report of unclocked registers in the flow's shift pass is not
+       written.
    * - 3
      - Replayed flits re-enter at S2, and S2 wrote the single-port replay
        buffer. A NACK with several flits outstanding made the write-back of
@@ -100,7 +105,7 @@ First review
      - serious
      - The block takes 0.5% per rail (3.5 mV at 0.7 V) as its locked limit,
        and the integration notes leave 1.5% to the top.
-     - Sign-off ``ir`` at 0.5% (planned, first routed database).
+     - Sign-off ``ir`` at 0.5%: 0.445% in run 2026-12-23-signoff8.
    * - 8
      - With RVT clock cells, or a trunk that reaches the east before the west
        sinks branch off, the core_clk insertion comes to 344 to 375 ps
@@ -108,16 +113,18 @@ First review
      - serious
      - LVT flops and clock buffers. The west and middle sinks are tapped off
        the trunk on its way east, and each trunk segment has a budget.
-     - Insertion script after clock-tree synthesis and on the routed
-       database, at SS with derates (planned).
+     - Own clock check on the routed database, at SS, TT and FF with
+       derates: core_clk insertion from the pin 285.0 ps at SS in run
+       2026-12-23-signoff8.
    * - 9
      - Under a hand-built trunk, gated nets were not balanced with free ones
        (84 ps of skew with 72 gates on this kit).
      - moderate
      - The tree builder builds each gated net below a trunk tap, and short
        branches are padded before timing repair.
-     - Skew script on core_clk after clock-tree synthesis, at SS and FF
-       (planned).
+     - Own clock check on the routed database: core_clk skew 33.0 ps at SS
+       and 18.4 ps at FF in run 2026-12-23-signoff8. The tree builder built
+       every gated net, since no hand-built trunk was needed.
    * - 10
      - A pclk-only reset split the configuration handshake. A toggle
        handshake replayed a phantom write with a reset data bus, and a
@@ -221,8 +228,8 @@ Second review
        release, and checks every cycle that no ``fab_ready`` bit is high and
        no flit moves while the ingress logic is in reset. Its variant
        ``reset_meta_stage1`` takes the flag reset from stage 1 and must fail.
-       ``resets`` and ``reset_min`` runs. Sign-off ``crossings``
-       (planned).
+       ``resets`` and ``reset_min`` runs. Sign-off ``crossings`` passes in
+       run 2026-12-23-signoff8.
    * - 17
      - A flit whose header vc differs from ``fab_vc`` is queued and charged
        by ``fab_vc`` but returned by the header's VC, so a credit moves from

@@ -556,9 +556,9 @@ macros (4 x 8.36 x 33.6 and     3,933 um2               3,933 um2
 core area at 52%                21,024 um2              16,743 um2
 height at 2:1                   102.5 um                91.5 um
 core height                     103 um                  103.14 um (the floor)
-core width                      204 um                  162.38 um
+core width                      204 um                  162.32 um
 aspect                          2.0:1                   1.6:1
-die (2.16 um margin)            208.3 x 107.3 um        166.70 x 107.46 um
+die (2.16 um margin)            208.3 x 107.3 um        166.64 x 107.46 um
 =============================== ======================= =======================
 
 The core height does not go below 103 um. A replay macro is 84 um tall and
@@ -570,6 +570,10 @@ macros is 17.1 um. Below the estimate the height stays at the floor and the
 width follows from the area, so the synthesized design gives a core of about
 1.6:1 rather than 2:1. The first placement (at depth 6) measured 54.0%
 utilization, inside the band of 49 to 57% that the floorplan check allows.
+
+The outline is fixed at RTL freeze: die 166.644 x 107.46 um (17,907.6 um2),
+core 162.324 x 103.14 um (16,742.1 um2). After the tree, repair and routing
+the core is 57.4% full (run 2026-12-23-signoff8).
 
 ::
 
