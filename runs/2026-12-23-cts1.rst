@@ -5,11 +5,8 @@ The first tree used the tree builder alone, with LVT buffers (BUFx4, BUFx8, BUFx
 priced on M5 and a skew bound of 40 ps. The macro clock pins were taken off before the tree and
 joined to the nearest ungated register leaf after it. The hold margin was 20 ps.
 
-The functional hold repair stopped at its buffer cap with misses left::
-
-    [INFO RSZ-0046] Found 9158 endpoints with hold violations.
-    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
-    [WARNING RSZ-0508] Max buffer count reached: hold repair stopped after inserting 5472 buffers
+The functional hold repair found 9,158 endpoints under the margin and stopped at its buffer cap
+after 5,472 buffers, with misses left (the router's lines are in tools/logs/2026-12-23-cts1.txt).
 
 We stopped the run in the shift repair and read the paths on the tree before repair. At FF,
 1,857 endpoints missed hold, 1,175 of them by under 10 ps, and nearly all were scan links, a

@@ -1,11 +1,9 @@
 2026-12-23-route1: VC queue pins off the M4 tracks
 ==================================================
 
-The first route stopped in the pin access step of global routing::
-
-    [ERROR DRT-0073] No access point for u_vc_queue.g_slice\[0\].u_sram.u_macro/rdata_out[3]
-    (fakeregfile_128x64). 655 pins have none ... 655 pins of blocks lie on no track of their
-    layer
+The first route stopped in the pin access step of global routing: 655 macro pins had no access
+point, the first of them u_vc_queue.g_slice[0].u_sram.u_macro/rdata_out[3], because they lay on
+no track of their layer (the router's lines are in tools/logs/2026-12-23-route1.txt).
 
 All 655 pins were on the four VC queue macros, none on the replay macros. The macro script put
 every macro on the row grid (0.27 um), but the macro pins lie on M4 at a pitch of 48 nm. The

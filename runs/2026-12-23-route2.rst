@@ -1,9 +1,8 @@
 2026-12-23-route2: spacing faults at the second VC queue column
 ===============================================================
 
-Detailed routing ended with 631 violations and did not converge::
-
-    [WARNING DRT-9910] 631 violations are left after 8 rounds; this layout does not close.
+Detailed routing ended with 631 violations after 8 rounds and did not converge (the router's
+line is in tools/logs/2026-12-23-route2.txt).
 
 All but 3 were on M4 between signal wires and VDD or VSS at x = 54.16 to 54.18 um, along the pin
 edge of the second VC queue column (slices 2 and 3, east edge 54.206 um): 210 metal spacing,

@@ -25,10 +25,10 @@ place of 30) left the same 6.
   crossings, and no M6-to-M8 stack.
 - IR: the worst drop was at the VC queue macros, which one core M5 strap of each net crossed.
   The macro grid now adds M5 straps at 2.16 um over every macro, and its halo was narrowed to
-  1.8 um so that the first rail beside a macro still meets the core straps (PDN-0257 otherwise).
+  1.8 um so that the first rail beside a macro still meets the core straps (the grid generator reports an unconnected rail otherwise).
 - Overflow: a soft placement band, 6 um in front of each macro pin edge, keeps the global
   placer's cells off the wires that fan out to the pins. A first version with a 50% density
-  limit stopped detailed placement (DPL-0033, taps under the blockage).
+  limit stopped detailed placement (the detailed placer found taps under the blockage).
 
 Structure (lockup latches and unread APB inputs not under [[allow]]) and crossings (resets and
 synchronizers without [[crossing]] entries) are entries of the sign-off configuration, and

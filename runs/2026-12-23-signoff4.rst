@@ -12,10 +12,9 @@ layout checks passed except these::
 and the own hold account failed at 8.02% of standard-cell area. The tree came out at 285.5 ps
 of insertion and 50.8 ps of skew at SS (30.8 ps at FF), against 290.7 and 72.1 ps before.
 
-The functional hold repair had stopped at its cap of 20% more cells::
-
-    final |      56 |    5503 |            0 |    +4.6% | -25.533 | -2759.515 | u_ingress...
-    [WARNING RSZ-0508] Max buffer count reached: hold repair stopped after inserting 5503 buffers
+The functional hold repair had stopped at its cap of 20% more cells, after 5,503 buffers and
+with the worst endpoint still at -25.5 ps on placement estimates (the router's lines are in
+tools/logs/2026-12-23-signoff4.txt).
 
 The shift pass then mended the rest (166 endpoints, 371 buffers), so the account charged
 functional misses to shift. Of the 5,503 functional buffers, 728 were needed at FF by the
