@@ -51,8 +51,10 @@ First review
        ``scan_en`` free. The hold account of run 2026-12-23-signoff8 holds 74
        shift buffers, 6 of them from the hold ECO.
        Sign-off ``slack`` in shift passes at SS, TT and FF in that run. A
-       report of unclocked registers in the flow's shift pass is not
-       written.
+       probe with the router's timer on the placed database found the same
+       hold-timed register pins with ``scan_en`` free and held at 1 (20,408
+       of 20,680 data pins; the other 272 are macro inputs), so the trap does
+       not show in the flow's own timer, and no flow report checks for it.
    * - 3
      - Replayed flits re-enter at S2, and S2 wrote the single-port replay
        buffer. A NACK with several flits outstanding made the write-back of
