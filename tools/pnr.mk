@@ -29,3 +29,8 @@ equivalence: place-netlist
 # logs under the views folder, so that the flow's folders stay untouched.
 views_script = $(PNR_MAKE) WORK_HOME=$(VIEWS_WORK) NUM_CORES=$(VIEWS_THREADS) \
 	OPENROAD_EXE=$(PNR_EXE) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=$(1)
+
+# A router session of its own, with the flow's settings in its environment and
+# its logs under the given work folder: $(call pnr_session,WORK,SCRIPT,LOG).
+pnr_session = $(PNR_MAKE) WORK_HOME=$(1) NUM_CORES=4 OPENROAD_EXE=$(PNR_EXE) run \
+	RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(3)

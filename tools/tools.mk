@@ -51,12 +51,12 @@ endef
 .PHONY: synth synth-depths equivalence
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(SYNTH_INPUTS) $(SYNTH_DEPTH_STAMP)
+$(SYNTH_NETLIST): $(call stamps,$(SYNTH_INPUTS) $(SYNTH_DEPTH_STAMP))
 	$(call run_synthesis,$(FIFO_DEPTH))
 
 synth-depths: $(foreach depth,4 5 6 7,$(BUILD)/synth_d$(depth)/$(TOP).v)
 
-$(BUILD)/synth_d%/$(TOP).v: $(SYNTH_INPUTS)
+$(BUILD)/synth_d%/$(TOP).v: $(call stamps,$(SYNTH_INPUTS))
 	$(call run_synthesis,$*)
 
 # EQUIVALENCE
