@@ -16,6 +16,24 @@ FIFO_DEPTH ?= 7
 .PHONY: all sim test model synth place ci signoff clean function early
 all: sim
 
+# CONTENT STAMPS
+# A stamp is rewritten only when the content of its file changes. Stages that
+# depend on stamps are redone for a changed input, not for a newer date, as
+# after a fresh checkout or a rebuild that gave the same result.
+STAMPS = $(BUILD)/stamps
+stamps = $(foreach file,$(1),$(if $(filter /%,$(file)),$(STAMPS)/abs$(file).md5,$(STAMPS)/rel/$(file).md5))
+
+$(STAMPS)/abs%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+$(STAMPS)/rel/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 -include tb/tb.mk
 -include tests/tests.mk
@@ -24,6 +42,8 @@ include tools/tools.mk
 -include tests/xprop.mk
 -include model/model.mk
 -include flow/flow.mk
+-include flow/views.mk
+-include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/*

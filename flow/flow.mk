@@ -33,13 +33,11 @@ $(FLOW_WORK)/inputs: FORCE
 	@echo "$(abspath $(FLOW_NETLIST)) $(abspath $(FLOW_SDC))" | cmp -s - $@ \
 	  || echo "$(abspath $(FLOW_NETLIST)) $(abspath $(FLOW_SDC))" > $@
 
-FORCE:
-
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SOURCES) $(FLOW_WORK)/inputs
+$(FLOW_RESULTS)/3_place.odb: $(call stamps,$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SOURCES) $(FLOW_WORK)/inputs)
 	$(flow_tools)
 	$(call flow_stages,do-1_synth do-floorplan do-place)
 
-$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb
+$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb $(call stamps,flow/check_place.tcl flow/report_place.tcl)
 	$(flow_tools)
 	$(call flow_script,flow/check_place.tcl,3_6_checks)
 	$(call flow_script,flow/report_place.tcl,3_7_report)
@@ -140,14 +138,14 @@ CTS_SOURCES = $(addprefix flow/,route_config.mk pre_cts.tcl post_cts.tcl clock_s
 .PHONY: cts route gds
 cts: $(FLOW_RESULTS)/4_cts.odb
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.def $(CTS_SOURCES) $(FLOW_SHIFT_SDC)
+$(FLOW_RESULTS)/4_cts.odb: $(call stamps,$(FLOW_RESULTS)/3_place.def $(CTS_SOURCES) $(FLOW_SHIFT_SDC))
 	$(flow_tools)
 	$(call flow_stages,do-cts)
 
 # ROUTING
 route: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/pre_global_route.tcl
+$(FLOW_RESULTS)/5_route.odb: $(call stamps,$(FLOW_RESULTS)/4_cts.odb flow/pre_global_route.tcl)
 	$(flow_tools)
 	$(call flow_stages,do-route)
 
@@ -165,7 +163,7 @@ gds: $(FLOW_FINAL)/kaimai_txs.gds $(FLOW_FINAL)/kaimai_txs.def
 # under the name that it reads.
 ECO_SOURCES = $(addprefix flow/,eco_hold.tcl hold_tag.tcl scan_trace.tcl layer_rc.tcl pre_global_route.tcl)
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(ECO_SOURCES)
+$(FLOW_RESULTS)/6_final.odb: $(call stamps,$(FLOW_RESULTS)/5_route.odb $(ECO_SOURCES))
 	$(flow_tools)
 	$(call flow_stages,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc)
 	ECO_CORNER=fast ECO_INPUT=6_1_fill.odb ECO_OUTPUT=6_2_hold_fast.odb \
@@ -178,7 +176,7 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(ECO_SOURCES)
 .PHONY: eco
 eco: $(FLOW_RESULTS)/6_final.odb
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+$(FLOW_RESULTS)/6_final.gds: $(call stamps,$(FLOW_RESULTS)/6_final.odb)
 	$(flow_tools)
 	$(call flow_stages,do-gds)
 
@@ -186,7 +184,7 @@ $(FLOW_FINAL)/kaimai_txs.gds: $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(FLOW_FINAL)/kaimai_txs.def: $(FLOW_RESULTS)/6_final.odb flow/write_final.tcl
+$(FLOW_FINAL)/kaimai_txs.def: $(call stamps,$(FLOW_RESULTS)/6_final.odb flow/write_final.tcl)
 	$(flow_tools)
 	mkdir -p $(@D)
 	FINAL_DEF=$@ $(call flow_script,flow/write_final.tcl,6_9_final_def)
@@ -249,48 +247,3 @@ signoff:
 	$(MAKE) --no-print-directory test || status=1; \
 	$(MAKE) --no-print-directory scan-sim xprop-sim GATE_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	exit $$status
-
-# HAND-OFF VIEWS
-# Abstract, netlist, timing models and parasitics of the final layout, and the
-# constraints of both modes. Each corner is written in a session of its own.
-# They depend on the final database, so while a rebuild of the flow is under
-# way this target would start the same stages a second time: run it after.
-VIEWS         = $(BUILD)/views
-VIEWS_WORK    = $(abspath $(VIEWS))/work
-VIEWS_CORNERS = ss tt ff
-VIEWS_THREADS = 4
-VIEWS_SOURCES = $(FLOW_RESULTS)/6_final.odb flow/views.tcl $(VIEWS_WORK)/kaimai_txs_model.sdc
-
-.PHONY: views
-views: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/kaimai_txs.lef $(VIEWS)/kaimai_txs.v \
-	$(VIEWS_CORNERS:%=$(VIEWS)/kaimai_txs_%.lib) $(VIEWS_CORNERS:%=$(VIEWS)/kaimai_txs_%.spef) \
-	$(VIEWS)/kaimai_txs.sdc $(VIEWS)/kaimai_txs_shift.sdc
-
-# The timing models are written without the driving cells of the inputs, which
-# would otherwise be counted into every arc, the clock ports' included.
-$(VIEWS_WORK)/kaimai_txs_model.sdc: $(FLOW_SDC)
-	mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $< > $@
-	@! grep -n set_driving_cell $@ || { echo "$@: a driving cell is left"; rm $@; exit 1; }
-
-$(VIEWS)/kaimai_txs_ss.lib $(VIEWS)/kaimai_txs_ss.spef $(VIEWS)/kaimai_txs.lef $(VIEWS)/kaimai_txs.v &: \
-		$(VIEWS_SOURCES)
-	$(flow_tools)
-	VIEWS_CORNER=ss VIEWS_DB=$(abspath $<) VIEWS_SDC=$(VIEWS_WORK)/kaimai_txs_model.sdc \
-	  VIEWS_LIB=$(abspath $(VIEWS))/kaimai_txs_ss.lib VIEWS_SPEF=$(abspath $(VIEWS))/kaimai_txs_ss.spef \
-	  VIEWS_LEF=$(abspath $(VIEWS))/kaimai_txs.lef VIEWS_NETLIST=$(abspath $(VIEWS))/kaimai_txs.v \
-	  $(call views_script,views_ss)
-
-$(VIEWS)/kaimai_txs_%.lib $(VIEWS)/kaimai_txs_%.spef: $(VIEWS_SOURCES)
-	$(flow_tools)
-	VIEWS_CORNER=$* VIEWS_DB=$(abspath $<) VIEWS_SDC=$(VIEWS_WORK)/kaimai_txs_model.sdc \
-	  VIEWS_LIB=$(abspath $(VIEWS))/kaimai_txs_$*.lib VIEWS_SPEF=$(abspath $(VIEWS))/kaimai_txs_$*.spef \
-	  $(call views_script,views_$*)
-
-$(VIEWS)/kaimai_txs.sdc: $(FLOW_SDC)
-	mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS)/kaimai_txs_shift.sdc: $(FLOW_SHIFT_SDC)
-	mkdir -p $(@D)
-	cp $< $@
