@@ -36,17 +36,29 @@ if {![check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks]} 
 # to it is timed at all.
 set endpoint_file $::env(REPORTS_DIR)/3_unconstrained.txt
 check_setup -verbose -unconstrained_endpoints > $endpoint_file
+# The listing gives its count on the first line, and every name must be read.
 set channel [open $endpoint_file]
 set untimed {}
+set listed 0
+set count 0
 foreach line [split [read $channel] \n] {
+  regexp {There are (\d+) unconstrained endpoints} $line -> count
   if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  incr listed
   set object [expr {[string first / $name] < 0 ? [get_ports -quiet $name] : [get_pins -quiet $name]}]
+  if {[llength $object] == 0} {
+    lappend failures "constraints: unconstrained endpoint $name is not found in the design"
+    continue
+  }
   set paths [find_timing_paths -to $object -corner slow -group_path_count 1]
   if {[llength $paths] == 0 || [get_property [lindex $paths 0] slack] eq "INF"} {
     lappend untimed $name
   }
 }
 close $channel
+if {$listed != $count} {
+  lappend failures "constraints: $listed of $count unconstrained endpoints read from $endpoint_file"
+}
 if {[llength $untimed] > 0} {
   lappend failures "constraints: [llength $untimed] endpoints are not timed, such as [lindex $untimed 0]"
 }
@@ -56,6 +68,8 @@ if {[catch {check_placement -verbose} violations]} {
   lappend failures "placement: $violations"
 } elseif {[string is integer -strict $violations] && $violations > 0} {
   lappend failures "placement: $violations cells placed illegally"
+} elseif {$violations ne "" && ![string is integer -strict $violations]} {
+  lappend failures "placement: check_placement answered \"$violations\", which reads as no count"
 }
 
 # MACROS

@@ -6,6 +6,7 @@ FLOW_NETLIST ?= $(BUILD)/synth/kaimai_txs.v
 FLOW_SDC     ?= constraints/kaimai_txs.sdc
 FLOW_SHIFT_SDC ?= constraints/kaimai_txs_shift.sdc
 FLOW_THREADS = 8
+VIEWS        = $(BUILD)/views
 
 # The recipes below come from the router's make include. Without it they would
 # expand to nothing and pass, so each one checks for it first.
@@ -191,59 +192,95 @@ $(FLOW_FINAL)/kaimai_txs.def: $(call stamps,$(FLOW_RESULTS)/6_final.odb flow/wri
 
 # OWN CHECKS ON THE ROUTED DESIGN
 # Insertion and skew, the hold-buffer account, the SLVT share and utilization,
-# each at the corners that it is judged at, one corner a session.
+# each at the corners that it is judged at, one corner a session. The account
+# takes one mode a session as well. All of them read sign-off's parasitics of
+# the corner, which the hand-off views copy.
 MEASURE_CORNERS = slow typical fast
+MEASURE_MODES   = func shift shift_free
 MEASURE_LOGS    = $(FLOW_WORK)/logs/asap7/kaimai_txs/base
 MEASURE_VERDICT = ^(Clock check|Hold account|Cell check).*: (PASS|FAIL)
 
-.PHONY: own-checks own-checks-bad
-own-checks: $(FLOW_RESULTS)/6_final.odb
+.PHONY: own-checks own-checks-bad hold-account
+own-checks: $(FLOW_RESULTS)/6_final.odb $(addprefix $(VIEWS)/kaimai_txs_,ss.spef tt.spef ff.spef)
 	$(flow_tools)
 	@status=0; \
 	for corner in $(MEASURE_CORNERS); do \
-	  for check in clocks hold; do \
-	    MEASURE_CORNER=$$corner $(call flow_script,flow/measure_$$check.tcl,7_$${check}_$$corner) \
-	      > /dev/null 2>&1 || status=1; \
-	    cat $(FLOW_REPORTS)/7_$${check}_$$corner.rpt 2>/dev/null; \
-	    grep -h -E "$(MEASURE_VERDICT)" $(MEASURE_LOGS)/7_$${check}_$$corner.log \
-	      || { echo "$$check ($$corner): no verdict"; status=1; }; \
+	  case $$corner in slow) spef=ss;; typical) spef=tt;; fast) spef=ff;; esac; \
+	  MEASURE_CORNER=$$corner MEASURE_SPEF=$(abspath $(VIEWS))/kaimai_txs_$$spef.spef \
+	    $(call flow_script,flow/measure_clocks.tcl,7_clocks_$$corner) > /dev/null 2>&1 || status=1; \
+	  for mode in $(MEASURE_MODES); do \
+	    MEASURE_CORNER=$$corner MEASURE_MODE=$$mode MEASURE_SPEF=$(abspath $(VIEWS))/kaimai_txs_$$spef.spef \
+	      $(call flow_script,flow/measure_hold.tcl,7_hold_$${mode}_$$corner) > /dev/null 2>&1 || status=1; \
+	  done; \
+	  for log in 7_clocks_$$corner $(MEASURE_MODES:%=7_hold_%_$$corner); do \
+	    cat $(FLOW_REPORTS)/$$log.rpt 2>/dev/null; \
+	    grep -h -E "$(MEASURE_VERDICT)" $(MEASURE_LOGS)/$$log.log || { echo "$$log: no verdict"; status=1; }; \
 	  done; \
 	done; \
-	$(call flow_script,flow/measure_cells.tcl,7_cells) > /dev/null 2>&1 || status=1; \
+	MEASURE_SPEF=$(abspath $(VIEWS))/kaimai_txs_ss.spef \
+	  $(call flow_script,flow/measure_cells.tcl,7_cells) > /dev/null 2>&1 || status=1; \
 	cat $(FLOW_REPORTS)/7_cells.rpt 2>/dev/null; \
 	grep -h -E "$(MEASURE_VERDICT)" $(MEASURE_LOGS)/7_cells.log || { echo "cells: no verdict"; status=1; }; \
 	exit $$status
 
-# Each bad case tightens one limit of one check, which must then fail.
-MEASURE_BAD_CASES = $(wildcard tests/cases/measure_bad_*.tcl)
+# Each bad case tightens one limit of one check or breaks the loaded design,
+# and the check must then fail for it: with a failure that the same check on
+# the intact database does not give.
+MEASURE_BAD_CASES  = $(wildcard tests/cases/measure_bad_*.tcl)
+MEASURE_BAD_CHECKS = $(sort $(foreach case,$(MEASURE_BAD_CASES),$(word 3,$(subst _, ,$(notdir $(case))))))
 
-own-checks-bad: $(FLOW_RESULTS)/6_final.odb
+own-checks-bad: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/kaimai_txs_ss.spef
 	$(flow_tools)
 	@test -n "$(MEASURE_BAD_CASES)" || { echo "no bad measurement cases"; exit 1; }
+	@for check in $(MEASURE_BAD_CHECKS); do \
+	  MEASURE_REPORT=7_9_intact_$$check MEASURE_SPEF=$(abspath $(VIEWS))/kaimai_txs_ss.spef \
+	    $(call flow_script,flow/measure_$$check.tcl,7_9_intact_$$check) >/dev/null 2>&1; \
+	  grep -q -E "$(MEASURE_VERDICT)" $(MEASURE_LOGS)/7_9_intact_$$check.log \
+	    || { echo "FAIL $$check: the check on the intact database did not run to a verdict"; exit 1; }; \
+	done
 	@for case in $(MEASURE_BAD_CASES); do \
 	  name=$$(basename $$case .tcl); \
 	  check=$$(echo $$name | cut -d_ -f3); \
-	  if MEASURE_CASE=$(abspath .)/$$case \
+	  if MEASURE_CASE=$(abspath .)/$$case MEASURE_SPEF=$(abspath $(VIEWS))/kaimai_txs_ss.spef \
 	       $(call flow_script,flow/measure_$$check.tcl,7_9_$$name) >/dev/null 2>&1; then \
 	    echo "FAIL $$name: the check passed a bad input"; exit 1; \
 	  fi; \
-	  grep -h -E "$(MEASURE_VERDICT)" $(MEASURE_LOGS)/7_9_$$name.log | grep -q FAIL \
-	    || { echo "FAIL $$name: the check did not run to a verdict"; exit 1; }; \
-	  echo "PASS $$name: rejected"; \
+	  failure=$$(grep -h -E "$(MEASURE_VERDICT)" $(MEASURE_LOGS)/7_9_$$name.log | grep FAIL \
+	    | grep -v -x -F -f $(MEASURE_LOGS)/7_9_intact_$$check.log | head -1); \
+	  test -n "$$failure" || { echo "FAIL $$name: no failure beyond those of the intact database"; exit 1; }; \
+	  echo "PASS $$name: rejected: $$failure" | cut -c1-200; \
 	done
 
+# HOLD-BUFFER ACCOUNT
+# Written from the reports of own-checks. The run named here must be the one
+# whose sign-off read the final DEF of this database.
+HOLD_ACCOUNT_RUN ?= 2026-12-23-signoff8
+
+hold-account:
+	tclsh flow/hold_account.tcl $(HOLD_ACCOUNT_RUN) $(FLOW_REPORTS) $(FLOW_FINAL)/kaimai_txs.def \
+	  $(SIGNOFF_OUT)/layout/final.def doc/hold_account.rst
+
 # SIGN-OFF
-# Every level is rebuilt from an empty build folder to GDS, then judged by the
-# sign-off command and by the own checks. Both run to the end, so one run shows
-# every miss.
+# Every level is rebuilt from an empty build folder to GDS and the hand-off
+# views, then judged by the sign-off command, by the own checks and by the
+# hand-off checks, each with its bad inputs. All of them run to the end, so one
+# run shows every miss. SIGNOFF_RUN names the run in the hold-buffer account.
 SIGNOFF_OUT = $(BUILD)/signoff/kaimai_txs
+SIGNOFF_RUN ?= unnamed
+SIGNOFF_ARGS ?= --record
+SIGNOFF_CHECKS = own-checks check-models check-handoff-sdc check-abstract
+SIGNOFF_BAD_CHECKS = own-checks-bad check-models-bad handoff-sdc-bad check-handoff-sdc-bad check-abstract-bad
 
 signoff:
-	rm -rf $(BUILD)/synth $(FLOW_WORK)
+	rm -rf $(BUILD)/synth $(FLOW_WORK) $(VIEWS) $(VIEWS_PARASITICS) $(STAMPS)
 	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory views
 	@status=0; \
-	signoff run signoff/kaimai_txs.toml -j $(FLOW_THREADS) --record --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/kaimai_txs.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(SIGNOFF_CHECKS) $(SIGNOFF_BAD_CHECKS); do \
+	  echo "=== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	$(MAKE) --no-print-directory hold-account HOLD_ACCOUNT_RUN=$(SIGNOFF_RUN) || status=1; \
 	$(MAKE) --no-print-directory test || status=1; \
 	$(MAKE) --no-print-directory scan-sim xprop-sim GATE_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	exit $$status

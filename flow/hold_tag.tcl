@@ -11,7 +11,7 @@ source [file join [file dirname [info script]] scan_trace.tcl]
 proc hold_tag_mark {} {
   set ::hold_tag_before [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set ::hold_tag_before [$inst getName] 1
+    dict set ::hold_tag_before [$inst getName] [[$inst getMaster] getName]
   }
 }
 
@@ -23,6 +23,30 @@ proc hold_tag_new {} {
     }
   }
   return $found
+}
+
+# Cells that were there before and that the pass sized to a hold cell.
+proc hold_tag_resized {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::hold_tag_before $name]} continue
+    set master [[$inst getMaster] getName]
+    if {[string match HB* $master] && $master ne [dict get $::hold_tag_before $name]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Resized cells keep their names, since some of them are the port buffers.
+proc hold_tag_sized {insts mode} {
+  foreach inst $insts {
+    if {[odb::dbStringProperty_find $inst hold_cause] ne "NULL"} continue
+    odb::dbStringProperty_create $inst hold_cause [hold_tag_cause $inst]
+    odb::dbStringProperty_create $inst hold_mode $mode
+    odb::dbStringProperty_create $inst hold_stage resized
+  }
 }
 
 proc hold_tag_is_buffer {inst} {

@@ -25,7 +25,7 @@ set utilization_pct [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
 set lines [list [format "SLVT cells: %d of %d logic cells, %.1f%% against %.1f%%" $slvt $cells $slvt_pct $slvt_limit_pct] \
   [format "core utilization: %.1f%% (cells, taps and macros over the core) against %.1f%%" \
     $utilization_pct $utilization_limit_pct]]
-set report [open $::env(REPORTS_DIR)/7_cells.rpt w]
+set report [open [report_file 7_cells] w]
 foreach line $lines {
   puts $line
   puts $report $line

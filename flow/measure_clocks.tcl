@@ -6,9 +6,19 @@ set skew_limit 80.0
 source [file join [file dirname [info script]] measure_views.tcl]
 source [file join [file dirname [info script]] clock_sinks.tcl]
 
-set arrivals [clock_sink_arrivals [clock_sink_pins]]
+set sinks [clock_sink_pins]
+set arrivals [clock_sink_arrivals $sinks unclocked]
 set failures {}
-set report [open $::env(REPORTS_DIR)/7_clocks_$corner.rpt w]
+foreach name $unclocked {
+  lappend failures "$name has no clock arrival"
+}
+foreach sink $sinks {
+  lassign $sink name tree
+  if {$tree ni {core_clk tx_clk pclk} && $name ni $unclocked} {
+    lappend failures "$name is clocked from no clock port"
+  }
+}
+set report [open [report_file 7_clocks_$corner] w]
 set header [format "%-10s %6s %10s %10s %10s %8s" clock sinks earliest mean insertion skew]
 puts $header
 puts $report "Clock arrival at the $corner corner, late edge with derates, extracted parasitics (ps)"

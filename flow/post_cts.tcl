@@ -186,7 +186,23 @@ file delete $::env(REPORTS_DIR)/4_clock_trees.rpt
 report_trees "Slow corner, placement parasitics, before timing repair"
 
 # SETUP
-repair_timing_helper -setup
+# The setup repair also mends hold within its margin. Its hold buffers are
+# the new cells that it names hold<N>, and they join the account.
+proc setup_repair_tagged {report} {
+  hold_tag_mark
+  repair_timing_helper -setup
+  set added {}
+  foreach inst [hold_tag_new] {
+    if {[regexp {^hold[0-9]} [$inst getName]]} { lappend added $inst }
+  }
+  hold_tag_record $added $report
+  foreach inst $added {
+    odb::dbStringProperty_create $inst hold_mode func
+    odb::dbStringProperty_create $inst hold_stage setup_repair
+  }
+  hold_tag_sized [hold_tag_resized] func
+}
+setup_repair_tagged $::env(REPORTS_DIR)/4_hold_setup_first.rpt
 
 # HOLD CELLS
 # The platform bars every xp cell, the hold buffers HB1xp67 to HB4xp67 among
@@ -204,6 +220,7 @@ hold_tag_record [hold_tag_new] $::env(REPORTS_DIR)/4_hold_func.rpt
 foreach inst [hold_tag_new] {
   odb::dbStringProperty_create $inst hold_mode func
 }
+hold_tag_sized [hold_tag_resized] func
 
 # HOLD, SHIFT MODE
 # The scan enable is left free, because the timer passes no clock through a
@@ -227,12 +244,13 @@ foreach inst [hold_tag_new] {
   odb::dbStringProperty_create $inst hold_mode shift
   set_dont_touch [get_cells [$inst getName]]
 }
+hold_tag_sized [hold_tag_resized] shift
 
 # BACK TO THE FUNCTIONAL MODE
 set_dont_use $hold_cells
 source $::env(FUNC_SDC)
 estimate_parasitics -placement
-repair_timing_helper -setup
+setup_repair_tagged $::env(REPORTS_DIR)/4_hold_setup_last.rpt
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -21,7 +21,10 @@ foreach clock_object [all_clocks] {
 foreach clock [lsort $clocks] {
   set period [get_property [get_clocks $clock] period]
   set worst [find_timing_paths -path_group $clock -group_path_count 1 -corner slow]
-  if {[llength $worst] == 0} continue
+  if {[llength $worst] == 0} {
+    puts $report [format "%-10s %10.1f %10s" $clock $period "no path"]
+    continue
+  }
   set failing [find_timing_paths -path_group $clock -corner slow -slack_max 0 \
     -group_path_count 1000000 -endpoint_path_count 1]
   set tns 0.0
