@@ -117,3 +117,15 @@ reason = "request fields held on pclk while the request is high, taken on core_c
 scheme = "qualified"
 from = ["u_apb_regs.core_rdata", "u_apb_regs.core_error"]
 reason = "read data and error held on core_clk while the acknowledge is high, taken on pclk after the synchronized acknowledge"
+
+# HAND-OFF VIEWS
+# The committed abstract and timing models equal those that make views builds
+# from the final database.
+
+[[rebuilt]]
+committed = "views/kaimai_txs.lef"
+built = "build/views/kaimai_txs.lef"
+
+[[rebuilt]]
+committed = "views/kaimai_txs_*.lib"
+built = "build/views/kaimai_txs_*.lib"
