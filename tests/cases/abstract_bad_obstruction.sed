@@ -1,0 +1,2 @@
+# M6 is no longer blocked.
+/^  OBS$/,/^  END$/{/LAYER M6 ;/{N;d}}

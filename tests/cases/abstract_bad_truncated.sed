@@ -1,0 +1,2 @@
+# The file ends in the middle of the pins.
+3000,$d

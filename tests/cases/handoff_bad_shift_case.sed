@@ -1,0 +1,2 @@
+# The shift mode no longer holds the scan enable.
+/^set_case_analysis/d
