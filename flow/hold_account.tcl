@@ -85,7 +85,13 @@ set parasitics {}
 foreach {corner spef} $corners {
   lappend parasitics [file tail [dict get $figures(func,$corner) parasitics]]
 }
-set source [expr {[string match */signoff/* [dict get $first parasitics]] ? "sign-off's" : "the router's"}]
+# The hand-off views hold copies of sign-off's parasitics.
+set first_spef [dict get $first parasitics]
+if {[string match */signoff/* $first_spef] || [string match */views/kaimai_txs_*.spef $first_spef]} {
+  set source "sign-off's"
+} else {
+  set source "the router's"
+}
 lappend text [join [list \
   "The hold repair of \`\`kaimai_txs\`\` runs after the clock tree, once in the functional mode and" \
   "once in the shift mode, and the ECO on the routed database adds a few buffers at the fast and" \

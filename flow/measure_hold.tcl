@@ -199,7 +199,18 @@ if {$share > $budget_pct} {
 }
 
 # Figures for the account document.
-if {[catch {exec git -C [file dirname [info script]] describe --always --dirty} commit]} {
+# The sign-off record and this account are written by the same run, so
+# changes to them alone do not mark the commit as modified.
+if {[catch {exec git -C [file dirname [info script]] rev-parse --short HEAD} commit]} {
+  set commit ""
+} elseif {![catch {exec git -C [file dirname [info script]]/.. status --porcelain --untracked-files=no} changes]} {
+  foreach line [split $changes \n] {
+    if {$line ne "" && [lindex $line end] ni {runs/signoff.csv doc/hold_account.rst}} {
+      set commit "$commit-dirty"
+      break
+    }
+  }
+} else {
   set commit ""
 }
 set figures [dict create mode $mode corner $corner stage $stage parasitics $parasitics \
