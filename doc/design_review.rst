@@ -6,8 +6,10 @@ The plan of Kaimai-TXS was reviewed twice against the requirements before any
 design work, by working concrete cases through it. The first review covered
 budgets, clocking, power, the floorplan and the pipeline (rows 1 to 14). The
 second looked again at the replay protocol and the resets (rows 15 to 19).
-Each row gives the failing case, the fix now in the specification, and the
-test or run that covers it. A cover marked *planned* is not built yet.
+Rows 20 to 30 are findings on the first signed-off layout and its hand-off
+views. Each row gives the failing case, the fix now in the design, the flow or
+the documents, and the test or run that covers it. A cover marked *planned* is
+not built yet.
 
 Testbench runs are the ``+test=`` runs of ``tb/kaimai_txs_tb.sv`` (``make
 sim``). Unit tests are the runs in ``tests/`` (``make test``), each with a
@@ -269,3 +271,188 @@ Second review
        changed. ``resets`` run (core reset in mid-traffic, then the start-up
        order). ``reset_min`` run (resets from a random state with noise on
        all inputs).
+
+Sign-off and hand-off
+=====================
+
+These rows come from reading the reports, records and scripts of the first
+signed-off layout (run 2026-12-23-signoff8) and its hand-off views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 30
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 20
+     - The locked limits did not hold the outline, so a later run could grow
+       the die without any check failing, while the top had already planned
+       18 instances of it.
+     - moderate
+     - The locked limits hold the outline at RTL freeze as a goal,
+       ``die_area_um2`` at most 17,907.6 (die 166.644 x 107.46 um), and the
+       floorplan script keeps that outline.
+     - Sign-off ``lock`` (the project's copy equals the locked one) and
+       ``goals`` (17,907.6 um2 measured) in run 2026-12-23-signoff9, and ``lock`` in every
+       CI run.
+   * - 21
+     - The hold-buffer account booked each buffer by the tag that the repair
+       pass gave it, so the 5,091 functional-pass buffers on scan links were
+       counted as same-domain functional hold. It skipped every cell without
+       a tag, and 99 hold cells have none: 80 buffers that the first setup
+       repair after the tree inserted while it mended hold, and 19 port
+       buffers that hold repair sized up to HB cells. The account read
+       6.34% where 6.49% are placed.
+     - moderate
+     - The account follows each hold cell to the pins that it protects and
+       books it as a scan link (within or across trees), a macro pin or a
+       functional pin, whichever pass inserted it, for each mode and corner
+       on sign-off's parasitics. Every HB cell and every cell with a hold
+       tag or hold name is in it, and a hold cell without ``hold_cause``
+       fails the check with its name. The flow now tags the hold buffers of
+       the setup repairs after the tree and the cells that hold repair sizes
+       up to hold cells.
+     - Own hold account (``flow/measure_hold.tcl``, ``make own-checks``,
+       ``doc/hold_account.rst`` from ``make hold-account``) in run
+       2026-12-23-signoff9: 5,874 cells, 6.44% of standard-cell area, none
+       untagged, in func and shift at SS, TT and FF. On the signoff8
+       database it read 5,925 cells and 6.49%, and failed on 99 untagged
+       cells. ``make own-checks-bad`` shows it rejecting a hold
+       cell stripped of its tag, a hold buffer cut from its driver and a
+       budget under the placed area.
+   * - 22
+     - The own checks dropped what they could not read. A register cut off
+       from its tree, or an unclocked macro clock pin, had no clock arrival
+       and was left out of the skew, so the clock check passed with a
+       smaller skew. A hold buffer with no readable slack counted as not
+       needed. The placement checks skipped unconstrained endpoints whose
+       names did not parse or match, and took any answer of the placement
+       check that was not a number as a pass.
+     - moderate
+     - Every sink, buffer or figure that a check cannot read fails it with
+       its name. Sinks without a net stay in the list, macro clock pins are
+       taken from the Liberty views, and the clock-tree stage stops on a
+       sink without an arrival (every sink has one there on the tree
+       stage's database, so the layout is unchanged). Bad cases now write
+       their own reports and must fail for their own reason, not for one
+       that the intact database already gives.
+     - ``make own-checks-bad``: a register with its clock pin cut, a replay
+       macro with its clock pin cut and a hold buffer cut from its driver
+       each fail by name. ``make place-checks``, ``place-checks-bad`` and
+       ``check-floorplan-bad`` pass as before.
+   * - 23
+     - The functional hold pass put 5,748 buffers into a design of 20,654
+       synthesized cells. 5,153 hold cells sit on scan links, because the
+       chains are stitched before the tree exists and 7,950 of the 9,898
+       links join flops on different leaf nets, where the clock derates
+       are only partly given back. 3,946 of those endpoints met hold before
+       repair and were buffered for the repair's 8 ps margin, and each got a
+       whole HB1xp67 (15 ps at FF). 4,439 cells (261.10 um2) are needed in
+       no mode at no corner.
+     - minor
+     - No design change for the release. After the release, an area-recovery
+       job would first restitch each chain after the tree so that it visits
+       one leaf's flops together, then measure the margin again. Ordering by
+       clock arrival and spreading the links would gain little (0.9 ps of
+       tree skew and 1.2 um of link at the median).
+     - Run 2026-12-23-holdcount (``flow/hold_count.tcl`` on the signoff8
+       database with the hold buffers taken out, fast corner, placement
+       parasitics), with samples of each endpoint class.
+   * - 24
+     - The README gave the insertion of core_clk and tx_clk at SS only, and
+       the skew of core_clk and shift_clk only, so a worse figure at another
+       corner or on another clock would not have shown.
+     - minor
+     - Each clock figure of the README is the worst over SS, TT and FF,
+       with its corner named, for the insertion of core_clk and tx_clk and
+       the skew of core_clk, tx_clk, pclk and shift_clk, from a clean
+       ``make signoff``.
+     - Run 2026-12-23-signoff9 (``make signoff`` from a clean checkout with an empty
+       build folder): SIGNOFF PASS, own checks at SS, TT and FF.
+   * - 25
+     - The hand-off SDC of both modes were copies of the project's
+       constraints, which source the sign-off helper by its install path for
+       the mean clock arrival (``at_mean_arrival``). A top that reads them
+       stops at the first budget, and one that leaves the helper out times
+       the fabric, return, APB and scan ports against no reference.
+     - serious
+     - ``make views`` writes the hand-off SDC from the project's
+       constraints and the final database. Each budget that counts from the
+       mean arrival names a register clock pin that stays within 1 ps of the
+       mean at SS, TT and FF on sign-off's parasitics, and the means are
+       given in comments. The build stops unless the timer's ``write_sdc``
+       of the hand-off file equals that of the project's, but for those
+       pins.
+     - ``make check-handoff-sdc`` reads each file at SS, TT and FF with only
+       the hand-off netlist, SPEF and libraries, and fails on an unknown
+       command, any message of the timer while reading, a selection that
+       matches nothing, a loaded file, an untimed endpoint (``check_setup
+       -unconstrained_endpoints``) and a port without a timed path. All six
+       sessions pass. ``make check-handoff-sdc-bad`` (seven bad copies) and
+       ``make handoff-sdc-bad`` (two bad inputs of the build) must fail.
+   * - 26
+     - The hand-off had one timing model per corner, written from the
+       functional constraints only, on the router's extraction. The top had
+       no model of the shift mode for its own scan chains, and the router's
+       extraction, with about 10% more net capacitance than sign-off's,
+       moved port slack by -38 to +13 ps against sign-off's and flattered
+       hold by up to 13 ps on a port.
+     - serious
+     - One model per mode and corner (``kaimai_txs_func_ss.lib`` to
+       ``kaimai_txs_shift_ff.lib``), each in a session of its own, on
+       sign-off's parasitics of the final layout. In the shift model each
+       clock pin has its own clock, so that every arc and each insertion
+       belongs to the pin whose tree clocks its register.
+     - ``make check-models``: each model in a wrapper with the block's port
+       budgets against the flat routed block, every port's setup and hold
+       slack and each clock pin's insertion, within 1 ps plus the lumped-pin
+       share on inputs (largest difference 6.51 ps, at SS, in run 2026-12-23-signoff9). ``make
+       check-models-bad`` (an arc cut out of the func SS model).
+   * - 27
+     - The abstract was written by the router and never held to the layout,
+       so a pin that moved or went missing, a supply pin off M9 or a routed
+       layer left open would reach the top unseen.
+     - moderate
+     - None to the abstract. It was found to match the final DEF and GDS:
+       166.644 x 107.46 um, 698 signal pins by name, layer, edge and
+       position, ``VDD`` and ``VSS`` as 15 M9 straps each, and every wire
+       and GDS shape on M1 to M9 under its obstructions.
+     - ``make check-abstract`` reads the LEF with the technology LEF alone in
+       a router session, against the final DEF, and what that reader took
+       against the final GDS with KLayout. ``make check-abstract-bad`` (a
+       pin moved, a pin removed, the M6 obstruction removed, a cut-off file)
+       must fail in both parts.
+   * - 28
+     - The hand-off views were build products only. Nothing held the files
+       that a top would take to the layout that sign-off judged, and a
+       rebuild could change them unseen.
+     - moderate
+     - The abstract and the six timing models are committed under
+       ``views/`` as generated files (``make views``, ``make
+       views-commit``), and ``make signoff`` builds the views before the
+       sign-off run. The GDS, SPEF, netlist and SDC stay build products.
+     - Sign-off ``rebuilt`` (``[[rebuilt]]`` entries for the LEF and the
+       models) in runs 2026-12-23-signoff9 and 2026-12-23-release1.
+   * - 29
+     - The integration notes did not say what of the hand-off was checked,
+       gave no power or hold-buffer figures, and described the SDC copies
+       that source the sign-off helper.
+     - minor
+     - *Kaimai-TXS integration notes* cover orientation, supplies and the
+       top grid, the drop share and power, clocks, resets, the receive
+       layer's rules, scan, the hold-buffer account, the macros and the
+       hand-off files with their checks, each figure with its run.
+     - No test reads the notes. Their figures come from runs 2026-12-23-signoff9 and
+       2026-12-23-release1 and the hand-off checks of those runs.
+   * - 30
+     - No run had judged the block against the release bars, with nothing
+       open and the faults planted that only a release plants.
+     - moderate
+     - Release 1.0 (*Kaimai-TXS release 1.0*) from a clean checkout:
+       ``make signoff`` and then ``signoff run --release`` on the same
+       build.
+     - Runs 2026-12-23-signoff9 and 2026-12-23-release1, both SIGNOFF PASS, with the own and
+       hand-off checks passing.

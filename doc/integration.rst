@@ -58,8 +58,9 @@ pclk             APB, north edge                         none beyond the 5 ns bu
 
 The fabric and return budgets count from the mean core_clk arrival at the
 block's port registers, because the top balances core_clk from the spine.
-The Liberty model carries the block's insertion delay so that the top can
-account for it. The sublink outputs count from the ``tx_clk`` pin, because the
+The Liberty models carry the block's insertion delay of each clock pin so that
+the top can account for it (283.8 ps at most at SS for core_clk, 260.7 ps for
+tx_clk, run 2026-12-23-signoff9). The sublink outputs count from the ``tx_clk`` pin, because the
 PHY captures them on its PLL clock, which the block's tree does not
 delay. Inside the block tx_clk and pclk are padded at their roots to about the
 insertion of core_clk, which the scan shift mode needs (see Scan).
@@ -74,13 +75,18 @@ Resets
 Each reset pin is active low and may be asserted and released asynchronously.
 It must stay low for at least the length below with all clocks running.
 
-============== ======= ==========================================
-pin            minimum effect
-============== ======= ==========================================
-``core_rst_n`` 40 ns   link reset (tie to the receive layer's reset)
-``tx_rst_n``   20 ns   sublinks only, lost flits are replayed
-``presetn``    40 ns   APB slave only, configuration kept
-============== ======= ==========================================
+============== ======= ==================================================
+pin            minimum what it clears
+============== ======= ==================================================
+``core_rst_n`` 40 ns   the link: VC queues, credit counters, replay
+                       window, sequence counter, every core-domain
+                       register (``CTRL.LINK_EN`` is 0 after it) and the
+                       egress FIFOs; tie it to the receive layer's reset
+``tx_rst_n``   20 ns   the FIFO read halves and the gearboxes, with every
+                       ``slN_valid`` low; cut flits are replayed
+``presetn``    40 ns   the APB slave and both sides of the configuration
+                       handshake; the configuration is kept
+============== ======= ==================================================
 
 After a core reset, software brings the link up as follows:
 
@@ -93,65 +99,99 @@ After a core reset, software brings the link up as follows:
 Power
 =====
 
-The block's supply pins are M9 straps that run across the whole block, and
-the top's grid lands on them. Signals inside the block route on M1 to M7, and
-M8 and M9 carry only the block's grid.
+The block's supply pins ``VDD`` and ``VSS`` are 15 M9 straps each, 1.6 um
+wide, running the full height of the block. The top's grid lands on them from
+above (M9 pins, so the top's straps or bumps connect by vias from its own
+layers over the block). Signals inside the block route on M1 to M7, and M8
+and M9 carry only the block's grid.
 
 The static IR-drop limit of 2% per rail covers the sum of the top's drop and
 the block's, so it is split between the levels:
 
-============== ======= ===================
-level          share   at 0.7 V
-============== ======= ===================
-block          0.5%    3.5 mV
-GPU top grid   1.5%    10.5 mV
-============== ======= ===================
+============== ======= =================== ==========================
+level          share   at 0.7 V            measured
+============== ======= =================== ==========================
+block          0.5%    3.5 mV              0.445% (3.12 mV), VDD
+GPU top grid   1.5%    10.5 mV             the top's to hold
+============== ======= =================== ==========================
 
-The block's share is met at the workload's power with 2.0 mW for each
-256x128 macro and 1.2 mW for each 128x64 macro. The top must hold its
-drop to the M9 straps of each instance within 1.5%.
+The block's figure is sign-off's static drop in run 2026-12-23-signoff9, fed
+over all 45 pin shapes of each rail on M9, at the workload's power of
+41.3 mW at TT. Of that, 32.5 mW is the macros' stated power (2.0 mW for each
+256x128 macro and 1.2 mW for each 128x64 macro), so power and drop are
+estimates there. The top must hold its drop to the M9 straps of each instance
+within 1.5%.
 
 Scan
 ====
 
 * 16 chains of 619 or 620 flops at depth 7, with ``scan_in[15:0]`` and
   ``scan_out[15:0]`` on the south edge. The chains are stitched in the
-  netlist after placement.
+  netlist after placement, and the scan shift run on the routed netlist
+  shifts 652 bits through each (run 2026-12-23-signoff9).
 * In shift mode the test controller drives one 100 MHz clock (shift_clk) onto
   ``core_clk``, ``tx_clk`` and ``pclk`` together, and holds ``scan_en`` at 1.
   The pins must be driven from one source with matched delay, because the
-  block's skew limit of 80 ps applies to shift_clk over all three trees.
+  block's skew limit of 80 ps applies to shift_clk over all three trees
+  (32.9 ps at SS in run 2026-12-23-signoff9).
 * ``scan_en`` opens every clock gate and selects the scan path. It must be 0
   in functional mode.
-* Chains are ordered by clock tree and pass a lockup latch where they cross
-  from one tree to another.
+* Chains are ordered by clock tree and pass a lockup latch (``DLLx1``,
+  ``scan_lockup_*``) where they cross from one tree to another. No chain ends
+  on a synchronizer stage.
+* The shift models and ``kaimai_txs_shift.sdc`` carry the ``scan_in`` setup
+  and hold checks and the ``scan_out`` clock-to-output arcs for the top's
+  own chains.
 
-Hand-off views
+Hold buffers
+============
+
+The routed block holds 5,874 hold cells, 358.7 um2 or 6.44% of its 5,570.2
+um2 of standard-cell area, against a budget of 8% (``doc/hold_account.rst``,
+run 2026-12-23-signoff9, on sign-off's parasitics at SS, TT and FF in both
+modes). By the endpoint that each protects, 5,115 sit on scan links within a
+tree, 485 at macro inputs and 274 at functional pins, nearly all of them the
+fabric port registers, whose minimum input delay of 0 ps brings no delay of its
+own. At FF, the corner that binds, 1,463 of them are needed in shift and
+1,446 in func. The top must keep the port budgets' minimum delays, because the
+port hold buffers were sized for them.
+
+Macros
+======
+
+The two macro kinds (``fakeram_256x128`` and ``fakeregfile_128x64``) have no
+layout in the kit, so both are empty cells in the GDS, and their layouts must
+be merged at the top. They have only a typical timing view, so timing through
+them carries a 10% derate and is an estimate at SS and FF. No port path of the
+block reaches a macro, so the port timing of the models rests on no macro
+view. The clock pins' minimum period and pulse width in the models come from
+paths inside the block, some of them through the macros, and are estimates.
+
+Hand-off files
 ==============
 
-The views are written from the final routed database by ``make views``, after
-``make gds``. It takes about 20 seconds, and its logs are kept in
-``build/views/work``. The GDS is the one that sign-off reads.
+``make views`` writes the hand-off files from the final routed database, after
+``make gds``. It takes about three minutes, most of it in the sign-off run
+that extracts the parasitics, and its logs are kept in ``build/views/work``.
+The abstract and the timing models are committed under ``views/`` (``make
+views-commit``), and sign-off's ``rebuilt`` check holds them to the files that
+the release build made.
 
-=================== =================================== ================================================
-view                file                                content and how it is made
-=================== =================================== ================================================
-GDS                 ``build/flow/final/kaimai_txs.gds`` the merged layout of ``kaimai_txs``, written by
-                                                        ``make gds``
-LEF                 ``build/views/kaimai_txs.lef``      the abstract: a 166.644 um by 107.46 um outline,
-                                                        698 signal pins on M4 and M5 at the edges, and
-                                                        ``VDD`` and ``VSS`` as the M9 straps
-Liberty             ``build/views/kaimai_txs_ss.lib``,  one timing model of the cell ``kaimai_txs`` for
-                    ``_tt.lib``, ``_ff.lib``            each corner, with the insertion delay of each
-                                                        clock, in ps and fF
-netlist             ``build/views/kaimai_txs.v``        the final Verilog netlist with the scan chains
-                                                        stitched, without supply pins and without fill,
-                                                        tap and decap cells
-SPEF                ``build/views/kaimai_txs_ss.spef``, parasitics extracted from the final layout, one
-                    ``_tt.spef``, ``_ff.spef``          file for each corner
-SDC                 ``build/views/kaimai_txs.sdc``,     copies of the constraints of the ``func`` and
-                    ``kaimai_txs_shift.sdc``            ``shift`` modes
-=================== =================================== ================================================
+=======  ===================================  ====================================  ==============
+view     file                                 content                               make target
+=======  ===================================  ====================================  ==============
+GDS      ``build/flow/final/kaimai_txs.gds``  the merged layout of ``kaimai_txs``   ``make gds``
+LEF      ``views/kaimai_txs.lef``             the abstract                          ``make views``
+Liberty  ``views/kaimai_txs_func_ss.lib``     one timing model of the cell          ``make views``
+         to ``kaimai_txs_shift_ff.lib``       ``kaimai_txs`` per mode and corner
+netlist  ``build/views/kaimai_txs.v``         the final netlist with the chains     ``make views``
+                                              stitched, without supply pins, fill,
+                                              taps and decaps
+SPEF     ``build/views/kaimai_txs_ss.spef``,  sign-off's extraction of the final    ``make views``
+         ``_tt.spef``, ``_ff.spef``           layout, one file a corner
+SDC      ``build/views/kaimai_txs.sdc``,      stand-alone constraints of the        ``make views``
+         ``kaimai_txs_shift.sdc``             ``func`` and ``shift`` modes
+=======  ===================================  ====================================  ==============
 
 The corners are those of the cell library:
 
@@ -163,33 +203,150 @@ TT     0.70 V  25 C
 FF     0.77 V  0 C
 ====== ======= ===========
 
-Every layer that the block uses, M1 to M9, is blocked over the whole outline
-in the LEF. The top therefore routes around the block and lands its grid on
-the M9 straps only.
+Abstract
+--------
 
-Each corner is written in a session of its own, which reads only that
-corner's libraries, extracts the layout and times it with the parasitics just
-written. With several corners in one session the fast model would get the
-slow corner's clock-to-output delays, which hides hold misses at the top. The
-models are timed with a copy of ``constraints/kaimai_txs.sdc`` from which the
-build filters the ``set_driving_cell`` lines, because the model writer would
-otherwise add the input driver to every arc, the clock ports' included. The
-build stops if a driving cell is left in that copy. Path exceptions given
-with ``-to`` are not carried into the models. In this SDC they bound the paths
-between clocks and the paths to ``scan_out``, and neither changes the delay
-of an arc at the ports.
+The abstract has a 166.644 um by 107.46 um outline and 698 signal pins: 268 on
+the west edge and 262 on the east edge on M4, 85 on the north edge and 83 on
+the south edge on M5. ``VDD`` and ``VSS`` are the M9 straps. Obstructions
+cover the whole outline on M1 to M9, the pin shapes included, so the top
+routes around the block, reaches each pin from outside the outline and lands
+its grid on the M9 straps only. The cut layers are not blocked.
 
-The kit has one set of extraction rules, so the three SPEF files hold the same
-total capacitance on every net. Only the numbering
-of some internal nodes and the last digits of some couplings differ between
-them, because each corner is extracted anew. They come from the
-router's extraction, which gives about 10% more total net capacitance than
-the extraction that sign-off runs (20% more on the median net).
+``make check-abstract`` reads the LEF with the technology LEF alone in a
+router session and holds it to the final DEF: the outline, every signal pin by
+name, direction, layer, edge and position, the supply pins and straps, and
+every wire of the DEF under the obstructions. A second part reads the GDS with
+KLayout and finds each pin's shape with its label, the M9 straps and every
+shape on M1 to M9 under the obstructions. Both parts pass in run
+2026-12-23-signoff9. ``make check-abstract-bad`` sees both parts fail on a
+pin moved, a pin removed, the M6 obstruction removed and a file cut off.
 
-The SDC copies source the sign-off helper for the mean clock arrival
-(``at_mean_arrival``), so a top that reads them must provide it.
+Timing models
+-------------
 
-The macros have only a typical timing view, so timing figures in the Liberty
-models that rest on macro paths are estimates, with a 10% derate on the macro
-arcs. Neither macro has a layout in the kit, so both are empty cells in the
-GDS, and their layouts must be merged at the top.
+Each model is written in a session of its own, which reads that corner's
+libraries only, the mode's constraints without their ``set_driving_cell``
+lines, and sign-off's parasitics of the same corner. With several corners in
+one session the fast model would get the slow corner's clock-to-output
+delays, which hides hold misses at the top, and the driving cell would be
+counted into every arc, the clock ports' included.
+
+* The shift model is timed with ``scan_en`` held at 1. The model writer gives
+  a clock with several source pins one insertion and relates every arc to the
+  first pin, so for the shift model shift_clk is split into one clock on each
+  of ``core_clk``, ``tx_clk`` and ``pclk`` with the same period. Each arc then
+  belongs to the pin whose tree clocks its register.
+* Delay arcs are written without derates, so the top must derate the model
+  instance as it derates its own cells (5%). The setup and hold checks already
+  hold the block's derates. Insertion is nominal.
+* The router's extraction gives about 10% more net capacitance than
+  sign-off's. Timed on it, the flat block's port slack moved by -38.1 to +4.9
+  ps in setup and -4.6 to +13.3 ps in hold at SS (router minus sign-off, on
+  the signoff8 layout), so it flatters hold on the ports. The models therefore
+  rest on sign-off's extraction.
+
+``make check-models`` times each model in a wrapper netlist that holds one
+instance, with the block's own port budgets, clocks, uncertainty, derates,
+driving cell and load, and compares every port's setup and hold slack and each
+clock pin's earliest and latest insertion with the flat routed block at the
+same mode and corner. The wrapper sets the budgets that count from the mean
+clock arrival against the clock at its port, moved by the flat block's arrival
+at the reference pin. The flat slack is compared without the reconvergence
+credit between the reference pin and the port's register, which no model can
+carry (up to 25.3 ps on ``apb_rdata`` at SS on the signoff8 layout), so a top
+timed through the model reads those ports that much worse than flat sign-off.
+
+The check fails on a port or clock pin that the model lacks, on a slack that
+one side has and the other does not, on a figure that it cannot read, and on a
+difference beyond the tolerance, which is the sum of two parts:
+
+* 1.0 ps on every figure, for interpolation in the model's tables. The largest
+  difference on pins under 1 fF was 0.89 ps.
+* On an input, 0.5 x s x C, where C is the model's pin capacitance and s is
+  the driving cell's (BUFx4_ASAP7_75t_R) delay per fF between 5.76 and 23.04
+  fF, 1.70, 1.06 and 0.73 ps/fF at SS, TT and FF. The model lumps the input's
+  wire into its pin, so its driver sees all of it, where in the flat block the
+  wire's resistance shields part of it. We bound that part at one half; the
+  largest share seen was 0.37.
+
+Results in run 2026-12-23-signoff9 (each row is the largest difference of any
+figure):
+
+=====  ======  =======  ========================  ======================================
+mode   corner  largest  where                     closest to its tolerance
+=====  ======  =======  ========================  ======================================
+func   SS      6.51 ps  ``rx_crd_inc[19]`` setup  ``sl0_data[38]`` setup, 0.70 of 1.00
+func   TT      6.50 ps  ``rx_crd_inc[19]`` setup  ``rx_crd_inc[5]`` setup, 6.08 of 8.83
+func   FF      5.26 ps  ``rx_crd_inc[18]`` setup  ``rx_crd_inc[19]`` setup, 5.17 of 7.23
+shift  SS      6.51 ps  ``rx_crd_inc[19]`` setup  ``scan_out[1]`` setup, 0.85 of 1.00
+shift  TT      6.50 ps  ``rx_crd_inc[19]`` setup  ``scan_in[8]`` setup, 5.88 of 8.16
+shift  FF      5.45 ps  ``scan_in[15]`` setup     ``scan_in[8]`` setup, 4.51 of 5.94
+=====  ======  =======  ========================  ======================================
+
+All six pass. The model is pessimistic for setup and optimistic for hold on
+the inputs with long wires (``rx_*``, ``apb_wdata``, ``scan_in``), by up to
+about 7 ps, which matters against the 3 to 5 ps of port hold at FF. Ports that
+only an exception bounds (the resets, and ``scan_en``, ``scan_in`` and
+``scan_out`` in func) and ``scan_en`` in shift are listed, not compared. ``make
+check-models-bad`` sees the check fail on a model with the setup arc of
+``fab_data[0]`` cut out.
+
+Constraints
+-----------
+
+The hand-off SDC of each mode stands alone: it is read with the block's
+netlist and the kit's libraries and needs no other file. ``make views`` writes
+it from ``constraints/`` and the final database with three changes: the clocks
+are always propagated, the bound on ``scan_out`` loses its guard, and every
+budget that counts from the mean clock arrival at the block's registers names
+one register clock pin as ``-reference_pin``, in place of the sign-off helper
+that the project's constraints source. A top reads one file for all corners,
+so the pin is the one whose arrival stays nearest the mean at SS, TT and FF
+together, and the build stops if it is more than 1 ps off at any corner. The
+build also stops unless the timer's ``write_sdc`` of the hand-off file equals
+that of the project's constraints, but for those pins.
+
+Means in run 2026-12-23-signoff9, on sign-off's extraction, in ps after the
+clock pin's edge:
+
+=========  =====  ==============================================  ======  ======  ======  ==========
+clock      mode   reference pin                                   SS      TT      FF      pin within
+=========  =====  ==============================================  ======  ======  ======  ==========
+core_clk   func   ``u_egress0.g_entry[5].entry_data[239]/CLK``    239.45  178.82  145.24  0.09 ps
+pclk       func   ``u_apb_regs.u_ack_sync.stage1/CLK``            243.09  178.91  141.07  0.02 ps
+shift_clk  shift  ``u_egress1.g_entry[0].entry_data[171]/CLK``    239.77  178.76  144.78  0.06 ps
+=========  =====  ==============================================  ======  ======  ======  ==========
+
+(The pin names carry the suffix ``$_DFF_P_`` in the netlist.) A top that
+sets its own constraints against the clock pins can use the budgets with the
+mean resolved: input delays are the budget plus the mean, output delays the
+budget minus the mean. The sublink outputs keep 512 ps against the ``tx_clk``
+pin with no reference pin. In ``shift`` the functional ports have the same
+2000 ps budget as the chains.
+
+``make check-handoff-sdc`` reads each file at SS, TT and FF in a router
+session with only the hand-off netlist and SPEF and the libraries. It fails on
+an unknown command, any message of the timer while reading (such as a pattern
+that matches no port), a selection that matches nothing, a loaded file, an
+unclocked register or loop (``check_setup``), an endpoint that ``check_setup
+-unconstrained_endpoints`` lists and no timed path reaches, and a port without
+a timed setup or hold path. All six sessions pass in run 2026-12-23-signoff9;
+in ``func`` 640 ports are timed against a clock and 36 are bounded only, in
+``shift`` 675 are timed, and the 19 inputs that the block does not read are
+listed. ``make check-handoff-sdc-bad`` sees seven bad copies fail and ``make
+handoff-sdc-bad`` two bad inputs of the build.
+
+What was checked and what was not
+---------------------------------
+
+* Checked in run 2026-12-23-signoff9: the models against the flat block, the
+  SDC read with the hand-off views, the abstract against the DEF and GDS, the
+  committed views against the rebuilt ones (sign-off ``rebuilt``). The
+  hand-off netlist is written from the same final database whose netlist
+  sign-off's ``equiv``, ``rtl`` and ``gatesim`` judge; the file itself is
+  read only by the SDC check.
+* Not checked: a top built from these files, with flat timing or with the
+  models; the models' minimum period and pulse width; the cut layers of the
+  abstract; the SPEF files beyond their use in the model and SDC checks; a
+  DRC of the merged GDS with real macro layouts, which the kit does not have.

@@ -146,7 +146,8 @@ Spreading the links would need far longer wires to give a few picoseconds, as th
 restitch the repair's margin of 8 ps would be measured again against the ECO's 4 ps on
 extraction.
 
-The 99 untagged cells must get their tags in the flow first, or the account keeps failing.
+The 99 untagged cells must get their tags in the flow first, or the account keeps failing. The
+flow tags them from commit 678f7cf on, and run 2026-12-23-signoff9 has none untagged.
 
 Not checked
 -----------

@@ -30,4 +30,6 @@ run                   stage          WNS (ps)  TNS (ps)  hold (ps)          over
 2026-12-23-eco1       hold ECO       +118.2    0         +3.7               not read  0 / not run    5,573.2
 2026-12-23-signoff8   GDS, sign-off  +118.2    0         +3.7               0         0 / 0          5,573.2
 2026-12-23-holdcount  hold count     not run   not run   +3.6, own timer    not run   not run        5,573.2
+2026-12-23-signoff9   GDS, sign-off  +118.8    0         +3.3               0         0 / 0          5,570.2
+2026-12-23-release1   release        +118.8    0         +3.3               0         0 / 0          5,570.2
 ====================  =============  ========  ========  =================  ========  =============  ==========

@@ -1,0 +1,78 @@
+===========================
+Kaimai-TXS release 1.0
+===========================
+
+Release 1.0 is the first hand-off of ``kaimai_txs``, the transmit scheduler of
+one GPU scale-up link, hardened flat in ASAP7 at 850 MHz. The design, the flow
+and the committed views are those of commit 167870b. Later commits change only
+documents, run records and the wording of the hold-buffer account's generator.
+
+The release was built from a clean checkout with an empty build folder by
+``make signoff`` (run 2026-12-23-signoff9: rebuild to GDS with the hold ECO,
+the hand-off views, the whole sign-off run, the own and hand-off checks with
+their bad inputs, the unit tests and the gate-level runs). On that build
+``signoff run signoff/kaimai_txs.toml --release`` (run 2026-12-23-release1)
+applied the release bars. Both ended in SIGNOFF PASS with an empty
+``signoff/pending``, and the release run found nothing that the ordinary run
+had not.
+
+Closed
+======
+
+* Function: the top-level testbench, coverage (100% of lines, 99.5% of
+  branches) and mutants (30 of 30, 19 of 20 in control logic); gate-level runs
+  of the synthesized and final netlists.
+* Logic: equivalence of the final netlist with the synthesized one and with the
+  RTL, structure and crossings.
+* Layout and decks: placement, macros, grid, routing, DRC, LVS by tracing,
+  power and static drop (0.445% against the block's 0.5% share).
+* Timing: setup +118.8 ps and hold +3.3 ps worst over both modes and SS, TT
+  and FF; clocks, electrical rules, constraints and exceptions.
+* The outline of RTL freeze, held by a goal of the locked limits (17,907.6 um2).
+* The project's own checks at SS, TT and FF: insertion and skew of every clock,
+  the hold-buffer account by endpoint class (6.44% against 8%), the SLVT share
+  and the utilization.
+* The hand-off checks: the timing models against the routed block, the
+  stand-alone constraints read with only the hand-off views, and the abstract
+  against the final DEF and GDS. Each own and hand-off check is seen to fail
+  on its bad inputs in the same run.
+
+Open or listed
+==============
+
+* One mutant survives (the APB slave's capture condition held at 1), with no
+  effect at any port (*Kaimai-TXS verification*).
+* The core is 1.6:1, not the planned 2:1, and the design has 20,654 cells
+  against the estimate of 53,000, at the depth nearest it.
+* The macros have no layout in the kit and only a typical timing view. Their
+  layouts must be merged at the top, and figures through them are estimates.
+* The plan's hand-built core_clk trunk was not built; the tree builder's tree
+  met the insertion and skew limits.
+* The grid has M7 straps beside the planned layers.
+* The locked sublink output budget is 512 ps, where the requirements' text
+  rounds it to 510 ps.
+* 4,439 of the hold cells on the signoff8 layout were needed in no mode at no
+  corner. A restitch of the chains after the tree is the first step of an
+  area-recovery job after the release (run record 2026-12-23-holdcount).
+* The timing models read hold on long-wire inputs up to about 7 ps better
+  than the flat block, and cannot carry the reconvergence credit of the port
+  budgets (up to 25.3 ps). No top has been built from the hand-off files.
+
+Hand-off files
+==============
+
+====================================  ========================================  ==============
+file                                  content                                   make target
+====================================  ========================================  ==============
+``build/flow/final/kaimai_txs.gds``   merged layout, macros as empty cells      ``make gds``
+``views/kaimai_txs.lef``              abstract, committed                       ``make views``
+``views/kaimai_txs_func_ss.lib``      timing models per mode and corner,        ``make views``
+to ``kaimai_txs_shift_ff.lib``        committed
+``build/views/kaimai_txs.v``          final netlist with the scan chains        ``make views``
+``build/views/kaimai_txs_*.spef``     sign-off's extraction, one file a corner  ``make views``
+``build/views/kaimai_txs.sdc``        stand-alone constraints, ``func`` mode    ``make views``
+``build/views/kaimai_txs_shift.sdc``  stand-alone constraints, ``shift`` mode   ``make views``
+====================================  ========================================  ==============
+
+``make views-commit`` copies the abstract and the models into ``views/``.
+How the top uses these files is in *Kaimai-TXS integration notes*.
