@@ -57,6 +57,14 @@ Open or listed
 * The timing models read hold on long-wire inputs up to about 7 ps better
   than the flat block, and cannot carry the reconvergence credit of the port
   budgets (up to 25.3 ps). No top has been built from the hand-off files.
+* The constraint check would pass a selection with ``-quiet`` or an unknown
+  command inside ``catch``, and the abstract check does not judge the cut
+  layers.
+* The shift hold pass inserted 18 buffers in signoff9 against 68 in signoff8,
+  where the only change to the stage was the tagging of the hold cells. The
+  cause was not traced.
+* The flow stages and synthesis are redone when an input's content changes;
+  the targets of the hand-off views and checks still follow the files' dates.
 
 Hand-off files
 ==============
