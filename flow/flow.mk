@@ -134,7 +134,7 @@ place-netlist: $(FLOW_PLACED_NETLIST)
 
 # CLOCK TREE
 CTS_SOURCES = $(addprefix flow/,route_config.mk pre_cts.tcl post_cts.tcl clock_sinks.tcl \
-	hold_tag.tcl scan_trace.tcl)
+	hold_tag.tcl scan_trace.tcl scan_restitch.tcl)
 
 .PHONY: cts route gds
 cts: $(FLOW_RESULTS)/4_cts.odb

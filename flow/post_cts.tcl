@@ -163,6 +163,8 @@ foreach port {tx_clk pclk} {
     $port $count $mean $target]
 }
 
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # Padding moved the mean arrivals, and the port budgets with them.
 source $::env(FUNC_SDC)
 estimate_parasitics -placement

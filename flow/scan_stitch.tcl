@@ -46,75 +46,10 @@ if {$total < $chain_count} {
 }
 
 # CHAIN ENDS
-# With scan_en low, each scan output shows its chain's last flop, which must be
-# known once reset has run. A flop qualifies when its D cone reaches a reset
-# synchronizer's output and holds no macro output and no flop that does not
-# qualify itself. The egress FIFO entries and the gearbox data have no reset
-# and are left out by name, and so are the reset synchronizers themselves.
-proc data_cone {inst} {
-  set pending [list [[$inst findITerm D] getNet]]
-  set seen [dict create]
-  set flops {}
-  for {set index 0} {$index < [llength $pending]} {incr index} {
-    if {$index >= 4000} { return {0 {}} }
-    set net [lindex $pending $index]
-    if {$net eq "NULL"} continue
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} continue
-    set source [$driver getInst]
-    if {[dict exists $seen [$source getId]]} continue
-    dict set seen [$source getId] 1
-    set master [$source getMaster]
-    if {[$master isBlock]} { return {0 {}} }
-    if {[regexp {^(SDFH|DLL)} [$master getName]]} {
-      lappend flops [$source getName]
-      continue
-    }
-    foreach iterm [$source getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend pending [$iterm getNet] }
-    }
-  }
-  return [list 1 [lsort -unique $flops]]
-}
-
-set reset_outputs {*_rst_sync.stage[23]*}
-set qualified [dict create]
-foreach entry $ordered {
-  set name [[lindex $entry 1] getName]
-  if {[string match {u_egress*.g_entry*.entry_data*} $name] || [string match u_gearbox* $name]} continue
-  lassign [data_cone [lindex $entry 1]] complete sources
-  if {!$complete || [lsearch $sources $reset_outputs] < 0} continue
-  dict set qualified $name $sources
-}
-set changed 1
-while {$changed} {
-  set changed 0
-  dict for {name sources} $qualified {
-    foreach flop $sources {
-      if {[string match $reset_outputs $flop] || [dict exists $qualified $flop]} continue
-      dict unset qualified $name
-      set changed 1
-      break
-    }
-  }
-}
-
-# A flop whose cone holds a flop of another tree is a synchronizer's first
-# stage, which no chain may end on.
-set flop_tree [dict create]
-foreach entry $ordered {
-  dict set flop_tree [[lindex $entry 1] getName] [lindex $entry 0]
-}
+set candidates [chain_end_candidates]
 set end_candidates {}
 foreach entry $ordered {
-  lassign $entry tree inst
-  set name [$inst getName]
-  if {![dict exists $qualified $name] || [string match *_rst_sync.* $name] || [first_stage $inst $tree]} continue
-  set crossing 0
-  foreach flop [dict get $qualified $name] {
-    if {[dict exists $flop_tree $flop] && [dict get $flop_tree $flop] ne $tree} { set crossing 1 }
-  }
-  if {!$crossing} { lappend end_candidates $entry }
+  if {[dict exists $candidates [[lindex $entry 1] getName]]} { lappend end_candidates $entry }
 }
 puts "Scan stitch: [llength $end_candidates] flops cleared by reset can end a chain"
 
