@@ -21,9 +21,15 @@ flow_picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(1)) PICTURE_FIL
 	$(PNR_MAKE) OPENROAD_EXE=$(PICTURE_EXE) run \
 	RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=3_10_picture
 
-# The equivalence check proves the placed, scan-stitched netlist.
+# The equivalence check proves the placed, scan-stitched netlist in CI, and the
+# final routed netlist, whose chains were stitched again after the tree, in the
+# sign-off run.
 EQCHECK_NETLIST = $(FLOW_PLACED_NETLIST)
 equivalence: place-netlist
+
+.PHONY: equivalence-final
+equivalence-final:
+	$(MAKE) --no-print-directory equivalence EQCHECK_NETLIST=$(FLOW_RESULTS)/6_final.v EQCHECK_DIR=$(BUILD)/eqcheck_final
 
 # Hand-off views are written by the router in sessions of their own, with their
 # logs under the views folder, so that the flow's folders stay untouched.
