@@ -42,6 +42,7 @@ include tools/tools.mk
 -include tests/xprop.mk
 -include model/model.mk
 -include flow/flow.mk
+-include flow/chains.mk
 -include flow/views.mk
 -include flow/handoff.mk
 

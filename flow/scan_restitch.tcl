@@ -41,50 +41,125 @@ proc restitch_tour {insts start} {
   return $order
 }
 
-# A walk down one tree from its port: at each net its flops first, then the
-# subtrees below it, nearest first. Returns {tree inst leaf} in scan order.
-proc restitch_tree {tree start} {
-  set block [ord::get_db_block]
-  set order {}
-  set here $start
-  set stack [list [[$block findBTerm $tree] getNet]]
-  set seen [dict create]
-  while {[llength $stack] > 0} {
-    set net [lindex $stack end]
-    set stack [lrange $stack 0 end-1]
-    if {[dict exists $seen [$net getId]]} continue
-    dict set seen [$net getId] 1
-    set flops {}
-    set children {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match SDFH* $master] && $pin eq "CLK"} {
-        lappend flops $inst
-      } elseif {([regexp {^(BUF|INV|HB)} $master] && $pin eq "A") || ([string match ICG* $master] && $pin eq "CLK")} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend children [list [$output getNet] [restitch_location $inst]]
-          }
+# Two-opt on an open path from a fixed point: a stretch is reversed wherever
+# that shortens the path, until no reversal does.
+proc restitch_untangle {insts start} {
+  set points [list $start]
+  foreach inst $insts { lappend points [restitch_location $inst] }
+  set count [llength $points]
+  set improved 1
+  while {$improved} {
+    set improved 0
+    for {set first 1} {$first < $count - 1} {incr first} {
+      for {set last [expr {$first + 1}]} {$last < $count} {incr last} {
+        set before [lindex $points [expr {$first - 1}]]
+        set head [lindex $points $first]
+        set tail [lindex $points $last]
+        set change [expr {[restitch_distance $before $tail] - [restitch_distance $before $head]}]
+        if {$last + 1 < $count} {
+          set after [lindex $points [expr {$last + 1}]]
+          set change [expr {$change + [restitch_distance $head $after] - [restitch_distance $tail $after]}]
+        }
+        if {$change < -1e-6} {
+          set points [lreplace $points $first $last {*}[lreverse [lrange $points $first $last]]]
+          set insts [lreplace $insts [expr {$first - 1}] [expr {$last - 1}] \
+            {*}[lreverse [lrange $insts [expr {$first - 1}] [expr {$last - 1}]]]]
+          set improved 1
         }
       }
     }
-    foreach inst [restitch_tour $flops $here] {
-      lappend order [list $tree $inst [$net getName]]
-      set here [restitch_location $inst]
-    }
-    # The nearest subtree is walked first, so it goes on the stack last.
-    set sorted {}
-    foreach child $children {
-      lappend sorted [list [restitch_distance $here [lindex $child 1]] [lindex $child 0]]
-    }
-    foreach child [lsort -real -decreasing -index 0 $sorted] {
-      lappend stack [lindex $child 1]
+  }
+  return $insts
+}
+
+# A walk down one tree from its port: at each net its flops first, then the
+# subtrees below it, each time the one whose flops lie nearest. Returns
+# {tree inst leaf} in scan order.
+proc restitch_children {net} {
+  set flops {}
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "CLK"} {
+      lappend flops $inst
+    } elseif {([regexp {^(BUF|INV|HB)} $master] && $pin eq "A") || ([string match ICG* $master] && $pin eq "CLK")} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend children [$output getNet] }
+      }
     }
   }
-  return $order
+  return [list $flops $children]
+}
+
+# The box around every flop below a net, as {x_min y_min x_max y_max}.
+proc restitch_box {net} {
+  set key [$net getId]
+  if {[info exists ::restitch_boxes($key)]} { return $::restitch_boxes($key) }
+  set ::restitch_boxes($key) {}
+  lassign [restitch_children $net] flops children
+  set box {}
+  foreach inst $flops {
+    lassign [restitch_location $inst] x y
+    set box [restitch_merge $box [list $x $y $x $y]]
+  }
+  foreach child $children {
+    set box [restitch_merge $box [restitch_box $child]]
+  }
+  set ::restitch_boxes($key) $box
+  return $box
+}
+
+proc restitch_merge {box other} {
+  if {$box eq ""} { return $other }
+  if {$other eq ""} { return $box }
+  return [list [expr {min([lindex $box 0], [lindex $other 0])}] [expr {min([lindex $box 1], [lindex $other 1])}] \
+    [expr {max([lindex $box 2], [lindex $other 2])}] [expr {max([lindex $box 3], [lindex $other 3])}]]
+}
+
+proc restitch_box_distance {point box} {
+  lassign $point x y
+  lassign $box x_min y_min x_max y_max
+  return [expr {max($x_min - $x, 0, $x - $x_max) + max($y_min - $y, 0, $y - $y_max)}]
+}
+
+proc restitch_walk {tree net} {
+  if {[dict exists $::restitch_seen [$net getId]]} return
+  dict set ::restitch_seen [$net getId] 1
+  lassign [restitch_children $net] flops children
+  foreach inst [restitch_untangle [restitch_tour $flops $::restitch_here] $::restitch_here] {
+    lappend ::restitch_order [list $tree $inst [$net getName]]
+    set ::restitch_here [restitch_location $inst]
+  }
+  set left {}
+  foreach child $children {
+    if {[restitch_box $child] ne ""} { lappend left $child }
+  }
+  while {[llength $left] > 0} {
+    set best 0
+    set best_distance -1
+    for {set index 0} {$index < [llength $left]} {incr index} {
+      set distance [restitch_box_distance $::restitch_here [restitch_box [lindex $left $index]]]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    set child [lindex $left $best]
+    set left [lreplace $left $best $best]
+    restitch_walk $tree $child
+  }
+}
+
+proc restitch_tree {tree start} {
+  set ::restitch_order {}
+  set ::restitch_here $start
+  set ::restitch_seen [dict create]
+  array unset ::restitch_boxes
+  restitch_walk $tree [[[ord::get_db_block] findBTerm $tree] getNet]
+  return $::restitch_order
 }
 
 proc sink_count {net} {
@@ -292,10 +367,12 @@ close $report
 set same_leaf 0
 set other_leaf 0
 set other_tree 0
+set distance 0.0
 foreach members $::restitch_chains {
   for {set index 1} {$index < [llength $members]} {incr index} {
     set from [$block findInst [lindex $members [expr {$index - 1}] 1]]
     set to [$block findInst [lindex $members $index 1]]
+    set distance [expr {$distance + [restitch_distance [restitch_location $from] [restitch_location $to]]}]
     if {[clock_source [$from findITerm CLK]] ne [clock_source [$to findITerm CLK]]} {
       incr other_tree
     } elseif {[[$from findITerm CLK] getNet] eq [[$to findITerm CLK] getNet]} {
@@ -306,4 +383,4 @@ foreach members $::restitch_chains {
   }
 }
 puts "Scan restitch: $flop_count flops in $chain_count chains, $lockups lockup latches, $removed buffers of the old links removed"
-puts "Scan restitch: links within a leaf $same_leaf, across leaves $other_leaf, across trees $other_tree"
+puts "Scan restitch: links within a leaf $same_leaf, across leaves $other_leaf, across trees $other_tree, [format %.0f $distance] um from flop to flop"
