@@ -41,6 +41,17 @@ proc restitch_tour {insts start} {
   return $order
 }
 
+proc restitch_length {insts start} {
+  set length 0.0
+  set here $start
+  foreach inst $insts {
+    set point [restitch_location $inst]
+    set length [expr {$length + [restitch_distance $here $point]}]
+    set here $point
+  }
+  return $length
+}
+
 # Two-opt on an open path from a fixed point: a stretch is reversed wherever
 # that shortens the path, until no reversal does.
 proc restitch_untangle {insts start} {
@@ -129,7 +140,16 @@ proc restitch_walk {tree net} {
   if {[dict exists $::restitch_seen [$net getId]]} return
   dict set ::restitch_seen [$net getId] 1
   lassign [restitch_children $net] flops children
-  foreach inst [restitch_untangle [restitch_tour $flops $::restitch_here] $::restitch_here] {
+  set path [restitch_untangle [restitch_tour $flops $::restitch_here] $::restitch_here]
+  set ranked {}
+  foreach inst $flops { lappend ranked [list [dict get $::restitch_rank [$inst getName]] $inst] }
+  set placed {}
+  foreach entry [lsort -integer -index 0 $ranked] { lappend placed [lindex $entry 1] }
+  set placed [restitch_untangle $placed $::restitch_here]
+  if {[restitch_length $placed $::restitch_here] < [restitch_length $path $::restitch_here]} {
+    set path $placed
+  }
+  foreach inst $path {
     lappend ::restitch_order [list $tree $inst [$net getName]]
     set ::restitch_here [restitch_location $inst]
   }
@@ -210,6 +230,47 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chain_outputs $load
 }
 
+set flop_count 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} { incr flop_count }
+}
+
+# The placement's chains were short where the placer drew their flops
+# together, so within a leaf their order is tried as well. Each flop's scan
+# input is traced back through buffers and lockup latches to the flop before.
+set successor [dict create]
+set firsts {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm SI] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} { lappend firsts $inst; break }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[string match SDFH* $master]} { dict set successor [$source getName] $inst; break }
+    set input [expr {[string match DLL* $master] ? "D" : "A"}]
+    if {[$source findITerm $input] eq "NULL"} break
+    set net [[$source findITerm $input] getNet]
+  }
+}
+set ::restitch_rank [dict create]
+set rank 0
+foreach inst $firsts {
+  for {set step 0} {$step <= $flop_count && ![dict exists $::restitch_rank [$inst getName]]} {incr step} {
+    dict set ::restitch_rank [$inst getName] [incr rank]
+    if {![dict exists $successor [$inst getName]]} break
+    set inst [dict get $successor [$inst getName]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $::restitch_rank [$inst getName]]} {
+    dict set ::restitch_rank [$inst getName] [incr rank]
+  }
+}
+puts "Scan restitch: the placement's chains give an order to [llength $firsts] chains"
+
 # LEAVES
 set sequence {}
 set here {0 0}
@@ -217,10 +278,6 @@ foreach tree $tree_order {
   set part [restitch_tree $tree $here]
   lappend sequence {*}$part
   if {[llength $part] > 0} { set here [restitch_location [lindex $part end 1]] }
-}
-set flop_count 0
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { incr flop_count }
 }
 if {[llength $sequence] != $flop_count} {
   error "scan restitch: the tree walks reach [llength $sequence] of $flop_count scan flops"
