@@ -1,7 +1,9 @@
 # SCAN CHAINS
 # Sixteen chains, balanced to within one flop. The flops are taken tree by tree
-# (core_clk, tx_clk, pclk) and in a snake over columns of the first placement
-# within each tree, then cut into chains. Where a chain passes from one tree to
+# (core_clk, tx_clk, pclk) and in a snake over 6 um tiles of the first
+# placement within each tree, then cut into chains. The placer then draws each
+# tile's flops together, which the clock tree's leaves follow, so the chains
+# stitched again after the tree stay short. Where a chain passes from one tree to
 # the next, a lockup latch on the launching flop's clock holds the bit for half
 # a cycle.
 set block [ord::get_db_block]
@@ -9,7 +11,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 16
 set tree_order {core_clk tx_clk pclk}
-set column_width 10.0
+set tile 6.0
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 
 source [file join [file dirname [info script]] scan_trace.tcl]
@@ -29,9 +31,11 @@ foreach inst [$block getInsts] {
     error "[$inst getName] is clocked from '$tree', outside the scan trees"
   }
   lassign [location $inst] x y
-  set column [expr {int($x / $column_width)}]
-  set key [expr {$column % 2 ? -$y : $y}]
-  lappend flops($tree) [list $column $key $inst]
+  set column [expr {int($x / $tile)}]
+  set row [expr {int($y / $tile)}]
+  set row_key [expr {$column % 2 ? -$row : $row}]
+  set inner [expr {$row % 2 ? -$x : $x}]
+  lappend flops($tree) [list [expr {$column * 1000 + $row_key + 500}] [expr {$inner + 0.001 * $y}] $inst]
 }
 
 set ordered {}
