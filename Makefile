@@ -45,6 +45,7 @@ include tools/tools.mk
 -include flow/chains.mk
 -include flow/views.mk
 -include flow/handoff.mk
+-include flow/margin.mk
 
 clean:
 	rm -rf $(BUILD)/*
