@@ -46,6 +46,7 @@ include tools/tools.mk
 -include flow/views.mk
 -include flow/handoff.mk
 -include flow/margin.mk
+-include tools/points.mk
 
 clean:
 	rm -rf $(BUILD)/*
