@@ -162,14 +162,69 @@ gds: $(FLOW_FINAL)/kaimai_txs.gds $(FLOW_FINAL)/kaimai_txs.def
 # database gets hold buffers where that view still misses, at the fast corner
 # and then the typical one, and the final report is written from the result
 # under the name that it reads.
-ECO_SOURCES = $(addprefix flow/,eco_hold.tcl hold_tag.tcl scan_trace.tcl layer_rc.tcl pre_global_route.tcl)
+ECO_SOURCES = $(addprefix flow/,eco_hold.tcl hold_tag.tcl scan_trace.tcl layer_rc.tcl pre_global_route.tcl \
+	hold_trim.tcl hold_buffers.tcl clock_sinks.tcl)
+
+# In ps. The 99th percentile of the amount by which the router's extraction
+# flatters hold near the margin was 2.43 ps on the restitched layout (run
+# record 2026-12-23-margin1), so the trim and the ECO keep 2.5 ps.
+HOLD_ECO_MARGIN = 2.5
+
+# HOLD TRIM
+# Surveys at three corners, a removal that keeps the cells named in the keep
+# list, and a timing of the result at each corner. A cell of a removal on the
+# path of an endpoint that then misses the margin, where the routed database
+# did not, joins the keep list, and the removal is made again from the routed
+# database. After three rounds with new misses the routed database goes on as
+# it was.
+TRIM_CORNERS = fast typical slow
+trim_session = TRIM_MARGIN=$(HOLD_ECO_MARGIN) TRIM_KEEP=$(FLOW_RESULTS)/6_2_trim_keep.txt \
+	$(call flow_script,flow/hold_trim.tcl,$(1))
+
+define hold_trim
+	rm -f $(FLOW_RESULTS)/6_2_trim_*.txt && touch $(FLOW_RESULTS)/6_2_trim_keep.txt
+	for corner in $(TRIM_CORNERS); do \
+	  TRIM_PHASE=survey TRIM_CORNER=$$corner TRIM_INPUT=$(FLOW_RESULTS)/6_1_fill.odb \
+	    $(call trim_session,6_2_trim_survey_$$corner) || exit 1; \
+	done
+	echo "" > $(FLOW_RESULTS)/6_2_trim_removed.txt
+	for corner in $(TRIM_CORNERS); do \
+	  TRIM_PHASE=verify TRIM_CORNER=$$corner TRIM_INPUT=$(FLOW_RESULTS)/6_1_fill.odb \
+	    $(call trim_session,6_2_trim_before_$$corner) || exit 1; \
+	  mv $(FLOW_RESULTS)/6_2_trim_verify_$$corner.txt $(FLOW_RESULTS)/6_2_trim_before_$$corner.txt; \
+	done
+	kept=0; \
+	for round in 1 2 3; do \
+	  TRIM_PHASE=apply TRIM_INPUT=$(FLOW_RESULTS)/6_1_fill.odb TRIM_OUTPUT=$(FLOW_RESULTS)/6_2_trim.odb \
+	    $(call trim_session,6_2_trim_apply_$$round) || exit 1; \
+	  new=0; \
+	  for corner in $(TRIM_CORNERS); do \
+	    TRIM_PHASE=verify TRIM_CORNER=$$corner TRIM_INPUT=$(FLOW_RESULTS)/6_2_trim.odb \
+	      $(call trim_session,6_2_trim_verify_$${corner}_$$round) || exit 1; \
+	    cut -d' ' -f2,3 $(FLOW_RESULTS)/6_2_trim_before_$$corner.txt | sort > $(FLOW_RESULTS)/6_2_trim_old.txt; \
+	    while read -r word mode end slack blamed; do \
+	      grep -q -x -F "$$mode $$end" $(FLOW_RESULTS)/6_2_trim_old.txt && continue; \
+	      new=$$((new + 1)); echo "Hold trim: round $$round, $$corner: $$mode $$end at $$slack ps, on $${blamed:-no removed cell}"; \
+	      for cell in $$blamed; do echo $$cell >> $(FLOW_RESULTS)/6_2_trim_keep.txt; done; \
+	    done < $(FLOW_RESULTS)/6_2_trim_verify_$$corner.txt; \
+	  done; \
+	  grep -h "^Hold trim:" $(FLOW_WORK)/logs/asap7/kaimai_txs/base/6_2_trim_apply_$$round.log; \
+	  echo "Hold trim: round $$round, $$new new endpoints under $(HOLD_ECO_MARGIN) ps"; \
+	  if [ $$new -eq 0 ]; then kept=1; break; fi; \
+	done; \
+	if [ $$kept -eq 0 ]; then \
+	  echo "Hold trim: no removal kept, the routed database goes on unchanged"; \
+	  cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_2_trim.odb; \
+	fi
+endef
 
 $(FLOW_RESULTS)/6_final.odb: $(call stamps,$(FLOW_RESULTS)/5_route.odb $(ECO_SOURCES))
 	$(flow_tools)
 	$(call flow_stages,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc)
-	ECO_CORNER=fast ECO_INPUT=6_1_fill.odb ECO_OUTPUT=6_2_hold_fast.odb \
+	$(hold_trim)
+	ECO_CORNER=fast ECO_INPUT=6_2_trim.odb ECO_OUTPUT=6_2_hold_fast.odb ECO_HOLD_MARGIN=$(HOLD_ECO_MARGIN) \
 	  $(call flow_script,flow/eco_hold.tcl,6_2_hold_fast)
-	ECO_CORNER=typical ECO_INPUT=6_2_hold_fast.odb ECO_OUTPUT=6_3_hold_typical.odb \
+	ECO_CORNER=typical ECO_INPUT=6_2_hold_fast.odb ECO_OUTPUT=6_3_hold_typical.odb ECO_HOLD_MARGIN=$(HOLD_ECO_MARGIN) \
 	  $(call flow_script,flow/eco_hold.tcl,6_3_hold_typical)
 	cp $(FLOW_RESULTS)/6_3_hold_typical.odb $(FLOW_RESULTS)/6_1_fill.odb
 	$(call flow_stages,do-6_report)

@@ -11,9 +11,10 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC  ?= $(REPO_ROOT)/constraints/kaimai_txs.sdc
 export SHIFT_SDC ?= $(REPO_ROOT)/constraints/kaimai_txs_shift.sdc
-# In ps, the library's time unit. It covers most of the step from placement
-# estimates to extraction, which was up to 5 ps on register paths.
-export HOLD_SLACK_MARGIN = 8
+# In ps, the library's time unit. Near the margin, the placement estimate
+# flattered hold by up to 8.50 ps at the 99th percentile over every class,
+# mode and corner of the restitched layout (run record 2026-12-23-margin1).
+export HOLD_SLACK_MARGIN = 8.5
 
 # ROUTING
 # Hold is repaired only after the tree, where each buffer is tagged with its
