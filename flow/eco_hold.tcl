@@ -26,9 +26,8 @@ read_spef $spef
 # The SDCs are read only now, so that the port budgets count from the mean
 # clock arrival on extracted wires.
 set ::clock_tree_built 1
-# In ps. This session's port paths read up to 2 ps better than sign-off's,
-# and the rerouted wires move them a little more.
-set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 4.0}]
+# In ps, from the flow's settings (route_config.mk).
+set margin $::env(ECO_HOLD_MARGIN)
 set hold_cell HB1xp67_ASAP7_75t_R
 set most_ends 200
 

@@ -162,13 +162,8 @@ gds: $(FLOW_FINAL)/kaimai_txs.gds $(FLOW_FINAL)/kaimai_txs.def
 # database gets hold buffers where that view still misses, at the fast corner
 # and then the typical one, and the final report is written from the result
 # under the name that it reads.
-ECO_SOURCES = $(addprefix flow/,eco_hold.tcl hold_tag.tcl scan_trace.tcl layer_rc.tcl pre_global_route.tcl \
+ECO_SOURCES = $(addprefix flow/,route_config.mk eco_hold.tcl hold_tag.tcl scan_trace.tcl layer_rc.tcl pre_global_route.tcl \
 	hold_trim.tcl hold_buffers.tcl clock_sinks.tcl)
-
-# In ps. The 99th percentile of the amount by which the router's extraction
-# flatters hold near the margin was 2.43 ps on the restitched layout (run
-# record 2026-12-23-margin1), so the trim and the ECO keep 2.5 ps.
-HOLD_ECO_MARGIN = 2.5
 
 # HOLD TRIM
 # Surveys at three corners, a removal that keeps the cells named in the keep
@@ -178,24 +173,25 @@ HOLD_ECO_MARGIN = 2.5
 # database. After three rounds with new misses the routed database goes on as
 # it was.
 TRIM_CORNERS = fast typical slow
-trim_session = TRIM_MARGIN=$(HOLD_ECO_MARGIN) TRIM_KEEP=$(FLOW_RESULTS)/6_2_trim_keep.txt \
+trim_session = TRIM_KEEP=$(FLOW_RESULTS)/6_2_trim_keep.txt \
 	$(call flow_script,flow/hold_trim.tcl,$(1))
 
 define hold_trim
 	rm -f $(FLOW_RESULTS)/6_2_trim_*.txt && touch $(FLOW_RESULTS)/6_2_trim_keep.txt
+	cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_2_trim_input.odb
 	for corner in $(TRIM_CORNERS); do \
-	  TRIM_PHASE=survey TRIM_CORNER=$$corner TRIM_INPUT=$(FLOW_RESULTS)/6_1_fill.odb \
+	  TRIM_PHASE=survey TRIM_CORNER=$$corner TRIM_INPUT=$(FLOW_RESULTS)/6_2_trim_input.odb \
 	    $(call trim_session,6_2_trim_survey_$$corner) || exit 1; \
 	done
 	echo "" > $(FLOW_RESULTS)/6_2_trim_removed.txt
 	for corner in $(TRIM_CORNERS); do \
-	  TRIM_PHASE=verify TRIM_CORNER=$$corner TRIM_INPUT=$(FLOW_RESULTS)/6_1_fill.odb \
+	  TRIM_PHASE=verify TRIM_CORNER=$$corner TRIM_INPUT=$(FLOW_RESULTS)/6_2_trim_input.odb \
 	    $(call trim_session,6_2_trim_before_$$corner) || exit 1; \
 	  mv $(FLOW_RESULTS)/6_2_trim_verify_$$corner.txt $(FLOW_RESULTS)/6_2_trim_before_$$corner.txt; \
 	done
 	kept=0; \
 	for round in 1 2 3; do \
-	  TRIM_PHASE=apply TRIM_INPUT=$(FLOW_RESULTS)/6_1_fill.odb TRIM_OUTPUT=$(FLOW_RESULTS)/6_2_trim.odb \
+	  TRIM_PHASE=apply TRIM_INPUT=$(FLOW_RESULTS)/6_2_trim_input.odb TRIM_OUTPUT=$(FLOW_RESULTS)/6_2_trim.odb \
 	    $(call trim_session,6_2_trim_apply_$$round) || exit 1; \
 	  new=0; \
 	  for corner in $(TRIM_CORNERS); do \
@@ -209,22 +205,48 @@ define hold_trim
 	    done < $(FLOW_RESULTS)/6_2_trim_verify_$$corner.txt; \
 	  done; \
 	  grep -h "^Hold trim:" $(FLOW_WORK)/logs/asap7/kaimai_txs/base/6_2_trim_apply_$$round.log; \
-	  echo "Hold trim: round $$round, $$new new endpoints under $(HOLD_ECO_MARGIN) ps"; \
+	  echo "Hold trim: round $$round, $$new new endpoints under the margin"; \
 	  if [ $$new -eq 0 ]; then kept=1; break; fi; \
 	done; \
 	if [ $$kept -eq 0 ]; then \
 	  echo "Hold trim: no removal kept, the routed database goes on unchanged"; \
-	  cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_2_trim.odb; \
+	  cp $(FLOW_RESULTS)/6_2_trim_input.odb $(FLOW_RESULTS)/6_2_trim.odb; \
 	fi
 endef
+
+# A removal chosen with a margin of -30 ps must leave endpoints under the
+# margin on the path of a removed cell, which the verify step must find.
+TRIM_BAD_WORK    = $(abspath $(BUILD))/trim_bad
+TRIM_BAD_RESULTS = $(TRIM_BAD_WORK)/results/asap7/kaimai_txs/base
+
+.PHONY: hold-trim-bad
+hold-trim-bad: $(FLOW_RESULTS)/6_final.odb
+	$(flow_tools)
+	rm -rf $(TRIM_BAD_WORK) && mkdir -p $(TRIM_BAD_RESULTS)
+	cp $(FLOW_RESULTS)/6_2_trim_survey_*.txt $(FLOW_RESULTS)/6_2_trim_before_fast.txt $(TRIM_BAD_RESULTS)/
+	TRIM_PHASE=apply TRIM_MARGIN=-30 TRIM_KEEP=$(TRIM_BAD_RESULTS)/keep.txt \
+	  TRIM_INPUT=$(FLOW_RESULTS)/6_2_trim_input.odb TRIM_OUTPUT=$(TRIM_BAD_RESULTS)/6_2_trim.odb \
+	  $(call pnr_session,$(TRIM_BAD_WORK),flow/hold_trim.tcl,trim_bad_apply) > /dev/null 2>&1
+	TRIM_PHASE=verify TRIM_CORNER=fast TRIM_KEEP=$(TRIM_BAD_RESULTS)/keep.txt \
+	  TRIM_INPUT=$(TRIM_BAD_RESULTS)/6_2_trim.odb \
+	  $(call pnr_session,$(TRIM_BAD_WORK),flow/hold_trim.tcl,trim_bad_verify) > /dev/null 2>&1
+	@grep -h "^Hold trim:" $(TRIM_BAD_WORK)/logs/asap7/kaimai_txs/base/trim_bad_*.log
+	@cut -d' ' -f2,3 $(TRIM_BAD_RESULTS)/6_2_trim_before_fast.txt | sort > $(TRIM_BAD_RESULTS)/old.txt; \
+	found=0; \
+	while read -r word mode end slack blamed; do \
+	  grep -q -x -F "$$mode $$end" $(TRIM_BAD_RESULTS)/old.txt && continue; \
+	  test -n "$$blamed" && found=$$((found + 1)); \
+	done < $(TRIM_BAD_RESULTS)/6_2_trim_verify_fast.txt; \
+	if [ $$found -gt 0 ]; then echo "PASS trim_bad_margin: rejected: $$found new endpoints under the margin on removed cells"; \
+	else echo "FAIL trim_bad_margin: the verify step found no new miss on a removed cell"; exit 1; fi
 
 $(FLOW_RESULTS)/6_final.odb: $(call stamps,$(FLOW_RESULTS)/5_route.odb $(ECO_SOURCES))
 	$(flow_tools)
 	$(call flow_stages,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc)
 	$(hold_trim)
-	ECO_CORNER=fast ECO_INPUT=6_2_trim.odb ECO_OUTPUT=6_2_hold_fast.odb ECO_HOLD_MARGIN=$(HOLD_ECO_MARGIN) \
+	ECO_CORNER=fast ECO_INPUT=6_2_trim.odb ECO_OUTPUT=6_2_hold_fast.odb \
 	  $(call flow_script,flow/eco_hold.tcl,6_2_hold_fast)
-	ECO_CORNER=typical ECO_INPUT=6_2_hold_fast.odb ECO_OUTPUT=6_3_hold_typical.odb ECO_HOLD_MARGIN=$(HOLD_ECO_MARGIN) \
+	ECO_CORNER=typical ECO_INPUT=6_2_hold_fast.odb ECO_OUTPUT=6_3_hold_typical.odb \
 	  $(call flow_script,flow/eco_hold.tcl,6_3_hold_typical)
 	cp $(FLOW_RESULTS)/6_3_hold_typical.odb $(FLOW_RESULTS)/6_1_fill.odb
 	$(call flow_stages,do-6_report)
@@ -323,8 +345,10 @@ hold-account:
 SIGNOFF_OUT = $(BUILD)/signoff/kaimai_txs
 SIGNOFF_RUN ?= unnamed
 SIGNOFF_ARGS ?= --record
-SIGNOFF_CHECKS = own-checks check-models check-handoff-sdc check-abstract
-SIGNOFF_BAD_CHECKS = own-checks-bad check-models-bad handoff-sdc-bad check-handoff-sdc-bad check-abstract-bad
+SIGNOFF_CHECKS = own-checks check-chains equivalence-final equivalence-points check-models check-handoff-sdc \
+	check-abstract measure-margin
+SIGNOFF_BAD_CHECKS = own-checks-bad check-chains-bad hold-trim-bad equivalence-points-bad measure-margin-bad \
+	check-models-bad handoff-sdc-bad check-handoff-sdc-bad check-abstract-bad
 
 signoff:
 	rm -rf $(BUILD)/synth $(FLOW_WORK) $(VIEWS) $(VIEWS_PARASITICS) $(STAMPS)

@@ -214,6 +214,53 @@ foreach mode $modes {
   }
 }
 
+# NEEDED IN NO READING
+# A cell that no mode at any corner needs, by the test above, from the cell
+# lists of the same readings.
+set needed_anywhere [dict create]
+set cell_class [dict create]
+foreach mode $modes {
+  foreach {corner spef} $corners {
+    set path $reports/7_hold_${mode}_$corner.cells
+    if {![file exists $path]} {
+      error "$path is missing: make own-checks writes it"
+    }
+    set channel [open $path]
+    foreach line [split [read $channel] \n] {
+      if {$line eq ""} continue
+      if {[llength $line] != 9 || [lindex $line 4] ni {0 1}} {
+        error "$path: unreadable line '$line'"
+      }
+      set name [lindex $line 0]
+      dict set cell_class $name [lindex $line 2]
+      if {![dict exists $needed_anywhere $name]} { dict set needed_anywhere $name 0 }
+      if {[lindex $line 4]} { dict set needed_anywhere $name 1 }
+    }
+    close $channel
+  }
+}
+set spare [dict create]
+dict for {name needed} $needed_anywhere {
+  if {!$needed} { dict incr spare [dict get $cell_class $name] }
+}
+set spare_total [tcl::mathop::+ 0 {*}[dict values $spare]]
+set listed [dict size $needed_anywhere]
+lappend text "Needed in no reading" "====================" ""
+lappend text [join [list \
+  "Of the [number $listed] hold cells, [number $spare_total] ([format %.1f [expr {$listed ? 100.0 * $spare_total / $listed : 0.0}]]%) are needed in no mode at no corner" \
+  "by the test above. The flow's hold trim judges removals together on the router's extraction," \
+  "so a cell counted here is one whose removal would have left a cell of its path under the trim's" \
+  "margin there, one that the trim does not remove (an inverter or a resized port buffer), or one" \
+  "that the routed hold ECO added after the trim."] \n]
+lappend text ""
+set rows {}
+foreach {class meaning} $classes {
+  if {[dict exists $spare $class]} { lappend rows [list "``$class``" [number [dict get $spare $class]]] }
+}
+if {[llength $rows] > 0} {
+  lappend text [table {class cells} $rows] ""
+}
+
 # CAVEATS
 lappend text "Typical-only views" "==================" ""
 set launched [dict get $first macro_launched]

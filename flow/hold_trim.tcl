@@ -20,8 +20,9 @@ set phase $::env(TRIM_PHASE)
 set corners {fast typical slow}
 set modes {func shift}
 set results $::env(RESULTS_DIR)
-# In ps, the hold ECO's margin, which the same extraction sees.
-set margin $::env(TRIM_MARGIN)
+# In ps, the hold ECO's margin, which the same extraction sees. TRIM_MARGIN
+# stands in for it only in the bad case.
+set margin [expr {[info exists ::env(TRIM_MARGIN)] ? $::env(TRIM_MARGIN) : $::env(ECO_HOLD_MARGIN)}]
 
 proc trim_load {corner input} {
   switch $corner {

@@ -23,11 +23,12 @@ proc read_text {path} {
   close $channel
   return $text
 }
-if {![regexp -line {^export HOLD_SLACK_MARGIN\s*=\s*([0-9.]+)\s*$} [read_text $flow_folder/route_config.mk] -> post_tree_margin]} {
+set settings [read_text $flow_folder/route_config.mk]
+if {![regexp -line {^export HOLD_SLACK_MARGIN\s*=\s*([0-9.]+)\s*$} $settings -> post_tree_margin]} {
   give_up "no HOLD_SLACK_MARGIN in route_config.mk"
 }
-if {![regexp {ECO_HOLD_MARGIN\)\s*:\s*([0-9.]+)\}} [read_text $flow_folder/eco_hold.tcl] -> eco_margin]} {
-  give_up "no default ECO_HOLD_MARGIN in eco_hold.tcl"
+if {![regexp -line {^export ECO_HOLD_MARGIN\s*=\s*([0-9.]+)\s*$} $settings -> eco_margin]} {
+  give_up "no ECO_HOLD_MARGIN in route_config.mk"
 }
 set margins [dict create placement $post_tree_margin extraction $eco_margin]
 
