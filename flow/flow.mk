@@ -177,19 +177,19 @@ trim_session = TRIM_KEEP=$(FLOW_RESULTS)/6_2_trim_keep.txt \
 	$(call flow_script,flow/hold_trim.tcl,$(1))
 
 define hold_trim
-	rm -f $(FLOW_RESULTS)/6_2_trim_*.txt && touch $(FLOW_RESULTS)/6_2_trim_keep.txt
-	cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_2_trim_input.odb
-	for corner in $(TRIM_CORNERS); do \
+	@rm -f $(FLOW_RESULTS)/6_2_trim_*.txt && touch $(FLOW_RESULTS)/6_2_trim_keep.txt
+	@cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_2_trim_input.odb
+	@for corner in $(TRIM_CORNERS); do \
 	  TRIM_PHASE=survey TRIM_CORNER=$$corner TRIM_INPUT=$(FLOW_RESULTS)/6_2_trim_input.odb \
 	    $(call trim_session,6_2_trim_survey_$$corner) || exit 1; \
 	done
-	echo "" > $(FLOW_RESULTS)/6_2_trim_removed.txt
-	for corner in $(TRIM_CORNERS); do \
+	@echo "" > $(FLOW_RESULTS)/6_2_trim_removed.txt
+	@for corner in $(TRIM_CORNERS); do \
 	  TRIM_PHASE=verify TRIM_CORNER=$$corner TRIM_INPUT=$(FLOW_RESULTS)/6_2_trim_input.odb \
 	    $(call trim_session,6_2_trim_before_$$corner) || exit 1; \
 	  mv $(FLOW_RESULTS)/6_2_trim_verify_$$corner.txt $(FLOW_RESULTS)/6_2_trim_before_$$corner.txt; \
 	done
-	kept=0; \
+	@kept=0; \
 	for round in 1 2 3; do \
 	  TRIM_PHASE=apply TRIM_INPUT=$(FLOW_RESULTS)/6_2_trim_input.odb TRIM_OUTPUT=$(FLOW_RESULTS)/6_2_trim.odb \
 	    $(call trim_session,6_2_trim_apply_$$round) || exit 1; \

@@ -17,9 +17,9 @@ export SHIFT_SDC ?= $(REPO_ROOT)/constraints/kaimai_txs_shift.sdc
 export HOLD_SLACK_MARGIN = 8.5
 
 # In ps. Near the margin, the router's extraction flattered hold by up to
-# 2.43 ps at the 99th percentile (the same run record), so the hold trim and
-# the routed hold ECO keep 2.5 ps.
-export ECO_HOLD_MARGIN = 2.5
+# 3.32 ps at the 99th percentile on the trimmed layout (run record
+# 2026-12-23-margin2), so the hold trim and the routed hold ECO keep 3.5 ps.
+export ECO_HOLD_MARGIN = 3.5
 
 # ROUTING
 # Hold is repaired only after the tree, where each buffer is tagged with its
