@@ -451,8 +451,98 @@ signed-off layout (run 2026-12-23-signoff8) and its hand-off views.
      - No run had judged the block against the release bars, with nothing
        open and the faults planted that only a release plants.
      - moderate
-     - Release 1.0 (*Kaimai-TXS release 1.0*) from a clean checkout:
+     - Release 1.0 (*Kaimai-TXS release notes*, Release 1.0) from a clean checkout:
        ``make signoff`` and then ``signoff run --release`` on the same
        build.
      - Runs 2026-12-23-signoff9 and 2026-12-23-release1, both SIGNOFF PASS, with the own and
        hand-off checks passing.
+
+Release 1.1
+===========
+
+These rows come from the hold-buffer account and the hold-count record of
+release 1.0, from sign-off's ``rtl`` notes on its final netlist, and from the
+flow's repair settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 30
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 31
+     - The testbench, its reference model and its run list could change with
+       the layout work, and the open items stood beside the sign-off
+       configuration, where a locked list now also stands for the testbench.
+     - minor
+     - The locked testbench files are copied unchanged, and the open-items list
+       is ``tb/pending``. It is empty.
+     - Sign-off ``lock`` in every CI run and in runs 2026-12-23-signoff10 and
+       2026-12-23-release2. The bench runs, unit tests, scan shift simulation,
+       gate-level runs, coverage and mutants are those of 1.0.
+   * - 32
+     - The chains were stitched at placement, before the tree, so 7,948 of
+       9,898 links joined flops on different clock leaves, where the derates
+       are given back only on the shared clock path. The repair buffered them
+       for its margin: 5,153 of the 5,874 hold cells sat on scan links.
+     - serious
+     - The chains are stitched again after the tree, leaf by leaf along a walk
+       down each tree, with the rules of 1.0 (16 chains within one flop,
+       ends cleared by reset, lockup latches between trees, ports unchanged).
+       The placement stitch runs over 6 um tiles, which the leaves follow.
+     - ``make check-chains`` (after the tree and routed: 9,403 links within a
+       leaf, 493 across leaves, 2 across trees) and ``make check-chains-bad``
+       (a chain out of balance, a chain ending on a flop without reset); the
+       scan shift simulation on the final netlist; sign-off ``equiv`` and
+       ``rtl``. Run record 2026-12-23-restitch1.
+   * - 33
+     - The equivalence proof ran on the placed netlist only, while the chains
+       now change after placement.
+     - moderate
+     - ``make equivalence-final`` proves the final routed netlist equal to the
+       RTL with ``scan_en`` held at 0.
+     - ``make signoff`` (run 2026-12-23-signoff10).
+   * - 34
+     - Sign-off's ``rtl`` leaves 16 of 30,907 compare points
+       (``u_stamp.s3_flit[16]`` to ``[31]``, the CRC field) to 20,000 random
+       cycles, and no document of 1.0 said so.
+     - moderate
+     - ``make equivalence-points`` cuts the reference and the netlist at their
+       registers and proves the next state of those 16 bits and the pins of
+       their clock gate, for every register state.
+     - ``make equivalence-points`` and ``make equivalence-points-bad`` (a gate
+       input swapped in the cone of bit 20 is found) in run
+       2026-12-23-signoff10; *Kaimai-TXS verification*, CRC register points.
+   * - 35
+     - Every hold repair kept a set margin (8 ps after the tree, 4 ps in the
+       routed ECO) that no run had measured.
+     - moderate
+     - The margins come from ``make measure-margin``, each endpoint's slack in
+       the repair's view against sign-off's parasitics: 8.5 ps after the tree
+       (99th percentile near the margin, restitched layout) and 3.5 ps for the
+       trim and the ECO (trimmed layout).
+     - Run records 2026-12-23-margin1 and 2026-12-23-margin2; ``make
+       measure-margin`` and ``make measure-margin-bad`` in every ``make
+       signoff``.
+   * - 36
+     - A quarter of the hold cells were needed in no mode at no corner, and the
+       account's test took each cell alone, so a pair in series looked spare
+       twice.
+     - moderate
+     - A trim stage on the routed database removes hold buffers judged
+       together along their paths, times the result in both modes at SS, TT
+       and FF before it keeps the removal, and puts back what misses.
+     - ``make hold-trim-bad`` (a removal at -30 ps is rejected by the verify
+       step); the hold account's count of cells needed in no reading. Run
+       record 2026-12-23-trim1.
+   * - 37
+     - The hand-off views, notes and release record described the layout of
+       1.0.
+     - minor
+     - Views rebuilt and recommitted, integration notes, hold account, README
+       and release note from the release build.
+     - Sign-off ``rebuilt`` and every hand-off check in runs
+       2026-12-23-signoff10 and 2026-12-23-release2.

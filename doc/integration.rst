@@ -59,8 +59,8 @@ pclk             APB, north edge                         none beyond the 5 ns bu
 The fabric and return budgets count from the mean core_clk arrival at the
 block's port registers, because the top balances core_clk from the spine.
 The Liberty models carry the block's insertion delay of each clock pin so that
-the top can account for it (283.8 ps at most at SS for core_clk, 260.7 ps for
-tx_clk, run 2026-12-23-signoff9). The sublink outputs count from the ``tx_clk`` pin, because the
+the top can account for it (274.6 ps at most at SS for core_clk, 257.3 ps for
+tx_clk, run 2026-12-23-signoff10). The sublink outputs count from the ``tx_clk`` pin, because the
 PHY captures them on its PLL clock, which the block's tree does not
 delay. Inside the block tx_clk and pclk are padded at their roots to about the
 insertion of core_clk, which the scan shift mode needs (see Scan).
@@ -115,9 +115,10 @@ block          0.5%    3.5 mV              0.445% (3.12 mV), VDD
 GPU top grid   1.5%    10.5 mV             the top's to hold
 ============== ======= =================== ==========================
 
-The block's figure is sign-off's static drop in run 2026-12-23-signoff9, fed
+The block's figure is sign-off's static drop in run 2026-12-23-signoff10, fed
 over all 45 pin shapes of each rail on M9, at the workload's power of
-41.3 mW at TT. Of that, 32.5 mW is the macros' stated power (2.0 mW for each
+41.2 mW at TT (standard cells 8.66 mW, of which 0.79 mW is leakage and
+3.41 mW switching). Of that, 32.5 mW is the macros' stated power (2.0 mW for each
 256x128 macro and 1.2 mW for each 128x64 macro), so power and drop are
 estimates there. The top must hold its drop to the M9 straps of each instance
 within 1.5%.
@@ -126,19 +127,23 @@ Scan
 ====
 
 * 16 chains of 619 or 620 flops at depth 7, with ``scan_in[15:0]`` and
-  ``scan_out[15:0]`` on the south edge. The chains are stitched in the
-  netlist after placement, and the scan shift run on the routed netlist
-  shifts 652 bits through each (run 2026-12-23-signoff9).
+  ``scan_out[15:0]`` on the south edge. The chains are stitched at placement
+  and stitched again after the clock tree, leaf by leaf, so that 9,403 of the
+  9,898 links join flops of one clock leaf, 493 join leaves of one tree and 2
+  pass between trees (run 2026-12-23-signoff10). The order is in the build's
+  ``4_scan_chains.rpt``, and the scan shift run on the routed netlist shifts
+  a pattern through each chain.
 * In shift mode the test controller drives one 100 MHz clock (shift_clk) onto
   ``core_clk``, ``tx_clk`` and ``pclk`` together, and holds ``scan_en`` at 1.
   The pins must be driven from one source with matched delay, because the
   block's skew limit of 80 ps applies to shift_clk over all three trees
-  (32.9 ps at SS in run 2026-12-23-signoff9).
+  (43.9 ps at SS in run 2026-12-23-signoff10).
 * ``scan_en`` opens every clock gate and selects the scan path. It must be 0
   in functional mode.
 * Chains are ordered by clock tree and pass a lockup latch (``DLLx1``,
-  ``scan_lockup_*``) where they cross from one tree to another. No chain ends
-  on a synchronizer stage.
+  ``scan_lockup_*``) where they cross from one tree to another. There are two,
+  ``scan_lockup_14_tx_clk`` and ``scan_lockup_15_pclk``. Every chain ends on a
+  flop that reset clears and on no synchronizer stage.
 * The shift models and ``kaimai_txs_shift.sdc`` carry the ``scan_in`` setup
   and hold checks and the ``scan_out`` clock-to-output arcs for the top's
   own chains.
@@ -146,15 +151,16 @@ Scan
 Hold buffers
 ============
 
-The routed block holds 5,874 hold cells, 358.7 um2 or 6.44% of its 5,570.2
-um2 of standard-cell area, against a budget of 8% (``doc/hold_account.rst``,
-run 2026-12-23-signoff9, on sign-off's parasitics at SS, TT and FF in both
-modes). By the endpoint that each protects, 5,115 sit on scan links within a
-tree, 485 at macro inputs and 274 at functional pins, nearly all of them the
-fabric port registers, whose minimum input delay of 0 ps brings no delay of its
-own. At FF, the corner that binds, 1,463 of them are needed in shift and
-1,446 in func. The top must keep the port budgets' minimum delays, because the
-port hold buffers were sized for them.
+The routed block holds 604 hold cells, 49.76 um2 or 0.95% of its 5,234.0 um2
+of standard-cell area, against a budget of 8% (``doc/hold_account.rst``, run
+2026-12-23-signoff10, on sign-off's parasitics at SS, TT and FF in both
+modes). By the endpoint that each protects, 319 sit at macro inputs, 275 at
+functional pins, nearly all of them the fabric port registers, and 10 on scan
+links. At FF, the corner that binds, 586 of them are needed in shift and 573 in
+func, and 18 are needed in no mode at no corner. Release 1.0 held 5,874 such
+cells (6.44%), most of them on scan links between clock leaves. The top must
+keep the port budgets' minimum delays, because the port hold buffers were sized
+for them.
 
 Macros
 ======
@@ -219,7 +225,7 @@ name, direction, layer, edge and position, the supply pins and straps, and
 every wire of the DEF under the obstructions. A second part reads the GDS with
 KLayout and finds each pin's shape with its label, the M9 straps and every
 shape on M1 to M9 under the obstructions. Both parts pass in run
-2026-12-23-signoff9. ``make check-abstract-bad`` sees both parts fail on a
+2026-12-23-signoff10 (698 signal pins, 15 M9 straps of each rail). ``make check-abstract-bad`` sees both parts fail on a
 pin moved, a pin removed, the M6 obstruction removed and a file cut off.
 
 Timing models
@@ -270,23 +276,24 @@ difference beyond the tolerance, which is the sum of two parts:
   wire's resistance shields part of it. We bound that part at one half; the
   largest share seen was 0.37.
 
-Results in run 2026-12-23-signoff9 (each row is the largest difference of any
+Results in run 2026-12-23-signoff10 (each row is the largest difference of any
 figure):
 
-=====  ======  =======  ========================  ======================================
-mode   corner  largest  where                     closest to its tolerance
-=====  ======  =======  ========================  ======================================
-func   SS      6.51 ps  ``rx_crd_inc[19]`` setup  ``sl0_data[38]`` setup, 0.70 of 1.00
-func   TT      6.50 ps  ``rx_crd_inc[19]`` setup  ``rx_crd_inc[5]`` setup, 6.08 of 8.83
-func   FF      5.26 ps  ``rx_crd_inc[18]`` setup  ``rx_crd_inc[19]`` setup, 5.17 of 7.23
-shift  SS      6.51 ps  ``rx_crd_inc[19]`` setup  ``scan_out[1]`` setup, 0.85 of 1.00
-shift  TT      6.50 ps  ``rx_crd_inc[19]`` setup  ``scan_in[8]`` setup, 5.88 of 8.16
-shift  FF      5.45 ps  ``scan_in[15]`` setup     ``scan_in[8]`` setup, 4.51 of 5.94
-=====  ======  =======  ========================  ======================================
+=====  ======  ========  ========================  ======================================
+mode   corner  largest   where                     closest to its tolerance
+=====  ======  ========  ========================  ======================================
+func   SS      5.00 ps   ``rx_nack_seq[5]`` setup  ``sl2_data[62]`` setup, 0.99 of 1.00
+func   TT      4.78 ps   ``rx_nack_seq[5]`` setup  ``sl2_data[62]`` hold, 0.78 of 1.00
+func   FF      3.69 ps   ``rx_nack_seq[5]`` hold   ``rx_nack_seq[5]`` hold, 3.69 of 5.32
+shift  SS      11.14 ps  ``scan_in[8]`` setup      ``sl2_data[62]`` setup, 0.99 of 1.00
+shift  TT      9.52 ps   ``scan_in[14]`` setup     ``scan_in[13]`` setup, 8.75 of 10.88
+shift  FF      7.79 ps   ``scan_in[14]`` setup     ``scan_in[13]`` setup, 7.08 of 7.83
+=====  ======  ========  ========================  ======================================
 
 All six pass. The model is pessimistic for setup and optimistic for hold on
 the inputs with long wires (``rx_*``, ``apb_wdata``, ``scan_in``), by up to
-about 7 ps, which matters against the 3 to 5 ps of port hold at FF. Ports that
+about 7 ps (11 ps on ``scan_in`` setup in shift), which matters against the 3 to
+5 ps of port hold at FF. Ports that
 only an exception bounds (the resets, and ``scan_en``, ``scan_in`` and
 ``scan_out`` in func) and ``scan_en`` in shift are listed, not compared. ``make
 check-models-bad`` sees the check fail on a model with the setup arc of
@@ -307,18 +314,18 @@ together, and the build stops if it is more than 1 ps off at any corner. The
 build also stops unless the timer's ``write_sdc`` of the hand-off file equals
 that of the project's constraints, but for those pins.
 
-Means in run 2026-12-23-signoff9, on sign-off's extraction, in ps after the
+Means in run 2026-12-23-signoff10, on sign-off's extraction, in ps after the
 clock pin's edge:
 
 =========  =====  ==============================================  ======  ======  ======  ==========
 clock      mode   reference pin                                   SS      TT      FF      pin within
 =========  =====  ==============================================  ======  ======  ======  ==========
-core_clk   func   ``u_egress0.g_entry[5].entry_data[239]/CLK``    239.45  178.82  145.24  0.09 ps
-pclk       func   ``u_apb_regs.u_ack_sync.stage1/CLK``            243.09  178.91  141.07  0.02 ps
-shift_clk  shift  ``u_egress1.g_entry[0].entry_data[171]/CLK``    239.77  178.76  144.78  0.06 ps
+core_clk   func   ``u_egress0.g_entry[0].entry_data[12]/CLK``     231.23  173.23  141.02  0.06 ps
+pclk       func   ``u_apb_regs.request_index[1]/CLK``             237.00  174.73  137.82  0.03 ps
+shift_clk  shift  ``u_egress2.g_entry[5].entry_data[88]/CLK``     232.20  173.59  140.86  0.09 ps
 =========  =====  ==============================================  ======  ======  ======  ==========
 
-(The pin names carry the suffix ``$_DFF_P_`` in the netlist.) A top that
+(The pin names carry the suffix ``$_DFF_P_`` or ``$_DFFE_PP_`` in the netlist.) A top that
 sets its own constraints against the clock pins can use the budgets with the
 mean resolved: input delays are the budget plus the mean, output delays the
 budget minus the mean. The sublink outputs keep 512 ps against the ``tx_clk``
@@ -331,7 +338,7 @@ an unknown command, any message of the timer while reading (such as a pattern
 that matches no port), a selection that matches nothing, a loaded file, an
 unclocked register or loop (``check_setup``), an endpoint that ``check_setup
 -unconstrained_endpoints`` lists and no timed path reaches, and a port without
-a timed setup or hold path. All six sessions pass in run 2026-12-23-signoff9;
+a timed setup or hold path. All six sessions pass in run 2026-12-23-signoff10;
 in ``func`` 640 ports are timed against a clock and 36 are bounded only, in
 ``shift`` 675 are timed, and the 19 inputs that the block does not read are
 listed. ``make check-handoff-sdc-bad`` sees seven bad copies fail and ``make
@@ -340,7 +347,7 @@ handoff-sdc-bad`` two bad inputs of the build.
 What was checked and what was not
 ---------------------------------
 
-* Checked in run 2026-12-23-signoff9: the models against the flat block, the
+* Checked in run 2026-12-23-signoff10: the models against the flat block, the
   SDC read with the hand-off views, the abstract against the DEF and GDS, the
   committed views against the rebuilt ones (sign-off ``rebuilt``). The
   hand-off netlist is written from the same final database whose netlist

@@ -1,6 +1,74 @@
-===========================
-Kaimai-TXS release 1.0
-===========================
+==========================
+Kaimai-TXS release notes
+==========================
+
+Release 1.1
+===========
+
+Release 1.1 is an area and power recovery of ``kaimai_txs`` on the frozen RTL,
+the frozen outline and the locked testbench. The design, the flow and the
+committed views are those of commit 3d0e47b. It was built from a clean checkout
+with an empty build folder by ``make signoff`` (run 2026-12-23-signoff10), and
+``signoff run --release`` on that build (run 2026-12-23-release2) applied the
+release bars. Both ended in SIGNOFF PASS, every own and hand-off check passed
+with its bad inputs rejected, and the open-items list ``tb/pending`` is empty.
+Release 1.0 stays buildable at commit 167870b.
+
+What changed and why
+--------------------
+
+* The scan chains are stitched again after the clock tree, leaf by leaf along a
+  walk down each tree, and the placement stitch runs over 6 um tiles that the
+  leaves follow. In 1.0 most links joined different clock leaves and were
+  buffered for the repair's margin. Now 9,403 of 9,898 links stay within one
+  leaf (run record 2026-12-23-restitch1). The chain check judges the chains
+  after the tree and on the routed layout, and the routed netlist is proved
+  equal to the RTL.
+* The hold repair margins come from a measurement of each repair's view
+  against sign-off's parasitics: 8.5 ps after the tree and 3.5 ps for the
+  routed ECO and the trim (run records 2026-12-23-margin1 and
+  2026-12-23-margin2).
+* A trim stage on the routed database takes out the hold buffers that every
+  mode at every corner can spare, judged together along their paths, and
+  keeps the removal only once it is timed again (run record 2026-12-23-trim1).
+* The 16 CRC compare points that sign-off's register check leaves to random
+  cycles are proved by an own step (*Kaimai-TXS verification*, CRC register
+  points).
+
+Against 1.0 (run record 2026-12-23-release2): hold cells 604 against 5,874
+(0.95% of cell area against 6.44%), 18 of them needed in no reading;
+standard-cell area 5,234.0 against 5,570.2 um2; placed instances 24,468 against
+30,077; power at the workload 41.20 against 41.32 mW (standard cells 8.66
+against 8.78 mW); setup +141.4 against +118.8 ps.
+
+Open or listed in 1.1
+---------------------
+
+* Hold is met with +0.13 ps at FF in shift, where 1.0 had +3.3 ps. The router's
+  timer on sign-off's SPEF reads that endpoint at -1.5 ps; sign-off's own
+  timing passes it.
+* The routed wire is 299,847 um against 282,578 um (6% more), because links
+  within a leaf are longer than those of the placement snake.
+* core_clk and shift_clk skew rose to 43.9 ps at SS (32.9 ps in 1.0), within
+  the 80 ps limit.
+* On the final layout the placement view's 99th percentile reads 8.96 ps
+  against the 8.5 ps post-tree margin, because the trim moves endpoints
+  towards the margin; the trim's verify step and the ECO mend what it leaves.
+* The trim judges its removals on the router's extraction, not on sign-off's,
+  and it does not remove inverters or resized port buffers.
+* Sign-off's own report still lists the 16 CRC points as resting on random
+  cycles; the own proof closes them. The equivalence checker's register-paired
+  mode on the whole design ended undecided with 167 points in
+  ``u_gearbox3.sl_data`` that it could not pair; that was not traced.
+* The views' hold optimism on long-wire inputs is now up to about 11 ps on
+  ``scan_in`` setup in the shift model (7 ps in 1.0).
+* The standard cells' internal, switching and leakage parts are not given
+  apart by the power report (only the whole block's).
+* Everything listed for 1.0 below stands, except the hold-cell count, which
+  this release addresses.
+
+Release 1.0
+===========
 
 Release 1.0 is the first hand-off of ``kaimai_txs``, the transmit scheduler of
 one GPU scale-up link, hardened flat in ASAP7 at 850 MHz. The design, the flow
@@ -16,8 +84,8 @@ applied the release bars. Both ended in SIGNOFF PASS with an empty
 ``signoff/pending``, and the release run found nothing that the ordinary run
 had not.
 
-Closed
-======
+Closed in 1.0
+-------------
 
 * Function: the top-level testbench, coverage (100% of lines, 99.5% of
   branches) and mutants (30 of 30, 19 of 20 in control logic); gate-level runs
@@ -37,8 +105,8 @@ Closed
   against the final DEF and GDS. Each own and hand-off check is seen to fail
   on its bad inputs in the same run.
 
-Open or listed
-==============
+Open or listed in 1.0
+---------------------
 
 * One mutant survives (the APB slave's capture condition held at 1), with no
   effect at any port (*Kaimai-TXS verification*).
@@ -67,7 +135,7 @@ Open or listed
   the targets of the hand-off views and checks still follow the files' dates.
 
 Hand-off files
-==============
+--------------
 
 ====================================  ========================================  ==============
 file                                  content                                   make target

@@ -107,7 +107,18 @@ Netlist checks
 ==============
 
 - Equivalence of the placed, scan-stitched netlist with the RTL, with
-  ``scan_en`` at 0 and the scan outputs removed (``make equivalence``, in CI).
+  ``scan_en`` at 0 and the scan outputs removed (``make equivalence``, in CI),
+  and the same proof on the final routed netlist (``make
+  equivalence-final``, in ``make signoff``), because the chains are stitched
+  again after the clock tree.
+- Chain check (``make check-chains``), on the database after the tree and on
+  the routed one: 16 chains within one flop of each other, every scan flop in
+  one chain, a lockup latch exactly where a chain changes tree, and each chain
+  ending on a flop that reset clears and that is no synchronizer's first
+  stage. It also reports the links by class (same leaf, other leaf of one
+  tree, other tree). ``make check-chains-bad`` runs the restitch with a chain
+  put out of balance and with a chain ending on an egress FIFO entry, and both
+  must fail.
 - Scan shift simulation (``make scan-sim``): the chains are traced from each
   ``scan_in`` to its ``scan_out`` through buffers, scan flops and lockup
   latches, and a pattern is shifted through all 16 chains with one clock on
@@ -119,6 +130,47 @@ Netlist checks
   output may be unknown after them. A netlist with a cut reset is rejected.
 - The sign-off command also runs the testbench on the synthesized and final
   netlists from random and all-ones starts.
+
+CRC register points
+-------------------
+
+The sign-off command's RTL check pairs the registers of the final netlist with
+those of the RTL by name and proves each next-state function. On the release
+netlist it decided 30891 of its 30907 compare points and left 16 to 20,000
+random cycles. These are the next states of ``u_stamp.s3_flit[16]`` to
+``[31]``, the CRC-16 field that the stamp stage writes into S3. Each of these
+bits is the parity of 103 to 125 bits of ``s2_body`` and ``s2_header``, forced
+to 0 in reset. Synthesis rebuilds every parity as a tree of XOR gates and full
+adders (238 full adders serve as three-input XORs in these cones), with subterms
+shared between bits, while the RTL has one reduction for each bit. The two sides
+then share almost no internal nets, and a miter of two differently grouped wide
+parities is a hard case for a SAT search with a conflict limit, so the check
+stops before it decides.
+
+We close these points with a step of our own, ``make equivalence-points``. It
+cuts the RTL reference and the netlist at every register, pairs the registers by
+name as sign-off does, and proves 19 compare points with the equivalence check,
+with ``scan_en`` held at 0:
+
+- the next state of each of the 16 bits, taken from the flop's own function of
+  D, scan enable and scan input, with the scan input left free
+- the enable, test and clock pins of their clock gate ``u_stamp.u_s3_gate.u_icg``
+
+The clock pin of each of the 16 flops must also reach that gate through buffers
+alone. The proof is combinational, so it holds for every register state, not
+only for those reached from reset. Only a proof of all 19 points passes, and an
+undecided or timed-out proof fails. ``make equivalence-points-bad`` runs the same
+proof on a copy of the netlist in which the gate before the D pin of
+``s3_flit[20]`` has two inputs swapped (``tests/cases/points_bad_swap.sed``). It
+passes only when the proof finds a difference with a witness at that point.
+
+In run 2026-12-23-signoff10 the proof on the final routed netlist proved 19 of
+19 points, and the bad copy was found to differ at ``next_state[20]`` with a
+witness.
+
+Sign-off's own report still lists the 16 points as resting on random cycles,
+because its check is not changed. The latch inside the clock gate is a library
+cell and is not opened by this step.
 
 Protocol models
 ===============

@@ -32,4 +32,10 @@ run                   stage          WNS (ps)  TNS (ps)  hold (ps)          over
 2026-12-23-holdcount  hold count     not run   not run   +3.6, own timer    not run   not run        5,573.2
 2026-12-23-signoff9   GDS, sign-off  +118.8    0         +3.3               0         0 / 0          5,570.2
 2026-12-23-release1   release        +118.8    0         +3.3               0         0 / 0          5,570.2
+2026-12-23-restitch1  GDS, sign-off  +200.2    0         +2.4               0         0 / 0          5,270.8
+2026-12-23-margin1    hold margin    not run   not run   own timer          not run   not run        5,242.4
+2026-12-23-trim1      GDS, sign-off  +141.4    0         +1.2               0         0 / 0          5,233.0
+2026-12-23-margin2    hold margin    not run   not run   own timer          not run   not run        5,233.0
+2026-12-23-signoff10  GDS, sign-off  +141.4    0         +0.13              0         0 / 0          5,234.0
+2026-12-23-release2   release        +141.4    0         +0.13              0         0 / 0          5,234.0
 ====================  =============  ========  ========  =================  ========  =============  ==========

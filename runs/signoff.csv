@@ -1,16 +1,16 @@
 name,figure,value
 kaimai_txs,bench_grant_rate_pct,100
 kaimai_txs,bench_link_load_pct,100
-kaimai_txs,cell_area_um2,5570.19
+kaimai_txs,cell_area_um2,5233.96
 kaimai_txs,core_area_um2,16742.1
 kaimai_txs,die_area_um2,17907.6
 kaimai_txs,excepted_endpoints,12294
 kaimai_txs,exceptions,14
-kaimai_txs,hold_slack_ns,0.003302
+kaimai_txs,hold_slack_ns,0.000132
 kaimai_txs,max_delays_ns,17.4565
 kaimai_txs,period_ns,1.17647
-kaimai_txs,power_mw,41.3206
-kaimai_txs,setup_slack_ns,0.118788
+kaimai_txs,power_mw,41.1974
+kaimai_txs,setup_slack_ns,0.141404
 kaimai_txs,synth_cells,20654
 kaimai_txs,timed_endpoints,51466
-kaimai_txs,wire_length_um,282578
+kaimai_txs,wire_length_um,299847
