@@ -43,9 +43,11 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/flow.mk
 -include flow/chains.mk
+-include flow/spares.mk
 -include flow/views.mk
 -include flow/handoff.mk
 -include flow/margin.mk
+-include flow/hold_compare.mk
 -include tools/points.mk
 
 clean:
@@ -62,7 +64,8 @@ early: $(FLOW_RESULTS)/3_place.def
 
 # CI
 # Each step runs even when an earlier one failed, so one run shows every failure.
-CI_STEPS := function test place place-checks place-checks-bad check-floorplan-bad equivalence early scan-sim scan-sim-bad
+CI_STEPS := function test place place-checks place-checks-bad check-floorplan-bad check-spares check-spares-bad equivalence early \
+	scan-sim scan-sim-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \

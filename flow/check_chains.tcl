@@ -146,7 +146,9 @@ proc wire_length {net} {
 # CHAINS
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { lappend scan_flops $inst }
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    lappend scan_flops $inst
+  }
 }
 set flop_chain [dict create]
 set chains {}

@@ -222,7 +222,9 @@ proc next_stops {net} {
 
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    incr scan_flops
+  }
 }
 set lengths {}
 set chained 0

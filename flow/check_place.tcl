@@ -27,8 +27,31 @@ if {$sdc_error} {
   lappend failures "constraints: $message"
 }
 
-if {![check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks]} {
-  lappend failures "constraints: check_setup found unclocked registers, loops or clocks"
+if {![check_setup -verbose -multiple_clock -loops -generated_clocks]} {
+  lappend failures "constraints: check_setup found loops or clocks that are defined more than once"
+}
+
+# The spare flops' clocks are tied low, so they are the only unclocked
+# registers that may be listed, and each of them must be on its tie.
+set clock_file $::env(REPORTS_DIR)/3_unclocked.txt
+check_setup -verbose -no_clock > $clock_file
+set channel [open $clock_file]
+set unclocked_count 0
+set unclocked_listed 0
+foreach line [split [read $channel] \n] {
+  regexp {There are (\d+) unclocked register} $line -> unclocked_count
+  if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  incr unclocked_listed
+  set inst [$block findInst [file dirname $name]]
+  set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm [file tail $name]] getNet]}]
+  if {![string match spare_c*_flop_* [file dirname $name]] || $net eq "NULL" ||
+      ![string match spare_c*_tie_lo [$net getName]]} {
+    lappend failures "constraints: register pin $name has no clock"
+  }
+}
+close $channel
+if {$unclocked_listed != $unclocked_count} {
+  lappend failures "constraints: $unclocked_listed of $unclocked_count unclocked pins read from $clock_file"
 }
 
 # check_setup also counts pins that only a set_max_delay from an unclocked port

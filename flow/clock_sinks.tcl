@@ -28,7 +28,7 @@ proc clock_sink_pins {} {
           lappend sinks [list "[$inst getName]/[[$iterm getMTerm] getName]" $tree]
         }
       }
-    } elseif {[regexp {^(SDFH|DFF|DLL|DHL)} [$master getName]]} {
+    } elseif {[regexp {^(SDFH|DFF|DLL|DHL)} [$master getName]] && ![string match spare_* [$inst getName]]} {
       set iterm [$inst findITerm CLK]
       if {$iterm eq "NULL"} {
         error "register [$inst getName] has no CLK pin"

@@ -52,6 +52,7 @@ proc hold_cell_area {} {
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
+    if {[string match spare_* [$inst getName]]} continue
     set area [expr {$area + [hold_area $inst]}]
   }
   return $area

@@ -85,7 +85,7 @@ set across 0
 set buffered_across 0
 set leaves [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   dict set leaves [[[$inst findITerm CLK] getNet] getName] 1
   set net [[$inst findITerm SI] getNet]
   set buffered 0

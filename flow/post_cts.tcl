@@ -30,7 +30,7 @@ proc gated_leaf {net} {
 
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set net [[$inst findITerm CLK] getNet]
   if {[dict exists $leaves [$net getName]]} continue
   set driver [driver_of $net]

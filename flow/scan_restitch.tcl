@@ -232,7 +232,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 set flop_count 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { incr flop_count }
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr flop_count }
 }
 
 # The placement's chains were short where the placer drew their flops
@@ -241,7 +241,7 @@ foreach inst [$block getInsts] {
 set successor [dict create]
 set firsts {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set net [[$inst findITerm SI] getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
     if {[llength [$net getBTerms]] > 0} { lappend firsts $inst; break }
@@ -265,7 +265,8 @@ foreach inst $firsts {
   }
 }
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $::restitch_rank [$inst getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] &&
+      ![dict exists $::restitch_rank [$inst getName]]} {
     dict set ::restitch_rank [$inst getName] [incr rank]
   }
 }
@@ -339,7 +340,9 @@ if {[info exists ::env(RESTITCH_CASE)] && $::env(RESTITCH_CASE) ne ""} {
 # OLD LINKS
 # Every scan input is freed, and the lockup latches of the placement go.
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { [$inst findITerm SI] disconnect }
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    [$inst findITerm SI] disconnect
+  }
 }
 foreach inst [$block getInsts] {
   if {![string match scan_lockup_* [$inst getName]]} continue
@@ -393,7 +396,7 @@ set changed 1
 while {$changed} {
   set changed 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set output [$inst findITerm Y]
     if {$output eq "NULL"} continue
     set net [$output getNet]

@@ -87,7 +87,7 @@ proc chain_end_qualified {} {
   set reset_outputs {*_rst_sync.stage[23]*}
   set qualified [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set name [$inst getName]
     if {[string match {u_egress*.g_entry*.entry_data*} $name] || [string match u_gearbox* $name]} continue
     lassign [data_cone $inst] complete sources

@@ -11,7 +11,8 @@ VIEWS_SPEF    = $(VIEWS_CORNERS:%=$(VIEWS)/kaimai_txs_%.spef)
 VIEWS_SOURCES = $(FLOW_RESULTS)/6_final.odb flow/views.tcl flow/model_clock_pins.tcl
 
 .PHONY: views models views-commit check-models check-models-bad
-views: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/kaimai_txs.lef $(VIEWS)/kaimai_txs.v $(VIEWS_MODELS) $(VIEWS_SPEF)
+views: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/kaimai_txs.lef $(VIEWS)/kaimai_txs.v $(VIEWS_MODELS) $(VIEWS_SPEF) \
+	$(VIEWS)/kaimai_txs_spares.txt
 
 models: $(VIEWS_MODELS)
 
@@ -67,9 +68,10 @@ $(VIEWS)/kaimai_txs_shift_%.lib: $(VIEWS_SOURCES) $(VIEWS)/kaimai_txs_%.spef $(V
 	$(call views_model,shift,$*) $(call views_script,views_shift_$*)
 
 # COMMITTED VIEWS
-# The abstract and the timing models are kept in the repository, so that the top
-# can be built without the block's build. Sign-off compares them with the built ones.
-views-commit: $(VIEWS)/kaimai_txs.lef $(VIEWS_MODELS)
+# The abstract, the timing models and the list of spare cells are kept in the
+# repository, so that the top can be built without the block's build. Sign-off
+# compares them with the built ones.
+views-commit: $(VIEWS)/kaimai_txs.lef $(VIEWS_MODELS) $(VIEWS)/kaimai_txs_spares.txt
 	mkdir -p views
 	cp $^ views/
 

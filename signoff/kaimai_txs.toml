@@ -2,9 +2,14 @@ include = "signoff/kaimai_txs.limits.toml"
 design = "design.json"
 patience = 3
 
+# The hold ECO has layouts before the final one extracted by the same run,
+# with -D layout_def=PATH and --only parasitics.
+[vars]
+layout_def = "build/flow/final/kaimai_txs.def"
+
 [files]
 synth = "build/synth/kaimai_txs.v"
-def = "build/flow/final/kaimai_txs.def"
+def = "$layout_def"
 gds = "build/flow/final/kaimai_txs.gds"
 
 # MODES
@@ -129,3 +134,7 @@ built = "build/views/kaimai_txs.lef"
 [[rebuilt]]
 committed = "views/kaimai_txs_*.lib"
 built = "build/views/kaimai_txs_*.lib"
+
+[[rebuilt]]
+committed = "views/kaimai_txs_spares.txt"
+built = "build/views/kaimai_txs_spares.txt"

@@ -1,0 +1,42 @@
+# SPARE CELLS
+# One cluster: its types, masters and counts, in the order that they are laid
+# in the row. The flop is the scan flop that the design's registers become.
+set ::spare_types {
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nor2  NOR2x1_ASAP7_75t_R  2
+  inv   INVx1_ASAP7_75t_R   2
+  aoi21 AOI21x1_ASAP7_75t_R 1
+  oai21 OAI21x1_ASAP7_75t_R 1
+  xor2  XOR2x2_ASAP7_75t_R  1
+  buf   BUFx2_ASAP7_75t_R   1
+  flop  SDFHx1_ASAP7_75t_R  1
+}
+set ::spare_tie TIELOx1_ASAP7_75t_R
+
+# In um, Manhattan, centre to centre. Every register must reach every cell of
+# some cluster within spare_reach. The fill-in keeps each point of the rows
+# within spare_cover of a cluster's centre, which leaves room for half the
+# cluster's length and for legalization. The grid is a little finer than
+# that, so that its points still cover the rows once they are moved onto them.
+set ::spare_reach 20.0
+set ::spare_cover 15.0
+set ::spare_pitch 15.0
+
+# In per cent of standard-cell area without the spares.
+set ::spare_area_limit 2.0
+
+proc spare_cell {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
+# Cluster number, type and copy from the name, such as spare_c07_nand2_1, or
+# {cluster tie ""} for the cluster's tie cell.
+proc spare_name_parts {name} {
+  if {[regexp {^spare_c(\d+)_tie$} $name -> cluster]} {
+    return [list [scan $cluster %d] tie ""]
+  }
+  if {[regexp {^spare_c(\d+)_([a-z0-9]+)_(\d+)$} $name -> cluster type copy]} {
+    return [list [scan $cluster %d] $type $copy]
+  }
+  return {}
+}
