@@ -7,21 +7,21 @@ set corner $::env(ECO_CORNER)
 switch $corner {
   fast    { set libraries $::env(FAST_LIB_FILES) }
   typical { set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] }
+  slow    { set libraries $::env(SLOW_LIB_FILES) }
   default { error "no hold ECO at corner $corner" }
 }
+set round $::env(ECO_ROUND)
 foreach library $libraries {
   read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 set block [ord::get_db_block]
 
-# EXTRACTION
-source [file join [file dirname [info script]] layer_rc.tcl]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/6_hold_$corner.spef
-write_spef $spef
-read_spef $spef
+# PARASITICS
+# Sign-off's own extraction of the layout that this round started from. Nets
+# that an earlier session of the round added have none, and the next round,
+# extracted again, judges them.
+read_spef $::env(ECO_SPEF)
 
 # The SDCs are read only now, so that the port budgets count from the mean
 # clock arrival on extracted wires.
@@ -40,7 +40,7 @@ proc hold_ends {margin} {
 proc repair_mode {mode margin corner} {
   set ends [hold_ends $margin]
   set worst [expr {[llength $ends] ? [format %.2f [get_property [lindex $ends 0] slack]] : "none"}]
-  puts "Hold ECO: $mode at $corner, [llength $ends] endpoints under $margin ps, worst $worst"
+  puts "Hold ECO: round $::round, $mode at $corner, [llength $ends] endpoints under $margin ps, worst $worst"
   if {[llength $ends] > $::most_ends} {
     error "hold ECO: [llength $ends] endpoints in $mode at $corner, more than an ECO should mend"
   }
@@ -51,16 +51,16 @@ proc repair_mode {mode margin corner} {
     puts [format "Hold ECO:   %6.2f ps  %s -> %s" [get_property $path slack] \
       [get_full_name [get_property $path startpoint]] [get_full_name $pin]]
     insert_buffer -buffer_cell $::hold_cell -load_pins $pin \
-      -buffer_name eco_${mode}_${corner}_ -net_name eco_${mode}_${corner}_
+      -buffer_name eco${::round}_${mode}_${corner}_ -net_name eco${::round}_${mode}_${corner}_
   }
   set added [hold_tag_new]
-  hold_tag_record $added $::env(REPORTS_DIR)/6_hold_${mode}_$corner.rpt
+  hold_tag_record $added $::env(REPORTS_DIR)/6_hold_${::round}_${mode}_$corner.rpt
   foreach inst $added {
     odb::dbStringProperty_create $inst hold_mode $mode
     odb::dbStringProperty_create $inst hold_stage eco
   }
   set ends [hold_ends 0]
-  puts "Hold ECO: $mode at $corner, [llength $added] buffers, [llength $ends] endpoints under 0 ps left"
+  puts "Hold ECO: round $::round, $mode at $corner, [llength $added] buffers, [llength $ends] endpoints under 0 ps left"
   return $added
 }
 
@@ -112,9 +112,9 @@ dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
-puts "Hold ECO: [llength $added] buffers, [dict size $touched] nets rerouted"
+puts "Hold ECO: round $round at $corner, [llength $added] buffers, [dict size $touched] nets rerouted"
 if {[llength $added] > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_hold_${corner}_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_hold_${round}_${corner}_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
 }
 
 filler_placement $::env(FILL_CELLS)

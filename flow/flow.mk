@@ -13,7 +13,7 @@ VIEWS        = $(BUILD)/views
 flow_tools = $(if $(flow_script),,$(error the router's make include is not loaded))
 
 FLOW_SOURCES = $(addprefix flow/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl \
-	scan_swap.tcl scan_stitch.tcl scan_trace.tcl layer_rc.tcl)
+	scan_swap.tcl scan_stitch.tcl scan_trace.tcl layer_rc.tcl spare_plan.tcl spares.tcl)
 FLOW_VARS = WORK_HOME=$(FLOW_WORK) \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
@@ -159,11 +159,31 @@ gds: $(FLOW_FINAL)/kaimai_txs.gds $(FLOW_FINAL)/kaimai_txs.def
 # HOLD ECO
 # Sign-off times the ports against the mean clock arrival on extracted wires,
 # which the repair after the tree could only estimate. The routed, filled
-# database gets hold buffers where that view still misses, at the fast corner
-# and then the typical one, and the final report is written from the result
-# under the name that it reads.
+# database is trimmed of the hold cells that no mode needs and then gets hold
+# buffers where it still misses, each step judged on sign-off's own
+# extraction of the layout in front of it, and the final report is written
+# from the result under the name that it reads.
 ECO_SOURCES = $(addprefix flow/,route_config.mk eco_hold.tcl hold_tag.tcl scan_trace.tcl layer_rc.tcl pre_global_route.tcl \
-	hold_trim.tcl hold_buffers.tcl clock_sinks.tcl)
+	hold_trim.tcl hold_buffers.tcl clock_sinks.tcl write_stage_def.tcl) signoff/$(TOP).toml
+
+# SIGN-OFF PARASITICS OF A STAGE
+# $(call stage_parasitics,DB,TAG) writes the DEF of the database and leaves
+# sign-off's SPEF of each corner in $(PARASITICS_WORK)/TAG/parasitics. A run
+# takes about three minutes.
+PARASITICS_WORK = $(FLOW_WORK)/parasitics
+stage_parasitics = mkdir -p $(PARASITICS_WORK) \
+	&& STAGE_DB=$(1) STAGE_DEF=$(PARASITICS_WORK)/$(2).def \
+	  $(call flow_script,flow/write_stage_def.tcl,$(2)_def) > /dev/null \
+	&& signoff run signoff/$(TOP).toml --only parasitics -j $(FLOW_THREADS) \
+	  -D layout_def=$(PARASITICS_WORK)/$(2).def --out $(PARASITICS_WORK)/$(2) > $(PARASITICS_WORK)/$(2).log 2>&1 \
+	&& for spef_corner in SS TT FF; do \
+	  test -s $(PARASITICS_WORK)/$(2)/parasitics/$$spef_corner.spef \
+	    || { echo "$(2): sign-off wrote no $$spef_corner parasitics"; exit 1; }; \
+	done \
+	&& echo "Parasitics: $(2) extracted by sign-off"
+
+# The SPEF of a corner of the flow in a folder of stage_parasitics.
+corner_spef = $(1)/parasitics/$$(case $(2) in fast) echo FF;; typical) echo TT;; *) echo SS;; esac).spef
 
 # HOLD TRIM
 # Surveys at three corners, a removal that keeps the cells named in the keep
@@ -171,7 +191,8 @@ ECO_SOURCES = $(addprefix flow/,route_config.mk eco_hold.tcl hold_tag.tcl scan_t
 # path of an endpoint that then misses the margin, where the routed database
 # did not, joins the keep list, and the removal is made again from the routed
 # database. After three rounds with new misses the routed database goes on as
-# it was.
+# it was. The folder of the parasitics that fit the result is left in
+# 6_2_trim_parasitics.txt.
 TRIM_CORNERS = fast typical slow
 trim_session = TRIM_KEEP=$(FLOW_RESULTS)/6_2_trim_keep.txt \
 	$(call flow_script,flow/hold_trim.tcl,$(1))
@@ -179,13 +200,16 @@ trim_session = TRIM_KEEP=$(FLOW_RESULTS)/6_2_trim_keep.txt \
 define hold_trim
 	@rm -f $(FLOW_RESULTS)/6_2_trim_*.txt && touch $(FLOW_RESULTS)/6_2_trim_keep.txt
 	@cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_2_trim_input.odb
+	@$(call stage_parasitics,6_2_trim_input.odb,6_2_trim_input)
 	@for corner in $(TRIM_CORNERS); do \
 	  TRIM_PHASE=survey TRIM_CORNER=$$corner TRIM_INPUT=$(FLOW_RESULTS)/6_2_trim_input.odb \
+	    TRIM_SPEF=$(call corner_spef,$(PARASITICS_WORK)/6_2_trim_input,$$corner) \
 	    $(call trim_session,6_2_trim_survey_$$corner) || exit 1; \
 	done
 	@echo "" > $(FLOW_RESULTS)/6_2_trim_removed.txt
 	@for corner in $(TRIM_CORNERS); do \
 	  TRIM_PHASE=verify TRIM_CORNER=$$corner TRIM_INPUT=$(FLOW_RESULTS)/6_2_trim_input.odb \
+	    TRIM_SPEF=$(call corner_spef,$(PARASITICS_WORK)/6_2_trim_input,$$corner) \
 	    $(call trim_session,6_2_trim_before_$$corner) || exit 1; \
 	  mv $(FLOW_RESULTS)/6_2_trim_verify_$$corner.txt $(FLOW_RESULTS)/6_2_trim_before_$$corner.txt; \
 	done
@@ -193,9 +217,11 @@ define hold_trim
 	for round in 1 2 3; do \
 	  TRIM_PHASE=apply TRIM_INPUT=$(FLOW_RESULTS)/6_2_trim_input.odb TRIM_OUTPUT=$(FLOW_RESULTS)/6_2_trim.odb \
 	    $(call trim_session,6_2_trim_apply_$$round) || exit 1; \
+	  $(call stage_parasitics,6_2_trim.odb,6_2_trim_$$round) || exit 1; \
 	  new=0; \
 	  for corner in $(TRIM_CORNERS); do \
 	    TRIM_PHASE=verify TRIM_CORNER=$$corner TRIM_INPUT=$(FLOW_RESULTS)/6_2_trim.odb \
+	      TRIM_SPEF=$(call corner_spef,$(PARASITICS_WORK)/6_2_trim_$$round,$$corner) \
 	      $(call trim_session,6_2_trim_verify_$${corner}_$$round) || exit 1; \
 	    cut -d' ' -f2,3 $(FLOW_RESULTS)/6_2_trim_before_$$corner.txt | sort > $(FLOW_RESULTS)/6_2_trim_old.txt; \
 	    while read -r word mode end slack blamed; do \
@@ -206,12 +232,49 @@ define hold_trim
 	  done; \
 	  grep -h "^Hold trim:" $(FLOW_WORK)/logs/asap7/kaimai_txs/base/6_2_trim_apply_$$round.log; \
 	  echo "Hold trim: round $$round, $$new new endpoints under the margin"; \
-	  if [ $$new -eq 0 ]; then kept=1; break; fi; \
+	  if [ $$new -eq 0 ]; then kept=1; echo $(PARASITICS_WORK)/6_2_trim_$$round > $(FLOW_RESULTS)/6_2_trim_parasitics.txt; break; fi; \
 	done; \
 	if [ $$kept -eq 0 ]; then \
 	  echo "Hold trim: no removal kept, the routed database goes on unchanged"; \
 	  cp $(FLOW_RESULTS)/6_2_trim_input.odb $(FLOW_RESULTS)/6_2_trim.odb; \
+	  echo $(PARASITICS_WORK)/6_2_trim_input > $(FLOW_RESULTS)/6_2_trim_parasitics.txt; \
 	fi
+endef
+
+# ECO ROUNDS
+# A round times its start at the fast, typical and slow corners in turn, each
+# session on the start's parasitics, and the next round starts from a new
+# extraction. Rounds end when one adds nothing, so that the last extraction
+# is judged at every corner with no endpoint under the margin.
+ECO_ROUNDS = 1 2 3 4
+ECO_CORNERS = fast typical slow
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/kaimai_txs/base
+
+define hold_eco
+	@cp $(FLOW_RESULTS)/6_2_trim.odb $(FLOW_RESULTS)/6_3_eco_0.odb
+	@parasitics=$$(cat $(FLOW_RESULTS)/6_2_trim_parasitics.txt); \
+	clean=0; \
+	for round in $(ECO_ROUNDS); do \
+	  input=6_3_eco_$$((round - 1)).odb; \
+	  added=0; \
+	  for corner in $(ECO_CORNERS); do \
+	    ECO_ROUND=$$round ECO_CORNER=$$corner ECO_INPUT=$$input ECO_OUTPUT=6_3_eco_$${round}_$$corner.odb \
+	      ECO_SPEF=$(call corner_spef,$$parasitics,$$corner) \
+	      $(call flow_script,flow/eco_hold.tcl,6_3_eco_$${round}_$$corner) || exit 1; \
+	    count=$$(sed -n "s/^Hold ECO: round $$round at $$corner, \([0-9]*\) buffers.*/\1/p" \
+	      $(ECO_LOGS)/6_3_eco_$${round}_$$corner.log); \
+	    test -n "$$count" || { echo "Hold ECO: no count in 6_3_eco_$${round}_$$corner.log"; exit 1; }; \
+	    added=$$((added + count)); \
+	    input=6_3_eco_$${round}_$$corner.odb; \
+	  done; \
+	  cp $(FLOW_RESULTS)/$$input $(FLOW_RESULTS)/6_3_eco_$$round.odb; \
+	  echo "Hold ECO: round $$round, $$added buffers"; \
+	  if [ $$added -eq 0 ]; then clean=1; break; fi; \
+	  $(call stage_parasitics,6_3_eco_$$round.odb,6_3_eco_$$round) || exit 1; \
+	  parasitics=$(PARASITICS_WORK)/6_3_eco_$$round; \
+	done; \
+	if [ $$clean -eq 0 ]; then echo "Hold ECO: the last round still added buffers, and no round judged them"; fi; \
+	cp $(FLOW_RESULTS)/6_3_eco_$$round.odb $(FLOW_RESULTS)/6_3_eco.odb
 endef
 
 # A removal chosen with a margin of -30 ps must leave endpoints under the
@@ -227,8 +290,9 @@ hold-trim-bad: $(FLOW_RESULTS)/6_final.odb
 	TRIM_PHASE=apply TRIM_MARGIN=-30 TRIM_KEEP=$(TRIM_BAD_RESULTS)/keep.txt \
 	  TRIM_INPUT=$(FLOW_RESULTS)/6_2_trim_input.odb TRIM_OUTPUT=$(TRIM_BAD_RESULTS)/6_2_trim.odb \
 	  $(call pnr_session,$(TRIM_BAD_WORK),flow/hold_trim.tcl,trim_bad_apply) > /dev/null 2>&1
+	$(call stage_parasitics,$(TRIM_BAD_RESULTS)/6_2_trim.odb,trim_bad)
 	TRIM_PHASE=verify TRIM_CORNER=fast TRIM_KEEP=$(TRIM_BAD_RESULTS)/keep.txt \
-	  TRIM_INPUT=$(TRIM_BAD_RESULTS)/6_2_trim.odb \
+	  TRIM_INPUT=$(TRIM_BAD_RESULTS)/6_2_trim.odb TRIM_SPEF=$(PARASITICS_WORK)/trim_bad/parasitics/FF.spef \
 	  $(call pnr_session,$(TRIM_BAD_WORK),flow/hold_trim.tcl,trim_bad_verify) > /dev/null 2>&1
 	@grep -h "^Hold trim:" $(TRIM_BAD_WORK)/logs/asap7/kaimai_txs/base/trim_bad_*.log
 	@cut -d' ' -f2,3 $(TRIM_BAD_RESULTS)/6_2_trim_before_fast.txt | sort > $(TRIM_BAD_RESULTS)/old.txt; \
@@ -244,11 +308,8 @@ $(FLOW_RESULTS)/6_final.odb: $(call stamps,$(FLOW_RESULTS)/5_route.odb $(ECO_SOU
 	$(flow_tools)
 	$(call flow_stages,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc)
 	$(hold_trim)
-	ECO_CORNER=fast ECO_INPUT=6_2_trim.odb ECO_OUTPUT=6_2_hold_fast.odb \
-	  $(call flow_script,flow/eco_hold.tcl,6_2_hold_fast)
-	ECO_CORNER=typical ECO_INPUT=6_2_hold_fast.odb ECO_OUTPUT=6_3_hold_typical.odb \
-	  $(call flow_script,flow/eco_hold.tcl,6_3_hold_typical)
-	cp $(FLOW_RESULTS)/6_3_hold_typical.odb $(FLOW_RESULTS)/6_1_fill.odb
+	$(hold_eco)
+	cp $(FLOW_RESULTS)/6_3_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
 	$(call flow_stages,do-6_report)
 
 .PHONY: eco

@@ -129,8 +129,10 @@ lappend text "Totals" "======" ""
 lappend text [join [list \
   "The shift mode is read with the shift constraints as sign-off reads them, \`\`scan_en\`\` held at" \
   "1. It is read a second time with \`\`scan_en\`\` free, as the flow's hold repair saw it (mode" \
-  "\`\`shift_free\`\`). The worst hold slack is that of the router's timer on the same parasitics," \
-  "and sign-off's own timing is not repeated here."] \n]
+  "\`\`shift_free\`\`). The budget column judges the cells' area against the budget alone. The" \
+  "worst hold slack is the least over every path group, read by the router's timer on the same" \
+  "parasitics, and the hold column says whether it is met. Sign-off's own timing is not repeated" \
+  "here."] \n]
 lappend text ""
 set rows {}
 foreach mode $modes {
@@ -138,11 +140,11 @@ foreach mode $modes {
     set figure $figures($mode,$corner)
     lappend rows [list $mode "$corner ($spef)" [number [dict get $figure cells]] \
       [number [dict get $figure total] 2] [format %.2f%% [dict get $figure share]] \
-      [number [dict get $figure needed]] [dict get $figure worst] \
-      [expr {[dict get $figure failures] ? "FAIL" : "PASS"}]]
+      [number [dict get $figure needed]] [dict get $figure budget_verdict] [dict get $figure worst] \
+      [dict get $figure hold_verdict]]
   }
 }
-lappend text [table {mode corner cells area_um2 share needed "worst hold (ps)" verdict} $rows] ""
+lappend text [table {mode corner cells area_um2 share needed budget "worst hold (ps)" hold} $rows] ""
 
 # UNTAGGED CELLS
 set untagged [dict get $first untagged]
@@ -209,7 +211,7 @@ foreach mode $modes {
     lappend text [join [list \
       "Cells in front of pins of more than one class: [number [dict get $figure mixed]]." \
       "Cells with no hold check through them in this mode: [number [dict get $figure untimed]]." \
-      "Worst hold slack: [dict get $figure worst] ps."] \n]
+      "Worst hold slack: [dict get $figure worst] ps at \`\`[dict get $figure worst_end]\`\`."] \n]
     lappend text ""
   }
 }

@@ -8,11 +8,11 @@
 # mode at every corner before it is kept.
 #
 # TRIM_PHASE survey: the slack through each hold cell and its delay, at
-#   TRIM_CORNER on the router's extraction of TRIM_INPUT
+#   TRIM_CORNER on sign-off's extraction of TRIM_INPUT (TRIM_SPEF)
 # TRIM_PHASE apply: the removal chosen from the three surveys, with the cells
 #   named in TRIM_KEEP left in, written to TRIM_OUTPUT
 # TRIM_PHASE verify: the endpoints of TRIM_INPUT under the margin at
-#   TRIM_CORNER, and the removed cells on their paths
+#   TRIM_CORNER on its TRIM_SPEF, and the removed cells on their paths
 set ::trim_dir [file dirname [info script]]
 source [file join $::trim_dir hold_buffers.tcl]
 
@@ -20,7 +20,7 @@ set phase $::env(TRIM_PHASE)
 set corners {fast typical slow}
 set modes {func shift}
 set results $::env(RESULTS_DIR)
-# In ps, the hold ECO's margin, which the same extraction sees. TRIM_MARGIN
+# In ps, the hold ECO's margin, on the same parasitics. TRIM_MARGIN
 # stands in for it only in the bad case.
 set margin [expr {[info exists ::env(TRIM_MARGIN)] ? $::env(TRIM_MARGIN) : $::env(ECO_HOLD_MARGIN)}]
 
@@ -35,16 +35,6 @@ proc trim_load {corner input} {
     read_liberty $library
   }
   read_db $input
-}
-
-proc trim_extract {tag} {
-  source [file join $::trim_dir layer_rc.tcl]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/6_2_trim_$tag.spef
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
 }
 
 # The modes as the repairs read them: the shift constraints on top of the
@@ -84,7 +74,7 @@ proc trim_candidate {inst} {
 if {$phase eq "survey"} {
   set corner $::env(TRIM_CORNER)
   trim_load $corner $::env(TRIM_INPUT)
-  trim_extract survey_$corner
+  read_spef $::env(TRIM_SPEF)
   set table [open $results/6_2_trim_survey_$corner.txt w]
   set cells 0
   foreach mode $modes {
@@ -119,7 +109,7 @@ if {$phase eq "survey"} {
 if {$phase eq "verify"} {
   set corner $::env(TRIM_CORNER)
   trim_load $corner $::env(TRIM_INPUT)
-  trim_extract verify_$corner
+  read_spef $::env(TRIM_SPEF)
   set removed [dict create]
   set channel [open $results/6_2_trim_removed.txt]
   foreach line [split [read $channel] \n] {

@@ -144,13 +144,28 @@ if {$counted == 0} {
 }
 
 # WORST PATH OF THE MODE
-set paths [find_timing_paths -path_delay min -group_path_count 1]
-set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : ""}]
-if {![string is double -strict $worst]} {
+# One path comes back for each path group, and the least slack of them counts.
+set worst ""
+set worst_end none
+foreach path [find_timing_paths -path_delay min -group_path_count 1] {
+  set group_slack [get_property $path slack]
+  if {![string is double -strict $group_slack]} continue
+  if {$worst eq "" || $group_slack < $worst} {
+    set worst $group_slack
+    set worst_end [get_full_name [get_property $path endpoint]]
+  }
+}
+set hold_verdict met
+if {$worst eq ""} {
   lappend failures "no hold path is timed in $mode"
   set worst_text none
+  set hold_verdict "not timed"
 } else {
-  set worst_text [format %.1f $worst]
+  set worst_text [format %.2f $worst]
+  if {$worst < 0} {
+    lappend failures "hold is missed in $mode by $worst_text ps at $worst_end"
+    set hold_verdict missed
+  }
 }
 
 # REPORT
@@ -178,7 +193,7 @@ lappend lines [format "total %d cells, %.2f um2 of %.1f um2 of standard cells, %
 lappend lines "cells in front of endpoints of more than one class: [llength $mixed]"
 lappend lines "cells with no hold check through them in $mode: $untimed"
 lappend lines "cells launched from a macro read port: $macro_launched"
-lappend lines "worst hold slack in $mode: $worst_text ps"
+lappend lines "worst hold slack in $mode: $worst_text ps at $worst_end, hold $hold_verdict"
 foreach note $parasitics_notes {
   lappend lines "parasitics passed over: $note"
 }
@@ -194,8 +209,10 @@ set channel [open [file rootname $report_path].cells w]
 puts $channel [join $cell_lines \n]
 close $channel
 
+set budget_verdict PASS
 if {$share > $budget_pct} {
   lappend failures [format "hold cells take %.2f%% of standard-cell area, over %.1f%%" $share $budget_pct]
+  set budget_verdict FAIL
 }
 
 # Figures for the account document.
@@ -216,7 +233,8 @@ if {[catch {exec git -C [file dirname [info script]] rev-parse --short HEAD} com
 set figures [dict create mode $mode corner $corner stage $stage parasitics $parasitics \
   passed_over $parasitics_notes commit $commit cell_area $cell_area budget $budget_pct \
   rows $rows total $total share $share needed $needed_total cells $counted mixed [llength $mixed] \
-  untimed $untimed macro_launched $macro_launched untagged $untagged worst $worst_text failures [llength $failures]]
+  untimed $untimed macro_launched $macro_launched untagged $untagged worst $worst_text worst_end $worst_end hold_verdict $hold_verdict \
+  budget_verdict $budget_verdict failures [llength $failures]]
 set channel [open [file rootname $report_path].dict w]
 puts $channel $figures
 close $channel

@@ -14,21 +14,6 @@ foreach library $libraries {
 set stage [expr {[info exists ::env(STAGE_DB)] ? $::env(STAGE_DB) : "6_final.odb"}]
 read_db $::env(RESULTS_DIR)/$stage
 
-# One mode a session as well. The shift constraints are read as sign-off reads
-# them, with scan_en held at 1, and shift_free leaves scan_en free as the
-# flow's hold repair did.
-set mode [expr {[info exists ::env(MEASURE_MODE)] ? $::env(MEASURE_MODE) : "func"}]
-set ::clock_tree_built 1
-switch $mode {
-  func       { read_sdc $::env(FUNC_SDC) }
-  shift      { read_sdc $::env(SHIFT_SDC) }
-  shift_free {
-    read_sdc $::env(SHIFT_SDC)
-    unset_case_analysis [get_ports scan_en]
-  }
-  default    { error "unknown mode $mode" }
-}
-
 # PARASITICS
 # Candidates in order of preference (MEASURE_SPEF, a list, or the router's
 # final SPEF). A file is taken only if it exists and annotates every driver
@@ -79,6 +64,22 @@ if {$parasitics eq ""} {
   error "no parasitics that annotate every loaded net among $spef_candidates"
 }
 puts "Parasitics: $parasitics"
+
+# One mode a session as well. The shift constraints are read as sign-off reads
+# them, with scan_en held at 1, and shift_free leaves scan_en free as the
+# flow's hold repair did. They are read after the parasitics, because the
+# port budgets count from the mean clock arrival on extracted wires.
+set mode [expr {[info exists ::env(MEASURE_MODE)] ? $::env(MEASURE_MODE) : "func"}]
+set ::clock_tree_built 1
+switch $mode {
+  func       { read_sdc $::env(FUNC_SDC) }
+  shift      { read_sdc $::env(SHIFT_SDC) }
+  shift_free {
+    read_sdc $::env(SHIFT_SDC)
+    unset_case_analysis [get_ports scan_en]
+  }
+  default    { error "unknown mode $mode" }
+}
 
 # Reports go under the name given in MEASURE_REPORT, or under the bad case's
 # own, so that neither overwrites the figures of the own checks.

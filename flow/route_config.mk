@@ -16,10 +16,13 @@ export SHIFT_SDC ?= $(REPO_ROOT)/constraints/kaimai_txs_shift.sdc
 # mode and corner of the restitched layout (run record 2026-12-23-margin1).
 export HOLD_SLACK_MARGIN = 8.5
 
-# In ps. Near the margin, the router's extraction flattered hold by up to
-# 3.32 ps at the 99th percentile on the trimmed layout (run record
-# 2026-12-23-margin2), so the hold trim and the routed hold ECO keep 3.5 ps.
-export ECO_HOLD_MARGIN = 3.5
+# In ps. The hold trim and the routed hold ECO judge each layout on
+# sign-off's own parasitics, so the margin covers only the two timers'
+# differences. The largest is the port budgets' reference register, which
+# both pick at the mean clock arrival among registers whose early arrivals
+# spread by up to 3.9 ps, 1.9 ps apart on the release 1.1 layout (run
+# record 2026-12-23-holdcompare1).
+export ECO_HOLD_MARGIN = 2.5
 
 # ROUTING
 # Hold is repaired only after the tree, where each buffer is tagged with its
