@@ -628,7 +628,8 @@ XOR2           XOR2x2_ASAP7_75t_R    1     a comparison or a parity or CRC bit
 buffer         BUFx2_ASAP7_75t_R     1     a rerouted net that runs far, or delay on
                                            a hold miss
 flop           SDFHx1_ASAP7_75t_R    1     a state bit or pipeline stage
-tie            TIELOx1_ASAP7_75t_R   1     holds every input of the cluster low
+ties           TIELOx1_ASAP7_75t_R,  3     low, high and low, on a net each
+               TIEHIx1_ASAP7_75t_R
 ============== ===================== ===== ==========================================
 
 The flop is the scan flop that most of the design's registers become after
@@ -636,8 +637,11 @@ scan insertion (8,214 of 9,914 are SDFHx1_ASAP7_75t_R), so a spare flop takes
 the design's synchronous reset through a NOR or AND gate on its D pin and can
 join a chain through its SI and SE pins. It is the largest cell of the
 cluster, and a fix that needs new state is the rarer kind, so a cluster has
-one. The gates are RVT like most of the logic. A cluster lies in one row,
-4.86 um long, and takes 1.31 um2.
+one. The gates are RVT like most of the logic. Every input is on the first
+tie net, except that the AOI21 and OAI21 gates take one net on each input:
+their M1 input pins nest, and with all three on one net the router filled
+the notch between them against the deck's V0 width rule (V0.M1.AUX.3). A
+cluster lies in one row, 5.18 um long, and takes 1.40 um2.
 
 Every register must lie within 20 um (Manhattan, centre to centre) of every
 cell of some cluster. The clusters stand on a checkerboard grid of 15 um
@@ -648,18 +652,18 @@ wherever a point of the rows is still more than 15 um from a cluster's
 centre: at the core's edges, beside and between the macros and in the
 channels between them. Half the cluster's length (2.4 um) and the moves of
 legalization fit in the 5 um left to the rule. At the floorplan of release
-1.2 this gives 62 clusters, 40 on the grid and 22 added, and 744 cells
-(81.4 um2), 1.62% of the 5,010 um2 of standard cells at placement against a
+1.2 this gives 63 clusters, 40 on the grid and 23 added, and 882 cells
+(88.2 um2), 1.76% of the 5,010 um2 of standard cells at placement against a
 limit of 2.0%. The spares count in the utilization and apart from the hold
 cells.
 
-The tie cell of each cluster drives every input of its cluster, the flop's
-clock included, and every output is left open. Gates, ties and tie nets are
+The ties of each cluster drive every input of its cluster, the flop's clock
+included, and every output is left open. Gates, ties and tie nets are
 dont_touch, so that no repair sizes, buffers or removes them. The flops are
 not, because the tree builder stops on a dont_touch flop, but their clock
 is the tie, so no tree and no scan chain reaches them. A metal fix clears
 the mark on the cells that it rewires. Names follow ``spare_cNN_TYPE_K``
-(``spare_cNN_tie`` for the tie and ``spare_cNN_tie_lo`` for its net). The
+(``spare_cNN_tie_K`` for the ties and their nets). The
 clusters are inserted after global placement, so that legalization makes
 room for them, and the final list of spares (name, type, cell and place)
 is written with the hand-off views.

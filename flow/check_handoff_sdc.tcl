@@ -133,10 +133,31 @@ if {[llength $clocks] == 0} {
 lappend notes "clocks [join $clocks {, }]"
 
 # CLOCKS AND LOOPS
-lassign [captured {check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks}] status clean output
+lassign [captured {check_setup -verbose -multiple_clock -loops -generated_clocks}] status clean output
 if {$status || !$clean || [string trim $output] ne ""} {
-  fail "check_setup finds unclocked registers, loops or clock faults: [lindex [split [string trim $output] \n] 0]"
+  fail "check_setup finds loops or clock faults: [lindex [split [string trim $output] \n] 0]"
 }
+
+# The spare flops' clocks are tied low, so they are the only unclocked
+# registers that may be listed, each on a tie net of its cluster.
+lassign [captured {check_setup -verbose -no_clock}] status clean output
+set unclocked_count 0
+set unclocked_listed 0
+foreach line [split $output \n] {
+  regexp {There are (\d+) unclocked register} $line -> unclocked_count
+  if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  incr unclocked_listed
+  set pin [get_pins -quiet $name]
+  set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : {}}]
+  if {![string match spare_c*_flop_*/CLK $name] || [llength $net] != 1 ||
+      ![string match spare_c*_tie_* [get_full_name $net]]} {
+    fail "check_setup finds the register pin $name unclocked"
+  }
+}
+if {$status || $unclocked_listed != $unclocked_count} {
+  fail "check_setup -no_clock: $unclocked_listed of $unclocked_count unclocked pins read"
+}
+lappend notes "unclocked register pins: $unclocked_listed, all on spare flops"
 
 # ENDPOINTS
 # check_setup -unconstrained_endpoints also lists pins that only a bound from

@@ -78,11 +78,11 @@ dict for {name entry} $planned {
 }
 
 # CONNECTIONS
-# Inputs on the cluster's own tie, outputs read by nothing, gates and ties
+# Inputs on the cluster's own ties, outputs read by nothing, gates and ties
 # dont_touch.
 dict for {name inst} $spares {
   lassign [spare_name_parts $name] cluster type
-  set tie_name [format spare_c%02d_tie $cluster]
+  set tie_pattern [format spare_c%02d_tie_* $cluster]
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
@@ -97,8 +97,9 @@ dict for {name inst} $spares {
       foreach other [$net getITerms] {
         if {[$other isOutputSignal]} { lappend drivers [[$other getInst] getName] }
       }
-      if {$drivers ne [list $tie_name] || [llength [$net getBTerms]] > 0} {
-        fail "$pin is driven by '[join $drivers]', not by $tie_name alone"
+      if {[llength $drivers] != 1 || ![string match $tie_pattern [lindex $drivers 0]] ||
+          [llength [$net getBTerms]] > 0} {
+        fail "$pin is driven by '[join $drivers]', not by one tie of its cluster"
       }
     } elseif {$type ne "tie" && $net ne "NULL"} {
       if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
@@ -124,8 +125,8 @@ dict for {name inst} $spares {
 }
 
 # TYPES
-# Every cluster holds the plan's count of each type and one tie.
-set expected [dict create tie 1]
+# Every cluster holds the plan's count of each type and its ties.
+set expected [dict create tie [llength $::spare_ties]]
 foreach {type master count} $::spare_types {
   dict set expected $type $count
 }

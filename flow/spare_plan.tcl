@@ -11,7 +11,13 @@ set ::spare_types {
   buf   BUFx2_ASAP7_75t_R   1
   flop  SDFHx1_ASAP7_75t_R  1
 }
-set ::spare_tie TIELOx1_ASAP7_75t_R
+# Three ties, low, high and low, on nets of their own. The AOI21 and OAI21
+# gates take one net on each input, because their M1 input pins nest, and with
+# all of them on one net the router filled the notch between them against the
+# V0 width rule (run record 2026-12-23-spares1). Every other input is on the
+# first net.
+set ::spare_ties {TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
+set ::spare_split {aoi21 {A1 1 A2 2 B 3} oai21 {A1 1 A2 2 B 3}}
 
 # In um, Manhattan, centre to centre. Every register must reach every cell of
 # some cluster within spare_reach. The fill-in keeps each point of the rows
@@ -29,12 +35,9 @@ proc spare_cell {inst} {
   return [string match spare_* [$inst getName]]
 }
 
-# Cluster number, type and copy from the name, such as spare_c07_nand2_1, or
-# {cluster tie ""} for the cluster's tie cell.
+# Cluster number, type and copy from the name, such as spare_c07_nand2_1 or
+# spare_c07_tie_2.
 proc spare_name_parts {name} {
-  if {[regexp {^spare_c(\d+)_tie$} $name -> cluster]} {
-    return [list [scan $cluster %d] tie ""]
-  }
   if {[regexp {^spare_c(\d+)_([a-z0-9]+)_(\d+)$} $name -> cluster type copy]} {
     return [list [scan $cluster %d] $type $copy]
   }

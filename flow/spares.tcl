@@ -22,9 +22,14 @@ foreach inst [$block getInsts] {
 }
 
 # CLUSTER LENGTH
-set tie_master [$db findMaster $::spare_tie]
-if {$tie_master eq "NULL"} { error "no master $::spare_tie" }
-set ::spare_length [expr {double([$tie_master getWidth]) / $dbu}]
+set ::spare_length 0.0
+set tie_masters {}
+foreach tie_name $::spare_ties {
+  set master [$db findMaster $tie_name]
+  if {$master eq "NULL"} { error "no master $tie_name" }
+  lappend tie_masters $master
+  set ::spare_length [expr {$::spare_length + double([$master getWidth]) / $dbu}]
+}
 foreach {type master_name count} $::spare_types {
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} { error "no master $master_name" }
@@ -141,8 +146,8 @@ set worst 0.0
 foreach distance $distances { set worst [expr {max($worst, $distance)}] }
 
 # CELLS
-# Every input, the flop's clock included, is tied low by the cluster's own
-# tie cell, and every output is left open. The gates and ties are marked
+# Every input, the flop's clock included, is tied by one of the cluster's own
+# tie cells, and every output is left open. The gates and ties are marked
 # dont_touch. The flops are not, because a dont_touch flop stops the tree
 # builder; their clock is the tie, so no tree and no chain reaches them.
 set plan [open $::env(RESULTS_DIR)/3_3_spares.txt w]
@@ -154,18 +159,28 @@ foreach cluster $clusters {
   lassign $row x_low x_high y_centre y_low orientation
   set prefix [format spare_c%02d $number]
   incr number
-  set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
-  set net [odb::dbNet_create $block ${prefix}_tie_lo]
-  foreach iterm [$tie getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} { $iterm connect $net }
+  set cells {}
+  set nets {}
+  set tie_number 0
+  foreach master $tie_masters {
+    incr tie_number
+    set tie [odb::dbInst_create $block $master ${prefix}_tie_$tie_number]
+    set net [odb::dbNet_create $block ${prefix}_tie_$tie_number]
+    foreach iterm [$tie getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} { $iterm connect $net }
+    }
+    lappend cells $tie
+    lappend nets $net
   }
-  set cells [list $tie]
   foreach {type master_name count} $::spare_types {
+    set split [expr {[dict exists $::spare_split $type] ? [dict get $::spare_split $type] : {}}]
     for {set copy 1} {$copy <= $count} {incr copy} {
       set inst [odb::dbInst_create $block $spare_master($type) ${prefix}_${type}_$copy]
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} { $iterm connect $net }
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
+        set tie_number [expr {[dict exists $split [$mterm getName]] ? [dict get $split [$mterm getName]] : 1}]
+        $iterm connect [lindex $nets [expr {$tie_number - 1}]]
       }
       lappend cells $inst
     }
@@ -185,7 +200,7 @@ foreach cluster $clusters {
     puts $plan [format "%s %s %s %d %.3f %.3f" [$inst getName] $type [[$inst getMaster] getName] \
       $index [expr {$x - $width / 2}] $y_centre]
   }
-  $net setDoNotTouch 1
+  foreach net $nets { $net setDoNotTouch 1 }
 }
 close $plan
 global_connect
