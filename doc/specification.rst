@@ -663,7 +663,9 @@ dont_touch, so that no repair sizes, buffers or removes them. The flops are
 not, because the tree builder stops on a dont_touch flop, but their clock
 is the tie, so no tree and no scan chain reaches them. A metal fix clears
 the mark on the cells that it rewires. Names follow ``spare_cNN_TYPE_K``
-(``spare_cNN_tie_K`` for the ties and their nets). The
+(``spare_cNN_tie_K`` for the ties and ``spare_cNN_tie_K_net`` for their
+nets, because sign-off's extraction leaves a net without parasitics where it
+has an instance's name). The
 clusters are inserted after global placement, so that legalization makes
 room for them, and the final list of spares (name, type, cell and place)
 is written with the hand-off views.

@@ -165,7 +165,7 @@ foreach cluster $clusters {
   foreach master $tie_masters {
     incr tie_number
     set tie [odb::dbInst_create $block $master ${prefix}_tie_$tie_number]
-    set net [odb::dbNet_create $block ${prefix}_tie_$tie_number]
+    set net [odb::dbNet_create $block ${prefix}_tie_${tie_number}_net]
     foreach iterm [$tie getITerms] {
       if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} { $iterm connect $net }
     }
