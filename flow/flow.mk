@@ -190,8 +190,10 @@ corner_spef = $(1)/parasitics/$$(case $(2) in fast) echo FF;; typical) echo TT;;
 # list, and a timing of the result at each corner. A cell of a removal on the
 # path of an endpoint that then misses the margin, where the routed database
 # did not, joins the keep list, and the removal is made again from the routed
-# database. After three rounds with new misses the routed database goes on as
-# it was. The folder of the parasitics that fit the result is left in
+# database. A new miss on no removed cell comes from the rerouting of nearby
+# nets and is left to the ECO, which judges the next extraction. After three
+# rounds with new misses on removed cells the routed database goes on as it
+# was. The folder of the parasitics that fit the result is left in
 # 6_2_trim_parasitics.txt.
 TRIM_CORNERS = fast typical slow
 trim_session = TRIM_KEEP=$(FLOW_RESULTS)/6_2_trim_keep.txt \
@@ -226,7 +228,11 @@ define hold_trim
 	    cut -d' ' -f2,3 $(FLOW_RESULTS)/6_2_trim_before_$$corner.txt | sort > $(FLOW_RESULTS)/6_2_trim_old.txt; \
 	    while read -r word mode end slack blamed; do \
 	      grep -q -x -F "$$mode $$end" $(FLOW_RESULTS)/6_2_trim_old.txt && continue; \
-	      new=$$((new + 1)); echo "Hold trim: round $$round, $$corner: $$mode $$end at $$slack ps, on $${blamed:-no removed cell}"; \
+	      if [ -z "$$blamed" ]; then \
+	        echo "Hold trim: round $$round, $$corner: $$mode $$end at $$slack ps, on no removed cell, left to the ECO"; \
+	        continue; \
+	      fi; \
+	      new=$$((new + 1)); echo "Hold trim: round $$round, $$corner: $$mode $$end at $$slack ps, on $$blamed"; \
 	      for cell in $$blamed; do echo $$cell >> $(FLOW_RESULTS)/6_2_trim_keep.txt; done; \
 	    done < $(FLOW_RESULTS)/6_2_trim_verify_$$corner.txt; \
 	  done; \
