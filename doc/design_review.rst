@@ -546,3 +546,85 @@ flow's repair settings.
        and release note from the release build.
      - Sign-off ``rebuilt`` and every hand-off check in runs
        2026-12-23-signoff10 and 2026-12-23-release2.
+   * - 38
+     - The base layers of release 1.1 hold no spare cells, so a fault found
+       after tape-out needs new base-layer masks for all 18 placements.
+     - major
+     - 62 clusters of twelve cells (two NAND2, two NOR2, two inverters, AOI21,
+       OAI21, XOR2, buffer, scan flop and tie) on a 15 um checkerboard grid
+       with clusters added beside and between the macros, inserted after
+       global placement, inputs tied, outputs open, gates dont_touch. Plan in
+       *Kaimai-TXS specification*, section Floorplan.
+     - ``make check-spares`` in CI and ``make check-spares-final`` in every
+       ``make signoff`` (presence, placement, ties, open outputs, types per
+       cluster, 20 um reach of every register, area); ``make
+       check-spares-bad`` (a spare removed, a cluster moved out of reach, an
+       input floating). Run 2026-12-23-signoff11.
+   * - 39
+     - With spares in the layout, the restitch after the tree stopped on a
+       spare inverter that drives nothing, which it took for a buffer of the
+       old scan links (ODB-0362), and it would have freed every spare flop's
+       SI pin. The chain, clock-sink and hold scripts counted the spare flops
+       as registers of the trees.
+     - moderate
+     - Every such script leaves out cells named ``spare_*``.
+     - ``make check-chains`` (16 chains of 619 to 620 flops after the tree and
+       on the routed database) and ``make check-spares-final``, in run
+       2026-12-23-signoff11.
+   * - 40
+     - The placement check failed every spare flop as an unclocked register,
+       because its clock is tied low.
+     - minor
+     - The check accepts an unclocked register pin only on a spare flop whose
+       clock net is its cluster's tie net. The first insertion left the flops'
+       clock pins open (their signal type is CLOCK, not SIGNAL), which this
+       check failed.
+     - ``make place-checks`` and ``make place-checks-bad`` in CI.
+   * - 41
+     - The trim and the routed hold ECO judged hold on the router's
+       extraction, which flattered shift at FF by more than its 99th
+       percentile: release 1.1 met hold in sign-off by +0.13 ps while the own
+       account read -1.50 ps.
+     - major
+     - The trim and the ECO read sign-off's own extraction of each layout
+       (``--only parasitics`` on the layout's DEF), and the ECO runs in rounds
+       at FF, TT and SS until a round adds nothing, with a margin of 2.5 ps.
+     - Run 2026-12-23-signoff11: hold met in sign-off and in the own account
+       in both modes at SS, TT and FF; ``make hold-trim-bad``; ``make
+       measure-margin`` on the 1.2 layout.
+   * - 42
+     - The own account read the constraints before the parasitics, so the port
+       budgets counted from a reference register chosen on clock latencies
+       without wires (1.87 ps of the 1.64 ps gap at shift FF), and it took
+       the worst hold of one path group only.
+     - moderate
+     - Parasitics first, then constraints; the least slack over every path
+       group.
+     - Run record 2026-12-23-holdcompare1; ``make hold-compare`` and ``make
+       hold-compare-bad`` in every ``make signoff``.
+   * - 43
+     - The hold account printed a negative slack beside a PASS that judged
+       only the hold cells' area.
+     - minor
+     - The account gives the budget verdict and the hold verdict in columns of
+       their own, and a missed hold fails the own checks.
+     - ``make own-checks-bad`` with a hold uncertainty of 60 ps (hold missed,
+       area inside the budget).
+   * - 44
+     - The two timers pick the port budgets' reference register among tens of
+       registers at the mean clock arrival whose early arrivals spread by up
+       to 3.9 ps, and their per-register latencies differ by up to 0.08 ps, so
+       the pick, and with it a port path's hold reading, can differ by up to
+       1.9 ps.
+     - minor
+     - No change to the constraints, whose budgets the specification counts
+       from the mean arrival. The trim and ECO margin of 2.5 ps covers the
+       difference.
+     - ``make hold-compare`` in run 2026-12-23-signoff11, which traces any
+       difference over 1 ps in the run record.
+   * - 45
+     - The repository held compiled Python of the CRC point proof, a build
+       product with no generator note.
+     - minor
+     - Taken out, and ``__pycache__`` is ignored.
+     - ``git ls-files`` lists no ``__pycache__``.

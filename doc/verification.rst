@@ -172,6 +172,41 @@ Sign-off's own report still lists the 16 points as resting on random cycles,
 because its check is not changed. The latch inside the clock gate is a library
 cell and is not opened by this step.
 
+Spare cells
+-----------
+
+The spare clusters (*Kaimai-TXS specification*, section Floorplan) add gates
+and flops that the RTL lacks, with every input tied and every output open.
+Sign-off needs no entry for them: ``equiv``, ``rtl``, ``structure``, LVS and
+``gatesim`` read the netlist and the layout that hold them and pass without
+an allowance, and their leakage is in the power figure. This was seen in run
+2026-12-23-signoff12.
+
+Our own check, ``make check-spares`` (placed database, in CI) and ``make
+check-spares-final`` (final database, in ``make signoff``), reads the spares
+from the database against the list that the insertion wrote. It fails on a
+spare that is missing, unplaced or of another cell, an input that floats or
+is driven by anything but a tie of its own cluster, an output that is read,
+a gate or tie without dont_touch, a cluster without its planned count of
+each type, a register farther than 20 um from every cell of each whole
+cluster, and spares over 2.0% of standard-cell area. ``make
+check-spares-bad`` removes a spare gate, moves the cluster that alone reaches
+the most registers by 40 um, and leaves one input floating, and each must
+fail. The scan shift simulation and the chain check pass over the spare
+flops, which no chain holds.
+
+Hold against sign-off
+---------------------
+
+``make hold-compare`` reads sign-off's worst hold and output hold endpoint
+of each mode and corner from the report of its run and times each one in the
+router, loaded as the own hold account loads it. Every line gives both
+slacks and their difference, and differences over 1 ps are counted. The
+causes of those differences on release 1.1 are in run record
+2026-12-23-holdcompare1 and on release 1.2 in the record of run
+2026-12-23-signoff12. ``make hold-compare-bad`` feeds it a report item
+without a slack and an endpoint that the layout lacks, and both must fail.
+
 Protocol models
 ===============
 

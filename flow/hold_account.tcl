@@ -146,6 +146,23 @@ foreach mode $modes {
 }
 lappend text [table {mode corner cells area_um2 share needed budget "worst hold (ps)" hold} $rows] ""
 
+# PORTS
+lappend text "At the ports" "============" ""
+lappend text [join [list \
+  "The least hold slack of the paths from the input ports and of those to the output ports, in" \
+  "each mode and corner, read as above. The top inherits these margins."] \n]
+lappend text ""
+set rows {}
+foreach mode $modes {
+  foreach {corner spef} $corners {
+    set ports [dict get $figures($mode,$corner) port_worst]
+    lassign [dict get $ports inputs] input_slack input_path
+    lassign [dict get $ports outputs] output_slack output_path
+    lappend rows [list $mode "$corner ($spef)" $input_slack "``$input_path``" $output_slack "``$output_path``"]
+  }
+}
+lappend text [table {mode corner "inputs (ps)" "path" "outputs (ps)" "path"} $rows] ""
+
 # UNTAGGED CELLS
 set untagged [dict get $first untagged]
 if {[llength $untagged] > 0} {

@@ -168,6 +168,25 @@ if {$worst eq ""} {
   }
 }
 
+# PORTS
+# The least hold slack from the inputs and to the outputs, which the top
+# inherits.
+set port_worst [dict create]
+foreach {side selection} [list inputs [list -from [all_inputs]] outputs [list -to [all_outputs]]] {
+  set side_worst none
+  set side_end none
+  foreach path [find_timing_paths -path_delay min {*}$selection -group_path_count 1] {
+    set group_slack [get_property $path slack]
+    if {![string is double -strict $group_slack] || abs($group_slack) >= 1e29} continue
+    if {$side_worst eq "none" || $group_slack < $side_worst} {
+      set side_worst $group_slack
+      set side_end "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+    }
+  }
+  if {$side_worst ne "none"} { set side_worst [format %.2f $side_worst] }
+  dict set port_worst $side [list $side_worst $side_end]
+}
+
 # REPORT
 set total 0.0
 set needed_total 0
@@ -194,6 +213,9 @@ lappend lines "cells in front of endpoints of more than one class: [llength $mix
 lappend lines "cells with no hold check through them in $mode: $untimed"
 lappend lines "cells launched from a macro read port: $macro_launched"
 lappend lines "worst hold slack in $mode: $worst_text ps at $worst_end, hold $hold_verdict"
+dict for {side entry} $port_worst {
+  lappend lines "worst hold slack from or to the $side: [lindex $entry 0] ps, [lindex $entry 1]"
+}
 foreach note $parasitics_notes {
   lappend lines "parasitics passed over: $note"
 }
@@ -234,7 +256,7 @@ set figures [dict create mode $mode corner $corner stage $stage parasitics $para
   passed_over $parasitics_notes commit $commit cell_area $cell_area budget $budget_pct \
   rows $rows total $total share $share needed $needed_total cells $counted mixed [llength $mixed] \
   untimed $untimed macro_launched $macro_launched untagged $untagged worst $worst_text worst_end $worst_end hold_verdict $hold_verdict \
-  budget_verdict $budget_verdict failures [llength $failures]]
+  budget_verdict $budget_verdict port_worst $port_worst failures [llength $failures]]
 set channel [open [file rootname $report_path].dict w]
 puts $channel $figures
 close $channel

@@ -63,6 +63,18 @@ register pin only on a spare flop whose clock is a tie net of its cluster
 (commit ef10f5f). The model difference at ``tx_rst_n`` was 3.54 ps in
 release 1.1 and is judged again on the next layout.
 
+The first clean run of that commit stopped at the trim's first extraction:
+
+::
+
+    FAIL  parasitics   0 of 3 items passed, 120 s
+            fail SS: 189 of 25903 loaded nets have no or partial parasitics (unrouted or
+            open?): spare_c00_tie_1, spare_c00_tie_2, spare_c00_tie_3, ...
+
+The 189 tie nets were routed in the DEF, but each had the name of its tie
+cell, and sign-off's extraction left every such net without parasitics. The
+nets are now named ``spare_cNN_tie_K_net`` (commit aee1767).
+
 Figures of this run that carry over: hold met in sign-off in both modes at
 SS, TT and FF (worst +3.79 ps, shift TT), the own account's worst +2.97 ps
 (shift FF), 688 hold cells (1.05%), all spares in reach (farthest register
