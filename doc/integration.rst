@@ -59,8 +59,8 @@ pclk             APB, north edge                         none beyond the 5 ns bu
 The fabric and return budgets count from the mean core_clk arrival at the
 block's port registers, because the top balances core_clk from the spine.
 The Liberty models carry the block's insertion delay of each clock pin so that
-the top can account for it (274.6 ps at most at SS for core_clk, 257.3 ps for
-tx_clk, run 2026-12-23-signoff10). The sublink outputs count from the ``tx_clk`` pin, because the
+the top can account for it (289.0 ps at most at SS for core_clk, 268.9 ps for
+tx_clk, run 2026-12-23-signoff12). The sublink outputs count from the ``tx_clk`` pin, because the
 PHY captures them on its PLL clock, which the block's tree does not
 delay. Inside the block tx_clk and pclk are padded at their roots to about the
 insertion of core_clk, which the scan shift mode needs (see Scan).
@@ -115,13 +115,13 @@ block          0.5%    3.5 mV              0.445% (3.12 mV), VDD
 GPU top grid   1.5%    10.5 mV             the top's to hold
 ============== ======= =================== ==========================
 
-The block's figure is sign-off's static drop in run 2026-12-23-signoff10, fed
+The block's figure is sign-off's static drop in run 2026-12-23-signoff12, fed
 over all 45 pin shapes of each rail on M9, at the workload's power of
-41.2 mW at TT (standard cells 8.66 mW, of which 0.79 mW is leakage and
-3.41 mW switching). Of that, 32.5 mW is the macros' stated power (2.0 mW for each
-256x128 macro and 1.2 mW for each 128x64 macro), so power and drop are
-estimates there. The top must hold its drop to the M9 straps of each instance
-within 1.5%.
+41.1 mW at TT (standard cells 8.60 mW, spares included; the whole block's
+leakage is 0.79 mW and its switching 3.38 mW). Of that, 32.5 mW is the
+macros' stated power (2.0 mW for each 256x128 macro and 1.2 mW for each
+128x64 macro), so power and drop are estimates there. The top must hold its
+drop to the M9 straps of each instance within 1.5%.
 
 Scan
 ====
@@ -130,14 +130,14 @@ Scan
   ``scan_out[15:0]`` on the south edge. The chains are stitched at placement
   and stitched again after the clock tree, leaf by leaf, so that 9,403 of the
   9,898 links join flops of one clock leaf, 493 join leaves of one tree and 2
-  pass between trees (run 2026-12-23-signoff10). The order is in the build's
+  pass between trees (run 2026-12-23-signoff12). The order is in the build's
   ``4_scan_chains.rpt``, and the scan shift run on the routed netlist shifts
   a pattern through each chain.
 * In shift mode the test controller drives one 100 MHz clock (shift_clk) onto
   ``core_clk``, ``tx_clk`` and ``pclk`` together, and holds ``scan_en`` at 1.
   The pins must be driven from one source with matched delay, because the
   block's skew limit of 80 ps applies to shift_clk over all three trees
-  (43.9 ps at SS in run 2026-12-23-signoff10).
+  (75.5 ps at SS in run 2026-12-23-signoff12).
 * ``scan_en`` opens every clock gate and selects the scan path. It must be 0
   in functional mode.
 * Chains are ordered by clock tree and pass a lockup latch (``DLLx1``,
@@ -151,16 +151,56 @@ Scan
 Hold buffers
 ============
 
-The routed block holds 604 hold cells, 49.76 um2 or 0.95% of its 5,234.0 um2
-of standard-cell area, against a budget of 8% (``doc/hold_account.rst``, run
-2026-12-23-signoff10, on sign-off's parasitics at SS, TT and FF in both
-modes). By the endpoint that each protects, 319 sit at macro inputs, 275 at
-functional pins, nearly all of them the fabric port registers, and 10 on scan
-links. At FF, the corner that binds, 586 of them are needed in shift and 573 in
-func, and 18 are needed in no mode at no corner. Release 1.0 held 5,874 such
-cells (6.44%), most of them on scan links between clock leaves. The top must
-keep the port budgets' minimum delays, because the port hold buffers were sized
-for them.
+The routed block holds 640 hold cells, 51.69 um2 or 0.99% of its 5,244.6 um2
+of standard-cell area without the spares, against a budget of 8%
+(``doc/hold_account.rst``, run 2026-12-23-signoff12, on sign-off's parasitics
+at SS, TT and FF in both modes). The trim and the hold ECO judged every
+layout on sign-off's own extraction, so the block's own reading and
+sign-off's agree on every register path and differ on port paths only by the
+choice of the budgets' reference register (run record 2026-12-23-signoff12).
+The top must keep the port budgets' minimum delays, because the port hold
+buffers were sized for them.
+
+The block's least hold slack at its ports at FF, which the top inherits, is
+given below (own reading on sign-off's parasitics, run 2026-12-23-signoff12).
+Flat timing at the top reads hold inside a block some ps worse than the block
+alone, so the top should keep that margin in its own budgets.
+
+=====  ===================================================  ===================================================
+mode   from the inputs                                      to the outputs
+=====  ===================================================  ===================================================
+func   +2.69 ps, ``rx_ack_seq[7]`` to ``u_replay.ack_seq``  +45.99 ps, ``apb_rdata[26]``
+shift  +3.80 ps, ``rx_ack_seq[7]`` to ``u_replay.ack_seq``  +23.64 ps, ``apb_rdata[26]``
+=====  ===================================================  ===================================================
+
+Spare cells
+===========
+
+The base layers hold 63 clusters of spare cells for metal-only fixes, laid
+out as *Kaimai-TXS specification*, section Floorplan, describes. Every
+register lies within 20 um of every cell of some cluster (the farthest at
+18.1 um in run 2026-12-23-signoff12).
+
+============  =====================  =====  ========
+type          cell                   count  area_um2
+============  =====================  =====  ========
+NAND2         NAND2x1_ASAP7_75t_R    126    11.02
+NOR2          NOR2x1_ASAP7_75t_R     126    11.02
+inverter      INVx1_ASAP7_75t_R      126    5.51
+AOI21         AOI21x1_ASAP7_75t_R    63     7.35
+OAI21         OAI21x1_ASAP7_75t_R    63     7.35
+XOR2          XOR2x2_ASAP7_75t_R     63     10.10
+buffer        BUFx2_ASAP7_75t_R      63     4.59
+flop          SDFHx1_ASAP7_75t_R     63     22.96
+tie           TIELOx1, TIEHIx1       189    8.27
+total                                882    88.18
+============  =====================  =====  ========
+
+The 88.18 um2 are 1.68% of the standard-cell area without them. Their inputs
+are tied (the flops' clocks included), their outputs are open, and no clock
+tree or scan chain reaches them. Gates, ties and tie nets are dont_touch: a
+metal fix clears the mark on what it rewires. ``views/kaimai_txs_spares.txt``
+lists every spare with its type, cell and place, from the final database.
 
 Macros
 ======
@@ -225,7 +265,7 @@ name, direction, layer, edge and position, the supply pins and straps, and
 every wire of the DEF under the obstructions. A second part reads the GDS with
 KLayout and finds each pin's shape with its label, the M9 straps and every
 shape on M1 to M9 under the obstructions. Both parts pass in run
-2026-12-23-signoff10 (698 signal pins, 15 M9 straps of each rail). ``make check-abstract-bad`` sees both parts fail on a
+2026-12-23-signoff12 (698 signal pins, 15 M9 straps of each rail). ``make check-abstract-bad`` sees both parts fail on a
 pin moved, a pin removed, the M6 obstruction removed and a file cut off.
 
 Timing models
@@ -276,21 +316,25 @@ difference beyond the tolerance, which is the sum of two parts:
   wire's resistance shields part of it. We bound that part at one half; the
   largest share seen was 0.37.
 
-Results in run 2026-12-23-signoff10 (each row is the largest difference of any
+Results in run 2026-12-23-signoff12 (each row is the largest difference of any
 figure):
 
 =====  ======  ========  ========================  ======================================
 mode   corner  largest   where                     closest to its tolerance
 =====  ======  ========  ========================  ======================================
-func   SS      5.00 ps   ``rx_nack_seq[5]`` setup  ``sl2_data[62]`` setup, 0.99 of 1.00
-func   TT      4.78 ps   ``rx_nack_seq[5]`` setup  ``sl2_data[62]`` hold, 0.78 of 1.00
-func   FF      3.69 ps   ``rx_nack_seq[5]`` hold   ``rx_nack_seq[5]`` hold, 3.69 of 5.32
-shift  SS      11.14 ps  ``scan_in[8]`` setup      ``sl2_data[62]`` setup, 0.99 of 1.00
-shift  TT      9.52 ps   ``scan_in[14]`` setup     ``scan_in[13]`` setup, 8.75 of 10.88
-shift  FF      7.79 ps   ``scan_in[14]`` setup     ``scan_in[13]`` setup, 7.08 of 7.83
+func   SS      4.56 ps   ``rx_nack_seq[7]`` setup  ``sl0_data[50]`` setup, 0.74 of 1.00
+func   TT      4.59 ps   ``rx_nack_seq[7]`` setup  ``rx_nack_seq[7]`` setup, 4.59 of 7.79
+func   FF      3.53 ps   ``rx_nack_seq[7]`` setup  ``rx_nack_seq[5]`` hold, 3.45 of 5.40
+shift  SS      7.56 ps   ``scan_in[10]`` setup     ``scan_out[4]`` setup, 0.96 of 1.00
+shift  TT      6.53 ps   ``scan_in[10]`` setup     ``tx_rst_n`` setup, 4.74 of 5.56
+shift  FF      4.35 ps   ``tx_rst_n`` setup        fails: 4.35 of 4.16
 =====  ======  ========  ========================  ======================================
 
-All six pass. The model is pessimistic for setup and optimistic for hold on
+Five pass. The shift model at FF fails at ``tx_rst_n``, whose setup slack of
+7,553.63 ps in the model is 4.35 ps under the flat block's, against 4.16 ps
+allowed. The slack is over 7.5 ns, so the top loses nothing by it, but the
+model is off by more than the check allows there, and the cause was not
+traced. The model is pessimistic for setup and optimistic for hold on
 the inputs with long wires (``rx_*``, ``apb_wdata``, ``scan_in``), by up to
 about 7 ps (11 ps on ``scan_in`` setup in shift), which matters against the 3 to
 5 ps of port hold at FF. Ports that
@@ -314,8 +358,9 @@ together, and the build stops if it is more than 1 ps off at any corner. The
 build also stops unless the timer's ``write_sdc`` of the hand-off file equals
 that of the project's constraints, but for those pins.
 
-Means in run 2026-12-23-signoff10, on sign-off's extraction, in ps after the
-clock pin's edge:
+Means in run 2026-12-23-signoff10 of release 1.1, on sign-off's extraction,
+in ps after the clock pin's edge (not read again for release 1.2, whose tree
+moved):
 
 =========  =====  ==============================================  ======  ======  ======  ==========
 clock      mode   reference pin                                   SS      TT      FF      pin within
@@ -338,7 +383,8 @@ an unknown command, any message of the timer while reading (such as a pattern
 that matches no port), a selection that matches nothing, a loaded file, an
 unclocked register or loop (``check_setup``), an endpoint that ``check_setup
 -unconstrained_endpoints`` lists and no timed path reaches, and a port without
-a timed setup or hold path. All six sessions pass in run 2026-12-23-signoff10;
+a timed setup or hold path. Only the spare flops may be unclocked, each on a
+tie net of its cluster. All six sessions pass in run 2026-12-23-signoff12;
 in ``func`` 640 ports are timed against a clock and 36 are bounded only, in
 ``shift`` 675 are timed, and the 19 inputs that the block does not read are
 listed. ``make check-handoff-sdc-bad`` sees seven bad copies fail and ``make
@@ -347,7 +393,8 @@ handoff-sdc-bad`` two bad inputs of the build.
 What was checked and what was not
 ---------------------------------
 
-* Checked in run 2026-12-23-signoff10: the models against the flat block, the
+* Checked in run 2026-12-23-signoff12: the models against the flat block (five
+  of six pass), the
   SDC read with the hand-off views, the abstract against the DEF and GDS, the
   committed views against the rebuilt ones (sign-off ``rebuilt``). The
   hand-off netlist is written from the same final database whose netlist

@@ -267,7 +267,7 @@ set listed [dict size $needed_anywhere]
 lappend text "Needed in no reading" "====================" ""
 lappend text [join [list \
   "Of the [number $listed] hold cells, [number $spare_total] ([format %.1f [expr {$listed ? 100.0 * $spare_total / $listed : 0.0}]]%) are needed in no mode at no corner" \
-  "by the test above. The flow's hold trim judges removals together on the router's extraction," \
+  "by the test above. The flow's hold trim judges removals together on sign-off's extraction," \
   "so a cell counted here is one whose removal would have left a cell of its path under the trim's" \
   "margin there, one that the trim does not remove (an inverter or a resized port buffer), or one" \
   "that the routed hold ECO added after the trim."] \n]

@@ -9,33 +9,37 @@ extracted parasitics. Overflow counts the global route's gcells over capacity. D
 router's markers, then those of the KLayout deck that stock blocks do not have. Area is
 standard-cell area without fill and taps. Each run has a record under its name.
 
-====================  =============  ========  ========  =================  ========  =============  ==========
-run                   stage          WNS (ps)  TNS (ps)  hold (ps)          overflow  DRC            area (um2)
-====================  =============  ========  ========  =================  ========  =============  ==========
-2026-12-23-place1     placement      -277.7    -277.7    not run            not run   not run        not read
-2026-12-23-cts1       tree, stopped  met       0         9,158 ends at cap  not run   not run        not read
-2026-12-23-cts2       tree           met       0         -0.6 at cap        not run   not run        5,636.8
-2026-12-23-cts3       tree           +117.5    0         +5.1               not run   not run        5,600.9
-2026-12-23-route1     global route   not read  not read  not read           stopped   not run        not read
-2026-12-23-route2     routed         not read  not read  not read           16        631 / not run  not read
-2026-12-23-route3     routed         not read  not read  not read           21        0 / not run    not read
-2026-12-23-gds1       GDS, sign-off  +83.2     0         -67.9              0         0 / 4,465      5,630.9
-2026-12-23-signoff2   GDS, sign-off  +136.4    0         -33.6              8         0 / 216        5,558.5
-2026-12-23-signoff3   GDS, sign-off  +75.3     0         -3.3               0         0 / 0          5,601.3
-2026-12-23-signoff4   GDS, sign-off  +114.6    0         -0.45              0         0 / 0          5,648.9
-2026-12-23-signoff5   GDS, sign-off  +146.7    0         +0.15              0         0 / 0          5,533.1
-2026-12-23-signoff6   GDS, sign-off  +120.9    0         -0.033             0         0 / 0          5,500.2
-2026-12-23-signoff7   GDS, sign-off  +119.6    0         -1.96              0         0 / 0          5,496.6
-2026-12-23-place2     placement      +46.7     0         not run            not run   not run        5,017.4
-2026-12-23-eco1       hold ECO       +118.2    0         +3.7               not read  0 / not run    5,573.2
-2026-12-23-signoff8   GDS, sign-off  +118.2    0         +3.7               0         0 / 0          5,573.2
-2026-12-23-holdcount  hold count     not run   not run   +3.6, own timer    not run   not run        5,573.2
-2026-12-23-signoff9   GDS, sign-off  +118.8    0         +3.3               0         0 / 0          5,570.2
-2026-12-23-release1   release        +118.8    0         +3.3               0         0 / 0          5,570.2
-2026-12-23-restitch1  GDS, sign-off  +200.2    0         +2.4               0         0 / 0          5,270.8
-2026-12-23-margin1    hold margin    not run   not run   own timer          not run   not run        5,242.4
-2026-12-23-trim1      GDS, sign-off  +141.4    0         +1.2               0         0 / 0          5,233.0
-2026-12-23-margin2    hold margin    not run   not run   own timer          not run   not run        5,233.0
-2026-12-23-signoff10  GDS, sign-off  +141.4    0         +0.13              0         0 / 0          5,234.0
-2026-12-23-release2   release        +141.4    0         +0.13              0         0 / 0          5,234.0
-====================  =============  ========  ========  =================  ========  =============  ==========
+=======================  =============  ========  ========  =================  ========  =============  ==========
+run                      stage          WNS (ps)  TNS (ps)  hold (ps)          overflow  DRC            area (um2)
+=======================  =============  ========  ========  =================  ========  =============  ==========
+2026-12-23-place1        placement      -277.7    -277.7    not run            not run   not run        not read
+2026-12-23-cts1          tree, stopped  met       0         9,158 ends at cap  not run   not run        not read
+2026-12-23-cts2          tree           met       0         -0.6 at cap        not run   not run        5,636.8
+2026-12-23-cts3          tree           +117.5    0         +5.1               not run   not run        5,600.9
+2026-12-23-route1        global route   not read  not read  not read           stopped   not run        not read
+2026-12-23-route2        routed         not read  not read  not read           16        631 / not run  not read
+2026-12-23-route3        routed         not read  not read  not read           21        0 / not run    not read
+2026-12-23-gds1          GDS, sign-off  +83.2     0         -67.9              0         0 / 4,465      5,630.9
+2026-12-23-signoff2      GDS, sign-off  +136.4    0         -33.6              8         0 / 216        5,558.5
+2026-12-23-signoff3      GDS, sign-off  +75.3     0         -3.3               0         0 / 0          5,601.3
+2026-12-23-signoff4      GDS, sign-off  +114.6    0         -0.45              0         0 / 0          5,648.9
+2026-12-23-signoff5      GDS, sign-off  +146.7    0         +0.15              0         0 / 0          5,533.1
+2026-12-23-signoff6      GDS, sign-off  +120.9    0         -0.033             0         0 / 0          5,500.2
+2026-12-23-signoff7      GDS, sign-off  +119.6    0         -1.96              0         0 / 0          5,496.6
+2026-12-23-place2        placement      +46.7     0         not run            not run   not run        5,017.4
+2026-12-23-eco1          hold ECO       +118.2    0         +3.7               not read  0 / not run    5,573.2
+2026-12-23-signoff8      GDS, sign-off  +118.2    0         +3.7               0         0 / 0          5,573.2
+2026-12-23-holdcount     hold count     not run   not run   +3.6, own timer    not run   not run        5,573.2
+2026-12-23-signoff9      GDS, sign-off  +118.8    0         +3.3               0         0 / 0          5,570.2
+2026-12-23-release1      release        +118.8    0         +3.3               0         0 / 0          5,570.2
+2026-12-23-restitch1     GDS, sign-off  +200.2    0         +2.4               0         0 / 0          5,270.8
+2026-12-23-margin1       hold margin    not run   not run   own timer          not run   not run        5,242.4
+2026-12-23-trim1         GDS, sign-off  +141.4    0         +1.2               0         0 / 0          5,233.0
+2026-12-23-margin2       hold margin    not run   not run   own timer          not run   not run        5,233.0
+2026-12-23-signoff10     GDS, sign-off  +141.4    0         +0.13              0         0 / 0          5,234.0
+2026-12-23-release2      release        +141.4    0         +0.13              0         0 / 0          5,234.0
+2026-12-23-holdcompare1  hold compare   not run   not run   -1.5, own timer    not run   not run        5,234.0
+2026-12-23-spares1       GDS, sign-off  +113.0    0         +3.8               0         0 / 2          5,320.9
+2026-12-23-signoff12     GDS, sign-off  +154.7    0         +2.87              0         0 / 0          5,332.7
+2026-12-23-release3      release        +154.7    0         +2.87              0         0 / 0          5,332.7
+=======================  =============  ========  ========  =================  ========  =============  ==========

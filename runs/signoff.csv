@@ -1,16 +1,16 @@
 name,figure,value
 kaimai_txs,bench_grant_rate_pct,100
 kaimai_txs,bench_link_load_pct,100
-kaimai_txs,cell_area_um2,5233.96
+kaimai_txs,cell_area_um2,5332.74
 kaimai_txs,core_area_um2,16742.1
 kaimai_txs,die_area_um2,17907.6
 kaimai_txs,excepted_endpoints,12294
 kaimai_txs,exceptions,14
-kaimai_txs,hold_slack_ns,0.000132
+kaimai_txs,hold_slack_ns,0.002868
 kaimai_txs,max_delays_ns,17.4565
 kaimai_txs,period_ns,1.17647
-kaimai_txs,power_mw,41.1974
-kaimai_txs,setup_slack_ns,0.141404
+kaimai_txs,power_mw,41.1348
+kaimai_txs,setup_slack_ns,0.154693
 kaimai_txs,synth_cells,20654
 kaimai_txs,timed_endpoints,51466
-kaimai_txs,wire_length_um,299847
+kaimai_txs,wire_length_um,299965
