@@ -55,8 +55,28 @@ the mean clock arrival, which accounts for the few tenths of a ps (run record
 1 ps differ by the two timers' convention for an output delay with a
 reference pin: the router takes the reference register's late arrival and
 credits clock reconvergence pessimism, sign-off takes the early arrival with
-no credit. That was traced arc by arc on release 1.1 in the same record, and
-the router is the more pessimistic. These paths were not traced again here.
+no credit. On this build each of the five was split at sign-off's reference
+register (its early and late clock arrival in the router, and the router's
+credit), and the parts add up to the gap within 0.1 ps:
+
+=====  ======  ========  ========  =====  ==========  =====  =======  ========
+mode   corner  early     late      CRPR   convention  pick   gap      residual
+=====  ======  ========  ========  =====  ==========  =====  =======  ========
+func   SS      222.100   252.106   25.19  -4.82       0      -4.794   +0.02
+func   FF      129.576   146.377   14.01  -2.79       0      -2.782   +0.01
+shift  SS      219.288   254.047   0      -34.76      +0.11  -34.600  +0.05
+shift  TT      163.169   191.471   0      -28.30      -0.37  -28.684  -0.02
+shift  FF      133.588   155.461   0      -21.87      +0.75  -21.202  -0.08
+=====  ======  ========  ========  =====  ==========  =====  =======  ========
+
+The convention term is -((late - early) - CRPR). In func both timers use the
+same pclk register as reference, and the shared pclk path gives most of the
+spread back as credit. In shift the reference is a shift_clk register that
+shares no clock pin with the launch, so no credit comes back, and the pick
+term is the two timers' different reference registers. The residuals are
+taken to be delay calculation, which was not compared line by line, because
+sign-off's path report lists no output paths. The router is the more
+pessimistic in every row.
 
 The own account's worst hold over every endpoint is +2.69 ps in func at FF
 (``rx_ack_seq[7]``) and +3.20 ps in shift at FF
