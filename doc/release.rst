@@ -49,7 +49,11 @@ Open or listed in 1.2
 
 * The model check fails the shift model at FF at ``tx_rst_n`` (4.35 ps of
   setup slack off the flat block against 4.16 ps allowed, 3.54 ps in 1.1), so
-  ``make signoff`` ends with an error. The cause was not traced. The locked
+  ``make signoff`` ends with an error. Placement repair moved the port's
+  buffer 143 um inward, and the model lumps the 63 um pin wire into the pin
+  capacitance (run record 2026-12-23-signoff12). Hold at that port reads
+  3.69 ps better in the model than flat. Keeping port buffers at their pins
+  is the fix that follows, and it was not tried. The locked
   open-items list takes only rows for faults of the sign-off command, so the
   miss stands here and in the README.
 * core_clk and shift_clk skew rose to 75.5 ps at SS, within the 80 ps limit,

@@ -108,9 +108,19 @@ Misses and weaknesses
 
 - The shift model at FF differs from the flat block at ``tx_rst_n`` by
   4.35 ps of setup slack against 4.16 ps allowed (3.54 ps in release 1.1).
-  The input drives a repair buffer (``rebuffer975``) away from its pin. The
-  cause of the difference was not traced, no attempt to mend it was made,
-  and ``make signoff`` ends with an error for it. The locked open-items list takes only rows for
+  Repair at placement put an inverter pair (``rebuffer975`` and
+  ``rebuffer976``) between the pin at (166.6, 54.6) and the port buffer
+  ``input646``, which now sits 143 um inward beside
+  ``u_tx_rst_sync.stage1``. The pin net carries a 63 um wire, 7.98 fF of
+  the pin's 8.665 fF, which the model lumps into the pin capacitance. In the
+  model's wrapper the BUFx4 driver sees all of it (7.83 ps against 4.51 ps
+  flat, -3.32 ps of slack), and the slower ramp at the pin (18.3 ps) raises
+  the setup constraint by 1.05 ps. The check allows half the lumped load's
+  delay without the wrapper's 1.05 derate and nothing for the constraint, so
+  4.35 ps exceeds 4.16 ps. Hold is off by +3.69 ps the same way, on the
+  optimistic side for the top. No attempt to mend it was made. The fix that
+  follows from this is in the flow: keep the port buffer at its pin and keep
+  repair off the pin net. ``make signoff`` ends with an error for it. The locked open-items list takes only rows for
   faults of the sign-off command, so this miss stands in the README and the
   release note.
 - core_clk and shift_clk skew is 75.5 ps at SS against the limit of 80 ps
@@ -119,3 +129,6 @@ Misses and weaknesses
   level up still left them later than the mean.
 - The sign-off DRC deck ran on 38 of 187 windows, so the fix of the spares'
   tie nets was judged only where those windows fall.
+- Sign-off's SS, TT and FF parasitics files of this layout are identical
+  (the same MD5), so every corner here is timed on one set of wire RC. This
+  was noticed while tracing and was not looked into.
