@@ -46,7 +46,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/spares.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/post_global_place.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/pins.tcl
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5

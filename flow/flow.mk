@@ -13,7 +13,8 @@ VIEWS        = $(BUILD)/views
 flow_tools = $(if $(flow_script),,$(error the router's make include is not loaded))
 
 FLOW_SOURCES = $(addprefix flow/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl \
-	scan_swap.tcl scan_stitch.tcl scan_trace.tcl layer_rc.tcl spare_plan.tcl spares.tcl)
+	scan_swap.tcl scan_stitch.tcl scan_trace.tcl layer_rc.tcl spare_plan.tcl spares.tcl \
+	port_buffers.tcl post_global_place.tcl)
 FLOW_VARS = WORK_HOME=$(FLOW_WORK) \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
