@@ -44,6 +44,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/chains.mk
 -include flow/spares.mk
+-include flow/ports.mk
 -include flow/views.mk
 -include flow/handoff.mk
 -include flow/margin.mk
@@ -64,7 +65,8 @@ early: $(FLOW_RESULTS)/3_place.def
 
 # CI
 # Each step runs even when an earlier one failed, so one run shows every failure.
-CI_STEPS := function test place place-checks place-checks-bad check-floorplan-bad check-spares check-spares-bad equivalence early \
+CI_STEPS := function test place place-checks place-checks-bad check-floorplan-bad check-spares check-spares-bad check-ports check-ports-bad \
+	equivalence early \
 	scan-sim scan-sim-bad
 
 ci:

@@ -413,9 +413,9 @@ hold-account:
 SIGNOFF_OUT = $(BUILD)/signoff/kaimai_txs
 SIGNOFF_RUN ?= unnamed
 SIGNOFF_ARGS ?= --record
-SIGNOFF_CHECKS = own-checks check-chains check-spares-final hold-compare equivalence-final equivalence-points \
+SIGNOFF_CHECKS = own-checks check-chains check-spares-final check-ports-final hold-compare equivalence-final equivalence-points \
 	check-models check-handoff-sdc check-abstract measure-margin
-SIGNOFF_BAD_CHECKS = own-checks-bad check-chains-bad check-spares-bad hold-compare-bad hold-trim-bad \
+SIGNOFF_BAD_CHECKS = own-checks-bad check-chains-bad check-spares-bad check-ports-bad hold-compare-bad hold-trim-bad \
 	equivalence-points-bad measure-margin-bad check-models-bad handoff-sdc-bad check-handoff-sdc-bad check-abstract-bad
 
 signoff:
