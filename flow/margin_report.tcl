@@ -2,7 +2,7 @@ set near_limit 30.0 ;# ps, sign-off or view slack below this is near the margin
 set least_joined 0.99 ;# share of sign-off's endpoints that every view must also time
 set classes {scan_same_tree scan_cross_tree macro_pin functional functional_cross_tree}
 set stages {placement extraction}
-set stage_name [dict create placement "post-tree repair" extraction "hold ECO"]
+set stage_name [dict create placement "post-tree repair" extraction "router's extraction"]
 set flow_folder [file dirname [info script]]
 
 proc give_up {reason} {
@@ -217,9 +217,12 @@ lappend text [paragraph "The hold buffers of this database were inserted with th
   the figures give the error of each view on one finished netlist. They do not show how many
   endpoints a repair would have left short with another margin."] ""
 lappend text [paragraph "The post-tree repair timed the slow and fast corners, so its typical rows
-  show the placement estimate at a corner that the repair did not time. The hold ECO extracted at
-  the fast corner and then at the typical one, each in a session of its own, as the extraction view
-  does here."] ""
+  show the placement estimate at a corner that the repair did not time. The extraction rows are the
+  router's own extraction of the routed layout, at the fast corner and at the typical one, each in a
+  session of its own. No repair judges hold on it any longer: the trim and the routed hold ECO read
+  sign-off's own SPEF of each layout, and their margin (ECO_HOLD_MARGIN, [format %g $eco_margin] ps)
+  stands for the two timers' difference on the same SPEF, not for an extraction error. The
+  extraction rows show what that change removed."] ""
 set spef_by_corner [dict create]
 dict for {key table} $signoff {
   dict set spef_by_corner [dict get $table header corner] [dict get $table header parasitics]
@@ -229,7 +232,8 @@ if {[dict exists $spef_by_corner fast] && [dict exists $spef_by_corner typical]}
   set typical_spef [dict get $spef_by_corner typical]
   if {[file exists $fast_spef] && [file exists $typical_spef] && ![catch {exec cmp -s $fast_spef $typical_spef}]} {
     lappend text [paragraph "Sign-off's SPEF files of the two corners are the same, byte for byte,
-      so on the sign-off side the corners differ by their libraries only."] ""
+      so on the sign-off side the corners differ by their libraries only. The sign-off command's
+      help (timing, corners and parasitics) gives ASAP7 one set of extraction rules."] ""
   }
 }
 
@@ -266,12 +270,15 @@ foreach stage $stages {
   set pooled [figures [expr {[dict exists $optimism [list $stage near]] ? [dict get $optimism [list $stage near]] : {}}]]
   lassign $pooled count mean median p90 p99 maximum minimum
   set margin [dict get $margins $stage]
-  set summary [format "%s (%s view): 99th percentile of the optimism near the margin %s ps over %d endpoints of all classes, modes and corners, largest %s ps, margin %s ps" \
-    [dict get $stage_name $stage] $stage $p99 $count $maximum $margin]
+  # No repair reads the router's extraction any longer, so its figures are set
+  # beside the ECO's margin on sign-off's SPEF only for comparison.
+  set against [expr {$stage eq "extraction" ? "no repair reads this view; the ECO's margin on sign-off's SPEF is $margin ps" : "margin $margin ps"}]
+  set summary [format "%s (%s view): 99th percentile of the optimism near the margin %s ps over %d endpoints of all classes, modes and corners, largest %s ps, %s" \
+    [dict get $stage_name $stage] $stage $p99 $count $maximum $against]
   lappend summaries $summary
+  set against_text [expr {$stage eq "extraction" ? "No repair reads this view; the ECO keeps $margin ps on sign-off's SPEF." : "The stage's margin is $margin ps."}]
   lappend text [paragraph "Over all classes, modes and corners, the $count endpoints near the margin
-    give a 99th percentile of $p99 ps and a largest optimism of $maximum ps, against the stage's
-    margin of $margin ps."] ""
+    give a 99th percentile of $p99 ps and a largest optimism of $maximum ps. $against_text"] ""
 
   set ranked [lsort -real -decreasing -index 0 [lsearch -all -inline -index 1 $worst $stage]]
   set worst_rows {}
