@@ -14,10 +14,12 @@ set ::spare_types {
 # Three ties, low, high and low, on nets of their own. The AOI21 and OAI21
 # gates take one net on each input, because their M1 input pins nest, and with
 # all of them on one net the router filled the notch between them against the
-# V0 width rule (run record 2026-12-23-spares1). Every other input is on the
-# first net.
+# V0 width rule (run record 2026-12-23-spares1). The XOR2 takes one net on
+# each input too: with both on one net the router passed the net through one
+# input pin with two vias, whose metal patches break the same rule (run record
+# 2026-12-23-vias1). Every other input is on the first net.
 set ::spare_ties {TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
-set ::spare_split {aoi21 {A1 1 A2 2 B 3} oai21 {A1 1 A2 2 B 3}}
+set ::spare_split {aoi21 {A1 1 A2 2 B 3} oai21 {A1 1 A2 2 B 3} xor2 {A 1 B 3}}
 
 # In um, Manhattan, centre to centre. Every register must reach every cell of
 # some cluster within spare_reach. The fill-in keeps each point of the rows
