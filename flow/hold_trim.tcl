@@ -252,10 +252,16 @@ foreach name $chosen {
   set input_net [[$inst findITerm A] getNet]
   set output_net [[$inst findITerm Y] getNet]
   set area [expr {$area + [hold_area $inst]}]
+  # A load may be a shift-pass cell, whose dont_touch mark stops the
+  # reconnection; the mark is lifted for it and set again.
   foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] eq $inst} continue
+    set load [$iterm getInst]
+    if {$load eq $inst} continue
+    set marked [$load isDoNotTouch]
+    if {$marked} { $load setDoNotTouch 0 }
     $iterm disconnect
     $iterm connect $input_net
+    if {$marked} { $load setDoNotTouch 1 }
   }
   # The shift pass marks its cells dont_touch against the functional setup
   # repair. This stage judges both modes, so the mark does not hold here.
