@@ -45,6 +45,7 @@ include tools/tools.mk
 -include flow/chains.mk
 -include flow/spares.mk
 -include flow/ports.mk
+-include flow/vias.mk
 -include flow/views.mk
 -include flow/handoff.mk
 -include flow/margin.mk

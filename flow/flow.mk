@@ -162,10 +162,11 @@ gds: $(FLOW_FINAL)/kaimai_txs.gds $(FLOW_FINAL)/kaimai_txs.def
 # which the repair after the tree could only estimate. The routed, filled
 # database is trimmed of the hold cells that no mode needs and then gets hold
 # buffers where it still misses, each step judged on sign-off's own
-# extraction of the layout in front of it, and the final report is written
-# from the result under the name that it reads.
+# extraction of the layout in front of it. The via pair repair then mends the
+# pins where the router landed two vias, and the final report is written from
+# the result under the name that it reads.
 ECO_SOURCES = $(addprefix flow/,route_config.mk eco_hold.tcl hold_tag.tcl scan_trace.tcl layer_rc.tcl pre_global_route.tcl \
-	hold_trim.tcl hold_buffers.tcl clock_sinks.tcl write_stage_def.tcl) signoff/$(TOP).toml
+	hold_trim.tcl hold_buffers.tcl clock_sinks.tcl write_stage_def.tcl eco_vias.tcl via_pairs.tcl) signoff/$(TOP).toml
 
 # SIGN-OFF PARASITICS OF A STAGE
 # $(call stage_parasitics,DB,TAG) writes the DEF of the database and leaves
@@ -316,7 +317,9 @@ $(FLOW_RESULTS)/6_final.odb: $(call stamps,$(FLOW_RESULTS)/5_route.odb $(ECO_SOU
 	$(call flow_stages,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc)
 	$(hold_trim)
 	$(hold_eco)
-	cp $(FLOW_RESULTS)/6_3_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
+	ECO_INPUT=6_3_eco.odb ECO_OUTPUT=6_4_vias.odb $(call flow_script,flow/eco_vias.tcl,6_4_vias)
+	@grep -h "^Via pairs:" $(ECO_LOGS)/6_4_vias.log
+	cp $(FLOW_RESULTS)/6_4_vias.odb $(FLOW_RESULTS)/6_1_fill.odb
 	$(call flow_stages,do-6_report)
 
 .PHONY: eco
@@ -413,9 +416,9 @@ hold-account:
 SIGNOFF_OUT = $(BUILD)/signoff/kaimai_txs
 SIGNOFF_RUN ?= unnamed
 SIGNOFF_ARGS ?= --record
-SIGNOFF_CHECKS = own-checks check-chains check-spares-final check-ports-final hold-compare equivalence-final equivalence-points \
+SIGNOFF_CHECKS = own-checks check-chains check-spares-final check-ports-final check-via-pairs hold-compare equivalence-final equivalence-points \
 	check-models check-handoff-sdc check-abstract measure-margin
-SIGNOFF_BAD_CHECKS = own-checks-bad check-chains-bad check-spares-bad check-ports-bad hold-compare-bad hold-trim-bad \
+SIGNOFF_BAD_CHECKS = own-checks-bad check-chains-bad check-spares-bad check-ports-bad check-via-pairs-bad hold-compare-bad hold-trim-bad \
 	equivalence-points-bad measure-margin-bad check-models-bad handoff-sdc-bad check-handoff-sdc-bad check-abstract-bad
 
 signoff:
