@@ -1,7 +1,12 @@
-# One spare gate taken out of its cluster.
+# One spare gate taken out of its cluster. The marks on its input nets, which
+# stop the removal, are lifted for it and set again.
 set inst [[ord::get_db_block] findInst spare_c10_xor2_1]
-set net [[$inst findITerm A] getNet]
+set nets {}
+foreach iterm [$inst getITerms] {
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net isDoNotTouch]} { lappend nets $net }
+}
 $inst setDoNotTouch 0
-$net setDoNotTouch 0
+foreach net $nets { $net setDoNotTouch 0 }
 odb::dbInst_destroy $inst
-$net setDoNotTouch 1
+foreach net $nets { $net setDoNotTouch 1 }
