@@ -42,4 +42,11 @@ run                      stage          WNS (ps)  TNS (ps)  hold (ps)          o
 2026-12-23-spares1       GDS, sign-off  +113.0    0         +3.8               0         0 / 2          5,320.9
 2026-12-23-signoff12     GDS, sign-off  +154.7    0         +2.87              0         0 / 0          5,332.7
 2026-12-23-release3      release        +154.7    0         +2.87              0         0 / 0          5,332.7
+2026-12-23-ports1        GDS, sign-off  +162.1    0         +2.72              0         0 / 0          5,304.9
+2026-12-23-signoff13     GDS, sign-off  +162.1    0         +2.72              0         0 / 0          5,304.9
+2026-12-23-release4      release        +162.1    0         +2.72              0         0 / 0          5,304.9
+2026-12-23-vias1         DRC draws      not run   not run   not run            not run   0 / 2          5,304.9
+2026-12-23-signoff14     GDS, sign-off  +159.9    0         +3.06              0         0 / 0          5,329.5
+2026-12-23-signoff15     GDS, sign-off  +159.9    0         +3.06              0         0 / 0          5,329.5
+2026-12-23-release5      release        +159.9    0         +3.06              0         0 / 0          5,329.5
 =======================  =============  ========  ========  =================  ========  =============  ==========

@@ -1,16 +1,16 @@
 name,figure,value
 kaimai_txs,bench_grant_rate_pct,100
 kaimai_txs,bench_link_load_pct,100
-kaimai_txs,cell_area_um2,5332.74
+kaimai_txs,cell_area_um2,5329.51
 kaimai_txs,core_area_um2,16742.1
 kaimai_txs,die_area_um2,17907.6
 kaimai_txs,excepted_endpoints,12294
 kaimai_txs,exceptions,14
-kaimai_txs,hold_slack_ns,0.002868
+kaimai_txs,hold_slack_ns,0.003061
 kaimai_txs,max_delays_ns,17.4565
 kaimai_txs,period_ns,1.17647
-kaimai_txs,power_mw,41.1348
-kaimai_txs,setup_slack_ns,0.154693
+kaimai_txs,power_mw,41.1601
+kaimai_txs,setup_slack_ns,0.159858
 kaimai_txs,synth_cells,20654
 kaimai_txs,timed_endpoints,51466
-kaimai_txs,wire_length_um,299965
+kaimai_txs,wire_length_um,296323
