@@ -628,3 +628,43 @@ flow's repair settings.
      - minor
      - Taken out, and ``__pycache__`` is ignored.
      - ``git ls-files`` lists no ``__pycache__``.
+   * - 46
+     - The shift model at FF missed the model check at ``tx_rst_n`` by 0.19
+       ps (4.35 ps off the flat block against 4.16 ps allowed), and the
+       models read hold on long-wire inputs up to about 7 ps better than flat.
+       The placer had drawn the port buffers up to 177 um inward to their
+       loads and its repair had split the long pin nets; the model lumps the
+       pin wire into the pin capacitance.
+     - moderate
+     - After global placement every port buffer goes back beside its pin,
+       a port whose net meets anything else gets a new one, and the pin nets
+       are dont_touch (*Kaimai-TXS specification*, section Floorplan, Port
+       buffers).
+     - Run record 2026-12-23-ports1: every model within 0.84 ps of the flat
+       block. ``make check-ports`` and ``make check-ports-bad`` in CI, ``make
+       check-ports-final`` in every ``make signoff``.
+   * - 47
+     - Sign-off's SS, TT and FF parasitics of a layout are the same file, so
+       every corner is timed on one set of wire RC.
+     - minor
+     - No change. The sign-off command's help (timing, corners and
+       parasitics) gives ASAP7 one set of extraction rules; the corners differ
+       by their libraries. The margin report says so where it finds the files
+       equal.
+     - ``make measure-margin``, whose report compares the fast and typical
+       files byte for byte.
+   * - 48
+     - Sign-off's DRC deck judges 38 of the die's 187 windows. Other draws of
+       windows on the first layout of release 1.2 with port buffers found the
+       V0 width rule (V0.M1.AUX.3) broken twice: the router had passed a net
+       through an XOR2x2 input pin with two vias and patched the M1 between
+       them, once in the stamp stage's logic and once on a spare XOR2 with both
+       inputs on one tie net. A third pin of the same shape lay in a window that
+       no draw reached.
+     - major
+     - The spare XOR2 takes one tie net on each input. A last routing stage
+       moves the cell of every such pin two sites and routes its nets again;
+       routing the net alone gave the same vias back.
+     - Run record 2026-12-23-vias1 (draws of windows before and after); ``make
+       check-via-pairs`` and ``make check-via-pairs-bad`` in every ``make
+       signoff``.

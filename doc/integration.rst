@@ -59,8 +59,8 @@ pclk             APB, north edge                         none beyond the 5 ns bu
 The fabric and return budgets count from the mean core_clk arrival at the
 block's port registers, because the top balances core_clk from the spine.
 The Liberty models carry the block's insertion delay of each clock pin so that
-the top can account for it (289.0 ps at most at SS for core_clk, 268.9 ps for
-tx_clk, run 2026-12-23-signoff12). The sublink outputs count from the ``tx_clk`` pin, because the
+the top can account for it (290.0 ps at most at SS for core_clk, 281.6 ps for
+tx_clk, run 2026-12-23-signoff15). The sublink outputs count from the ``tx_clk`` pin, because the
 PHY captures them on its PLL clock, which the block's tree does not
 delay. Inside the block tx_clk and pclk are padded at their roots to about the
 insertion of core_clk, which the scan shift mode needs (see Scan).
@@ -115,10 +115,10 @@ block          0.5%    3.5 mV              0.445% (3.12 mV), VDD
 GPU top grid   1.5%    10.5 mV             the top's to hold
 ============== ======= =================== ==========================
 
-The block's figure is sign-off's static drop in run 2026-12-23-signoff12, fed
+The block's figure is sign-off's static drop in run 2026-12-23-signoff15, fed
 over all 45 pin shapes of each rail on M9, at the workload's power of
-41.1 mW at TT (standard cells 8.60 mW, spares included; the whole block's
-leakage is 0.79 mW and its switching 3.38 mW). Of that, 32.5 mW is the
+41.2 mW at TT (standard cells 8.62 mW, spares included; the whole block's
+leakage is 0.79 mW and its switching 3.39 mW). Of that, 32.5 mW is the
 macros' stated power (2.0 mW for each 256x128 macro and 1.2 mW for each
 128x64 macro), so power and drop are estimates there. The top must hold its
 drop to the M9 straps of each instance within 1.5%.
@@ -128,16 +128,16 @@ Scan
 
 * 16 chains of 619 or 620 flops at depth 7, with ``scan_in[15:0]`` and
   ``scan_out[15:0]`` on the south edge. The chains are stitched at placement
-  and stitched again after the clock tree, leaf by leaf, so that 9,403 of the
-  9,898 links join flops of one clock leaf, 493 join leaves of one tree and 2
-  pass between trees (run 2026-12-23-signoff12). The order is in the build's
+  and stitched again after the clock tree, leaf by leaf, so that 9,402 of the
+  9,898 links join flops of one clock leaf, 494 join leaves of one tree and 2
+  pass between trees (run 2026-12-23-signoff15). The order is in the build's
   ``4_scan_chains.rpt``, and the scan shift run on the routed netlist shifts
   a pattern through each chain.
 * In shift mode the test controller drives one 100 MHz clock (shift_clk) onto
   ``core_clk``, ``tx_clk`` and ``pclk`` together, and holds ``scan_en`` at 1.
   The pins must be driven from one source with matched delay, because the
   block's skew limit of 80 ps applies to shift_clk over all three trees
-  (75.5 ps at SS in run 2026-12-23-signoff12).
+  (40.5 ps at SS in run 2026-12-23-signoff15).
 * ``scan_en`` opens every clock gate and selects the scan path. It must be 0
   in functional mode.
 * Chains are ordered by clock tree and pass a lockup latch (``DLLx1``,
@@ -151,27 +151,27 @@ Scan
 Hold buffers
 ============
 
-The routed block holds 640 hold cells, 51.69 um2 or 0.99% of its 5,244.6 um2
+The routed block holds 650 hold cells, 50.40 um2 or 0.96% of its 5,241.3 um2
 of standard-cell area without the spares, against a budget of 8%
-(``doc/hold_account.rst``, run 2026-12-23-signoff12, on sign-off's parasitics
+(``doc/hold_account.rst``, run 2026-12-23-signoff15, on sign-off's parasitics
 at SS, TT and FF in both modes). The trim and the hold ECO judged every
 layout on sign-off's own extraction, so the block's own reading and
-sign-off's agree on every register path and differ on port paths only by the
-choice of the budgets' reference register (run record 2026-12-23-signoff12).
-The top must keep the port budgets' minimum delays, because the port hold
-buffers were sized for them.
+sign-off's agree within 1 ps on every register path, and differ on output
+paths by the two timers' convention for an output delay with a reference pin
+(run record 2026-12-23-signoff15). The top must keep the port budgets'
+minimum delays, because the port hold buffers were sized for them.
 
 The block's least hold slack at its ports at FF, which the top inherits, is
-given below (own reading on sign-off's parasitics, run 2026-12-23-signoff12).
+given below (own reading on sign-off's parasitics, run 2026-12-23-signoff15).
 Flat timing at the top reads hold inside a block some ps worse than the block
 alone, so the top should keep that margin in its own budgets.
 
-=====  ===================================================  ===================================================
-mode   from the inputs                                      to the outputs
-=====  ===================================================  ===================================================
-func   +2.69 ps, ``rx_ack_seq[7]`` to ``u_replay.ack_seq``  +45.99 ps, ``apb_rdata[26]``
-shift  +3.80 ps, ``rx_ack_seq[7]`` to ``u_replay.ack_seq``  +23.64 ps, ``apb_rdata[26]``
-=====  ===================================================  ===================================================
+=====  ==========================================================  ===============================
+mode   from the inputs                                             to the outputs
+=====  ==========================================================  ===============================
+func   +4.10 ps, ``rx_crd_inc[29]`` to ``u_sched.u_credit_pool``   +45.22 ps, ``fab_ready[1]``
+shift  +3.78 ps, ``apb_wdata[1]`` to ``u_apb_regs.request_wdata``  +31.51 ps, ``sl2_data[63]``
+=====  ==========================================================  ===============================
 
 Spare cells
 ===========
@@ -179,7 +179,7 @@ Spare cells
 The base layers hold 63 clusters of spare cells for metal-only fixes, laid
 out as *Kaimai-TXS specification*, section Floorplan, describes. Every
 register lies within 20 um of every cell of some cluster (the farthest at
-18.1 um in run 2026-12-23-signoff12).
+17.7 um in run 2026-12-23-signoff15).
 
 ============  =====================  =====  ========
 type          cell                   count  area_um2
@@ -265,7 +265,7 @@ name, direction, layer, edge and position, the supply pins and straps, and
 every wire of the DEF under the obstructions. A second part reads the GDS with
 KLayout and finds each pin's shape with its label, the M9 straps and every
 shape on M1 to M9 under the obstructions. Both parts pass in run
-2026-12-23-signoff12 (698 signal pins, 15 M9 straps of each rail). ``make check-abstract-bad`` sees both parts fail on a
+2026-12-23-signoff15 (698 signal pins, 15 M9 straps of each rail). ``make check-abstract-bad`` sees both parts fail on a
 pin moved, a pin removed, the M6 obstruction removed and a file cut off.
 
 Timing models
@@ -316,28 +316,28 @@ difference beyond the tolerance, which is the sum of two parts:
   wire's resistance shields part of it. We bound that part at one half; the
   largest share seen was 0.37.
 
-Results in run 2026-12-23-signoff12 (each row is the largest difference of any
+Results in run 2026-12-23-signoff15 (each row is the largest difference of any
 figure):
 
 =====  ======  ========  ========================  ======================================
 mode   corner  largest   where                     closest to its tolerance
 =====  ======  ========  ========================  ======================================
-func   SS      4.56 ps   ``rx_nack_seq[7]`` setup  ``sl0_data[50]`` setup, 0.74 of 1.00
-func   TT      4.59 ps   ``rx_nack_seq[7]`` setup  ``rx_nack_seq[7]`` setup, 4.59 of 7.79
-func   FF      3.53 ps   ``rx_nack_seq[7]`` setup  ``rx_nack_seq[5]`` hold, 3.45 of 5.40
-shift  SS      7.56 ps   ``scan_in[10]`` setup     ``scan_out[4]`` setup, 0.96 of 1.00
-shift  TT      6.53 ps   ``scan_in[10]`` setup     ``tx_rst_n`` setup, 4.74 of 5.56
-shift  FF      4.35 ps   ``tx_rst_n`` setup        fails: 4.35 of 4.16
+func   SS      0.77 ps   ``sl2_data[16]`` setup    ``sl2_data[16]`` setup, 0.77 of 1.00
+func   TT      0.45 ps   ``fab_ready[7]`` setup    ``fab_ready[7]`` setup, 0.45 of 1.00
+func   FF      0.37 ps   ``sl1_data[40]`` setup    ``sl1_data[40]`` setup, 0.37 of 1.00
+shift  SS      0.88 ps   ``scan_out[10]`` setup    ``scan_out[10]`` setup, 0.88 of 1.00
+shift  TT      0.68 ps   ``scan_out[6]`` setup     ``scan_out[6]`` setup, 0.68 of 1.00
+shift  FF      0.43 ps   ``scan_out[2]`` setup     ``scan_out[2]`` setup, 0.43 of 1.00
 =====  ======  ========  ========================  ======================================
 
-Five pass. The shift model at FF fails at ``tx_rst_n``, whose setup slack of
-7,553.63 ps in the model is 4.35 ps under the flat block's, against 4.16 ps
-allowed. The slack is over 7.5 ns, so the top loses nothing by it, but the
-model is off by more than the check allows there, and the cause was not
-traced. The model is pessimistic for setup and optimistic for hold on
-the inputs with long wires (``rx_*``, ``apb_wdata``, ``scan_in``), by up to
-about 7 ps (11 ps on ``scan_in`` setup in shift), which matters against the 3 to
-5 ps of port hold at FF. Ports that
+All six pass, and no figure is more than 0.88 ps from the flat block. Every
+signal port meets one buffer beside its pin (*Kaimai-TXS specification*,
+section Floorplan, Port buffers), so an input's pin capacitance is that
+buffer's input and at most 10 um of wire, and an output is driven by its
+buffer. In release 1.2 as first built the port buffers stood up to 160 um
+from their pins, the models differed from the flat block by up to 7.56 ps on
+long-wire inputs, and the shift model at FF failed at ``tx_rst_n`` (run
+record 2026-12-23-ports1). Ports that
 only an exception bounds (the resets, and ``scan_en``, ``scan_in`` and
 ``scan_out`` in func) and ``scan_en`` in shift are listed, not compared. ``make
 check-models-bad`` sees the check fail on a model with the setup arc of
@@ -384,7 +384,7 @@ that matches no port), a selection that matches nothing, a loaded file, an
 unclocked register or loop (``check_setup``), an endpoint that ``check_setup
 -unconstrained_endpoints`` lists and no timed path reaches, and a port without
 a timed setup or hold path. Only the spare flops may be unclocked, each on a
-tie net of its cluster. All six sessions pass in run 2026-12-23-signoff12;
+tie net of its cluster. All six sessions pass in run 2026-12-23-signoff15;
 in ``func`` 640 ports are timed against a clock and 36 are bounded only, in
 ``shift`` 675 are timed, and the 19 inputs that the block does not read are
 listed. ``make check-handoff-sdc-bad`` sees seven bad copies fail and ``make
@@ -393,8 +393,8 @@ handoff-sdc-bad`` two bad inputs of the build.
 What was checked and what was not
 ---------------------------------
 
-* Checked in run 2026-12-23-signoff12: the models against the flat block (five
-  of six pass), the
+* Checked in run 2026-12-23-signoff15: the models against the flat block (all
+  six pass), the
   SDC read with the hand-off views, the abstract against the DEF and GDS, the
   committed views against the rebuilt ones (sign-off ``rebuilt``). The
   hand-off netlist is written from the same final database whose netlist

@@ -7,12 +7,25 @@ Release 1.2
 
 Release 1.2 readies ``kaimai_txs`` for tape-out on the frozen RTL, the frozen
 outline and the locked testbench. The design, the flow and the committed
-views are those of commit a70d4ea. It was built from a clean checkout with an
-empty build folder by ``make signoff`` (run 2026-12-23-signoff12), and
-``signoff run --release`` on that build (run 2026-12-23-release3) applied the
-release bars. Both ended in SIGNOFF PASS, and the open-items list
-``tb/pending`` is empty. Release 1.1 stays buildable at commit 3d0e47b and
-release 1.0 at commit 167870b.
+views are those of commit 24fc99d. It was built from a clean checkout with an
+empty build folder by ``make signoff`` (run 2026-12-23-signoff15), and
+``signoff run --release`` on that build (run 2026-12-23-release5) applied the
+release bars. Both ended in SIGNOFF PASS, every own and hand-off check passed
+with its bad inputs rejected, and the open-items list ``tb/pending`` is
+empty. Fourteen other draws of sign-off's DRC windows on the release layout
+passed (run record 2026-12-23-vias1). Release 1.1 stays buildable at commit
+3d0e47b and release 1.0 at commit 167870b.
+
+Release 1.2 was built twice before, and both builds are replaced; their
+views are not to be used:
+
+* At commit a70d4ea (runs 2026-12-23-signoff12 and 2026-12-23-release3, both
+  SIGNOFF PASS), the own model check failed the shift model at FF at
+  ``tx_rst_n``, so ``make signoff`` ended with an error.
+* At commit bd121f6 (runs 2026-12-23-signoff13 and 2026-12-23-release4, both
+  SIGNOFF PASS, every own check passing), other draws of sign-off's DRC
+  windows found the V0 width rule (V0.M1.AUX.3) broken at two XOR2 pins that
+  the default draw does not reach.
 
 What changed and why
 --------------------
@@ -22,54 +35,68 @@ What changed and why
   that a fault found after tape-out can be mended in the metal layers of all
   18 placements. They stand on a 15 um grid with clusters added beside and
   between the macros, every register lies within 20 um of a whole cluster
-  (18.1 um at most), and they take 1.68% of standard-cell area
+  (17.7 um at most), and they take 1.68% of standard-cell area
   (*Kaimai-TXS specification*, section Floorplan). A check reads them from the
   placed and final databases, with three bad inputs (run record
   2026-12-23-spares1).
 * The trim and the routed hold ECO judge hold on sign-off's own extraction of
   each layout, and the ECO runs in rounds at FF, TT and SS until a round adds
   nothing. Release 1.1 met hold in sign-off by +0.13 ps while the own account
-  read -1.5 ps. Now sign-off reads +2.87 ps worst and the own account +2.69 ps
-  worst, with no negative reading in either (run record 2026-12-23-signoff12).
+  read -1.5 ps. Now sign-off reads +3.06 ps worst and the own account +3.78 ps
+  worst, with no negative reading in either (run record 2026-12-23-signoff15).
 * The own hold account reads the parasitics before the constraints, takes the
   worst hold over every path group, gives its budget verdict and its hold
   verdict apart, and gives the hold slack at the ports. ``make hold-compare``
   times sign-off's worst endpoints in the router, and the differences on
   release 1.1 are traced in run record 2026-12-23-holdcompare1.
+* Every signal port meets one buffer beside its pin, on a dont_touch pin net
+  (*Kaimai-TXS specification*, section Floorplan, Port buffers). The placer
+  had drawn the port buffers up to 177 um inward and its repair had split the
+  long pin nets, and the models, which lump a pin's wire into its
+  capacitance, read up to 7.56 ps off the flat block. Now no figure of any
+  model is more than 0.88 ps off (run records 2026-12-23-ports1 and
+  2026-12-23-signoff15). A port check
+  reads the rule from the placed and final databases, with four bad inputs.
+* The spare XOR2 takes one tie net on each input, and a last routing stage
+  mends every pin on which the router landed two vias with M1 patches, by
+  moving its cell two sites and routing its nets again. Such pins broke the
+  V0 width rule on the bd121f6 build in windows that only other draws of
+  the deck reached. A check reads the whole final DEF for them (run record
+  2026-12-23-vias1).
+* The hold trim lifts the dont_touch mark of a shift-pass cell while it
+  reconnects it as the load of a removed cell; it had stopped on such a load.
+* The margin report names the router's own extraction as such, since no
+  repair reads it any longer, and explains the equal SPEF files of the three
+  corners: the sign-off command has one set of extraction rules for ASAP7.
 * Compiled Python is out of the repository.
 
-Against 1.1 (run record 2026-12-23-release3): hold cells 640 against 604
-(0.99% against 0.95%), 42 of them needed in no reading; standard-cell area
-5,332.7 against 5,234.0 um2, of which 88.2 um2 are spares; placed instances
-25,587 against 24,468; routed wire 299,965 against 299,847 um; power at the
-workload 41.13 against 41.20 mW; setup +154.7 against +141.4 ps.
+Against 1.1 (run record 2026-12-23-release5): hold cells 650 against 604
+(0.96% against 0.95%), 43 of them needed in no reading; standard-cell area
+5,329.5 against 5,234.0 um2, of which 88.2 um2 are spares; placed instances
+25,399 against 24,468; routed wire 296,323 against 299,847 um; power at the
+workload 41.16 against 41.20 mW; setup +159.9 against +141.4 ps.
 
 Open or listed in 1.2
 ---------------------
 
-* The model check fails the shift model at FF at ``tx_rst_n`` (4.35 ps of
-  setup slack off the flat block against 4.16 ps allowed, 3.54 ps in 1.1), so
-  ``make signoff`` ends with an error. Placement repair moved the port's
-  buffer 143 um inward, and the model lumps the 63 um pin wire into the pin
-  capacitance (run record 2026-12-23-signoff12). Hold at that port reads
-  3.69 ps better in the model than flat. Keeping port buffers at their pins
-  is the fix that follows, and it was not tried. The locked
-  open-items list takes only rows for faults of the sign-off command, so the
-  miss stands here and in the README.
-* core_clk and shift_clk skew rose to 75.5 ps at SS, within the 80 ps limit,
-  because three VC queue macros are now clocked two levels up the tree.
 * Branch coverage is 99.45%, below the 99.5% asked for this release, with the
   RTL and bench unchanged. Release 1.1's documents rounded the same figure to
   99.5%.
-* 42 hold cells (6.6%) are needed in no reading; which removals the trim
+* 43 hold cells (6.6%) are needed in no reading; which removals the trim
   turned down for them was not traced.
-* Port paths read up to a few tenths of a ps apart in the two timers, and
-  output hold up to 35 ps apart (the router more pessimistic), from the
-  budgets' reference register and the output delay convention.
-* The sign-off DRC deck runs on 38 of 187 windows, so the spares' tie fix was
-  judged only there.
-* The margin report still names the router's extraction view after the hold
-  ECO, which no longer judges on it.
+* Register hold paths read within 1 ps in the two timers. Output hold reads
+  up to 43 ps apart (the router more pessimistic), from the timers'
+  convention for an output delay with a reference pin, traced row by row in
+  run record 2026-12-23-signoff15.
+* The post-tree hold margin of 8.5 ps covers the placement view's 99th
+  percentile by 0.12 ps (8.38 ps); the trim and the ECO after it judge on
+  sign-off's parasitics.
+* Sign-off's DRC deck judges 38 of the 187 windows in a run. Fifteen draws
+  on the release layout reached about three quarters of the windows, most
+  of the rest lying over the macros; the via pair check reads the whole die
+  but only for the one shape that broke the rule.
+* The core_clk skew moved between the builds of 1.2 (75.5, 59.0 and 40.5 ps
+  at SS, limit 80 ps) with the placement; the causes were not traced.
 * The 1.1 items on the routed wire, the CRC points, the equivalence checker's
   paired mode and the power split stand.
 

@@ -606,6 +606,31 @@ the core is 57.4% full (run 2026-12-23-signoff8).
   on M5 on the north and south edges, with room to spare on all four edges.
 * Signals route on M1 to M7. M8 and M9 carry power only.
 
+Port buffers
+------------
+
+Every signal port but the three clocks meets one buffer beside its pin: an
+input's net reaches only the buffer's input, and an output's net is driven
+only by the buffer's output. The buffer lies within 10 um of its pin
+(Manhattan, centre to centre), and the pin net is dont_touch, so that no
+repair, hold fix, restitch or ECO splits the net or removes the buffer;
+repair may still size the buffer, and hold repair may make it an HB delay
+cell. The reason is the hand-off models. A model gives the wire from an
+input pin to its first cell as pin capacitance, which the top's driver sees
+whole, while in the block the wire's resistance shields part of it, and a
+pin net that repair has split hides delay ahead of the model's first arc. A
+pin wire of 10 um is about 2 fF, which the model check's allowance on an
+input covers (*Kaimai-TXS integration notes*, Timing models).
+
+The flow buffers the ports before global placement, and the placer draws the
+buffers toward their loads. A step after global placement, ahead of the
+placement's repair, moves each buffer back to the row place nearest its pin,
+and gives a new buffer to a port whose net meets anything else (an inverter
+pair of the placer's repair, a flop, several cells). In release 1.2 as first
+built, 451 of the 676 ports had their first or last cell over 10 um from the
+pin, up to 160 um, and the shift model at FF missed the model check at
+``tx_rst_n`` (run records 2026-12-23-signoff12 and 2026-12-23-ports1).
+
 Spare cells
 -----------
 
@@ -638,10 +663,13 @@ the design's synchronous reset through a NOR or AND gate on its D pin and can
 join a chain through its SI and SE pins. It is the largest cell of the
 cluster, and a fix that needs new state is the rarer kind, so a cluster has
 one. The gates are RVT like most of the logic. Every input is on the first
-tie net, except that the AOI21 and OAI21 gates take one net on each input:
-their M1 input pins nest, and with all three on one net the router filled
-the notch between them against the deck's V0 width rule (V0.M1.AUX.3). A
-cluster lies in one row, 5.18 um long, and takes 1.40 um2.
+tie net, except that the AOI21, OAI21 and XOR2 gates take one net on each
+input. The AOI21 and OAI21 M1 input pins nest, and with all three on one net
+the router filled the notch between them against the deck's V0 width rule
+(V0.M1.AUX.3). With both XOR2 inputs on one net the router passed the net
+through one input pin with two vias, whose M1 patches break the same rule
+(run record 2026-12-23-vias1). A cluster lies in one row, 5.18 um long, and
+takes 1.40 um2.
 
 Every register must lie within 20 um (Manhattan, centre to centre) of every
 cell of some cluster. The clusters stand on a checkerboard grid of 15 um

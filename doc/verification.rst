@@ -57,7 +57,7 @@ run                   what it covers
 Results, from the sign-off command's function checks on the commit that this
 document was last changed with: every run passes, both figures read 100%, the
 runs take about 2 s in the simulator together, lines are 100% covered (402 of
-402) and branches 99.5% (182 of 183; the one arm left is the register file's
+402) and branches 99.45% (182 of 183; the one arm left is the register file's
 write condition, whose clock gate only opens on a write). Mutants: 30 of 30
 caught over all modules and 19 of 20 in control logic.
 
@@ -179,8 +179,8 @@ The spare clusters (*Kaimai-TXS specification*, section Floorplan) add gates
 and flops that the RTL lacks, with every input tied and every output open.
 Sign-off needs no entry for them: ``equiv``, ``rtl``, ``structure``, LVS and
 ``gatesim`` read the netlist and the layout that hold them and pass without
-an allowance, and their leakage is in the power figure. This was seen in run
-2026-12-23-signoff12.
+an allowance, and their leakage is in the power figure. This was seen in runs
+2026-12-23-signoff12, 2026-12-23-signoff13 and 2026-12-23-signoff15.
 
 Our own check, ``make check-spares`` (placed database, in CI) and ``make
 check-spares-final`` (final database, in ``make signoff``), reads the spares
@@ -195,6 +195,42 @@ the most registers by 40 um, and leaves one input floating, and each must
 fail. The scan shift simulation and the chain check pass over the spare
 flops, which no chain holds.
 
+Port buffers
+------------
+
+Our own check, ``make check-ports`` (placed database, in CI) and ``make
+check-ports-final`` (final database, in ``make signoff``), reads every signal
+port but the clocks from the database and the constraints. It fails on a pin
+net that meets more than one cell, or any cell but a buffer (BUF, or an HB
+delay cell that hold repair sized it to) on the port's side, a buffer that
+is not placed or lies over 10 um from its pin, and a pin net that is not
+dont_touch. It writes each port, its buffer and their distance to the
+stage's report folder. ``make check-ports-bad`` moves an input's buffer 30
+um away, adds an inverter on an input's pin net, makes an output's buffer an
+inverter and clears the mark on an output's pin net, and each must fail
+beyond what the intact database gives. The model check (``make
+check-models``) is what the rule serves; it is run on the final views in
+every ``make signoff``.
+
+Via pairs on a pin
+------------------
+
+Sign-off's DRC deck runs on 38 of the die's 187 windows of 10 um, drawn by a
+seed. Other draws (``signoff run --only drc --seed N``) on the first layout
+of release 1.2 with port buffers found the deck's V0 width rule
+(V0.M1.AUX.3) broken at two places that the default draw missed, both on
+XOR2x2 input pins where the router had landed two VIA12 one above the other
+and patched the M1 between them (run record 2026-12-23-vias1). The flow's last
+routing stage, ``flow/eco_vias.tcl``, finds every such pair in the routed
+layout, moves the cell that owns the pin two sites, legalizes it with every
+other cell locked and routes its nets again. Our own check, ``make
+check-via-pairs`` in every ``make signoff``, reads the whole final DEF and
+fails on any pair left, on a DEF without a NETS section and on one whose nets
+it cannot read; ``make check-via-pairs-bad`` adds one pair to a copy of the
+DEF, which must fail. The pattern is the one seen at the deck's markers; a
+break of the rule of another shape would not be found by it, and the deck
+itself still judges only its windows.
+
 Hold against sign-off
 ---------------------
 
@@ -203,8 +239,8 @@ of each mode and corner from the report of its run and times each one in the
 router, loaded as the own hold account loads it. Every line gives both
 slacks and their difference, and differences over 1 ps are counted. The
 causes of those differences on release 1.1 are in run record
-2026-12-23-holdcompare1 and on release 1.2 in the record of run
-2026-12-23-signoff12. ``make hold-compare-bad`` feeds it a report item
+2026-12-23-holdcompare1 and on release 1.2 in the records of runs
+2026-12-23-signoff12, 2026-12-23-signoff13 and 2026-12-23-signoff15. ``make hold-compare-bad`` feeds it a report item
 without a slack and an endpoint that the layout lacks, and both must fail.
 
 Protocol models
