@@ -103,7 +103,7 @@ mended in the same commits:
   takes both.
 - The bad case of the hold account that cuts a hold cell from its driver
   picked a resized port buffer, whose pin net is dont_touch, and the router
-  refused the cut (``ODB-0372``), so the case did not run to a verdict. The
+  refused the cut, so the case did not run to a verdict. The
   case now passes by cells on dont_touch nets.
 
 Both were run again on this build and passed: ``check-ports-final``,

@@ -65,9 +65,9 @@ Changes
   signoff``; ``make check-via-pairs-bad`` adds a pair to a copy, which must
   fail.
 - With the split ties the hold trim stopped, because a removed cell drove a
-  shift-pass hold cell whose dont_touch mark refused the reconnection
-  (``ODB-0370``). The trim now lifts that mark while it reconnects the load
-  and sets it again (commit d668131).
+  shift-pass hold cell whose dont_touch mark refused the reconnection. The
+  trim now lifts that mark while it reconnects the load and sets it again
+  (commit d668131).
 
 After the changes
 -----------------
