@@ -668,3 +668,17 @@ flow's repair settings.
      - Run record 2026-12-23-vias1 (draws of windows before and after); ``make
        check-via-pairs`` and ``make check-via-pairs-bad`` in every ``make
        signoff``.
+   * - 49
+     - Release 1.2 asks for 99.5% of branches covered, as in 1.1, but 1.1 read
+       99.45% (182 of 183) and its documents rounded it up. The one arm left
+       is the implied else of ``else if (write_strobe)`` in the APB register
+       file (``txs_apb_regs``): the file's clock gate opens only on
+       ``write_strobe | ~rst_n`` or on ``scan_en``, so with the reset released
+       a clock edge reaches that arm only in scan mode, which the functional
+       bench does not drive.
+     - minor
+     - No change: the RTL is frozen and the bench locked, so the target
+       cannot be met in this release. The figure is listed as missed in the
+       README and the release note.
+     - Sign-off's coverage check in runs 2026-12-23-signoff15 and
+       2026-12-23-release5 (its list of uncovered arms names only this one).
