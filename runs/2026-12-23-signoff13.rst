@@ -117,8 +117,8 @@ Misses and weaknesses
 - 50 of the 620 hold cells (8.1%) are needed in no reading, under the tenth
   that the release allows; which removals the trim turned down for them was
   not traced.
-- The sign-off DRC deck ran on 38 of 187 windows in this run. Fourteen other
-  draws found the V0 width rule broken at two XOR2 pins (run record
+- The sign-off DRC deck ran on 38 of 187 windows in this run. Thirteen of
+  fourteen other draws found the V0 width rule broken at two XOR2 pins (run record
   2026-12-23-vias1).
 - Sign-off's SS, TT and FF parasitics files are the same file: the sign-off
   command's help gives ASAP7 one set of extraction rules.

@@ -5,7 +5,7 @@ Sign-off's DRC deck runs on 38 of the die's 187 windows of 10 um, drawn by
 a seed, and ``--seed`` draws others. On the build of run 2026-12-23-signoff13
 (commit bd121f6, which had passed sign-off and the release run
 2026-12-23-release4 with the default draw), ``signoff run --only drc --seed N``
-was run for seeds 1 to 14. Fourteen of the fifteen draws failed one rule:
+was run for seeds 1 to 14. Thirteen of the fifteen draws failed one rule:
 
 ::
 
