@@ -24,12 +24,14 @@ flow_picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(1)) PICTURE_FIL
 # The equivalence check proves the placed, scan-stitched netlist in CI, and the
 # final routed netlist, whose chains were stitched again after the tree, in the
 # sign-off run.
+ifneq ($(origin EQCHECK_NETLIST),command line)
 EQCHECK_NETLIST = $(FLOW_PLACED_NETLIST)
 equivalence: place-netlist
+endif
 
 .PHONY: equivalence-final
 equivalence-final:
-	$(MAKE) --no-print-directory equivalence EQCHECK_NETLIST=$(FLOW_RESULTS)/6_final.v EQCHECK_DIR=$(BUILD)/eqcheck_final
+	$(MAKE) --no-print-directory equivalence EQCHECK_NETLIST=$(FLOW_RESULTS)/6_final.v EQCHECK_DIR=$(VARIANT_BUILD)/eqcheck_final
 
 # Hand-off views are written by the router in sessions of their own, with their
 # logs under the views folder, so that the flow's folders stay untouched.

@@ -5,8 +5,8 @@
 # and the pins of their clock gate. The netlist is not a prerequisite, so that
 # this target never starts the flow.
 POINTS_NETLIST ?= $(FLOW_RESULTS)/6_final.v
-POINTS_DIR := $(BUILD)/points
-POINTS_BAD_DIR := $(BUILD)/points_bad
+POINTS_DIR = $(VARIANT_BUILD)/points
+POINTS_BAD_DIR = $(VARIANT_BUILD)/points_bad
 POINTS_REGISTER := u_stamp.s3_flit
 POINTS_BITS := 16:31
 POINTS_WALL_S ?= 600
@@ -18,7 +18,7 @@ define points_proof
 	test -f $(1) || { echo "points: no netlist $(1)"; exit 1; }
 	rm -rf $(2) && mkdir -p $(2)/in $(2)/ref
 	$(SYNTH) ref --top $(TOP) -G FIFO_DEPTH=$(FIFO_DEPTH) $(SLOW_LIB_FILES:%=--lib %) --threads $(THREADS) \
-	  --findings $(2)/ref/findings.txt -o $(2)/ref/ref.v $(RTL_FILES) > $(2)/ref/ref.log 2>&1 \
+	  --findings $(2)/ref/findings.txt -o $(2)/ref/ref.v $(EQCHECK_RTL) > $(2)/ref/ref.log 2>&1 \
 	  || { tail -5 $(2)/ref/ref.log; exit 1; }
 	$(PYTHON) tools/points/cut.py reference $(2)/ref/ref.v --top $(TOP) --register $(POINTS_REGISTER) \
 	  --bits $(POINTS_BITS) $(SLOW_LIB_FILES:%=--lib %) --output $(2)/in/ref.v --manifest $(2)/manifest.json

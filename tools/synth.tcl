@@ -1,4 +1,5 @@
-lassign $argv fifo_depth out_dir threads
+lassign $argv fifo_depth out_dir threads rtl_dir
+if {$rtl_dir eq ""} { set rtl_dir rtl }
 
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 
@@ -20,7 +21,7 @@ read_lef $lef_dir/fakeram_256x128.lef
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
 
 # DESIGN
-read_rtl -top kaimai_txs -parameter FIFO_DEPTH=$fifo_depth [lsort [glob rtl/*.v]]
+read_rtl -top kaimai_txs -parameter FIFO_DEPTH=$fifo_depth [lsort [glob $rtl_dir/*.v]]
 
 # Registers keep their names and are never joined, so that the sign-off checks
 # that compare registers with the RTL can follow them. The CRC is written as its

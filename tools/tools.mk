@@ -41,7 +41,7 @@ $(shell mkdir -p $(BUILD) && { test "$$(cat $(SYNTH_DEPTH_STAMP) 2>/dev/null)" =
 
 define run_synthesis
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(SYNTH) tools/synth.tcl $(1) $(@D) $(THREADS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(SYNTH) tools/synth.tcl $(1) $(@D) $(THREADS) $(2) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -h -E "FLOW-04[0-2]" $(@D)/synth.log || true
 	cp constraints/$(TOP).sdc $(@D)/$(TOP).sdc
 	$(PYTHON) tools/cells_by_unit.py $@ > $(@D)/cells_by_unit.txt
@@ -56,6 +56,18 @@ $(SYNTH_NETLIST): $(call stamps,$(SYNTH_INPUTS) $(SYNTH_DEPTH_STAMP))
 
 synth-depths: $(foreach depth,4 5 6 7,$(BUILD)/synth_d$(depth)/$(TOP).v)
 
+# The patched RTL of release 1.3, synthesized the same way. The ECO's sign-off
+# compares the ECO layout with this netlist.
+ECO_RTL_DIR       := $(BUILD)/eco/rtl
+ECO_RTL_FILES     := $(addprefix $(ECO_RTL_DIR)/,$(notdir $(RTL_FILES)))
+ECO_SYNTH_NETLIST := $(BUILD)/eco/synth/$(TOP).v
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_NETLIST): $(call stamps,$(ECO_RTL_FILES) constraints/$(TOP).sdc tools/synth.tcl tools/cells_by_unit.py $(SYNTH_DEPTH_STAMP))
+	$(call run_synthesis,$(FIFO_DEPTH),$(ECO_RTL_DIR))
+
 $(BUILD)/synth_d%/$(TOP).v: $(call stamps,$(SYNTH_INPUTS))
 	$(call run_synthesis,$*)
 
@@ -67,16 +79,23 @@ $(BUILD)/synth_d%/$(TOP).v: $(call stamps,$(SYNTH_INPUTS))
 # both sides, and scan_en is held at 0.
 EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_DIR := $(BUILD)/eqcheck
+ifeq ($(FLOW_VARIANT),base)
+EQCHECK_RTL   = $(RTL_FILES)
+EQCHECK_SYNTH = $(SYNTH_NETLIST)
+else
+EQCHECK_RTL   = $(ECO_RTL_FILES)
+EQCHECK_SYNTH = $(ECO_SYNTH_NETLIST)
+endif
 EQCHECK_WALL_S ?= 3600
 EQCHECK_LIBS = $(subst $(space),$(comma)$(space),$(strip $(SLOW_LIB_FILES:%='%')))
 
-equivalence: $(SYNTH_NETLIST) tools/eqcheck/job.yaml tools/eqcheck/strip_port.py
+equivalence: $(EQCHECK_SYNTH) tools/eqcheck/job.yaml tools/eqcheck/strip_port.py
 	test -f $(EQCHECK_NETLIST) || { echo "eqcheck: no netlist $(EQCHECK_NETLIST)"; exit 1; }
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
 	$(SYNTH) ref --top $(TOP) -G FIFO_DEPTH=$(FIFO_DEPTH) $(SLOW_LIB_FILES:%=--lib %) --remove-port scan_out \
-	  --threads $(THREADS) --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES)
+	  --threads $(THREADS) --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(EQCHECK_RTL)
 	$(PYTHON) tools/eqcheck/strip_port.py $(TOP) scan_out < $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
+	cp -r $(dir $(EQCHECK_SYNTH))stages $(EQCHECK_DIR)/in/stages
 	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(EQCHECK_LIBS)|" -e 's|@THREADS@|$(THREADS)|' \
 	  -e 's|@WALL@|$(EQCHECK_WALL_S)|' tools/eqcheck/job.yaml > $(EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
