@@ -10,6 +10,7 @@
 
 SHELL := /bin/bash
 BUILD ?= build
+FLOW_VARIANT ?= base
 THREADS ?= 4
 FIFO_DEPTH ?= 7
 
@@ -50,13 +51,13 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include flow/margin.mk
 -include flow/hold_compare.mk
+-include flow/eco.mk
 -include tools/points.mk
 
 clean:
 	rm -rf $(BUILD)/*
 
 # SIGN-OFF GROUPS USED IN CI
-SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function

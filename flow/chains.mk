@@ -3,10 +3,10 @@
 # writes the link report beside its verdict. Its settings go to the router's
 # make as arguments, because a variable given to this make on the command line
 # would override one set in the environment of the recipe.
-CHAINS_LOGS    = $(FLOW_WORK)/logs/asap7/kaimai_txs/base
+CHAINS_LOGS    = $(FLOW_LOGS)
 CHAINS_STAGES  = 4_cts 6_final
 CHAINS_VERDICT = ^Chain check: (PASS|FAIL)$$
-CHAINS_WORK   ?= $(BUILD)/chains_work
+CHAINS_WORK   ?= $(VARIANT_BUILD)/chains_work
 CHAINS_ODB    ?= $(FLOW_RESULTS)/6_final.odb
 CHAINS_REPORT ?= chain_links
 
@@ -27,7 +27,7 @@ check-chains: $(CHAINS_STAGES:%=$(FLOW_RESULTS)/%.odb)
 # LINK REPORT
 # Any database can be read, the released ones too, in a work folder outside
 # the flow's own.
-CHAINS_WORK_LOGS = $(abspath $(CHAINS_WORK))/logs/asap7/kaimai_txs/base
+CHAINS_WORK_LOGS = $(abspath $(CHAINS_WORK))/logs/asap7/kaimai_txs/$(FLOW_VARIANT)
 
 chain-links:
 	$(flow_tools)

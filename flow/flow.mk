@@ -1,12 +1,32 @@
-# LAYOUT THROUGH PLACEMENT
+# LAYOUTS
+# The base is the layout of release 1.2, built from the frozen RTL. The eco
+# variant is the same layout after the metal-only ECO of release 1.3
+# (flow/eco.mk); the checks of a layout run on either, with FLOW_VARIANT=eco
+# given to make for the second.
+FLOW_VARIANT ?= base
 FLOW_WORK    = $(abspath $(BUILD))/flow
-FLOW_RESULTS = $(FLOW_WORK)/results/asap7/kaimai_txs/base
-FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/kaimai_txs/base
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/kaimai_txs/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/kaimai_txs/$(FLOW_VARIANT)
+FLOW_LOGS    = $(FLOW_WORK)/logs/asap7/kaimai_txs/$(FLOW_VARIANT)
+BASE_RESULTS = $(FLOW_WORK)/results/asap7/kaimai_txs/base
+ifeq ($(FLOW_VARIANT),base)
+VARIANT_BUILD  = $(BUILD)
+FLOW_FINAL     = $(FLOW_WORK)/final
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+else
+VARIANT_BUILD  = $(BUILD)/$(FLOW_VARIANT)
+FLOW_FINAL     = $(FLOW_WORK)/$(FLOW_VARIANT)_final
+SIGNOFF_CONFIG = signoff/$(TOP)_$(FLOW_VARIANT).toml
+endif
+ifeq ($(FLOW_VARIANT),base)
 FLOW_NETLIST ?= $(BUILD)/synth/kaimai_txs.v
+else
+FLOW_NETLIST ?= $(BUILD)/$(FLOW_VARIANT)/synth/kaimai_txs.v
+endif
 FLOW_SDC     ?= constraints/kaimai_txs.sdc
 FLOW_SHIFT_SDC ?= constraints/kaimai_txs_shift.sdc
 FLOW_THREADS = 8
-VIEWS        = $(BUILD)/views
+VIEWS        = $(VARIANT_BUILD)/views
 
 # The recipes below come from the router's make include. Without it they would
 # expand to nothing and pass, so each one checks for it first.
@@ -21,11 +41,13 @@ FLOW_VARS = WORK_HOME=$(FLOW_WORK) \
 	SDC_FILE=$(abspath $(FLOW_SDC)) \
 	FUNC_SDC=$(abspath $(FLOW_SDC)) \
 	SHIFT_SDC=$(abspath $(FLOW_SHIFT_SDC)) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(FLOW_THREADS)
 
 .PHONY: place place-checks place-checks-bad place-report picture picture-routed check-floorplan \
 	check-floorplan-bad hold-tag-dry-run place-netlist flow-script
 
+ifeq ($(FLOW_VARIANT),base)
 place: $(FLOW_RESULTS)/3_place.def check-floorplan
 
 # The stamp changes when another netlist or constraint file is named, which
@@ -43,6 +65,7 @@ $(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb $(call stamps,flow/chec
 	$(flow_tools)
 	$(call flow_script,flow/check_place.tcl,3_6_checks)
 	$(call flow_script,flow/report_place.tcl,3_7_report)
+endif
 
 place-checks:
 	$(flow_tools)
@@ -65,7 +88,7 @@ $(PICTURE): $(FLOW_RESULTS)/3_place.def flow/picture.tcl
 	$(flow_tools)
 	$(call flow_picture,$<,$@)
 
-$(ROUTED_PICTURE): $(FLOW_WORK)/final/kaimai_txs.def flow/picture.tcl
+$(ROUTED_PICTURE): $(FLOW_FINAL)/kaimai_txs.def flow/picture.tcl
 	$(flow_tools)
 	PICTURE_WIDTH=1000 $(call flow_picture,$<,$@)
 
@@ -86,7 +109,7 @@ check-floorplan-bad: $(FLOW_RESULTS)/3_place.odb
 	       $(call flow_script,flow/check_floorplan.tcl,3_9_$$name) >/dev/null 2>&1; then \
 	    echo "FAIL $$name: the floorplan check passed a bad input"; exit 1; \
 	  fi; \
-	  grep -h "^Floorplan check: FAIL" $(FLOW_WORK)/logs/asap7/kaimai_txs/base/3_9_$$name.log \
+	  grep -h "^Floorplan check: FAIL" $(FLOW_LOGS)/3_9_$$name.log \
 	    || { echo "FAIL $$name: the check did not run to a verdict"; exit 1; }; \
 	  echo "PASS $$name: rejected"; \
 	done
@@ -109,7 +132,7 @@ place-checks-bad: $(PLACE_BAD_CASES:%=$(FLOW_WORK)/cases/%.sdc)
 	       >/dev/null 2>&1; then \
 	    echo "FAIL place_bad_$$case: the placement checks passed a bad input"; exit 1; \
 	  fi; \
-	  grep -h "^constraints:" $(FLOW_WORK)/logs/asap7/kaimai_txs/base/3_9_place_$$case.log \
+	  grep -h "^constraints:" $(FLOW_LOGS)/3_9_place_$$case.log \
 	    || { echo "FAIL place_bad_$$case: the checks did not reach a verdict"; exit 1; }; \
 	  echo "PASS place_bad_$$case: rejected"; \
 	done
@@ -140,6 +163,7 @@ CTS_SOURCES = $(addprefix flow/,route_config.mk pre_cts.tcl post_cts.tcl clock_s
 .PHONY: cts route gds
 cts: $(FLOW_RESULTS)/4_cts.odb
 
+ifeq ($(FLOW_VARIANT),base)
 $(FLOW_RESULTS)/4_cts.odb: $(call stamps,$(FLOW_RESULTS)/3_place.def $(CTS_SOURCES) $(FLOW_SHIFT_SDC))
 	$(flow_tools)
 	$(call flow_stages,do-cts)
@@ -150,10 +174,10 @@ route: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_route.odb: $(call stamps,$(FLOW_RESULTS)/4_cts.odb flow/pre_global_route.tcl)
 	$(flow_tools)
 	$(call flow_stages,do-route)
+endif
 
 # FINISH AND GDS
-# Sign-off reads the final DEF and GDS from build/flow/final.
-FLOW_FINAL = $(FLOW_WORK)/final
+# Sign-off reads the final DEF and GDS from FLOW_FINAL.
 
 gds: $(FLOW_FINAL)/kaimai_txs.gds $(FLOW_FINAL)/kaimai_txs.def
 
@@ -166,7 +190,7 @@ gds: $(FLOW_FINAL)/kaimai_txs.gds $(FLOW_FINAL)/kaimai_txs.def
 # pins where the router landed two vias, and the final report is written from
 # the result under the name that it reads.
 ECO_SOURCES = $(addprefix flow/,route_config.mk eco_hold.tcl hold_tag.tcl scan_trace.tcl layer_rc.tcl pre_global_route.tcl \
-	hold_trim.tcl hold_buffers.tcl clock_sinks.tcl write_stage_def.tcl eco_vias.tcl via_pairs.tcl) signoff/$(TOP).toml
+	hold_trim.tcl hold_buffers.tcl clock_sinks.tcl write_stage_def.tcl eco_vias.tcl via_pairs.tcl) $(SIGNOFF_CONFIG)
 
 # SIGN-OFF PARASITICS OF A STAGE
 # $(call stage_parasitics,DB,TAG) writes the DEF of the database and leaves
@@ -176,7 +200,7 @@ PARASITICS_WORK = $(FLOW_WORK)/parasitics
 stage_parasitics = mkdir -p $(PARASITICS_WORK) \
 	&& STAGE_DB=$(1) STAGE_DEF=$(PARASITICS_WORK)/$(2).def \
 	  $(call flow_script,flow/write_stage_def.tcl,$(2)_def) > /dev/null \
-	&& signoff run signoff/$(TOP).toml --only parasitics -j $(FLOW_THREADS) \
+	&& signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(FLOW_THREADS) \
 	  -D layout_def=$(PARASITICS_WORK)/$(2).def --out $(PARASITICS_WORK)/$(2) > $(PARASITICS_WORK)/$(2).log 2>&1 \
 	&& for spef_corner in SS TT FF; do \
 	  test -s $(PARASITICS_WORK)/$(2)/parasitics/$$spef_corner.spef \
@@ -238,7 +262,7 @@ define hold_trim
 	      for cell in $$blamed; do echo $$cell >> $(FLOW_RESULTS)/6_2_trim_keep.txt; done; \
 	    done < $(FLOW_RESULTS)/6_2_trim_verify_$$corner.txt; \
 	  done; \
-	  grep -h "^Hold trim:" $(FLOW_WORK)/logs/asap7/kaimai_txs/base/6_2_trim_apply_$$round.log; \
+	  grep -h "^Hold trim:" $(FLOW_LOGS)/6_2_trim_apply_$$round.log; \
 	  echo "Hold trim: round $$round, $$new new endpoints under the margin"; \
 	  if [ $$new -eq 0 ]; then kept=1; echo $(PARASITICS_WORK)/6_2_trim_$$round > $(FLOW_RESULTS)/6_2_trim_parasitics.txt; break; fi; \
 	done; \
@@ -256,7 +280,7 @@ endef
 # is judged at every corner with no endpoint under the margin.
 ECO_ROUNDS = 1 2 3 4
 ECO_CORNERS = fast typical slow
-ECO_LOGS = $(FLOW_WORK)/logs/asap7/kaimai_txs/base
+ECO_LOGS = $(FLOW_LOGS)
 
 define hold_eco
 	@cp $(FLOW_RESULTS)/6_2_trim.odb $(FLOW_RESULTS)/6_3_eco_0.odb
@@ -287,8 +311,8 @@ endef
 
 # A removal chosen with a margin of -30 ps must leave endpoints under the
 # margin on the path of a removed cell, which the verify step must find.
-TRIM_BAD_WORK    = $(abspath $(BUILD))/trim_bad
-TRIM_BAD_RESULTS = $(TRIM_BAD_WORK)/results/asap7/kaimai_txs/base
+TRIM_BAD_WORK    = $(abspath $(VARIANT_BUILD))/trim_bad
+TRIM_BAD_RESULTS = $(TRIM_BAD_WORK)/results/asap7/kaimai_txs/$(FLOW_VARIANT)
 
 .PHONY: hold-trim-bad
 hold-trim-bad: $(FLOW_RESULTS)/6_final.odb
@@ -302,7 +326,7 @@ hold-trim-bad: $(FLOW_RESULTS)/6_final.odb
 	TRIM_PHASE=verify TRIM_CORNER=fast TRIM_KEEP=$(TRIM_BAD_RESULTS)/keep.txt \
 	  TRIM_INPUT=$(TRIM_BAD_RESULTS)/6_2_trim.odb TRIM_SPEF=$(PARASITICS_WORK)/trim_bad/parasitics/FF.spef \
 	  $(call pnr_session,$(TRIM_BAD_WORK),flow/hold_trim.tcl,trim_bad_verify) > /dev/null 2>&1
-	@grep -h "^Hold trim:" $(TRIM_BAD_WORK)/logs/asap7/kaimai_txs/base/trim_bad_*.log
+	@grep -h "^Hold trim:" $(TRIM_BAD_WORK)/logs/asap7/kaimai_txs/$(FLOW_VARIANT)/trim_bad_*.log
 	@cut -d' ' -f2,3 $(TRIM_BAD_RESULTS)/6_2_trim_before_fast.txt | sort > $(TRIM_BAD_RESULTS)/old.txt; \
 	found=0; \
 	while read -r word mode end slack blamed; do \
@@ -312,6 +336,7 @@ hold-trim-bad: $(FLOW_RESULTS)/6_final.odb
 	if [ $$found -gt 0 ]; then echo "PASS trim_bad_margin: rejected: $$found new endpoints under the margin on removed cells"; \
 	else echo "FAIL trim_bad_margin: the verify step found no new miss on a removed cell"; exit 1; fi
 
+ifeq ($(FLOW_VARIANT),base)
 $(FLOW_RESULTS)/6_final.odb: $(call stamps,$(FLOW_RESULTS)/5_route.odb $(ECO_SOURCES))
 	$(flow_tools)
 	$(call flow_stages,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc)
@@ -321,9 +346,10 @@ $(FLOW_RESULTS)/6_final.odb: $(call stamps,$(FLOW_RESULTS)/5_route.odb $(ECO_SOU
 	@grep -h "^Via pairs:" $(ECO_LOGS)/6_4_vias.log
 	cp $(FLOW_RESULTS)/6_4_vias.odb $(FLOW_RESULTS)/6_1_fill.odb
 	$(call flow_stages,do-6_report)
+endif
 
-.PHONY: eco
-eco: $(FLOW_RESULTS)/6_final.odb
+.PHONY: hold-eco
+hold-eco: $(FLOW_RESULTS)/6_final.odb
 
 $(FLOW_RESULTS)/6_final.gds: $(call stamps,$(FLOW_RESULTS)/6_final.odb)
 	$(flow_tools)
@@ -345,7 +371,7 @@ $(FLOW_FINAL)/kaimai_txs.def: $(call stamps,$(FLOW_RESULTS)/6_final.odb flow/wri
 # the corner, which the hand-off views copy.
 MEASURE_CORNERS = slow typical fast
 MEASURE_MODES   = func shift shift_free
-MEASURE_LOGS    = $(FLOW_WORK)/logs/asap7/kaimai_txs/base
+MEASURE_LOGS    = $(FLOW_LOGS)
 MEASURE_VERDICT = ^(Clock check|Hold account|Cell check).*: (PASS|FAIL)
 
 .PHONY: own-checks own-checks-bad hold-account
@@ -404,16 +430,20 @@ own-checks-bad: $(FLOW_RESULTS)/6_final.odb $(VIEWS)/kaimai_txs_ss.spef
 # whose sign-off read the final DEF of this database.
 HOLD_ACCOUNT_RUN ?= 2026-12-23-signoff8
 
+# The account of the current release is a document; that of the base layout
+# stays in its build folder.
+HOLD_ACCOUNT_DOC ?= $(if $(filter base,$(FLOW_VARIANT)),$(VARIANT_BUILD)/hold_account.rst,doc/hold_account.rst)
+
 hold-account:
 	tclsh flow/hold_account.tcl $(HOLD_ACCOUNT_RUN) $(FLOW_REPORTS) $(FLOW_FINAL)/kaimai_txs.def \
-	  $(SIGNOFF_OUT)/layout/final.def doc/hold_account.rst
+	  $(SIGNOFF_OUT)/layout/final.def $(HOLD_ACCOUNT_DOC)
 
 # SIGN-OFF
 # Every level is rebuilt from an empty build folder to GDS and the hand-off
 # views, then judged by the sign-off command, by the own checks and by the
 # hand-off checks, each with its bad inputs. All of them run to the end, so one
 # run shows every miss. SIGNOFF_RUN names the run in the hold-buffer account.
-SIGNOFF_OUT = $(BUILD)/signoff/kaimai_txs
+SIGNOFF_OUT = $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_RUN ?= unnamed
 SIGNOFF_ARGS ?= --record
 SIGNOFF_CHECKS = own-checks check-chains check-spares-final check-ports-final check-via-pairs hold-compare equivalence-final equivalence-points \

@@ -70,7 +70,7 @@ handoff-sdc-bad: $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/func/%.arrival) flow/handof
 # CONSTRAINTS CHECK
 # Each hand-off SDC is read at each corner in a session that has only the
 # hand-off netlist, its parasitics and the libraries.
-HANDOFF_LOGS    = $(HANDOFF_WORK)/logs/asap7/kaimai_txs/base
+HANDOFF_LOGS    = $(HANDOFF_WORK)/logs/asap7/kaimai_txs/$(FLOW_VARIANT)
 HANDOFF_VERDICT = ^Hand-off SDC check .*: (PASS|FAIL)
 HANDOFF_VIEWS   = $(VIEWS)/kaimai_txs.v $(HANDOFF_CORNERS:%=$(VIEWS)/kaimai_txs_%.spef)
 

@@ -2,7 +2,7 @@
 # Hold slack per endpoint of the final layout, in the view of each hold repair
 # and on sign-off's parasitics, at the fast and typical corners and in both
 # modes, one session each, and the report of how far each view flatters hold.
-MARGIN_WORK     ?= $(BUILD)/margin
+MARGIN_WORK     ?= $(VARIANT_BUILD)/margin
 MARGIN_ODB      ?= $(FLOW_RESULTS)/6_final.odb
 MARGIN_SPEF_DIR ?= $(VIEWS)
 MARGIN_JOBS     ?= 3
@@ -14,7 +14,7 @@ MARGIN_REPORT   ?= $(MARGIN_WORK)/hold_margin.rst
 MARGIN_HOME     = $(abspath $(MARGIN_WORK))
 MARGIN_TABLES   = $(MARGIN_HOME)/tables
 MARGIN_CASES    = $(MARGIN_HOME)/cases
-MARGIN_LOGS     = $(MARGIN_HOME)/logs/asap7/kaimai_txs/base
+MARGIN_LOGS     = $(MARGIN_HOME)/logs/asap7/kaimai_txs/$(FLOW_VARIANT)
 MARGIN_SESSIONS = $(foreach corner,$(MARGIN_CORNERS),$(foreach view,$(MARGIN_VIEWS),\
 	$(foreach mode,$(MARGIN_MODES),$(corner)_$(view)_$(mode))))
 MARGIN_INPUTS   = $(MARGIN_ODB) $(addprefix $(MARGIN_SPEF_DIR)/kaimai_txs_,ff.spef tt.spef)

@@ -2,7 +2,7 @@
 # The check reads the port buffers from a database: the placed one in CI, the
 # final one in the sign-off run. Its settings go to the router's make as
 # arguments, as for the spare check.
-PORTS_LOGS    = $(FLOW_WORK)/logs/asap7/kaimai_txs/base
+PORTS_LOGS    = $(FLOW_LOGS)
 PORTS_VERDICT = ^Port check: (PASS|FAIL)
 
 .PHONY: check-ports check-ports-final check-ports-bad

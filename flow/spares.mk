@@ -3,7 +3,7 @@
 # one in the sign-off run, where it also writes the list of spares that goes
 # with the hand-off views. Its settings go to the router's make as arguments,
 # as for the chain check.
-SPARES_LOGS    = $(FLOW_WORK)/logs/asap7/kaimai_txs/base
+SPARES_LOGS    = $(FLOW_LOGS)
 SPARES_VERDICT = ^Spare check: (PASS|FAIL)
 SPARES_FINAL   = $(VIEWS)/kaimai_txs_spares.txt
 

@@ -19,11 +19,11 @@ models: $(VIEWS_MODELS)
 # SIGN-OFF PARASITICS
 # The models are timed on the parasitics that sign-off extracts from the final
 # layout, one file a corner. Its run takes about three minutes.
-VIEWS_PARASITICS = $(BUILD)/signoff_parasitics
+VIEWS_PARASITICS = $(VARIANT_BUILD)/signoff_parasitics
 VIEWS_EXTRACTED  = $(addprefix $(VIEWS_PARASITICS)/parasitics/,SS.spef TT.spef FF.spef)
 
-$(VIEWS_EXTRACTED) &: $(FLOW_FINAL)/kaimai_txs.def signoff/$(TOP).toml
-	signoff run signoff/$(TOP).toml --only parasitics -j $(VIEWS_THREADS) --out $(VIEWS_PARASITICS)
+$(VIEWS_EXTRACTED) &: $(FLOW_FINAL)/kaimai_txs.def $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(VIEWS_THREADS) --out $(VIEWS_PARASITICS)
 	@for spef in $(VIEWS_EXTRACTED); do test -s $$spef || { echo "$$spef: not written"; exit 1; }; done
 
 $(VIEWS)/kaimai_txs_%.spef: $(VIEWS_EXTRACTED)
@@ -80,7 +80,7 @@ views-commit: $(VIEWS)/kaimai_txs.lef $(VIEWS_MODELS) $(VIEWS)/kaimai_txs_spares
 # with the flat block at the same mode and corner, in sessions of their own.
 MODEL_CHECKS    = $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$(mode)_%))
 MODEL_WORK      = $(VIEWS_WORK)/checks
-MODEL_LOGS      = $(MODEL_WORK)/logs/asap7/kaimai_txs/base
+MODEL_LOGS      = $(MODEL_WORK)/logs/asap7/kaimai_txs/$(FLOW_VARIANT)
 MODEL_TOLERANCE = 1.0
 MODEL_BAD_CASES = $(wildcard tests/cases/model_bad_*.tcl)
 
