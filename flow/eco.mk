@@ -37,3 +37,59 @@ $(FLOW_RESULTS)/6_final.odb: $(call stamps,$(FLOW_RESULTS)/7_2_route.odb)
 	cp $(BASE_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.sdc
 	$(call flow_stages,do-6_report)
 endif
+
+# HELD WIRING
+# The ECO layout must keep the base's cells, fill, supply wiring and the
+# wiring of every net outside the ECO's list of touched nets. A copy of the
+# ECO's final DEF with one held wire moved, and a list of touched nets with
+# one net left out, must each make the check fail.
+HELD_BASE_DEF = $(FLOW_WORK)/final/kaimai_txs.def
+HELD_ECO_DEF  = $(FLOW_WORK)/eco_final/kaimai_txs.def
+HELD_WORK     = $(abspath $(BUILD))/eco/held_wiring
+
+.PHONY: check-held-wiring check-held-wiring-bad
+check-held-wiring: flow/check_held_wiring.py
+	$(PYTHON) flow/check_held_wiring.py $(HELD_BASE_DEF) $(HELD_ECO_DEF) $(ECO_NETS)
+
+check-held-wiring-bad: flow/check_held_wiring.py tests/cases/held_bad_wire.sed
+	@mkdir -p $(HELD_WORK)
+	sed -f tests/cases/held_bad_wire.sed $(HELD_ECO_DEF) > $(HELD_WORK)/held_bad_wire.def
+	@! cmp -s $(HELD_ECO_DEF) $(HELD_WORK)/held_bad_wire.def || { echo "FAIL held_bad_wire: the case changes nothing"; exit 1; }
+	tail -n +2 $(ECO_NETS) > $(HELD_WORK)/held_bad_list.txt
+	@for case in wire list; do \
+	  case $$case in \
+	    wire) arguments="$(HELD_BASE_DEF) $(HELD_WORK)/held_bad_wire.def $(ECO_NETS)";; \
+	    list) arguments="$(HELD_BASE_DEF) $(HELD_ECO_DEF) $(HELD_WORK)/held_bad_list.txt";; \
+	  esac; \
+	  if $(PYTHON) flow/check_held_wiring.py $$arguments > $(HELD_WORK)/held_bad_$$case.log; then \
+	    echo "FAIL held_bad_$$case: the held wiring check passed a bad input"; exit 1; \
+	  fi; \
+	  failure=$$(grep -h "^Held wiring check: FAIL net" $(HELD_WORK)/held_bad_$$case.log | head -1); \
+	  test -n "$$failure" || { echo "FAIL held_bad_$$case: the check failed without naming a net"; exit 1; }; \
+	  echo "PASS held_bad_$$case: rejected: $$failure"; \
+	done
+
+# DRC WINDOWS OF THE ECO
+# Sign-off's DRC deck judges a draw of windows. The windows that hold the
+# ECO's rerouted wires are judged by further draws, one seed after another,
+# until each has been judged once or the seeds run out; the table names the
+# draws that reached each window and those that none reached.
+ECO_DRC_SEEDS ?= $(shell seq 1 30)
+ECO_DRC_WORK   = $(abspath $(BUILD))/eco/drc_draws
+
+.PHONY: eco-drc-draws
+eco-drc-draws: flow/drc_windows.py
+	@mkdir -p $(ECO_DRC_WORK)
+	@status=0; draws=""; \
+	for seed in $(ECO_DRC_SEEDS); do \
+	  signoff run signoff/$(TOP)_eco.toml --only drc --seed $$seed -j $(FLOW_THREADS) \
+	    --out $(ECO_DRC_WORK)/seed$$seed > $(ECO_DRC_WORK)/seed$$seed.log 2>&1 || status=1; \
+	  echo "seed $$seed: $$(grep -h -E '^(PASS|FAIL) +drc' $(ECO_DRC_WORK)/seed$$seed.log || echo 'no verdict')"; \
+	  grep -q -E '^PASS +drc' $(ECO_DRC_WORK)/seed$$seed.log || status=1; \
+	  draws="$$draws $(ECO_DRC_WORK)/seed$$seed"; \
+	  $(PYTHON_EXE) flow/drc_windows.py $(FLOW_WORK)/eco_final/kaimai_txs.def $(ECO_NETS) $$draws \
+	    > $(ECO_DRC_WORK)/windows.txt || { status=1; break; }; \
+	  grep -q " 0 not reached" $(ECO_DRC_WORK)/windows.txt && break; \
+	done; \
+	cat $(ECO_DRC_WORK)/windows.txt; \
+	exit $$status

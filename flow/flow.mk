@@ -439,28 +439,46 @@ hold-account:
 	  $(SIGNOFF_OUT)/layout/final.def $(HOLD_ACCOUNT_DOC)
 
 # SIGN-OFF
-# Every level is rebuilt from an empty build folder to GDS and the hand-off
-# views, then judged by the sign-off command, by the own checks and by the
-# hand-off checks, each with its bad inputs. All of them run to the end, so one
-# run shows every miss. SIGNOFF_RUN names the run in the hold-buffer account.
+# Both layouts are rebuilt from an empty build folder to GDS and the hand-off
+# views: the base of release 1.2 and, on it, the ECO of release 1.3. Each is
+# judged by the sign-off command under its own configuration, by the own checks
+# and by the hand-off checks, each with its bad inputs. All of them run to the
+# end, so one run shows every miss. SIGNOFF_RUN names the run in the hold-buffer
+# accounts. Checks whose bad inputs alter a stage before routing (spares and
+# ports on the placed database, the chain restitch after the tree, the hold
+# trim) run on the base alone, because the ECO does not run those stages.
 SIGNOFF_OUT = $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_RUN ?= unnamed
 SIGNOFF_ARGS ?= --record
 SIGNOFF_CHECKS = own-checks check-chains check-spares-final check-ports-final check-via-pairs hold-compare equivalence-final equivalence-points \
 	check-models check-handoff-sdc check-abstract measure-margin
-SIGNOFF_BAD_CHECKS = own-checks-bad check-chains-bad check-spares-bad check-ports-bad check-via-pairs-bad hold-compare-bad hold-trim-bad \
-	equivalence-points-bad measure-margin-bad check-models-bad handoff-sdc-bad check-handoff-sdc-bad check-abstract-bad
+SIGNOFF_BAD_CHECKS = own-checks-bad check-via-pairs-bad hold-compare-bad equivalence-points-bad measure-margin-bad check-models-bad \
+	handoff-sdc-bad check-handoff-sdc-bad check-abstract-bad
+BASE_SIGNOFF_CHECKS = check-chains-bad check-spares-bad check-ports-bad hold-trim-bad
+ECO_SIGNOFF_CHECKS = check-held-wiring check-held-wiring-bad check-spares-used-bad equivalence-eco equivalence-eco-bad
 
+.PHONY: signoff signoff-layout
 signoff:
-	rm -rf $(BUILD)/synth $(FLOW_WORK) $(VIEWS) $(VIEWS_PARASITICS) $(STAMPS)
+	rm -rf $(BUILD)/synth $(BUILD)/eco $(FLOW_WORK) $(VIEWS) $(VIEWS_PARASITICS) $(STAMPS)
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory FLOW_VARIANT=eco views
 	@status=0; \
-	signoff run signoff/kaimai_txs.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
-	for check in $(SIGNOFF_CHECKS) $(SIGNOFF_BAD_CHECKS); do \
+	for variant in base eco; do \
+	  $(MAKE) --no-print-directory FLOW_VARIANT=$$variant signoff-layout || status=1; \
+	done; \
+	$(MAKE) --no-print-directory test || status=1; \
+	exit $$status
+
+signoff-layout:
+	@status=0; \
+	echo "=== sign-off of the $(FLOW_VARIANT) layout"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(SIGNOFF_CHECKS) $(SIGNOFF_BAD_CHECKS) \
+	    $(if $(filter base,$(FLOW_VARIANT)),$(BASE_SIGNOFF_CHECKS),$(ECO_SIGNOFF_CHECKS)); do \
 	  echo "=== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory hold-account HOLD_ACCOUNT_RUN=$(SIGNOFF_RUN) || status=1; \
-	$(MAKE) --no-print-directory test || status=1; \
 	$(MAKE) --no-print-directory scan-sim xprop-sim GATE_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	exit $$status
