@@ -51,6 +51,7 @@ include tools/tools.mk
 -include flow/margin.mk
 -include flow/hold_compare.mk
 -include tools/points.mk
+-include tools/eco_equivalence.mk
 
 clean:
 	rm -rf $(BUILD)/*

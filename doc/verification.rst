@@ -243,6 +243,73 @@ causes of those differences on release 1.1 are in run record
 2026-12-23-signoff12, 2026-12-23-signoff13 and 2026-12-23-signoff15. ``make hold-compare-bad`` feeds it a report item
 without a slack and an endpoint that the layout lacks, and both must fail.
 
+Counter-clear ECO
+-----------------
+
+Release 1.3 makes the five event counters clear on a write. The change is a
+metal-only ECO on the routed layout of release 1.2: spare cells are wired into
+the clear decode, and the reset pins of the counters' next-state gates are
+moved onto its nets. No cell is added or removed, so the ECO may change the D
+inputs of these 80 flops and nothing else.
+
+==============================  ======  =====================
+register                        bits    flop names
+==============================  ======  =====================
+``u_ingress.cnt_vc_mismatch``   16      ``...[N]$_SDFFE_PP0P_``
+``u_replay.cnt_ack_ignored``    16      ``...[N]$_SDFFE_PP0P_``
+``u_replay.cnt_nack_ignored``   16      ``...[N]$_SDFFE_PP0P_``
+``u_replay.cnt_replay``         16      ``...[N]$_SDFFE_PP0P_``
+``u_replay.cnt_timeout``        16      ``...[N]$_SDFFE_PP0P_``
+==============================  ======  =====================
+
+``make equivalence-eco`` compares the ECO's final netlist (``ECO_NETLIST``)
+with the base's (``ECO_BASE_NETLIST``), with registers paired by name and
+``scan_en`` left free, so the scan chains are compared as well. A failed
+comparison names its differing points only in part, so we split the check
+into runs that each end in one verdict:
+
+- a proof of the whole design with the 80 counter D pins cut to new inputs on
+  both sides, which must end equal. It covers the outputs, the macro pins, the
+  next state of every other register and the scan path of the counter flops.
+- a comparison of the D cone of each counter bit, cut at registers, macros and
+  ports, which must differ with a witness. A cone proved equal is a missed bit.
+- when the proof does not pass, a sweep that names every point that differs or
+  stays open.
+
+The check passes only when all 80 counter D inputs differ and every other
+point is proved equal. An undecided point, a run that crashes or times out, a
+report that cannot be read and a missing netlist each fail it. The listing and
+the verdict are printed and kept in ``build/eco_equivalence/verdict.txt``.
+Neither netlist is a prerequisite, so the target never starts the flow.
+
+``make equivalence-eco-bad`` runs the check on edited copies of the ECO
+netlist. Each case passes only when the check fails for its own reason alone.
+
+====================================  ==========================================  ==============================
+case in ``tests/cases/``              change to the ECO netlist                   expected failure
+====================================  ==========================================  ==============================
+``eco_equivalence_bad_missed_bit``    reset pin of ``u_replay._0954_`` back on     ``cnt_timeout[8]`` missing
+                                      ``net2234``
+``eco_equivalence_bad_other_gate``    inputs A2 and B of ``u_sched._0937_``        ``u_sched.queued[3]`` differs
+                                      swapped
+====================================  ==========================================  ==============================
+
+On the draft ECO netlist, written by the router from the ECO database, the
+check passed in about a minute:
+
+====================  ==============================================================
+part                  result
+====================  ==============================================================
+proof                 equal, 41188 compare points, of which 41108 lie outside the
+                      counter D inputs
+bits                  80 of 80 differ with a witness, cones of 48 to 154 cells
+bad cases             both fail as expected, in about two minutes together
+====================  ==============================================================
+
+The check shows where the ECO changed the logic, not that the new next states
+are the write-to-clear of ``eco/rtl.patch``. That needs the ECO netlist proved
+against the patched RTL.
+
 Protocol models
 ===============
 
