@@ -53,6 +53,7 @@ include tools/tools.mk
 -include flow/hold_compare.mk
 -include flow/eco.mk
 -include tools/points.mk
+-include tools/eco_equivalence.mk
 
 clean:
 	rm -rf $(BUILD)/*
