@@ -93,3 +93,20 @@ eco-drc-draws: flow/drc_windows.py
 	done; \
 	cat $(ECO_DRC_WORK)/windows.txt; \
 	exit $$status
+
+# CLEAR PATHS
+# The worst setup and hold path through the ECO's new nets at each corner and
+# in each mode, on sign-off's parasitics, for the run record.
+.PHONY: eco-clear-paths
+eco-clear-paths: $(FLOW_RESULTS)/6_final.odb $(VIEWS_SPEF)
+	$(flow_tools)
+	@status=0; \
+	for corner in slow typical fast; do \
+	  case $$corner in slow) spef=ss;; typical) spef=tt;; fast) spef=ff;; esac; \
+	  for mode in func shift; do \
+	    MEASURE_CORNER=$$corner MEASURE_MODE=$$mode MEASURE_SPEF=$(abspath $(VIEWS))/kaimai_txs_$$spef.spef \
+	      $(call flow_script,flow/eco_paths.tcl,7_clear_paths_$${mode}_$$corner) > /dev/null 2>&1 || status=1; \
+	    grep -h "^Clear paths:" $(FLOW_LOGS)/7_clear_paths_$${mode}_$$corner.log || status=1; \
+	  done; \
+	done; \
+	exit $$status
