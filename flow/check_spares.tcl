@@ -298,7 +298,11 @@ set list_file $::env(SPARES_LIST)
 file mkdir [file dirname $list_file]
 set channel [open $list_file w]
 puts $channel "# Spare cells of kaimai_txs, written by flow/check_spares.tcl from [file tail $::env(SPARES_DB)]"
-puts $channel "# name type master x_um y_um, and for a spare in use the net that it drives"
+if {[dict size $in_use] > 0} {
+  puts $channel "# name type master x_um y_um, and for a spare in use the net that it drives"
+} else {
+  puts $channel "# name type master x_um y_um"
+}
 foreach name [lsort [dict keys $spares]] {
   set inst [dict get $spares $name]
   lassign [centre $inst] x y
