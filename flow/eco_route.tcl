@@ -67,8 +67,12 @@ source [file join [file dirname [info script]] pre_global_route.tcl]
 route_touched $touched $::env(OR_SEED) first
 
 # VIA PAIRS
-# Where the router lands two vias on one pin of a touched net, that net is
-# routed again with the next seeds until the pin is reached another way.
+# Where the router lands two vias on one pin of a touched net, routing the net
+# again gives the same pair back (run record 2026-12-23-vias1), and a
+# metal-only change cannot move the cell as the base's flow does. The net is
+# routed again with a blockage on the via layer over both cuts of the pair,
+# so that the router reaches the pin once, elsewhere on its M1. The blockages
+# are removed after the route.
 set scratch $::env(RESULTS_DIR)/7_2_route_scratch.def
 proc touched_pairs {scratch touched} {
   write_def $scratch
@@ -84,14 +88,19 @@ proc touched_pairs {scratch touched} {
   return $pairs
 }
 set pairs [touched_pairs $scratch $touched]
-for {set round 1} {$round <= 5 && [llength $pairs] > 0} {incr round} {
+set via_layer [[[ord::get_db] getTech] findLayer V1]
+for {set round 1} {$round <= 3 && [llength $pairs] > 0} {incr round} {
   set again [dict create]
+  set blockages {}
   foreach pair $pairs {
-    set name [lindex $pair 0]
-    puts "ECO route: round $round, via pair on $name at [lrange $pair 1 2]"
+    lassign $pair name x y
+    puts "ECO route: round $round, via pair on $name at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
     dict set again $name [dict get $touched $name]
+    lappend blockages [odb::dbObstruction_create $block $via_layer \
+      [expr {$x - 9}] [expr {$y - 9}] [expr {$x + 9}] [expr {$y + 81}]]
   }
-  route_touched $again [expr {$::env(OR_SEED) + $round}] round$round
+  route_touched $again $::env(OR_SEED) round$round
+  foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
   set pairs [touched_pairs $scratch $touched]
 }
 file delete $scratch
