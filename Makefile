@@ -51,6 +51,7 @@ include tools/tools.mk
 -include flow/margin.mk
 -include flow/hold_compare.mk
 -include tools/points.mk
+-include eco/function.mk
 
 clean:
 	rm -rf $(BUILD)/*
