@@ -3,6 +3,7 @@
 # testbench. Copies in the build folder are patched from clean sources
 # whenever a source or a patch changes.
 ECO_BUILD := $(BUILD)/eco
+ECO_RTL_PATCH := eco/rtl.patch
 ECO_RTL_SOURCES := $(RTL_FILES) $(sort $(wildcard rtl/models/*.v))
 ECO_TB_SOURCES := tb/kaimai_txs_model.sv tb/kaimai_txs_tb.sv
 ECO_RTL := $(ECO_RTL_SOURCES:%=$(ECO_BUILD)/%)
@@ -10,6 +11,7 @@ ECO_TB := $(ECO_TB_SOURCES:%=$(ECO_BUILD)/%)
 ECO_SIM_DIR := $(ECO_BUILD)/sim
 ECO_SIM_BIN := $(ECO_SIM_DIR)/obj/Vkaimai_txs_tb
 ECO_RUNS := $(ECO_BUILD)/runs.txt
+ECO_MUTANT_DIR := $(ECO_BUILD)/mutants
 
 # The cell model of the clock gate stands beside the RTL, as in the base bench.
 ECO_SIM_SOURCES := $(filter $(ECO_BUILD)/rtl/models/%,$(ECO_RTL)) \
@@ -20,7 +22,7 @@ ECO_SIM_SOURCES := $(filter $(ECO_BUILD)/rtl/models/%,$(ECO_RTL)) \
 ECO_VERILATOR_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal --top-module kaimai_txs_tb \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
-.PHONY: eco-sources eco-sim eco-function
+.PHONY: eco-sources eco-sources-bad eco-sim eco-function eco-mutants eco-mutants-bad
 
 # PATCHED COPIES
 # $(call apply_patches,SOURCES,PATCHES,FOLDER): the copy is made in a new
@@ -40,13 +42,27 @@ endef
 
 eco-sources: $(ECO_RTL) $(ECO_TB)
 
-$(ECO_RTL) &: $(call stamps,$(ECO_RTL_SOURCES) eco/rtl.patch)
-	$(call apply_patches,$(ECO_RTL_SOURCES),eco/rtl.patch,$(ECO_BUILD)/rtl)
+$(ECO_RTL) &: $(call stamps,$(ECO_RTL_SOURCES) $(ECO_RTL_PATCH))
+	$(call apply_patches,$(ECO_RTL_SOURCES),$(ECO_RTL_PATCH),$(ECO_BUILD)/rtl)
 	touch $(ECO_RTL)
 
 $(ECO_TB) &: $(call stamps,$(ECO_TB_SOURCES) eco/model.patch eco/tb.patch)
 	$(call apply_patches,$(ECO_TB_SOURCES),eco/model.patch eco/tb.patch,$(ECO_BUILD)/tb)
 	touch $(ECO_TB)
+
+# A copy of the RTL patch whose context no longer matches the saturation
+# test of the mismatch counter must stop the build.
+ECO_BAD := $(ECO_BUILD)/bad
+
+eco-sources-bad:
+	rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)
+	sed "s/(cnt_vc_mismatch != 16'hFFFF)) begin/(cnt_vc_mismatch != 16'hFFFE)) begin/" $(ECO_RTL_PATCH) > $(ECO_BAD)/rtl.patch
+	! cmp -s $(ECO_RTL_PATCH) $(ECO_BAD)/rtl.patch
+	if $(MAKE) --no-print-directory ECO_BUILD=$(ECO_BAD) ECO_RTL_PATCH=$(ECO_BAD)/rtl.patch $(ECO_BAD)/rtl/kaimai_txs.v \
+	  > $(ECO_BAD)/make.log 2>&1; then cat $(ECO_BAD)/make.log; echo "eco-sources-bad: the bad patch applied"; exit 1; fi
+	grep -q "does not apply to the sources" $(ECO_BAD)/make.log || { cat $(ECO_BAD)/make.log; exit 1; }
+	test ! -e $(ECO_BAD)/rtl
+	@echo "eco-sources-bad: the bad patch was refused, as expected"
 
 # BENCH
 $(ECO_RUNS): eco/design.json
@@ -81,3 +97,18 @@ eco-sim: $(ECO_SIM_BIN) $(ECO_RUNS)
 eco-function: eco-sources
 	signoff run signoff/kaimai_txs_eco.toml --only lock,design,bench,coverage,mutants -j 4 \
 	  --out $(BUILD)/signoff_eco_function
+
+# OWN MUTANTS OF THE ECO
+# Every mutant of the lines that eco/rtl.patch adds must fail a run. The bad
+# case adds a mutant that changes nothing, which must survive and fail the step.
+ECO_MUTANT_ARGS = --rtl $(ECO_BUILD)/rtl --bench $(ECO_BUILD)/tb --cell tests/models/ICGx1_ASAP7_75t_L.v \
+  --runs $(ECO_RUNS) --period $(TB_PERIOD_NS) --threads $(THREADS)
+
+eco-mutants: eco-sources $(ECO_RUNS)
+	$(PYTHON) tests/eco_mutants.py $(ECO_MUTANT_ARGS) --out $(ECO_MUTANT_DIR)
+
+eco-mutants-bad: eco-sources $(ECO_RUNS)
+	$(PYTHON) tests/eco_mutants.py $(ECO_MUTANT_ARGS) --out $(ECO_MUTANT_DIR)_bad --inert; \
+	  status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "eco-mutants-bad: exit $$status, expected 1 for the inert mutant"; exit 1; fi; \
+	  echo "eco-mutants-bad: the inert mutant survived and failed the step, as expected"
