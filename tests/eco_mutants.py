@@ -164,20 +164,27 @@ def run_name(plusargs):
     return re.sub(r" \+", ",", plusargs.lstrip("+"))
 
 
-def run(binary, plusargs, mutant, args, log_dir):
+# A run of a mutant stops at its first error line, because that decides it.
+def run(binary, plusargs, mutant, args, log_dir, stop_early=True):
     log = log_dir / f"{mutant}_{run_name(plusargs)}.log"
-    command = [str(binary)] + plusargs.split() + [f"+eco_mutant={mutant}", f"+period_ns={args.period}"]
-    try:
-        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                timeout=RUN_TIMEOUT_S)
-        output = result.stdout
-    except subprocess.TimeoutExpired as expired:
-        output = (expired.stdout or b"").decode(errors="replace") + "\nTIMEOUT\n"
-    log.write_text(output)
-    lines = [line for line in output.splitlines() if not line.startswith("- ")]
-    passed = (bool(lines) and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in output
-              and not re.search(r"^(ERROR|%Error)", output, re.M))
-    return passed, (lines[-1] if lines else "no output")
+    command = ["timeout", str(RUN_TIMEOUT_S), "stdbuf", "-oL", str(binary)] + plusargs.split()
+    command += [f"+eco_mutant={mutant}", f"+period_ns={args.period}"]
+    lines = []
+    with subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                          errors="replace") as process:
+        for line in process.stdout:
+            lines.append(line.rstrip("\n"))
+            if stop_early and re.match(r"(ERROR|BENCH FAIL|%Error)", line):
+                process.kill()
+                break
+        status = process.wait()
+    log.write_text("\n".join(lines) + "\n")
+    if status == 124:
+        lines.append("TIMEOUT")
+    judged = [line for line in lines if not line.startswith("- ")]
+    passed = (bool(judged) and judged[-1] == "BENCH PASS"
+              and not any(re.match(r"(ERROR|BENCH FAIL|%Error)", line) for line in judged))
+    return passed, (judged[-1] if judged else "no output")
 
 
 def judge(binary, mutant, first_runs, other_runs, args, log_dir):
@@ -221,7 +228,7 @@ def main():
 
     # NO MUTANT
     with concurrent.futures.ThreadPoolExecutor(args.threads) as pool:
-        baseline = list(pool.map(lambda r: (r,) + run(binary, r, 0, args, log_dir), runs))
+        baseline = list(pool.map(lambda r: (r,) + run(binary, r, 0, args, log_dir, False), runs))
     for plusargs, passed, last in baseline:
         print(f"{'PASS' if passed else 'FAIL'} no mutant  {run_name(plusargs)}  {'' if passed else last}")
     if not all(passed for _, passed, _ in baseline):
