@@ -69,7 +69,8 @@ early: $(FLOW_RESULTS)/3_place.def
 # Each step runs even when an earlier one failed, so one run shows every failure.
 CI_STEPS := function test place place-checks place-checks-bad check-floorplan-bad check-spares check-spares-bad check-ports check-ports-bad \
 	equivalence early \
-	scan-sim scan-sim-bad
+	scan-sim scan-sim-bad \
+	eco-sources-bad eco-sim eco-mutants eco-mutants-bad eco-function
 
 ci:
 	@passed=0; failed=0; failures=""; \
