@@ -159,6 +159,7 @@ rely on either count.
 * An address outside the map completes with ``apb_slverr`` high and read
   data 0, and has no effect.
 * A write to a read-only register is ignored without an error.
+* A write to an event counter clears it (release 1.3, see below).
 * Bits not listed below read as 0 and are ignored on write.
 
 Register map
@@ -172,19 +173,42 @@ offset     name                   access bits                                   
 0x008      ``REPLAY_TIMEOUT``     RW     [15:0] core_clk cycles, 0 turns it off      0x0400
 0x00C      ``STATUS``             RO     [8:0] outstanding flits, [9] replay         0
                                          running, [10] ``LINK_EN``
-0x010      ``VC_MISMATCH_COUNT``  RO     [15:0]                                      0
-0x014      ``ACK_IGNORED_COUNT``  RO     [15:0]                                      0
-0x018      ``NACK_IGNORED_COUNT`` RO     [15:0]                                      0
-0x01C      ``REPLAY_COUNT``       RO     [15:0]                                      0
-0x020      ``TIMEOUT_COUNT``      RO     [15:0]                                      0
+0x010      ``VC_MISMATCH_COUNT``  RC     [15:0]                                      0
+0x014      ``ACK_IGNORED_COUNT``  RC     [15:0]                                      0
+0x018      ``NACK_IGNORED_COUNT`` RC     [15:0]                                      0
+0x01C      ``REPLAY_COUNT``       RC     [15:0]                                      0
+0x020      ``TIMEOUT_COUNT``      RC     [15:0]                                      0
 0x040+4v   ``CREDIT[v]``          RW     write [9:0] loads the counter, read gives   0
                                          the current count (v = 0 to 7)
 0x060+4v   ``WEIGHT[v]``          RW     [3:0] grants in a row for VC v, 0 acts as 1 1
 ========== ====================== ====== =========================================== =======
 
-The five counters saturate at 0xFFFF and are cleared only by a core reset.
-Every register is in the core domain and takes its reset value on a core
-reset. A pclk reset leaves them all unchanged.
+RC marks the five event counters of release 1.3, which are read and cleared
+by a write. Every register is in the core domain and takes its reset value on
+a core reset. A pclk reset leaves them all unchanged.
+
+Event counters
+--------------
+
+Each counter counts one event per core_clk edge at most and saturates at
+0xFFFF. Its events are given in *Kaimai-TXS specification*, section Event
+counters.
+
+============================ ========================================== ==========================================
+access                       release 1.2                                release 1.3
+============================ ========================================== ==========================================
+read                         the current count                          unchanged
+write of any value           ignored, no error                          clears this counter, no error
+write during a core reset    ``apb_slverr``, no effect                  unchanged (``apb_slverr``, clears nothing)
+core reset                   clears all five                            unchanged
+============================ ========================================== ==========================================
+
+In release 1.3 a write to a counter's offset clears that counter to 0 at the
+core_clk edge at which the core side performs the write, which is the edge at
+which a write to any other register takes effect. The written value is
+ignored, and the other four counters are not changed. An event at the edge of
+the clear is lost (section Where requests meet), as are events between a read
+and the clear that follows it.
 
 Start-up after a core reset:
 
@@ -265,10 +289,11 @@ APB access to a domain in reset
    handshake is reset only by ``presetn``, so it keeps answering during a
    core reset. An access that reaches the core side while the core domain is
    in reset completes with ``apb_slverr`` high and read data 0, and has no
-   effect. An access that reached it just before the reset completes
-   normally, and a write it carried is then cleared by the reset. A tx reset
-   does not affect APB. While ``presetn`` is low the slave is in reset and
-   must not be accessed.
+   effect. A write to an event counter then clears nothing, and the counter
+   is cleared by the reset itself. An access that reached it just before the
+   reset completes normally, and a write it carried is then cleared by the
+   reset. A tx reset does not affect APB. While ``presetn`` is low the slave
+   is in reset and must not be accessed.
 
 pclk reset in the middle of an access
    The access is abandoned and does not complete. A write that it carried is
@@ -285,6 +310,10 @@ Fabric transfer and grant on one VC
    another flit of the same VC is read out. A flit that moves at edge E is
    written into the queue at edge E+1 and can be granted at edge E+2 at the
    earliest.
+
+Counter clear and event in one cycle
+   The clear wins. The counter is 0 after the edge, the event is lost, and
+   the counter counts again from the next edge. This holds at saturation too.
 
 NACK and timeout in one cycle
    The NACK wins. The replay starts from the NACK's tag, ``REPLAY_COUNT``

@@ -452,6 +452,64 @@ flit that has not been sent). Any other tag is unreachable in the model. The
 block treats both of these as outside the window and counts them, so the
 ignore counters can rise in normal operation.
 
+Event counters
+==============
+
+Five 16-bit counters in the core domain count events for software, which
+reads them over APB (offsets 0x010 to 0x020 in *Kaimai-TXS interface*). Each
+counts at most one event per core_clk edge and saturates at 0xFFFF. A core
+reset clears all five.
+
+======================== ============== ===================================================
+counter                  module         event
+======================== ============== ===================================================
+``VC_MISMATCH_COUNT``    txs_ingress    a flit moves whose header vc field differs from
+                                        ``fab_vc``
+``ACK_IGNORED_COUNT``    txs_replay     an acknowledgment outside the window
+``NACK_IGNORED_COUNT``   txs_replay     a NACK outside the window left by the
+                                        acknowledgment of the same cycle
+``REPLAY_COUNT``         txs_replay     a replay starts, by NACK or timeout
+``TIMEOUT_COUNT``        txs_replay     the timer expires with no NACK in the same cycle
+======================== ============== ===================================================
+
+Acknowledgments and NACKs are ignored and not counted while ``LINK_EN`` is 0
+(section Credits).
+
+Clear by write
+--------------
+
+In release 1.2 the counters were read-only. A write to them was ignored
+without an error, and only a core reset cleared them, which also takes the
+link down. Release 1.3 makes them read and write-to-clear, as a metal-only
+change on the base layers of release 1.2.
+
+A write of any value to a counter's offset completes without an error and
+clears that counter at the core_clk edge at which the core side of the APB
+handshake performs the write. That is the edge at which a write to any
+other register takes effect. The register file decodes the write into a
+one-cycle strobe for each counter (``cnt_clear[4:0]``, bit 0 to
+``txs_ingress`` and bits 1 to 4 to ``txs_replay`` in register order), so a
+write clears one counter and leaves the other four alone. Each counter takes
+the first case that holds at an edge:
+
+======== ============================================ ===========
+priority case                                         next count
+======== ============================================ ===========
+1        core reset (``rst_n`` low)                   0
+2        clear strobe of this counter                 0
+3        event and count below 0xFFFF                 count + 1
+4        otherwise                                    count
+======== ============================================ ===========
+
+An event at the edge of the clear is therefore lost, and the counter counts
+again from the next edge. The strobe is taken from the register file's write
+strobe, which needs the core domain out of reset (both stages of its reset
+synchronizer high). A write that reaches the core side while the core domain
+is in reset ends with ``apb_slverr`` and clears nothing. The counters are in
+reset then or one edge later, so the two cases cannot be told apart at the
+ports. Reads, saturation, the core reset and every other register are as in
+release 1.2, and a write to ``STATUS`` is still ignored without an error.
+
 Latency bounds
 ==============
 
