@@ -682,3 +682,49 @@ flow's repair settings.
        README and the release note.
      - Sign-off's coverage check in runs 2026-12-23-signoff15 and
        2026-12-23-release5 (its list of uncovered arms names only this one).
+
+Release 1.3
+===========
+
+These rows come from the change of the five event counters to write-to-clear
+and from its tests on the patched design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 30
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 50
+     - Software can clear the five event counters only with a core reset,
+       which takes the link down, so a monitor must keep every last reading
+       and count from it.
+     - minor
+     - A write of any value clears one counter at the core_clk edge at which
+       the core side performs it, ahead of an event at that edge. A write
+       refused with ``apb_slverr`` during a core reset clears nothing
+       (*Kaimai-TXS specification*, section Event counters, and *Kaimai-TXS
+       interface*, section Register map). The strobes are built from spare
+       cells as a metal-only change (``eco/rtl.patch``).
+     - Run ``counter_clear`` of the patched testbench, the sign-off
+       command's function checks on ``eco/design.json`` (``make
+       eco-function``) in CI.
+   * - 51
+     - The clear lands at a core_clk edge that no port shows, and the RTL and
+       testbench of release 1.2 are frozen. A test that reads a counter back
+       after a write in a quiet link cannot tell a clear that wins over an
+       event at its edge from one that loses to it or counts it, and the
+       sign-off command's draw of 50 mutants puts at most a few in the added
+       lines.
+     - moderate
+     - The change, the model and the testbench stay patches that make applies
+       to copies in the build folder. The testbench times a read before and
+       after the clearing write from the pclk edge of each request, with an
+       event at every edge, and the model keeps the events that clears took
+       away. An own mutant test takes every mutant of the added lines.
+     - ``make eco-sim``, ``make eco-mutants`` (142 of 143 fail; the one left
+       drops the core-ready term, which no port can show), ``make
+       eco-mutants-bad`` and ``make eco-sources-bad``, all in CI.

@@ -80,6 +80,142 @@ Not covered at the top level:
 - For an access that straddles the start of a core reset, either outcome is
   accepted; accesses made entirely during the reset must give an error.
 
+Release 1.3: counter clear
+==========================
+
+Release 1.3 makes the five event counters write-to-clear (*Kaimai-TXS
+specification*, section Event counters). The RTL in ``rtl/`` and the
+testbench and model in ``tb/`` stay those of release 1.2, so ``make`` still
+builds and checks the base. The change and its tests are patches, which
+``make eco-sources`` applies to clean copies in ``build/eco`` whenever a
+patch or a source changes. It stops with the patch's name when a hunk does
+not apply exactly.
+
+=====================  =============================================================
+patch                  change
+=====================  =============================================================
+``eco/rtl.patch``      clear strobes from the register file to the five counters
+``eco/model.patch``    the model's counters less the events that clears took away
+``eco/tb.patch``       the run ``counter_clear``
+=====================  =============================================================
+
+``eco/design.json`` gives the patched design to the sign-off command, with
+the eleven runs of release 1.2 and ``counter_clear`` (seed 10) as the twelfth.
+Every run of release 1.2 passes unchanged on the patched design. The ``apb``
+run writes the counters at random, and the model now takes those writes as
+clears.
+
+Model
+-----
+
+The model derives each counter from its own count of events: flits with a
+header mismatch, acknowledgments and NACKs outside the window, and replays
+started by a NACK. It does not time the replay timer, so timeouts come from
+the latest ``TIMEOUT_COUNT`` reading, as in release 1.2. For each counter
+the model keeps the events taken away by clears since the core reset, and a
+counter reads as its events less that number, saturated at 0xFFFF. A
+completed write to a counter takes away every event so far, which is exact
+when no event of that counter is in flight.
+
+Test plan
+---------
+
+The run ``counter_clear`` checks every register read against the model after
+each step.
+
+===============================  ======================================  ===================================
+check                            stimulus                                passes when
+===============================  ======================================  ===================================
+clear after counting             2 to 9 events of each counter, then a   the cleared counter reads 0 and the
+                                 write of random data to each, in        other four as the model gives
+                                 random order
+counting after a clear           2 to 9 more events of each counter      every counter as the model gives
+write to STATUS and the other    all ones to ``STATUS``, every RW        no error but at the unmapped
+registers                        register written with its value, four   addresses, and the counters
+                                 unmapped addresses                      unchanged
+clear at the edge of an event    an event of the counter at every        the second read equals the edges
+                                 core_clk edge, and a read, the          with an event after the clear, and
+                                 clearing write and a read, each timed   the final count is as the model
+                                                                         gives
+clear at saturation              65,576 acknowledgments outside the      ``ACK_IGNORED_COUNT`` reads 0xFFFF,
+                                 window                                  then 0, then counts again
+write during a core reset        a write to each counter inside a core   each ends with ``apb_slverr``, and
+                                 reset of 400 ns                         the counters count from 0 after it
+===============================  ======================================  ===================================
+
+The trains of events for the edge check are these:
+
+- For ``VC_MISMATCH_COUNT`` the fabric driver offers a flit with a wrong
+  header at every edge while the link runs.
+- For ``ACK_IGNORED_COUNT`` and ``NACK_IGNORED_COUNT`` an acknowledgment or
+  a NACK outside the empty window comes at every edge.
+- For ``REPLAY_COUNT`` a NACK of the oldest of six outstanding flits comes
+  at every edge, with the timer off.
+- For ``TIMEOUT_COUNT`` the timer is loaded with 1 while six flits are
+  outstanding and none is acknowledged, so it expires at every edge.
+
+No port shows the core_clk edge at which the core side performs an access.
+The bench starts each of the three accesses after three idle pclk cycles, so
+the request is registered at the first rising pclk edge of the setup phase,
+and notes the core_clk count at that edge. The core side performs each of
+them the same number of edges later, so the clear edge lies exactly as many
+edges after the first read's sample as the two notes differ, plus one. The
+second read must then equal the edges between the clear and its own sample,
+one less than the difference of their notes. A clear that lost to the event,
+or that counted it after clearing, reads one more. The first read gives what
+the clear took away, from which the model predicts the count after the
+train. For the trains that the bench drives it checks that every cycle from
+before the first read to after the last had an event. The timeout train is
+checked through ``REPLAY_COUNT``, which counts the same starts.
+
+Results
+-------
+
+From ``make eco-function`` (the sign-off command's function checks on
+``eco/design.json``) and ``make eco-mutants``:
+
+===============================  ============================================================
+check                            result
+===============================  ============================================================
+bench                            12 of 12 runs pass, 1.9 s in the simulator together
+coverage                         lines 100% (412 of 412), branches 99.47% (187 of 188; the
+                                 arm left is that of release 1.2)
+sign-off mutants                 30 of 30 over all modules, 19 of 20 in control logic (the
+                                 survivor of release 1.2); one of the 50 falls in the added
+                                 lines and is caught
+own mutants                      142 of 143 fail ``counter_clear``; the one left is
+                                 equivalent at the ports (below)
+===============================  ============================================================
+
+The sign-off command draws too few mutants to judge the added lines, so
+``make eco-mutants`` (``tests/eco_mutants.py``) takes every mutant of the
+lines that ``eco/rtl.patch`` adds or changes. It builds them all into one
+copy of the patched bench, where ``+eco_mutant=N`` picks one at run time, and
+requires every run to pass with none picked. Each mutant then runs
+``counter_clear`` and, if that passes, the other eleven runs. The list covers
+the strobe's operators, its index constant bit by bit, each strobe bit stuck
+at 0 and 1, the wiring of the strobes into the two modules, and for each
+counter its clear condition inverted, dropped or stuck, the event put ahead
+of the clear, the event counted at the clear edge, the count held, and each
+bit of the cleared value set. The table of mutants and verdicts is
+``build/eco/mutants/mutants.csv``. ``make eco-mutants-bad`` runs a mutant that
+writes the same value in another form, which must survive and fail the step.
+
+Not covered
+-----------
+
+- A write during a core reset is refused and clears nothing, but the
+  counters are in reset then or one edge later, so no port can show whether
+  it cleared. The run checks the error and that the counters count after the
+  reset. For the same reason the mutant that drops the core-ready term from
+  the strobe survives.
+- The exact clear edge rests on equal handshake latencies for accesses with
+  equal idle time before them. The simulator models no metastability, so
+  this holds in every run. In silicon a synchronizer can take one edge more,
+  which moves the edge but not the rule at it.
+- Saturation is checked on ``ACK_IGNORED_COUNT`` alone, and a clear in the
+  same cycle as the start of a core reset is not driven.
+
 Unit tests
 ==========
 
