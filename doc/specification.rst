@@ -469,7 +469,8 @@ counter                  module         event
 ``NACK_IGNORED_COUNT``   txs_replay     a NACK outside the window left by the
                                         acknowledgment of the same cycle
 ``REPLAY_COUNT``         txs_replay     a replay starts, by NACK or timeout
-``TIMEOUT_COUNT``        txs_replay     the timer expires with no NACK in the same cycle
+``TIMEOUT_COUNT``        txs_replay     the timer expires with no NACK inside the window
+                                        in the same cycle
 ======================== ============== ===================================================
 
 Acknowledgments and NACKs are ignored and not counted while ``LINK_EN`` is 0
