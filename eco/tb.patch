@@ -1,6 +1,6 @@
 --- a/tb/kaimai_txs_tb.sv
 +++ b/tb/kaimai_txs_tb.sv
-@@ -2104,6 +2104,277 @@
+@@ -2104,6 +2104,279 @@
      check_registers(1);
    endtask
  
@@ -71,10 +71,12 @@
 +        command.nack_tag = 8'(model.window.base);
 +      end
 +      default: begin
-+        // a timer loaded with 1 expires at every edge while flits are outstanding
-+        reg_write(REG_REPLAY_TIMEOUT, 1);
++        // The flits are delivered before the timer is loaded with 1, because it then expires at
++        // every edge and its replays hold off every grant.
 +        rx_auto_ack = 0;
 +        send_flits(6, 0);
++        wait_delivered(1000, "flits to time out");
++        reg_write(REG_REPLAY_TIMEOUT, 1);
 +      end
 +    endcase
 +    if (index >= 1 && index <= 3)
@@ -255,7 +257,7 @@
 +
 +    step("writes while the core domain is in reset end with an error");
 +    fork
-+      core_reset_pulse(400.0);
++      core_reset_pulse(real'(8 * NUM_COUNTERS + 4) * pclk_ns);
 +      begin
 +        wait (core_rst_n === 1'b0);
 +        wait_core(20);
@@ -278,7 +280,7 @@
    // TEST: RANDOM
    task automatic test_random();
      bit [3:0] weight [NUM_VC];
-@@ -2172,6 +2443,7 @@
+@@ -2172,6 +2445,7 @@
        "reset_min":       test_reset_min();
        "apb":             test_apb();
        "random":          test_random();
