@@ -140,7 +140,7 @@ clear at the edge of an event    an event of the counter at every        the sec
 clear at saturation              65,576 acknowledgments outside the      ``ACK_IGNORED_COUNT`` reads 0xFFFF,
                                  window                                  then 0, then counts again
 write during a core reset        a write to each counter inside a core   each ends with ``apb_slverr``, and
-                                 reset of 400 ns                         the counters count from 0 after it
+                                 reset of 44 pclk cycles                 the counters count from 0 after it
 ===============================  ======================================  ===================================
 
 The trains of events for the edge check are these:
@@ -167,6 +167,10 @@ the clear took away, from which the model predicts the count after the
 train. For the trains that the bench drives it checks that every cycle from
 before the first read to after the last had an event. The timeout train is
 checked through ``REPLAY_COUNT``, which counts the same starts.
+
+The sign-off list runs ``counter_clear`` at seed 10 and the specified clocks.
+Outside that list the run also passes at seeds 1 to 13 and with pclk from
+4.1 to 20 ns and tx_clk from 0.8 to 1.6 ns.
 
 Results
 -------
