@@ -114,7 +114,7 @@
 +  // The request rises at the first rising pclk edge of the setup phase, because three idle pclk
 +  // cycles let the previous acknowledgment drop first. The core side then performs the access a
 +  // fixed number of core_clk edges after that pclk edge, so two such accesses are performed
-+  // exactly as many edges apart as their returned counts.
++  // exactly as many edges apart as their request cycles.
 +  task automatic timed_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
 +                              output bit [31:0] rdata, output longint request_cycle);
 +    bit slverr;
