@@ -181,7 +181,7 @@ From ``make eco-function`` (the sign-off command's function checks on
 ===============================  ============================================================
 check                            result
 ===============================  ============================================================
-bench                            12 of 12 runs pass, 1.9 s in the simulator together
+bench                            12 of 12 runs pass, 1.7 s in the simulator together
 coverage                         lines 100% (412 of 412), branches 99.47% (187 of 188; the
                                  arm left is that of release 1.2)
 sign-off mutants                 30 of 30 over all modules, 19 of 20 in control logic (the
