@@ -10,7 +10,7 @@ ECO_STAGE_SOURCES = $(addprefix flow/,eco_clear.tcl eco_route.tcl spare_plan.tcl
 
 .PHONY: eco
 ifeq ($(FLOW_VARIANT),base)
-eco: $(BASE_RESULTS)/6_final.odb $(ECO_SYNTH_NETLIST)
+eco: $(BASE_RESULTS)/6_final.odb $(ECO_SYNTH_NETLIST) eco-sources
 	$(MAKE) --no-print-directory FLOW_VARIANT=eco gds
 else
 eco: gds
