@@ -728,3 +728,60 @@ and from its tests on the patched design.
      - ``make eco-sim``, ``make eco-mutants`` (142 of 143 fail; the one left
        drops the core-ready term, which no port can show), ``make
        eco-mutants-bad`` and ``make eco-sources-bad``, all in CI.
+   * - 52
+     - The clear must reach the 18 placed copies of a taped-out block, which
+       only a change of the metal layers can do. Synthesis of the patched RTL
+       would give a new netlist, and the router would place new cells.
+     - major
+     - The ECO merges each counter's clear into its synchronous reset: in the
+       1.2 netlist the core reset reaches every counter bit through gates that
+       feed that counter alone, so the 90 reset pins of those gates move to a
+       net of each counter and polarity, driven by 21 spare cells that decode
+       the write (``flow/eco_clear.tcl``). No cell is added, removed, moved or
+       resized, and the spares keep their names.
+     - Sign-off's ``frozen`` check under ``signoff/kaimai_txs_eco.toml``
+       (cells added, removed, moved and resized all 0), its ``equiv`` check
+       against the synthesized patched RTL and its ``rtl`` check, and the own
+       equivalence of the 1.2 and ECO netlists (``make equivalence-eco``,
+       80 counter D inputs differ and every other point is proved equal, two
+       bad inputs rejected).
+   * - 53
+     - The router moves wires that are in its way, the clock trunks too, so a
+       plain incremental route would change nets that the ECO does not touch.
+     - moderate
+     - For the route of the touched nets, every other routed net is held as a
+       special net whose shapes are its own wires, and gets its wiring back
+       after (``flow/eco_route.tcl``).
+     - ``make check-held-wiring``: cells, pins and supply wiring equal and
+       every net outside the ECO's list unchanged; a moved clock wire and a
+       list without one touched net are rejected.
+   * - 54
+     - The base's repair of a via pair on a pin moves the cell, which a
+       metal-only change cannot, and routing the net again gives the same
+       pair back.
+     - moderate
+     - A touched net with a pair is routed again with a blockage on the via
+       layer over both cuts of the pair, removed after the route.
+     - ``make check-via-pairs`` on the whole ECO DEF. The router landed no
+       pair on the ECO's nets, so the repair is shown on the final database
+       of the bd121f6 build, whose three nets carried the pattern: a plain
+       reroute left one pair, one round with the blockage left none (run
+       record 2026-12-24-eco1).
+   * - 55
+     - After an ECO, the spare check would fail every spare it used, and the
+       hand-off list would not say which spares are left.
+     - minor
+     - The ECO writes the list of spares in use with the net each drives and
+       its inputs. The spare check holds those to the list and checks every
+       other spare as in 1.2, and the hand-off list marks the used ones.
+     - ``make check-spares-final`` and ``make check-spares-used-bad`` (a list
+       without one used spare, and one with an unused spare added, are
+       rejected) on the ECO layout.
+   * - 56
+     - Sign-off's DRC judges one draw of windows, which may miss the windows
+       of the rerouted wires.
+     - moderate
+     - Further draws judge the windows that hold rerouted wires until each
+       has been judged once (``make eco-drc-draws``).
+     - Run record 2026-12-24-eco1 lists the 15 windows and the draws that
+       reached each.

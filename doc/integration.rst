@@ -202,6 +202,38 @@ tree or scan chain reaches them. Gates, ties and tie nets are dont_touch: a
 metal fix clears the mark on what it rewires. ``views/kaimai_txs_spares.txt``
 lists every spare with its type, cell and place, from the final database.
 
+Spares in use after release 1.3
+-------------------------------
+
+Release 1.3 makes the five event counters write-to-clear (*Kaimai-TXS
+interface*, section Register map) as a metal-only change of the 1.2 layout.
+It uses 21 spares of five clusters near the counters (``spare_c19``,
+``spare_c22``, ``spare_c28``, ``spare_c53`` and ``spare_c60``), each marked
+in ``views/kaimai_txs_spares.txt`` with the net that it drives. Their ties
+still hold the inputs of the cells left in those clusters.
+
+=========  ====  =====  ====
+type       used  left   of
+=========  ====  =====  ====
+NAND2      5     121    126
+NOR2       6     120    126
+inverter   5     121    126
+AOI21      5     58     63
+OAI21      0     63     63
+XOR2       0     63     63
+buffer     0     63     63
+flop       0     63     63
+tie        0     189    189
+=========  ====  =====  ====
+
+Every cluster is still in place, so every register lies within 17.7 um of
+all the cells of some cluster as before. Counting only unused spares, the
+farthest register lies 34.3 um from one unused spare of every type
+(``u_ingress.in_data[126]``, run RUN_ECO), because the five AOI21s of the
+clusters around the counters and the register file are used. A further fix
+in that corner of the die can reach AOI21 and NAND2 cells from the clusters
+farther out, or build the gate from NAND2 and NOR2 spares.
+
 Macros
 ======
 
