@@ -59,8 +59,8 @@ pclk             APB, north edge                         none beyond the 5 ns bu
 The fabric and return budgets count from the mean core_clk arrival at the
 block's port registers, because the top balances core_clk from the spine.
 The Liberty models carry the block's insertion delay of each clock pin so that
-the top can account for it (290.0 ps at most at SS for core_clk, 281.6 ps for
-tx_clk, run 2026-12-23-signoff15). The sublink outputs count from the ``tx_clk`` pin, because the
+the top can account for it (290.1 ps at most at SS for core_clk, 281.6 ps for
+tx_clk, run 2026-12-24-signoff16). The sublink outputs count from the ``tx_clk`` pin, because the
 PHY captures them on its PLL clock, which the block's tree does not
 delay. Inside the block tx_clk and pclk are padded at their roots to about the
 insertion of core_clk, which the scan shift mode needs (see Scan).
@@ -115,9 +115,10 @@ block          0.5%    3.5 mV              0.445% (3.12 mV), VDD
 GPU top grid   1.5%    10.5 mV             the top's to hold
 ============== ======= =================== ==========================
 
-The block's figure is sign-off's static drop in run 2026-12-23-signoff15, fed
+The block's figure is sign-off's static drop in run 2026-12-24-signoff16, fed
 over all 45 pin shapes of each rail on M9, at the workload's power of
-41.2 mW at TT (standard cells 8.62 mW, spares included; the whole block's
+41.2 mW at TT (standard cells 8.62 mW in release 1.2, spares included, which
+the ECO of 1.3 raises by about 0.001 mW; the whole block's
 leakage is 0.79 mW and its switching 3.39 mW). Of that, 32.5 mW is the
 macros' stated power (2.0 mW for each 256x128 macro and 1.2 mW for each
 128x64 macro), so power and drop are estimates there. The top must hold its
@@ -130,14 +131,14 @@ Scan
   ``scan_out[15:0]`` on the south edge. The chains are stitched at placement
   and stitched again after the clock tree, leaf by leaf, so that 9,402 of the
   9,898 links join flops of one clock leaf, 494 join leaves of one tree and 2
-  pass between trees (run 2026-12-23-signoff15). The order is in the build's
+  pass between trees (run 2026-12-24-signoff16). The order is in the build's
   ``4_scan_chains.rpt``, and the scan shift run on the routed netlist shifts
   a pattern through each chain.
 * In shift mode the test controller drives one 100 MHz clock (shift_clk) onto
   ``core_clk``, ``tx_clk`` and ``pclk`` together, and holds ``scan_en`` at 1.
   The pins must be driven from one source with matched delay, because the
   block's skew limit of 80 ps applies to shift_clk over all three trees
-  (40.5 ps at SS in run 2026-12-23-signoff15).
+  (40.5 ps at SS in run 2026-12-24-signoff16).
 * ``scan_en`` opens every clock gate and selects the scan path. It must be 0
   in functional mode.
 * Chains are ordered by clock tree and pass a lockup latch (``DLLx1``,
@@ -153,24 +154,25 @@ Hold buffers
 
 The routed block holds 650 hold cells, 50.40 um2 or 0.96% of its 5,241.3 um2
 of standard-cell area without the spares, against a budget of 8%
-(``doc/hold_account.rst``, run 2026-12-23-signoff15, on sign-off's parasitics
+(``doc/hold_account.rst``, run 2026-12-24-signoff16, on sign-off's parasitics
 at SS, TT and FF in both modes). The trim and the hold ECO judged every
 layout on sign-off's own extraction, so the block's own reading and
 sign-off's agree within 1 ps on every register path, and differ on output
 paths by the two timers' convention for an output delay with a reference pin
-(run record 2026-12-23-signoff15). The top must keep the port budgets'
+(run record 2026-12-23-signoff15, for the same hold cells in release 1.2).
+The top must keep the port budgets'
 minimum delays, because the port hold buffers were sized for them.
 
 The block's least hold slack at its ports at FF, which the top inherits, is
-given below (own reading on sign-off's parasitics, run 2026-12-23-signoff15).
+given below (own reading on sign-off's parasitics, run 2026-12-24-signoff16).
 Flat timing at the top reads hold inside a block some ps worse than the block
 alone, so the top should keep that margin in its own budgets.
 
 =====  ==========================================================  ===============================
 mode   from the inputs                                             to the outputs
 =====  ==========================================================  ===============================
-func   +4.10 ps, ``rx_crd_inc[29]`` to ``u_sched.u_credit_pool``   +45.22 ps, ``fab_ready[1]``
-shift  +3.78 ps, ``apb_wdata[1]`` to ``u_apb_regs.request_wdata``  +31.51 ps, ``sl2_data[63]``
+func   +3.75 ps, ``rx_crd_inc[29]`` to ``u_sched.u_credit_pool``   +44.85 ps, ``fab_ready[1]``
+shift  +2.90 ps, ``apb_wdata[1]`` to ``u_apb_regs.request_wdata``  +30.58 ps, ``sl2_data[63]``
 =====  ==========================================================  ===============================
 
 Spare cells
@@ -179,7 +181,7 @@ Spare cells
 The base layers hold 63 clusters of spare cells for metal-only fixes, laid
 out as *Kaimai-TXS specification*, section Floorplan, describes. Every
 register lies within 20 um of every cell of some cluster (the farthest at
-17.7 um in run 2026-12-23-signoff15).
+17.7 um in run 2026-12-24-signoff16).
 
 ============  =====================  =====  ========
 type          cell                   count  area_um2
@@ -229,7 +231,7 @@ tie        0     189    189
 Every cluster is still in place, so every register lies within 17.7 um of
 all the cells of some cluster as before. Counting only unused spares, the
 farthest register lies 34.3 um from one unused spare of every type
-(``u_ingress.in_data[126]``, run RUN_ECO), because the five AOI21s of the
+(``u_ingress.in_data[126]``, run 2026-12-24-signoff16), because the five AOI21s of the
 clusters around the counters and the register file are used. A further fix
 in that corner of the die can reach AOI21 and NAND2 cells from the clusters
 farther out, or build the gate from NAND2 and NOR2 spares.
@@ -297,7 +299,7 @@ name, direction, layer, edge and position, the supply pins and straps, and
 every wire of the DEF under the obstructions. A second part reads the GDS with
 KLayout and finds each pin's shape with its label, the M9 straps and every
 shape on M1 to M9 under the obstructions. Both parts pass in run
-2026-12-23-signoff15 (698 signal pins, 15 M9 straps of each rail). ``make check-abstract-bad`` sees both parts fail on a
+2026-12-24-signoff16 (698 signal pins, 15 M9 straps of each rail). ``make check-abstract-bad`` sees both parts fail on a
 pin moved, a pin removed, the M6 obstruction removed and a file cut off.
 
 Timing models
@@ -348,7 +350,7 @@ difference beyond the tolerance, which is the sum of two parts:
   wire's resistance shields part of it. We bound that part at one half; the
   largest share seen was 0.37.
 
-Results in run 2026-12-23-signoff15 (each row is the largest difference of any
+Results in run 2026-12-24-signoff16 (each row is the largest difference of any
 figure):
 
 =====  ======  ========  ========================  ======================================
@@ -357,7 +359,7 @@ mode   corner  largest   where                     closest to its tolerance
 func   SS      0.77 ps   ``sl2_data[16]`` setup    ``sl2_data[16]`` setup, 0.77 of 1.00
 func   TT      0.45 ps   ``fab_ready[7]`` setup    ``fab_ready[7]`` setup, 0.45 of 1.00
 func   FF      0.37 ps   ``sl1_data[40]`` setup    ``sl1_data[40]`` setup, 0.37 of 1.00
-shift  SS      0.88 ps   ``scan_out[10]`` setup    ``scan_out[10]`` setup, 0.88 of 1.00
+shift  SS      0.88 ps   ``scan_out[7]`` setup     ``scan_out[7]`` setup, 0.88 of 1.00
 shift  TT      0.68 ps   ``scan_out[6]`` setup     ``scan_out[6]`` setup, 0.68 of 1.00
 shift  FF      0.43 ps   ``scan_out[2]`` setup     ``scan_out[2]`` setup, 0.43 of 1.00
 =====  ======  ========  ========================  ======================================
@@ -416,7 +418,7 @@ that matches no port), a selection that matches nothing, a loaded file, an
 unclocked register or loop (``check_setup``), an endpoint that ``check_setup
 -unconstrained_endpoints`` lists and no timed path reaches, and a port without
 a timed setup or hold path. Only the spare flops may be unclocked, each on a
-tie net of its cluster. All six sessions pass in run 2026-12-23-signoff15;
+tie net of its cluster. All six sessions pass in run 2026-12-24-signoff16;
 in ``func`` 640 ports are timed against a clock and 36 are bounded only, in
 ``shift`` 675 are timed, and the 19 inputs that the block does not read are
 listed. ``make check-handoff-sdc-bad`` sees seven bad copies fail and ``make
@@ -425,7 +427,8 @@ handoff-sdc-bad`` two bad inputs of the build.
 What was checked and what was not
 ---------------------------------
 
-* Checked in run 2026-12-23-signoff15: the models against the flat block (all
+* Checked in run 2026-12-24-signoff16, on the views of release 1.3: the
+  models against the flat block (all
   six pass), the
   SDC read with the hand-off views, the abstract against the DEF and GDS, the
   committed views against the rebuilt ones (sign-off ``rebuilt``). The

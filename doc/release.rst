@@ -2,6 +2,117 @@
 Kaimai-TXS release notes
 ==========================
 
+Release 1.3
+===========
+
+Release 1.3 makes the five event counters (``VC_MISMATCH_COUNT`` to
+``TIMEOUT_COUNT``, 0x010 to 0x020) read and write-to-clear, as a metal-only
+change of the 1.2 layout. A write of any value clears its counter at the
+core_clk edge at which the core side performs it, ahead of an event at that
+edge; a write refused during a core reset clears nothing (*Kaimai-TXS
+interface*, section Register map). It is the first change of function after
+a release, and it puts the spare cells of 1.2 to use, as a fault found after
+tape-out on the 18 placed copies would need.
+
+The frozen RTL, testbench and reference model are unchanged. The change
+stands as patches in ``eco/``, which make applies to copies in the build
+folder. ``make signoff`` builds the 1.2 base and the ECO on it, and judges
+each under its own configuration: ``signoff/kaimai_txs.toml`` the base
+against the 1.2 views in ``views/1.2``, and ``signoff/kaimai_txs_eco.toml``
+the ECO layout, with the base's final layout as its frozen start and the
+views of 1.3 in ``views/``. The design, flow and views of 1.3 are those of
+commit 273596a; it was built from a clean checkout with an empty build folder
+by ``make signoff`` (run 2026-12-24-signoff16), and ``signoff run --release``
+on that build judged each configuration (runs 2026-12-24-release6 for the base
+and 2026-12-24-release7 for the ECO). Every run ended in SIGNOFF PASS, every own and hand-off check of both
+layouts passed with its bad inputs rejected, and the open-items list
+``tb/pending`` is empty.
+
+Release 1.2 stays buildable at commit 24fc99d, and the base that ``make
+signoff`` builds here is the same layout: its final DEF is the same file as
+that of the 1.2 release build (``c51735f0e9c5006f5958da3776b997ba``).
+Release 1.1 stays buildable at commit 3d0e47b and release 1.0 at 167870b.
+
+What changed and why
+--------------------
+
+* In the 1.2 netlist the core reset reaches each counter bit through gates
+  that feed that counter alone. The ECO merges the clear into that reset:
+  the 90 reset pins move to a net of each counter and polarity, driven by 21
+  spare cells that decode the write (``flow/eco_clear.tcl``). The strobe of a
+  valid write enters only at the last gate, because it arrives late; the
+  first structure, which decoded after it, left 33.7 ps of setup (run record
+  2026-12-24-eco1).
+* Only the 52 touched nets are routed. Every other routed net is held for the
+  route as a special net with its own wires and gets them back after, so its
+  wiring is unchanged (``flow/eco_route.tcl``, ``make check-held-wiring``).
+* A via pair on a pin of a touched net is mended by wiring alone, with a
+  blockage on the via layer over the pair while the net is routed again,
+  because a metal-only change cannot move the cell. The router landed no pair
+  on this layout; the repair was shown on the bd121f6 build of 1.2.
+* The ECO's list of spares in use names each spare, its place, the net it
+  drives and its inputs. The spare check holds those to the list and checks
+  every other spare as in 1.2, and the hand-off list marks them.
+* An own equivalence run of the 1.2 and ECO netlists proves every point equal
+  but the D inputs of the 80 counter registers, which it lists, and rejects
+  an ECO that misses a counter bit and one that changes a point outside the
+  counters (``make equivalence-eco``).
+* The patched testbench adds the run ``counter_clear`` and keeps every run of
+  the locked one; an own mutant test takes every mutant of the added RTL
+  lines (``make eco-mutants``). CI runs the patched bench, the mutant test and
+  the function checks of the ECO configuration beside the base's.
+
+Results
+-------
+
+From run 2026-12-24-release7 on the ECO layout, against 1.2 (run record
+2026-12-24-release6 gives every figure):
+
+* ``frozen``: 0 cells added, removed, moved or resized; 52 nets rerouted.
+  Every other net keeps its wiring, and the cells, fill, pins and supply
+  wiring are those of 1.2.
+* Setup +159.5 ps (1.2: +159.9), on the same fabric input. Hold +2.89 ps in
+  sign-off and +2.90 ps in the own account, both at shift FF (1.2: +3.06 and
+  +3.78), with no negative reading. The new clear paths have +270.0 ps of
+  setup at func SS and +83.4 ps of hold at FF.
+* Clocks, SLVT share (0.3%), drop (0.445%) and outline are those of 1.2.
+  Power 41.16 mW, standard-cell area 5,329.5 um2 and 25,399 placed
+  instances, all as in 1.2; routed wire 296,723 um (1.2: 296,323 um).
+* 21 of the 882 spares are in use; every register is still within 17.7 um
+  of a whole cluster, and within 34.3 um of one unused spare of every type.
+* On the patched design: 12 testbench runs pass with both goals at 100%,
+  100% of lines and 99.47% of branches are covered, all 30 and 19 of 20
+  control mutants are caught, and the own mutant test kills 142 of the 143
+  mutants of the added lines.
+
+Open or weak
+------------
+
+* Branch coverage is 99.47% (187 of 188) against the 99.5% asked for in
+  release 1.2. The arm left is the same implied else in ``txs_apb_regs``,
+  which the patch does not reach, and the RTL and bench of 1.2 are locked.
+* One mutant of the added lines survives: the clear without the core-ready
+  term. It cannot show at a port, because the counters are in reset in that
+  cycle or one edge later; it is argued, not proved by a tool.
+* A write during a core reset is checked for its error and for the counters'
+  later counts, since the reset clears the counters anyway; a clear in the
+  same cycle as the start of a core reset is not tested.
+* The repair of a via pair by wiring alone had nothing to mend on this
+  layout. It is shown on the final database of the bd121f6 build of 1.2,
+  where it mended the one pair that a plain reroute left.
+* The rerouted wires cross 15 of the DRC deck's windows. Draws by seed judged
+  JUDGED15 of them and all passed; WINDOWS_LEFT (run record 2026-12-24-eco1).
+  Outside the windows the deck does not judge the layout.
+* With the AOI21s near the counters used, the farthest register lies 34.3 um
+  from one unused spare of every type.
+* The worst hold at shift FF fell by 0.17 ps in sign-off on a path that the
+  ECO did not touch, through the clock root's extracted load and the port
+  budget's reference register. The own account's fall of 0.88 ps there was
+  not traced further.
+* The open items of release 1.2 stand: 43 hold cells needed in no reading,
+  the post-tree margin of 8.38 against 8.5 ps in the placement view, the
+  core_clk skew that moved between builds of 1.2, and the items of 1.1.
+
 Release 1.2
 ===========
 

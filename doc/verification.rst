@@ -434,21 +434,21 @@ case in ``tests/cases/``              change to the ECO netlist                 
                                       swapped
 ====================================  ==========================================  ==============================
 
-On the draft ECO netlist, written by the router from the ECO database, the
-check passed in about a minute:
+In run 2026-12-24-signoff16, on the final netlists of the base and the ECO:
 
 ====================  ==============================================================
 part                  result
 ====================  ==============================================================
 proof                 equal, 41188 compare points, of which 41108 lie outside the
                       counter D inputs
-bits                  80 of 80 differ with a witness, cones of 48 to 154 cells
-bad cases             both fail as expected, in about two minutes together
+bits                  80 of 80 differ with a witness, cones of 45 to 155 cells
+bad cases             both fail as expected
 ====================  ==============================================================
 
-The check shows where the ECO changed the logic, not that the new next states
-are the write-to-clear of ``eco/rtl.patch``. That needs the ECO netlist proved
-against the patched RTL.
+The check shows where the ECO changed the logic. That the new next states are
+the write-to-clear of ``eco/rtl.patch`` is judged by sign-off's ``equiv``
+check against the synthesized patched RTL and its ``rtl`` check against the
+patched RTL, under ``signoff/kaimai_txs_eco.toml``; both pass in the same run.
 
 Protocol models
 ===============

@@ -7,7 +7,9 @@ placement runs give setup at the slow corner with ideal clocks, and up to cts3 t
 from the flow's own timing on placement estimates. From gds1 on they are sign-off's, on
 extracted parasitics. Overflow counts the global route's gcells over capacity. DRC gives the
 router's markers, then those of the KLayout deck that stock blocks do not have. Area is
-standard-cell area without fill and taps. Each run has a record under its name.
+standard-cell area without fill and taps. Each run has a record under its name; runs
+2026-12-24-signoff16 and 2026-12-24-release7 are recorded in 2026-12-24-release6, and from
+release 1.3 on, ``make signoff`` judges the 1.2 base and the ECO layout on it in one run.
 
 =======================  =============  ========  ========  =================  ========  =============  ==========
 run                      stage          WNS (ps)  TNS (ps)  hold (ps)          overflow  DRC            area (um2)
@@ -49,4 +51,9 @@ run                      stage          WNS (ps)  TNS (ps)  hold (ps)          o
 2026-12-23-signoff14     GDS, sign-off  +159.9    0         +3.06              0         0 / 0          5,329.5
 2026-12-23-signoff15     GDS, sign-off  +159.9    0         +3.06              0         0 / 0          5,329.5
 2026-12-23-release5      release        +159.9    0         +3.06              0         0 / 0          5,329.5
+2026-12-24-eco1          ECO, sign-off  +159.5    0         +2.89              0         0 / 0          5,329.5
+2026-12-24-signoff16     1.2 base       +159.9    0         +3.06              0         0 / 0          5,329.5
+2026-12-24-signoff16     ECO, sign-off  +159.5    0         +2.89              0         0 / 0          5,329.5
+2026-12-24-release6      release, base  +159.9    0         +3.06              0         0 / 0          5,329.5
+2026-12-24-release7      release, ECO   +159.5    0         +2.89              0         0 / 0          5,329.5
 =======================  =============  ========  ========  =================  ========  =============  ==========

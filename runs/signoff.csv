@@ -14,3 +14,18 @@ kaimai_txs,setup_slack_ns,0.159858
 kaimai_txs,synth_cells,20654
 kaimai_txs,timed_endpoints,51466
 kaimai_txs,wire_length_um,296323
+kaimai_txs_eco,bench_grant_rate_pct,100
+kaimai_txs_eco,bench_link_load_pct,100
+kaimai_txs_eco,cell_area_um2,5329.51
+kaimai_txs_eco,core_area_um2,16742.1
+kaimai_txs_eco,die_area_um2,17907.6
+kaimai_txs_eco,excepted_endpoints,12294
+kaimai_txs_eco,exceptions,14
+kaimai_txs_eco,hold_slack_ns,0.002887
+kaimai_txs_eco,max_delays_ns,17.4565
+kaimai_txs_eco,period_ns,1.17647
+kaimai_txs_eco,power_mw,41.1612
+kaimai_txs_eco,setup_slack_ns,0.159525
+kaimai_txs_eco,synth_cells,20723
+kaimai_txs_eco,timed_endpoints,51466
+kaimai_txs_eco,wire_length_um,296723

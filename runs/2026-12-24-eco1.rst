@@ -1,0 +1,110 @@
+Run 2026-12-24-eco1: the counter-clear ECO on the 1.2 routed database
+=====================================================================
+
+Release 1.3 makes the five event counters write-to-clear. The RTL change
+(``eco/rtl.patch``) adds a clear strobe per counter, ``write_strobe &
+(access_index == 4 + k)``, which takes priority over the counter's event and
+not over the core reset. This record covers the metal-only ECO that builds it
+on the final database of release 1.2, from a working build of commit 4a94388
+whose final DEF is the same file as that of the 1.2 release build
+(``c51735f0e9c5006f5958da3776b997ba``, run 2026-12-23-signoff15).
+
+How the change was found
+------------------------
+
+Synthesis of the patched RTL (``make eco-synth``) gives a new netlist of
+20,723 cells, which sign-off's ``equiv`` check holds the ECO layout to. The
+logic that changes is the D input of the 80 counter registers, and in each of
+them the new function is the old one with the clear added to the synchronous
+reset. In the 1.2 netlist the core reset reaches each counter through 17 to
+20 pins of gates that feed that counter alone (checked by the script on every
+run), on buffered and inverted copies of the reset of both polarities. So the
+clear goes into the reset: those 90 pins move to a net of each counter and
+polarity, which carries the reset or the clear.
+
+Two structures
+--------------
+
+The first structure decoded the offset after the write strobe (NAND2, NOR2,
+NAND2 and an inverter, then an AOI21 with the reset). It used 19 spares and
+routed clean, and sign-off passed, but with 33.7 ps of setup at func SS, on
+``u_apb_regs.access_index[3]`` to ``u_replay.cnt_replay[11]``. The strobe
+arrives 0.80 ns after the clock edge, because it holds the check of a valid
+offset, and four more gates followed it.
+
+The second structure, the one released, decodes the offset from the index
+register's outputs, which arrive early, and takes the strobe only at the
+last gate:
+
+==================  ======  ==============================================
+net                 spare   function
+==================  ======  ==============================================
+eco_decode_low      NOR2    ~index4 & ~index3
+eco_decode_group    NAND2   ~(~index4 & ~index3 & index2)
+eco_select_K        NAND2   ~(index[1:0] == k), four of them
+eco_decode_K        NOR2    offset 4 + k, four of them
+eco_decode_timeout  NOR2    ~index4 & index3 (offset 8)
+eco_K_rst_n         AOI21   ~(strobe & decode | reset), five of them
+eco_K_rst           INV     its complement, five of them
+==================  ======  ==============================================
+
+It uses 21 spares (6 NOR2, 5 NAND2, 5 AOI21, 5 inverters) in clusters 19, 22,
+28, 53 and 60. The clear paths then have 270.0 ps of setup at func SS, and
+the worst setup of the block is again the fabric input's, as in 1.2.
+
+Routing
+-------
+
+The 52 touched nets (21 new, the reset copies that lost or gained pins, the
+index and strobe nets that gained loads, and the ties that lost them) were
+routed with every other routed net held as a special net with its own wires
+as shapes. The router ended with no violation in 2 s; the whole stage took
+15 s. ``make check-held-wiring`` found 25,852 nets held unchanged and the 52
+changed, and the cells, pins and supply wiring equal.
+
+The router landed no via pair on the touched nets. The repair by wiring
+alone was tried on the final database of the bd121f6 build, whose nets
+``spare_c39_tie_1_net``, ``spare_c59_tie_1_net`` and ``u_stamp._0261_``
+carried the pattern: a plain reroute of the three left one pair, and one
+round with a blockage on the via layer over the pair left none::
+
+    ECO route: first, 25558 nets held, 3 routed
+    ECO route: round 1, via pair on spare_c39_tie_1_net at 161.649 105.147
+    ECO route: round1, 25560 nets held, 1 routed
+    ECO route: done, no via pairs on touched nets
+
+Sign-off of the working build
+-----------------------------
+
+``make FLOW_VARIANT=eco signoff-layout`` on the working build (the tree of
+commit 51896bb) ended in SIGNOFF PASS under ``signoff/kaimai_txs_eco.toml`` with 30
+checks passed, in 17 min 42 s with the own checks::
+
+    PASS  frozen       5 of 5 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    SIGNOFF PASS kaimai_txs_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+The frozen figures were 0 cells added, removed, resized and moved, and 52 nets
+rerouted. ``make equivalence-eco`` proved every point of the base and ECO
+netlists equal but the 80 counter D inputs, which all differ, and rejected
+its two bad inputs.
+
+DRC windows
+-----------
+
+The rerouted wires cross 15 of the 187 windows of sign-off's DRC deck. Draws
+by seed (``make eco-drc-draws``) on the same ECO layout judged them as the
+table gives; every draw passed.
+
+DRAW_TABLE
+
+Open
+----
+
+* The repair of a via pair by wiring alone was not needed on this layout,
+  and is shown only on the bd121f6 build.
+* With the five AOI21s near the counters used, the farthest register lies
+  34.3 um from one unused spare of every type (17.7 um from a whole cluster
+  as before).
