@@ -101,7 +101,9 @@ Open or weak
   layout. It is shown on the final database of the bd121f6 build of 1.2,
   where it mended the one pair that a plain reroute left.
 * The rerouted wires cross 15 of the DRC deck's windows. Draws by seed judged
-  JUDGED15 of them and all passed; WINDOWS_LEFT (run record 2026-12-24-eco1).
+  14 of them and all passed; the window at the die's west edge around spare
+  cluster 28, with seven rerouted nets, was reached by no draw (run record
+  2026-12-24-eco1).
   Outside the windows the deck does not judge the layout.
 * With the AOI21s near the counters used, the farthest register lies 34.3 um
   from one unused spare of every type.
