@@ -54,6 +54,7 @@ include tools/tools.mk
 -include flow/eco.mk
 -include tools/points.mk
 -include tools/eco_equivalence.mk
+-include tools/eco_mutant.mk
 -include eco/function.mk
 
 clean:
@@ -72,7 +73,7 @@ early: $(FLOW_RESULTS)/3_place.def
 CI_STEPS := function test place place-checks place-checks-bad check-floorplan-bad check-spares check-spares-bad check-ports check-ports-bad \
 	equivalence early \
 	scan-sim scan-sim-bad \
-	eco-sources-bad eco-sim eco-mutants eco-mutants-bad eco-function
+	eco-sources-bad eco-sim eco-mutants eco-mutants-bad eco-mutant-proof eco-function
 
 ci:
 	@passed=0; failed=0; failures=""; \
