@@ -727,7 +727,9 @@ and from its tests on the patched design.
        away. An own mutant test takes every mutant of the added lines.
      - ``make eco-sim``, ``make eco-mutants`` (142 of 143 fail; the one left
        drops the core-ready term, which no port can show), ``make
-       eco-mutants-bad`` and ``make eco-sources-bad``, all in CI.
+       eco-mutant-proof`` (that mutant proved equivalent from reset, and a
+       visible one found different), ``make eco-mutants-bad`` and ``make
+       eco-sources-bad``, all in CI.
    * - 52
      - The clear must reach the 18 placed copies of a taped-out block, which
        only a change of the metal layers can do. Synthesis of the patched RTL

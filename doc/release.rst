@@ -91,9 +91,11 @@ Open or weak
 * Branch coverage is 99.47% (187 of 188) against the 99.5% asked for in
   release 1.2. The arm left is the same implied else in ``txs_apb_regs``,
   which the patch does not reach, and the RTL and bench of 1.2 are locked.
-* One mutant of the added lines survives: the clear without the core-ready
-  term. It cannot show at a port, because the counters are in reset in that
-  cycle or one edge later; it is argued, not proved by a tool.
+* One mutant of the added lines survives the testbench: the clear without
+  the core-ready term. It cannot show at a port, because the counters are in
+  reset in that cycle or one edge later, and ``make eco-mutant-proof``
+  proves it equivalent to the patched RTL from reset (added after the
+  release runs, at commit 8f3fbf6; it reads only the RTL).
 * A write during a core reset is checked for its error and for the counters'
   later counts, since the reset clears the counters anyway; a clear in the
   same cycle as the start of a core reset is not tested.

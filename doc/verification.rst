@@ -188,7 +188,7 @@ sign-off mutants                 30 of 30 over all modules, 19 of 20 in control 
                                  survivor of release 1.2); one of the 50 falls in the added
                                  lines and is caught
 own mutants                      142 of 143 fail ``counter_clear``; the one left is
-                                 equivalent at the ports (below)
+                                 proved equivalent (below)
 ===============================  ============================================================
 
 The sign-off command draws too few mutants to judge the added lines, so
@@ -205,6 +205,13 @@ bit of the cleared value set. The table of mutants and verdicts is
 ``build/eco/mutants/mutants.csv``. ``make eco-mutants-bad`` runs a mutant that
 writes the same value in another form, which must survive and fail the step.
 
+The one mutant that survives drops the core-ready term from the strobe.
+``make eco-mutant-proof`` synthesizes it and proves its netlist equal to the
+patched RTL from reset by the equivalence checker, with registers free
+rather than paired, so that the counters may differ while no output shows
+it. It ends equal. The same job on the mutant whose reads also clear must
+end not equal, with a witness, and does. Both run in CI, in about 1.5 min.
+
 Not covered
 -----------
 
@@ -212,7 +219,7 @@ Not covered
   counters are in reset then or one edge later, so no port can show whether
   it cleared. The run checks the error and that the counters count after the
   reset. For the same reason the mutant that drops the core-ready term from
-  the strobe survives.
+  the strobe survives the testbench; it is proved equivalent (above).
 - The exact clear edge rests on equal handshake latencies for accesses with
   equal idle time before them. The simulator models no metastability, so
   this holds in every run. In silicon a synchronizer can take one edge more,

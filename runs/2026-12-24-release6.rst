@@ -78,7 +78,10 @@ testbench runs                            11                       12 (``counter
 lines / branches covered                  100% / 99.45%            100% / 99.47% (187 of 188)
 mutants (all / control)                   100% / 95%               100% / 95%
 own mutants of the added lines            none                     142 of 143 killed, the one
-                                                                   left shown equivalent
+                                                                   left proved equivalent
+                                                                   (``make eco-mutant-proof``,
+                                                                   run after this record's
+                                                                   runs)
 ========================================  =======================  ==========================
 
 Worst paths of 1.3
