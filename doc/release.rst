@@ -111,8 +111,9 @@ Open or weak
   from one unused spare of every type.
 * The worst hold at shift FF fell by 0.17 ps in sign-off on a path that the
   ECO did not touch, through the clock root's extracted load and the port
-  budget's reference register. The own account's fall of 0.88 ps there was
-  not traced further.
+  budget's reference register. The own account's fall of 0.88 ps there adds
+  0.71 ps from the two timers' picks of that register (run record
+  2026-12-24-release6).
 * The open items of release 1.2 stand: 43 hold cells needed in no reading,
   the post-tree margin of 8.38 against 8.5 ps in the placement view, the
   core_clk skew that moved between builds of 1.2, and the items of 1.1.

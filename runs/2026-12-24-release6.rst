@@ -121,8 +121,13 @@ ECO did not touch. Its input budget counts from the register clock pin
 nearest the mean clock arrival, and the rerouted wires changed the extracted
 load of the clock root by 0.05 fF, which moved the mean by about 0.2 ps and
 the reference to another register of the same leaf. The own account's
-reading at that path moved by 0.88 ps; that difference was not traced
-further.
+reading there moved by 0.88 ps: the same 0.17 ps, and 0.71 ps from the two
+timers' picks of the reference register near the mean, which put the own
+reading 0.72 ps above sign-off's on the base and 0.01 ps above it on the ECO
+layout (``make hold-compare`` of each layout in run 2026-12-24-signoff16).
+At func FF the picks moved the other way: the own reading at
+``u_sched.u_credit_pool.inc_q[29]`` is 0.57 ps below sign-off's on the ECO
+layout, against 0.07 ps above it on the base.
 
 Open
 ----
