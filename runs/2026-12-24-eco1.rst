@@ -27,7 +27,9 @@ Two structures
 
 The first structure decoded the offset after the write strobe (NAND2, NOR2,
 NAND2 and an inverter, then an AOI21 with the reset). It used 19 spares and
-routed clean, and sign-off passed, but with 33.7 ps of setup at func SS, on
+routed clean, and the sign-off checks run on it (``--only`` size, equiv, rtl,
+structure, crossings, frozen, placement, routing, parasitics, slack, clocks,
+electrical and lvs) passed, but with 33.7 ps of setup at func SS, on
 ``u_apb_regs.access_index[3]`` to ``u_replay.cnt_replay[11]``. The strobe
 arrives 0.80 ns after the clock edge, because it holds the check of a valid
 offset, and four more gates followed it.
