@@ -102,11 +102,10 @@ Open or weak
 * The repair of a via pair by wiring alone had nothing to mend on this
   layout. It is shown on the final database of the bd121f6 build of 1.2,
   where it mended the one pair that a plain reroute left.
-* The rerouted wires cross 15 of the DRC deck's windows. Draws by seed judged
-  14 of them and all passed; the window at the die's west edge around spare
-  cluster 28, with seven rerouted nets, was reached by no draw (run record
-  2026-12-24-eco1).
-  Outside the windows the deck does not judge the layout.
+* The rerouted wires cross 15 of the DRC deck's windows. 56 draws by seed
+  judged every one of them and all passed; the last, at the die's west edge
+  around spare cluster 28, only at seed 56 (run record 2026-12-24-eco1).
+  Outside the windows that a draw reaches the deck does not judge the layout.
 * With the AOI21s near the counters used, the farthest register lies 34.3 um
   from one unused spare of every type.
 * The worst hold at shift FF fell by 0.17 ps in sign-off on a path that the

@@ -97,46 +97,48 @@ DRC windows
 -----------
 
 The rerouted wires cross 15 of the 187 windows of sign-off's DRC deck. Draws
-by seed 1 to 30 (``make eco-drc-draws``, 96 min) on the same ECO layout
-judged them as the table gives, and every draw passed with no marker of a
-judged rule. Windows are given as (column, row) of the 17 by 11 grid, placed by the
-smallest layer box in each window file of a draw, which is an estimate.
-"default" is the draw of run 2026-12-24-signoff16 itself. A draw's windows
-depend on its seed alone: seeds 1 to 3 chose the same windows on the 1.2 and
-the ECO layout.
+by seed (``make eco-drc-draws``, seeds 1 to 30 in 96 min and 31 to 56 in 82
+min, the second call stopping once every window had been judged) on the same
+ECO layout judged them as the table gives. All 56 draws passed with no marker
+of a judged rule, as did the default draw of run 2026-12-24-signoff16
+("default"). Windows are given as (column, row) of the 17 by 11 grid, placed
+by the smallest layer box in each window file of a draw, which is an
+estimate. A draw's windows depend on its seed alone: seeds 1 to 3 chose the
+same windows on the 1.2 and the ECO layout.
 
-======  ====================  ====  =====  ===============================================================
-window  box (um)              nets  draws  seeds that judged it
-======  ====================  ====  =====  ===============================================================
-0, 4    0.0-9.8, 39.1-48.8    1     9      default, 4, 5, 8, 12, 20, 25, 27, 29
-0, 5    0.0-9.8, 48.8-58.6    1     9      2, 11, 17, 18, 20, 23, 24, 26, 28
-0, 6    0.0-9.8, 58.6-68.4    21    15     default, 3, 7, 10, 13, 14, 15, 16, 19, 20, 21, 23, 25, 26, 29
-0, 7    0.0-9.8, 68.4-78.2    20    9      3, 5, 9, 15, 18, 19, 26, 27, 28
-0, 8    0.0-9.8, 78.2-87.9    3     1      16
-0, 9    0.0-9.8, 87.9-97.7    7     0      none
-1, 5    9.8-19.6, 48.8-58.6   1     16     1, 2, 4, 5, 6, 7, 16, 17, 18, 20, 21, 24, 25, 26, 27, 29
-1, 6    9.8-19.6, 58.6-68.4   19    15     default, 3, 6, 9, 11, 12, 15, 16, 17, 20, 21, 22, 24, 28, 29
-1, 7    9.8-19.6, 68.4-78.2   26    17     2, 3, 9, 12, 13, 14, 15, 18, 19, 20, 21, 23, 24, 25, 26, 27, 28
-1, 8    9.8-19.6, 78.2-87.9   8     13     4, 9, 12, 13, 14, 16, 19, 21, 23, 24, 26, 27, 29
-1, 9    9.8-19.6, 87.9-97.7   2     8      4, 5, 8, 12, 14, 19, 26, 28
-2, 6    19.6-29.4, 58.6-68.4  7     11     2, 4, 8, 10, 17, 18, 19, 25, 27, 28, 30
-2, 7    19.6-29.4, 68.4-78.2  3     12     default, 1, 5, 8, 18, 20, 21, 22, 25, 26, 27, 30
-2, 9    19.6-29.4, 87.9-97.7  1     11     3, 7, 11, 12, 13, 14, 17, 20, 22, 23, 24
-3, 9    29.4-39.2, 87.9-97.7  1     8      1, 6, 8, 15, 18, 19, 22, 26
-======  ====================  ====  =====  ===============================================================
+======  ====================  ====  =====  ======================================
+window  box (um)              nets  draws  first draws that judged it
+======  ====================  ====  =====  ======================================
+0, 4    0.0-9.8, 39.1-48.8    1     16     default, 4, 5, 8, 12, 20, 25, 27, ...
+0, 5    0.0-9.8, 48.8-58.6    1     18     2, 11, 17, 18, 20, 23, 24, 26, ...
+0, 6    0.0-9.8, 58.6-68.4    21    27     default, 3, 7, 10, 13, 14, 15, 16, ...
+0, 7    0.0-9.8, 68.4-78.2    20    16     3, 5, 9, 15, 18, 19, 26, 27, ...
+0, 8    0.0-9.8, 78.2-87.9    3     3      16, 42, 44
+0, 9    0.0-9.8, 87.9-97.7    7     1      56
+1, 5    9.8-19.6, 48.8-58.6   1     30     1, 2, 4, 5, 6, 7, 16, 17, ...
+1, 6    9.8-19.6, 58.6-68.4   19    28     default, 3, 6, 9, 11, 12, 15, 16, ...
+1, 7    9.8-19.6, 68.4-78.2   26    28     2, 3, 9, 12, 13, 14, 15, 18, ...
+1, 8    9.8-19.6, 78.2-87.9   8     24     4, 9, 12, 13, 14, 16, 19, 21, ...
+1, 9    9.8-19.6, 87.9-97.7   2     15     4, 5, 8, 12, 14, 19, 26, 28, ...
+2, 6    19.6-29.4, 58.6-68.4  7     20     2, 4, 8, 10, 17, 18, 19, 25, ...
+2, 7    19.6-29.4, 68.4-78.2  3     23     default, 1, 5, 8, 18, 20, 21, 22, ...
+2, 9    19.6-29.4, 87.9-97.7  1     22     3, 7, 11, 12, 13, 14, 17, 20, ...
+3, 9    29.4-39.2, 87.9-97.7  1     17     1, 6, 8, 15, 18, 19, 22, 26, ...
+======  ====================  ====  =====  ======================================
 
 Window (0, 9), at the die's west edge around spare cluster 28, holds seven
-rerouted nets, among them ``eco_timeout_rst_n`` at its AOI21, and was reached
-by none of the 31 draws here nor of the 18 on the 1.2 layout whose window files
-are kept (run record
-2026-12-23-vias1). The deck has not judged it. The whole-die checks that do
-read it are sign-off's ``routing`` and ``lvs`` and the own via pair check.
+rerouted nets, among them ``eco_timeout_rst_n`` at its AOI21. No draw up to
+seed 55 reached it, nor any of the 18 draws on the 1.2 layout whose window
+files are kept (run record 2026-12-23-vias1); seed 56 did, and passed.
 
 Open
 ----
 
 * The repair of a via pair by wiring alone was not needed on this layout,
   and is shown only on the bd121f6 build.
+* The deck judges only its windows. Every window with rerouted wires was
+  judged by at least one draw, but most of the die's other windows by none
+  of these.
 * With the five AOI21s near the counters used, the farthest register lies
   34.3 um from one unused spare of every type (17.7 um from a whole cluster
   as before).

@@ -137,5 +137,6 @@ Open
   (write_strobe)`` in ``txs_apb_regs``, which the patch does not reach.
 * The via pair repair by wiring alone had nothing to mend here and is shown
   only on the bd121f6 build (run record 2026-12-24-eco1).
-* One window with rerouted wires was judged by no DRC draw (run record
-  2026-12-24-eco1).
+* The DRC deck judges only the windows of a draw. Every window with rerouted
+  wires was judged by at least one of 56 further draws, all passing (run
+  record 2026-12-24-eco1).
