@@ -73,7 +73,8 @@
       "+test=reset_min +seed=8",
       "+test=apb +seed=9",
       "+test=random +seed=1 +tx_ns=1.6 +pclk_ns=7.0",
-      "+test=random +seed=2 +tx_ns=1.05 +pclk_ns=13.0"
+      "+test=random +seed=2 +tx_ns=1.05 +pclk_ns=13.0",
+      "+test=counter_clear +seed=10 +limit_us=300"
     ],
     "timescale": "1ns/1ps"
   },

@@ -101,6 +101,7 @@ module kaimai_txs #(
   wire [15:0] cnt_nack_ignored;
   wire [15:0] cnt_replay;
   wire [15:0] cnt_timeout;
+  wire [4:0]  cnt_clear;
 
   // GRANT AND REPLAY
   wire         grant_valid;
@@ -153,6 +154,7 @@ module kaimai_txs #(
     .q_wdata         (q_wdata),
     .q_re            (q_re),
     .q_raddr         (q_raddr),
+    .cnt_clear       (cnt_clear[0]),
     .cnt_vc_mismatch (cnt_vc_mismatch)
   );
 
@@ -225,6 +227,7 @@ module kaimai_txs #(
     .rd_data          (rep_rd_data),
     .stat_outstanding (stat_outstanding),
     .stat_replay      (stat_replay),
+    .cnt_clear        (cnt_clear[4:1]),
     .cnt_ack_ignored  (cnt_ack_ignored),
     .cnt_nack_ignored (cnt_nack_ignored),
     .cnt_replay       (cnt_replay),
@@ -398,6 +401,7 @@ module kaimai_txs #(
     .cnt_nack_ignored (cnt_nack_ignored),
     .cnt_replay       (cnt_replay),
     .cnt_timeout      (cnt_timeout),
+    .cnt_clear        (cnt_clear),
     .cfg_link_en      (cfg_link_en),
     .cfg_mask         (cfg_mask),
     .cfg_timeout      (cfg_timeout),

@@ -25,6 +25,7 @@ module txs_apb_regs (
   input  wire [15:0] cnt_nack_ignored,
   input  wire [15:0] cnt_replay,
   input  wire [15:0] cnt_timeout,
+  output wire [4:0]  cnt_clear,
 
   output reg         cfg_link_en,
   output reg  [3:0]  cfg_mask,
@@ -149,6 +150,17 @@ module txs_apb_regs (
   assign is_weight    = (access_index[9:3] == 7'd3);
   assign index_valid  = (access_index < 10'd9) | is_credit | is_weight;
   assign write_strobe = perform & access_write & core_ready & index_valid;
+
+  // COUNTER CLEAR
+  // A write to one of the five event counters (0x010 to 0x020) clears it at
+  // the edge of the write, ahead of an event at that edge.
+  genvar counter;
+
+  generate
+    for (counter = 0; counter < 5; counter = counter + 1) begin : g_clear
+      assign cnt_clear[counter] = write_strobe & (access_index == 10'd4 + counter);
+    end
+  endgenerate
 
   // REGISTER FILE
   wire    regfile_clk;

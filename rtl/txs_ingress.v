@@ -22,6 +22,7 @@ module txs_ingress (
   output wire         q_re,
   output wire [6:0]   q_raddr,
 
+  input  wire         cnt_clear,
   output reg  [15:0]  cnt_vc_mismatch
 );
 
@@ -130,6 +131,8 @@ module txs_ingress (
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      cnt_vc_mismatch <= 16'd0;
+    end else if (cnt_clear) begin
       cnt_vc_mismatch <= 16'd0;
     end else if (mismatch && (cnt_vc_mismatch != 16'hFFFF)) begin
       cnt_vc_mismatch <= cnt_vc_mismatch + 16'd1;

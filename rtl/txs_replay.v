@@ -27,6 +27,7 @@ module txs_replay (
   output wire [255:0] rd_data,
   output wire [8:0]   stat_outstanding,
   output wire         stat_replay,
+  input  wire [3:0]   cnt_clear,    // ack ignored, nack ignored, replay, timeout
   output reg  [15:0]  cnt_ack_ignored,
   output reg  [15:0]  cnt_nack_ignored,
   output reg  [15:0]  cnt_replay,
@@ -206,16 +207,24 @@ module txs_replay (
       cnt_replay <= 16'd0;
       cnt_timeout <= 16'd0;
     end else begin
-      if (ack_ignored && cnt_ack_ignored != 16'hFFFF) begin
+      if (cnt_clear[0]) begin
+        cnt_ack_ignored <= 16'd0;
+      end else if (ack_ignored && cnt_ack_ignored != 16'hFFFF) begin
         cnt_ack_ignored <= cnt_ack_ignored + 16'd1;
       end
-      if (nack_ignored && cnt_nack_ignored != 16'hFFFF) begin
+      if (cnt_clear[1]) begin
+        cnt_nack_ignored <= 16'd0;
+      end else if (nack_ignored && cnt_nack_ignored != 16'hFFFF) begin
         cnt_nack_ignored <= cnt_nack_ignored + 16'd1;
       end
-      if (start && cnt_replay != 16'hFFFF) begin
+      if (cnt_clear[2]) begin
+        cnt_replay <= 16'd0;
+      end else if (start && cnt_replay != 16'hFFFF) begin
         cnt_replay <= cnt_replay + 16'd1;
       end
-      if (timeout_start && cnt_timeout != 16'hFFFF) begin
+      if (cnt_clear[3]) begin
+        cnt_timeout <= 16'd0;
+      end else if (timeout_start && cnt_timeout != 16'hFFFF) begin
         cnt_timeout <= cnt_timeout + 16'd1;
       end
     end
