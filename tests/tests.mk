@@ -1,15 +1,15 @@
 # UNIT TESTS
-# Each bench is built on its own. The *_slow, *_corrupt, *_stage1 and
+# Each bench is built on its own. The *_slow, *_corrupt, *_stage1, *_kept and
 # sram_conflict runs feed a deliberate bad input and pass only when the check
 # fails with the expected message.
 TEST_DIR := $(BUILD)/tests
 TEST_TIMEOUT := 10
 TEST_RTL := rtl/txs_sched.v rtl/txs_wrr_arb.v rtl/txs_credit_pool.v \
   rtl/txs_replay.v rtl/txs_sram_1p.v rtl/txs_stamp.v rtl/txs_clock_gate.v \
-  rtl/txs_reset_sync.v rtl/txs_ingress.v \
+  rtl/txs_reset_sync.v rtl/txs_ingress.v rtl/txs_apb_regs.v rtl/txs_sync.v \
   rtl/models/fakeram_256x128.v tests/models/ICGx1_ASAP7_75t_L.v
 TEST_BENCHES := tests/tb_credit_latency.sv tests/tb_core.sv tests/tb_sram_conflict.sv \
-  tests/tb_reset_meta.sv
+  tests/tb_reset_meta.sv tests/tb_clear_reset.sv
 TEST_FLAGS := --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-LATCH
 
 credit_latency_TOP := tb_credit_latency
@@ -37,9 +37,14 @@ reset_meta_stage1_TOP := tb_reset_meta
 reset_meta_stage1_ARGS := -GEARLY_STAGE=1
 reset_meta_stage1_EXPECT := while the ingress logic is in reset
 
-UNIT_PASS := credit_latency nack_latency replay_data reset_meta
+clear_reset_TOP := tb_clear_reset
+clear_reset_kept_TOP := tb_clear_reset
+clear_reset_kept_ARGS := -GKEEP_COUNT=1
+clear_reset_kept_EXPECT := counter not cleared by the core reset
+
+UNIT_PASS := credit_latency nack_latency replay_data reset_meta clear_reset
 UNIT_FAIL := credit_latency_slow nack_latency_slow replay_data_corrupt sram_conflict \
-  reset_meta_stage1
+  reset_meta_stage1 clear_reset_kept
 
 test: $(UNIT_PASS:%=$(TEST_DIR)/%/pass) $(UNIT_FAIL:%=$(TEST_DIR)/%/fail)
 	@grep -h "^LATENCY" $(UNIT_PASS:%=$(TEST_DIR)/%/run.log)
