@@ -224,8 +224,9 @@ Not covered
   equal idle time before them. The simulator models no metastability, so
   this holds in every run. In silicon a synchronizer can take one edge more,
   which moves the edge but not the rule at it.
-- Saturation is checked on ``ACK_IGNORED_COUNT`` alone, and a clear in the
-  same cycle as the start of a core reset is not driven.
+- Saturation is checked on ``ACK_IGNORED_COUNT`` alone. A clear in the same
+  cycle as the start of a core reset is not driven by the run. The unit test
+  ``clear_reset`` drives it for each counter (section Unit tests).
 
 Unit tests
 ==========
@@ -240,12 +241,26 @@ test                  what it checks
                       stored data, and the replay port never sees a read and a write together
 ``reset_meta``        late-resolving first stages of the core reset synchronizer, forced at
                       random; no ``fab_ready`` is high while the ingress is held in reset
+``clear_reset``       a write to each event counter performed at each core_clk edge from -3
+                      to 7 of a core reset (edge 1 ends the cycle in which ``core_rst_n``
+                      falls). Writes up to edge 2 clear and complete normally, later ones
+                      end with ``apb_slverr``, every counter reads 0 after the reset, and
+                      reads performed from R+3 on complete normally
 ====================  ====================================================================
 
 Each has a variant that must fail with its own message: the credit return
 delayed two cycles, the FIFO write observed one cycle late, one bit of every
 replay read corrupted, the RAM wrapper driven with a read and a write in one
-cycle, and the ready flags taken from the synchronizer's first stage.
+cycle, the ready flags taken from the synchronizer's first stage, and the five
+counters forced to keep their value through the core reset
+(``clear_reset_kept``).
+
+``clear_reset`` runs the register file, the reset synchronizers,
+``txs_ingress`` and ``txs_replay`` at the specified clocks, with events of all
+five counters until the reset pin falls. Each write is aimed at its edge from
+the handshake latency, and the run fails when a trial misses its edge. The
+first read after the release is aimed at R+1 to R+5 in turn, and must end with
+``apb_slverr`` before R+3. The log gives one line per trial.
 
 The unit tests do not cover the weight rule, stripe order, masking, the
 window limit or the tag wrap, which the top-level testbench covers.
