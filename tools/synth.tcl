@@ -1,4 +1,4 @@
-lassign $argv fifo_depth out_dir threads rtl_dir
+lassign $argv fifo_depth out_dir threads sdc_file rtl_dir
 if {$rtl_dir eq ""} { set rtl_dir rtl }
 
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
@@ -36,7 +36,7 @@ set_keep_hierarchy -all -across
 set_thread_count $threads
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff constraints/kaimai_txs.sdc
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Five points of late derate over the layout's leave room for placement.
 set_timing_derate -cell_delay -net_delay -late 1.10

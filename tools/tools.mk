@@ -33,7 +33,7 @@ export SLOW_LIB_FILES
 # build/synth is the design's netlist at FIFO_DEPTH; build/synth_dN are sizing runs.
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-SYNTH_INPUTS := $(RTL_FILES) constraints/$(TOP).sdc tools/synth.tcl tools/cells_by_unit.py
+SYNTH_INPUTS := $(RTL_FILES) $(LAYOUT_SDC) tools/synth.tcl tools/cells_by_unit.py
 
 # The stamp changes only with FIFO_DEPTH, so a new depth rebuilds the netlist.
 SYNTH_DEPTH_STAMP := $(BUILD)/synth_depth.txt
@@ -41,9 +41,9 @@ $(shell mkdir -p $(BUILD) && { test "$$(cat $(SYNTH_DEPTH_STAMP) 2>/dev/null)" =
 
 define run_synthesis
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(SYNTH) tools/synth.tcl $(1) $(@D) $(THREADS) $(2) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(SYNTH) tools/synth.tcl $(1) $(@D) $(THREADS) $(LAYOUT_SDC) $(2) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -h -E "FLOW-04[0-2]" $(@D)/synth.log || true
-	cp constraints/$(TOP).sdc $(@D)/$(TOP).sdc
+	cp $(LAYOUT_SDC) $(@D)/$(TOP).sdc
 	$(PYTHON) tools/cells_by_unit.py $@ > $(@D)/cells_by_unit.txt
 	tail -1 $(@D)/cells_by_unit.txt
 endef
@@ -56,18 +56,6 @@ $(SYNTH_NETLIST): $(call stamps,$(SYNTH_INPUTS) $(SYNTH_DEPTH_STAMP))
 
 synth-depths: $(foreach depth,4 5 6 7,$(BUILD)/synth_d$(depth)/$(TOP).v)
 
-# The patched RTL of release 1.3, synthesized the same way. The ECO's sign-off
-# compares the ECO layout with this netlist.
-ECO_RTL_DIR       := $(BUILD)/eco/rtl
-ECO_RTL_FILES     := $(addprefix $(ECO_RTL_DIR)/,$(notdir $(RTL_FILES)))
-ECO_SYNTH_NETLIST := $(BUILD)/eco/synth/$(TOP).v
-
-.PHONY: eco-synth
-eco-synth: $(ECO_SYNTH_NETLIST)
-
-$(ECO_SYNTH_NETLIST): $(call stamps,$(ECO_RTL_FILES) constraints/$(TOP).sdc tools/synth.tcl tools/cells_by_unit.py $(SYNTH_DEPTH_STAMP))
-	$(call run_synthesis,$(FIFO_DEPTH),$(ECO_RTL_DIR))
-
 $(BUILD)/synth_d%/$(TOP).v: $(call stamps,$(SYNTH_INPUTS))
 	$(call run_synthesis,$*)
 
@@ -79,13 +67,8 @@ $(BUILD)/synth_d%/$(TOP).v: $(call stamps,$(SYNTH_INPUTS))
 # both sides, and scan_en is held at 0.
 EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_DIR := $(BUILD)/eqcheck
-ifeq ($(FLOW_VARIANT),base)
 EQCHECK_RTL   = $(RTL_FILES)
 EQCHECK_SYNTH = $(SYNTH_NETLIST)
-else
-EQCHECK_RTL   = $(ECO_RTL_FILES)
-EQCHECK_SYNTH = $(ECO_SYNTH_NETLIST)
-endif
 EQCHECK_WALL_S ?= 3600
 EQCHECK_LIBS = $(subst $(space),$(comma)$(space),$(strip $(SLOW_LIB_FILES:%='%')))
 
