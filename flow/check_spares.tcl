@@ -43,32 +43,6 @@ if {[dict size $planned] == 0} {
   error "spare plan: no spares listed"
 }
 
-# SPARES IN USE
-# After a metal-only ECO, the spares that it used are listed with the net
-# that each drives. They must be wired as listed; every other spare is
-# checked as before.
-set in_use [dict create]
-if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
-  set channel [open $::env(SPARES_USED)]
-  foreach line [split [read $channel] \n] {
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    if {[llength $line] != 7} {
-      close $channel
-      error "spares in use: unreadable line '$line'"
-    }
-    lassign $line name type master x y net inputs
-    if {![dict exists $planned $name]} {
-      fail "$name is listed as used but is not in the plan"
-      continue
-    }
-    dict set in_use $name [list $net [split $inputs ,]]
-  }
-  close $channel
-  if {[dict size $in_use] == 0} {
-    error "spares in use: no spares listed in $::env(SPARES_USED)"
-  }
-}
-
 # PRESENCE AND PLACEMENT
 set spares [dict create]
 foreach inst [$block getInsts] {
@@ -108,30 +82,6 @@ dict for {name entry} $planned {
 # dont_touch.
 dict for {name inst} $spares {
   lassign [spare_name_parts $name] cluster type
-  if {[dict exists $in_use $name]} {
-    lassign [dict get $in_use $name] listed_net listed_inputs
-    foreach iterm [$inst getITerms] {
-      set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
-      set net [$iterm getNet]
-      set net_name [expr {$net eq "NULL" ? "none" : [$net getName]}]
-      if {[$mterm getIoType] eq "OUTPUT"} {
-        if {$net_name ne $listed_net} {
-          fail "$name drives $net_name, listed as $listed_net"
-        } elseif {[llength [$net getITerms]] < 2 && [llength [$net getBTerms]] == 0} {
-          fail "$name is listed as used but its output is not read"
-        }
-      } elseif {"[$mterm getName]=$net_name" ni $listed_inputs} {
-        fail "$name/[$mterm getName] is on $net_name, not as listed ([join $listed_inputs ,])"
-      } elseif {[string match spare_c*_tie_*_net $net_name]} {
-        fail "$name is listed as used but [$mterm getName] is still tied"
-      }
-    }
-    if {![$inst isDoNotTouch]} {
-      fail "$name is not dont_touch"
-    }
-    continue
-  }
   set tie_pattern [format spare_c%02d_tie_* $cluster]
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
@@ -239,38 +189,6 @@ if {$registers == 0} {
   fail "no registers found"
 }
 
-# UNUSED SPARES
-# With spares in use, how far each register is from one unused spare of every
-# type, the farthest of them counted. This is a figure; the limit above
-# still holds for whole clusters.
-if {[dict size $in_use] > 0} {
-  set unused [dict create]
-  dict for {name inst} $spares {
-    lassign [spare_name_parts $name] cluster type
-    if {$type eq "tie" || [dict exists $in_use $name]} continue
-    dict lappend unused $type [centre $inst]
-  }
-  set set_worst 0.0
-  set set_worst_register ""
-  foreach inst [$block getInsts] {
-    if {[spare_cell $inst] || ![regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]} continue
-    lassign [centre $inst] x y
-    set farthest 0.0
-    dict for {type places} $unused {
-      set nearest 1e9
-      foreach place $places {
-        lassign $place px py
-        set distance [expr {abs($px - $x) + abs($py - $y)}]
-        if {$distance < $nearest} { set nearest $distance }
-      }
-      if {$nearest > $farthest} { set farthest $nearest }
-    }
-    if {$farthest > $set_worst} {
-      set set_worst $farthest
-      set set_worst_register [$inst getName]
-    }
-  }
-}
 if {$unreached > 5} {
   fail "$unreached registers in all are out of reach"
 }
@@ -298,17 +216,12 @@ set list_file $::env(SPARES_LIST)
 file mkdir [file dirname $list_file]
 set channel [open $list_file w]
 puts $channel "# Spare cells of kaimai_txs, written by flow/check_spares.tcl from [file tail $::env(SPARES_DB)]"
-if {[dict size $in_use] > 0} {
-  puts $channel "# name type master x_um y_um, and for a spare in use the net that it drives"
-} else {
-  puts $channel "# name type master x_um y_um"
-}
+puts $channel "# name type master x_um y_um"
 foreach name [lsort [dict keys $spares]] {
   set inst [dict get $spares $name]
   lassign [centre $inst] x y
-  set use [expr {[dict exists $in_use $name] ? " used [lindex [dict get $in_use $name] 0]" : ""}]
-  puts $channel [format "%s %s %s %.3f %.3f%s" $name [lindex [spare_name_parts $name] 1] \
-    [[$inst getMaster] getName] $x $y $use]
+  puts $channel [format "%s %s %s %.3f %.3f" $name [lindex [spare_name_parts $name] 1] \
+    [[$inst getMaster] getName] $x $y]
 }
 close $channel
 
@@ -326,13 +239,6 @@ puts [format "Spare check: %.2f um2, %.2f%% of %.1f um2 of standard cells (limit
   $spare_area $share $cell_area $::spare_area_limit]
 puts [format "Spare check: %d registers, the farthest %.1f um from a whole cluster (%s), limit %.1f um" \
   $registers $worst $worst_register $::spare_reach]
-if {[dict size $in_use] > 0} {
-  set used_counts [dict create]
-  dict for {name entry} $in_use { dict incr used_counts [lindex [spare_name_parts $name] 1] }
-  puts "Spare check: [dict size $in_use] spares in use ([join [lmap {type count} $used_counts {string cat "$count $type"}] {, }])"
-  puts [format "Spare check: the farthest register is %.1f um from an unused spare of every type (%s)" \
-    $set_worst $set_worst_register]
-}
 puts "Spare check: list written to $list_file"
 foreach failure $failures {
   puts "Spare check: FAIL $failure"
