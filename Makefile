@@ -10,11 +10,16 @@
 
 SHELL := /bin/bash
 BUILD ?= build
-FLOW_VARIANT ?= base
 THREADS ?= 4
 FIFO_DEPTH ?= 7
 
-.PHONY: all sim test model synth place ci signoff clean function early
+# SPEED GRADES
+# One layout serves both grades. It is built under the constraints of the
+# faster one, and signed off under each grade's own constraints.
+LAYOUT_SDC       := constraints/kaimai_txs_1ghz.sdc
+LAYOUT_SHIFT_SDC := constraints/kaimai_txs_1ghz_shift.sdc
+
+.PHONY: all sim test model synth place ci signoff clean function function-850 early
 all: sim
 
 # CONTENT STAMPS
@@ -36,6 +41,7 @@ $(STAMPS)/rel/%.md5: % FORCE
 FORCE:
 
 include tools/tools.mk
+-include constraints/constraints.mk
 -include tb/tb.mk
 -include tests/tests.mk
 -include tests/smoke.mk
@@ -51,11 +57,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include flow/margin.mk
 -include flow/hold_compare.mk
--include flow/eco.mk
 -include tools/points.mk
--include tools/eco_equivalence.mk
--include tools/eco_mutant.mk
--include eco/function.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -63,17 +65,21 @@ clean:
 # SIGN-OFF GROUPS USED IN CI
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
+	signoff run $(LAYOUT_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
+
+# The bench of the 850 MHz grade, on the same RTL at that core_clk period.
+function-850:
+	signoff run $(call grade_config,850) --only lock,design,bench --out $(BUILD)/signoff_function_850
 
 early: $(FLOW_RESULTS)/3_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(BUILD)/signoff_early
+	signoff run $(LAYOUT_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(BUILD)/signoff_early
 
 # CI
 # Each step runs even when an earlier one failed, so one run shows every failure.
-CI_STEPS := function test place place-checks place-checks-bad check-floorplan-bad check-spares check-spares-bad check-ports check-ports-bad \
+CI_STEPS := function function-850 sdc-current check-grades check-grades-bad test \
+	place place-checks place-checks-bad check-floorplan-bad check-spares check-spares-bad check-ports check-ports-bad \
 	equivalence early \
-	scan-sim scan-sim-bad \
-	eco-sources-bad eco-sim eco-mutants eco-mutants-bad eco-mutant-proof eco-function
+	scan-sim scan-sim-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \

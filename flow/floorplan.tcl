@@ -1,8 +1,11 @@
 # CORE SIZE
-# The core is sized for the scan netlist: each plain flop counts at the area of
-# the scan flop that replaces it after the floorplan.
-set target_utilization 0.52
-set min_core_height 103.0
+# The outline is that of release 1.3, given as fixed figures: both speed grades
+# have the same footprint and pins, so the core is not sized again from the
+# netlist. One more site of width would break the die area goal and move the
+# pins. The utilization at the start, with each plain flop counted at the area
+# of the scan flop that replaces it after the floorplan, is reported.
+set core_width  162.324
+set core_height 103.14
 set core_margin 2.16
 
 set block [ord::get_db_block]
@@ -33,11 +36,11 @@ foreach lib [$db getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# 2:1 wide, unless the replay macro, its halo and the row band above it need more height
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {max(sqrt($core_area / 2.0), $min_core_height)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+foreach {figure step} [list $core_width $site_width $core_height $row_height] {
+  if {abs($figure / $step - round($figure / $step)) > 1e-6} {
+    error "Floorplan: $figure um is not a whole number of $step um steps"
+  }
+}
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -1,30 +1,24 @@
-# LAYOUTS
-# The base is the layout of release 1.2, built from the frozen RTL. The eco
-# variant is the same layout after the metal-only ECO of release 1.3
-# (flow/eco.mk); the checks of a layout run on either, with FLOW_VARIANT=eco
-# given to make for the second.
-FLOW_VARIANT ?= base
-FLOW_WORK    = $(abspath $(BUILD))/flow
-FLOW_RESULTS = $(FLOW_WORK)/results/asap7/kaimai_txs/$(FLOW_VARIANT)
-FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/kaimai_txs/$(FLOW_VARIANT)
-FLOW_LOGS    = $(FLOW_WORK)/logs/asap7/kaimai_txs/$(FLOW_VARIANT)
-BASE_RESULTS = $(FLOW_WORK)/results/asap7/kaimai_txs/base
-ifeq ($(FLOW_VARIANT),base)
-VARIANT_BUILD  = $(BUILD)
-FLOW_FINAL     = $(FLOW_WORK)/final
-SIGNOFF_CONFIG = signoff/$(TOP).toml
-else
-VARIANT_BUILD  = $(BUILD)/$(FLOW_VARIANT)
-FLOW_FINAL     = $(FLOW_WORK)/$(FLOW_VARIANT)_final
-SIGNOFF_CONFIG = signoff/$(TOP)_$(FLOW_VARIANT).toml
-endif
-ifeq ($(FLOW_VARIANT),base)
+# LAYOUT
+# One layout serves both speed grades. It is built under the constraints of
+# the 1 GHz grade (LAYOUT_SDC) and judged under each grade's configuration,
+# chosen by GRADE. The flow's stages and their parasitics runs always use the
+# layout's own configuration, so a check under the other grade redoes none.
+FLOW_VARIANT  = base
+FLOW_WORK     = $(abspath $(BUILD))/flow
+FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/kaimai_txs/$(FLOW_VARIANT)
+FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/kaimai_txs/$(FLOW_VARIANT)
+FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/kaimai_txs/$(FLOW_VARIANT)
+VARIANT_BUILD = $(BUILD)
+FLOW_FINAL    = $(FLOW_WORK)/final
 FLOW_NETLIST ?= $(BUILD)/synth/kaimai_txs.v
-else
-FLOW_NETLIST ?= $(BUILD)/$(FLOW_VARIANT)/synth/kaimai_txs.v
-endif
-FLOW_SDC     ?= constraints/kaimai_txs.sdc
-FLOW_SHIFT_SDC ?= constraints/kaimai_txs_shift.sdc
+
+GRADES         = 1ghz 850
+GRADE         ?= 1ghz
+grade_config   = signoff/$(TOP)$(if $(filter 850,$(1)),,_$(1)).toml
+LAYOUT_CONFIG  = $(call grade_config,1ghz)
+SIGNOFF_CONFIG = $(call grade_config,$(GRADE))
+FLOW_SDC     ?= $(LAYOUT_SDC)
+FLOW_SHIFT_SDC ?= $(LAYOUT_SHIFT_SDC)
 FLOW_THREADS = 8
 VIEWS        = $(VARIANT_BUILD)/views
 
@@ -47,7 +41,6 @@ FLOW_VARS = WORK_HOME=$(FLOW_WORK) \
 .PHONY: place place-checks place-checks-bad place-report picture picture-routed check-floorplan \
 	check-floorplan-bad hold-tag-dry-run place-netlist flow-script
 
-ifeq ($(FLOW_VARIANT),base)
 place: $(FLOW_RESULTS)/3_place.def check-floorplan
 
 # The stamp changes when another netlist or constraint file is named, which
@@ -65,7 +58,6 @@ $(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb $(call stamps,flow/chec
 	$(flow_tools)
 	$(call flow_script,flow/check_place.tcl,3_6_checks)
 	$(call flow_script,flow/report_place.tcl,3_7_report)
-endif
 
 place-checks:
 	$(flow_tools)
@@ -163,7 +155,6 @@ CTS_SOURCES = $(addprefix flow/,route_config.mk pre_cts.tcl post_cts.tcl clock_s
 .PHONY: cts route gds
 cts: $(FLOW_RESULTS)/4_cts.odb
 
-ifeq ($(FLOW_VARIANT),base)
 $(FLOW_RESULTS)/4_cts.odb: $(call stamps,$(FLOW_RESULTS)/3_place.def $(CTS_SOURCES) $(FLOW_SHIFT_SDC))
 	$(flow_tools)
 	$(call flow_stages,do-cts)
@@ -174,7 +165,6 @@ route: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_route.odb: $(call stamps,$(FLOW_RESULTS)/4_cts.odb flow/pre_global_route.tcl)
 	$(flow_tools)
 	$(call flow_stages,do-route)
-endif
 
 # FINISH AND GDS
 # Sign-off reads the final DEF and GDS from FLOW_FINAL.
@@ -190,7 +180,7 @@ gds: $(FLOW_FINAL)/kaimai_txs.gds $(FLOW_FINAL)/kaimai_txs.def
 # pins where the router landed two vias, and the final report is written from
 # the result under the name that it reads.
 ECO_SOURCES = $(addprefix flow/,route_config.mk eco_hold.tcl hold_tag.tcl scan_trace.tcl layer_rc.tcl pre_global_route.tcl \
-	hold_trim.tcl hold_buffers.tcl clock_sinks.tcl write_stage_def.tcl eco_vias.tcl via_pairs.tcl) $(SIGNOFF_CONFIG)
+	hold_trim.tcl hold_buffers.tcl clock_sinks.tcl write_stage_def.tcl eco_vias.tcl via_pairs.tcl) $(LAYOUT_CONFIG)
 
 # SIGN-OFF PARASITICS OF A STAGE
 # $(call stage_parasitics,DB,TAG) writes the DEF of the database and leaves
@@ -200,7 +190,7 @@ PARASITICS_WORK = $(FLOW_WORK)/parasitics
 stage_parasitics = mkdir -p $(PARASITICS_WORK) \
 	&& STAGE_DB=$(1) STAGE_DEF=$(PARASITICS_WORK)/$(2).def \
 	  $(call flow_script,flow/write_stage_def.tcl,$(2)_def) > /dev/null \
-	&& signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(FLOW_THREADS) \
+	&& signoff run $(LAYOUT_CONFIG) --only parasitics -j $(FLOW_THREADS) \
 	  -D layout_def=$(PARASITICS_WORK)/$(2).def --out $(PARASITICS_WORK)/$(2) > $(PARASITICS_WORK)/$(2).log 2>&1 \
 	&& for spef_corner in SS TT FF; do \
 	  test -s $(PARASITICS_WORK)/$(2)/parasitics/$$spef_corner.spef \
@@ -336,7 +326,6 @@ hold-trim-bad: $(FLOW_RESULTS)/6_final.odb
 	if [ $$found -gt 0 ]; then echo "PASS trim_bad_margin: rejected: $$found new endpoints under the margin on removed cells"; \
 	else echo "FAIL trim_bad_margin: the verify step found no new miss on a removed cell"; exit 1; fi
 
-ifeq ($(FLOW_VARIANT),base)
 $(FLOW_RESULTS)/6_final.odb: $(call stamps,$(FLOW_RESULTS)/5_route.odb $(ECO_SOURCES))
 	$(flow_tools)
 	$(call flow_stages,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc)
@@ -346,7 +335,6 @@ $(FLOW_RESULTS)/6_final.odb: $(call stamps,$(FLOW_RESULTS)/5_route.odb $(ECO_SOU
 	@grep -h "^Via pairs:" $(ECO_LOGS)/6_4_vias.log
 	cp $(FLOW_RESULTS)/6_4_vias.odb $(FLOW_RESULTS)/6_1_fill.odb
 	$(call flow_stages,do-6_report)
-endif
 
 .PHONY: hold-eco
 hold-eco: $(FLOW_RESULTS)/6_final.odb
@@ -432,53 +420,59 @@ HOLD_ACCOUNT_RUN ?= 2026-12-23-signoff8
 
 # The account of the current release is a document; that of the base layout
 # stays in its build folder.
-HOLD_ACCOUNT_DOC ?= $(if $(filter base,$(FLOW_VARIANT)),$(VARIANT_BUILD)/hold_account.rst,doc/hold_account.rst)
+HOLD_ACCOUNT_DOC ?= doc/hold_account.rst
 
 hold-account:
 	tclsh flow/hold_account.tcl $(HOLD_ACCOUNT_RUN) $(FLOW_REPORTS) $(FLOW_FINAL)/kaimai_txs.def \
 	  $(SIGNOFF_OUT)/layout/final.def $(HOLD_ACCOUNT_DOC)
 
 # SIGN-OFF
-# Both layouts are rebuilt from an empty build folder to GDS and the hand-off
-# views: the base of release 1.2 and, on it, the ECO of release 1.3. Each is
-# judged by the sign-off command under its own configuration, by the own checks
-# and by the hand-off checks, each with its bad inputs. All of them run to the
-# end, so one run shows every miss. SIGNOFF_RUN names the run in the hold-buffer
-# accounts. Checks whose bad inputs alter a stage before routing (spares and
-# ports on the placed database, the chain restitch after the tree, the hold
-# trim) run on the base alone, because the ECO does not run those stages.
+# The layout is rebuilt from an empty build folder to GDS and the hand-off
+# views, and judged by the sign-off command under the configuration of each
+# grade. The own checks and the hand-off checks, each with its bad inputs, run
+# under the 1 GHz grade. Hold, the clocks, the cells and the hold margin do
+# not depend on the core_clk period, because the grades' constraints differ
+# only in setup figures (check-grades), so these run once. Under the 850 MHz
+# grade the hold comparison is made against that run's own report. All of
+# them run to the end, so one run shows every miss. SIGNOFF_RUN names the run
+# in the hold-buffer account.
 SIGNOFF_OUT = $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_RUN ?= unnamed
 SIGNOFF_ARGS ?= --record
-SIGNOFF_CHECKS = own-checks check-chains check-spares-final check-ports-final check-via-pairs hold-compare equivalence-final equivalence-points \
-	check-models check-handoff-sdc check-abstract measure-margin
-SIGNOFF_BAD_CHECKS = own-checks-bad check-via-pairs-bad hold-compare-bad equivalence-points-bad measure-margin-bad check-models-bad \
-	handoff-sdc-bad check-handoff-sdc-bad check-abstract-bad
-BASE_SIGNOFF_CHECKS = check-chains-bad check-spares-bad check-ports-bad hold-trim-bad
-ECO_SIGNOFF_CHECKS = check-held-wiring check-held-wiring-bad check-spares-used-bad equivalence-eco equivalence-eco-bad
+SIGNOFF_CHECKS = check-grades own-checks check-chains check-spares-final check-ports-final check-via-pairs hold-compare \
+	equivalence-final equivalence-points check-models check-handoff-sdc check-abstract check-pins measure-margin
+SIGNOFF_BAD_CHECKS = check-grades-bad own-checks-bad check-via-pairs-bad hold-compare-bad equivalence-points-bad \
+	measure-margin-bad check-models-bad handoff-sdc-bad check-handoff-sdc-bad check-abstract-bad check-pins-bad \
+	check-chains-bad check-spares-bad check-ports-bad hold-trim-bad
+GRADE_SIGNOFF_CHECKS = hold-compare
 
-.PHONY: signoff signoff-layout
+.PHONY: signoff signoff-layout signoff-grade
 signoff:
-	rm -rf $(BUILD)/synth $(BUILD)/eco $(FLOW_WORK) $(VIEWS) $(VIEWS_PARASITICS) $(STAMPS)
+	rm -rf $(BUILD)/synth $(FLOW_WORK) $(VIEWS) $(VIEWS_PARASITICS) $(STAMPS)
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory FLOW_VARIANT=eco views
 	@status=0; \
-	for variant in base eco; do \
-	  $(MAKE) --no-print-directory FLOW_VARIANT=$$variant signoff-layout || status=1; \
-	done; \
+	$(MAKE) --no-print-directory GRADE=1ghz signoff-layout || status=1; \
+	$(MAKE) --no-print-directory GRADE=850 signoff-grade || status=1; \
 	$(MAKE) --no-print-directory test || status=1; \
 	exit $$status
 
 signoff-layout:
 	@status=0; \
-	echo "=== sign-off of the $(FLOW_VARIANT) layout"; \
+	echo "=== sign-off of the layout, $(GRADE) grade"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
-	for check in $(SIGNOFF_CHECKS) $(SIGNOFF_BAD_CHECKS) \
-	    $(if $(filter base,$(FLOW_VARIANT)),$(BASE_SIGNOFF_CHECKS),$(ECO_SIGNOFF_CHECKS)); do \
+	for check in $(SIGNOFF_CHECKS) $(SIGNOFF_BAD_CHECKS); do \
 	  echo "=== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory hold-account HOLD_ACCOUNT_RUN=$(SIGNOFF_RUN) || status=1; \
 	$(MAKE) --no-print-directory scan-sim xprop-sim GATE_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	exit $$status
+
+signoff-grade:
+	@status=0; \
+	echo "=== sign-off of the layout, $(GRADE) grade"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(GRADE_SIGNOFF_CHECKS); do \
+	  echo "=== $$check ($(GRADE))"; $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	exit $$status

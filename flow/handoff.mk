@@ -1,64 +1,71 @@
 # HAND-OFF CONSTRAINTS
 # The project's constraints source the sign-off helper for the mean clock
 # arrival, which a top does not have. The hand-off copies name the register
-# clock pin that has that arrival, found on the final database.
+# clock pin that has that arrival, found on the final database. Each grade's
+# constraints of each mode get a hand-off copy under the same name.
 HANDOFF         = $(VIEWS)
 HANDOFF_WORK    = $(abspath $(HANDOFF))/handoff
 HANDOFF_DB      = $(FLOW_RESULTS)/6_final.odb
 HANDOFF_CORNERS = ss tt ff
-HANDOFF_SOURCES = $(HANDOFF_DB) $(VIEWS_SPEF) $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/handoff_arrival.tcl
+HANDOFF_NAMES   = kaimai_txs kaimai_txs_shift kaimai_txs_1ghz kaimai_txs_1ghz_shift
+HANDOFF_SDCS    = $(HANDOFF_NAMES:%=$(HANDOFF)/%.sdc)
+HANDOFF_LAYOUT  = $(basename $(notdir $(LAYOUT_SDC)))
+HANDOFF_SOURCES = $(HANDOFF_DB) $(VIEWS_SPEF) flow/handoff_arrival.tcl
 
-handoff_project = $(if $(filter shift,$(1)),$(FLOW_SHIFT_SDC),$(FLOW_SDC))
+handoff_mode    = $(if $(filter %_shift,$(1)),shift,func)
 handoff_db_id   = $$(md5sum $(HANDOFF_DB) | cut -c1-12)
 
-# One session for each mode and corner, as mode/corner.arrival.
-$(HANDOFF_WORK)/%.arrival: $(HANDOFF_SOURCES)
-	$(flow_tools)
-	mkdir -p $(@D)
-	HANDOFF_MODE=$(*D) HANDOFF_CORNER=$(*F) HANDOFF_DB=$(abspath $(HANDOFF_DB)) \
-	  HANDOFF_SPEF=$(abspath $(VIEWS))/kaimai_txs_$(*F).spef HANDOFF_PROJECT_SDC=$(abspath $(call handoff_project,$(*D))) \
-	  HANDOFF_RECORD=$@ HANDOFF_WRITTEN=$(@D)/project.sdc \
-	  $(call pnr_session,$(HANDOFF_WORK),flow/handoff_arrival.tcl,handoff_$(*D)_$(*F))
-
-# $(call handoff_sdc,MODE,RECORD FOLDER,OUTPUT,LOG)
-handoff_sdc = HANDOFF_MODE=$(1) HANDOFF_PROJECT_SDC=$(abspath $(call handoff_project,$(1))) \
-	  HANDOFF_PROJECT_NAME=$(call handoff_project,$(1)) \
+# $(call handoff_sdc,NAME,RECORD FOLDER,OUTPUT,LOG)
+handoff_sdc = HANDOFF_MODE=$(call handoff_mode,$(1)) HANDOFF_PROJECT_SDC=$(abspath constraints/$(1).sdc) \
+	  HANDOFF_PROJECT_NAME=constraints/$(1).sdc \
 	  HANDOFF_RECORDS="$(HANDOFF_CORNERS:%=$(2)/%.arrival)" \
 	  HANDOFF_WRITTEN=$(2)/project.sdc HANDOFF_OUTPUT=$(3) \
 	  HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_DB_ID=$(handoff_db_id) \
 	  $(call pnr_session,$(HANDOFF_WORK),flow/handoff_sdc.tcl,$(4))
 
-$(HANDOFF)/kaimai_txs.sdc: $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/func/%.arrival) flow/handoff_sdc.tcl
-	$(flow_tools)
-	$(call handoff_sdc,func,$(HANDOFF_WORK)/func,$(abspath $@),handoff_func_sdc)
+# For each constraint file NAME: one session for each corner, as
+# NAME/corner.arrival, and the hand-off copy from the three.
+define handoff_rules
+$(HANDOFF_WORK)/$(1)/%.arrival: $(HANDOFF_SOURCES) constraints/$(1).sdc
+	$$(flow_tools)
+	mkdir -p $$(@D)
+	HANDOFF_MODE=$(call handoff_mode,$(1)) HANDOFF_CORNER=$$* HANDOFF_DB=$$(abspath $$(HANDOFF_DB)) \
+	  HANDOFF_SPEF=$$(abspath $$(VIEWS))/kaimai_txs_$$*.spef HANDOFF_PROJECT_SDC=$(abspath constraints/$(1).sdc) \
+	  HANDOFF_RECORD=$$@ HANDOFF_WRITTEN=$$(@D)/project.sdc \
+	  $$(call pnr_session,$$(HANDOFF_WORK),flow/handoff_arrival.tcl,handoff_$(1)_$$*)
 
-$(HANDOFF)/kaimai_txs_shift.sdc: $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/shift/%.arrival) flow/handoff_sdc.tcl
-	$(flow_tools)
-	$(call handoff_sdc,shift,$(HANDOFF_WORK)/shift,$(abspath $@),handoff_shift_sdc)
+$(HANDOFF)/$(1).sdc: $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/$(1)/%.arrival) flow/handoff_sdc.tcl
+	$$(flow_tools)
+	$$(call handoff_sdc,$(1),$(HANDOFF_WORK)/$(1),$$(abspath $$@),handoff_$(1)_sdc)
+endef
+
+$(foreach name,$(HANDOFF_NAMES),$(eval $(call handoff_rules,$(name))))
 
 .PHONY: handoff-sdc handoff-sdc-bad
-handoff-sdc: $(HANDOFF)/kaimai_txs.sdc $(HANDOFF)/kaimai_txs_shift.sdc
+handoff-sdc: $(HANDOFF_SDCS)
 
 views: handoff-sdc
 
 # The build of the func constraints must stop when the project's constraints,
 # as the timer holds them, differ from the hand-off copy (a written case), or
-# when no pin is near the mean at every corner (a record case, on TT).
+# when no pin is near the mean at every corner (a record case, on TT). The
+# cases edit the records of the layout's own grade.
 HANDOFF_BUILD_CASES = $(sort $(wildcard tests/cases/handoff_bad_written_*.sed tests/cases/handoff_bad_record_*.sed))
+HANDOFF_BUILD_RECORDS = $(HANDOFF_WORK)/$(HANDOFF_LAYOUT)
 
-handoff-sdc-bad: $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/func/%.arrival) flow/handoff_sdc.tcl
+handoff-sdc-bad: $(HANDOFF_CORNERS:%=$(HANDOFF_BUILD_RECORDS)/%.arrival) flow/handoff_sdc.tcl
 	$(flow_tools)
 	@test -n "$(HANDOFF_BUILD_CASES)" || { echo "no bad hand-off build cases"; exit 1; }
 	@for case in $(HANDOFF_BUILD_CASES); do \
 	  name=$$(basename $$case .sed); \
 	  folder=$(HANDOFF_WORK)/cases/$$name; \
 	  rm -rf $$folder; mkdir -p $$folder; \
-	  cp $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/func/%.arrival) $(HANDOFF_WORK)/func/project.sdc $$folder; \
+	  cp $(HANDOFF_CORNERS:%=$(HANDOFF_BUILD_RECORDS)/%.arrival) $(HANDOFF_BUILD_RECORDS)/project.sdc $$folder; \
 	  target=$$folder/project.sdc; \
 	  if [[ $$name == handoff_bad_record_* ]]; then target=$$folder/tt.arrival; fi; \
 	  sed -i.good -f $$case $$target; \
 	  if cmp -s $$target $$target.good; then echo "FAIL $$name: the case changes nothing"; exit 1; fi; \
-	  if $(call handoff_sdc,func,$$folder,$$folder/kaimai_txs.sdc,$$name) > /dev/null 2>&1; then \
+	  if $(call handoff_sdc,$(HANDOFF_LAYOUT),$$folder,$$folder/kaimai_txs.sdc,$$name) > /dev/null 2>&1; then \
 	    echo "FAIL $$name: the build passed a bad input"; exit 1; \
 	  fi; \
 	  test ! -e $$folder/kaimai_txs.sdc || { echo "FAIL $$name: the build wrote its output"; exit 1; }; \
@@ -79,11 +86,11 @@ handoff_check = HANDOFF_CHECK_SDC=$(1) HANDOFF_CORNER=$(2) HANDOFF_NETLIST=$(abs
 	$(call pnr_session,$(HANDOFF_WORK),flow/check_handoff_sdc.tcl,$(3))
 
 .PHONY: check-handoff-sdc check-handoff-sdc-bad
-check-handoff-sdc: $(HANDOFF)/kaimai_txs.sdc $(HANDOFF)/kaimai_txs_shift.sdc $(HANDOFF_VIEWS)
+check-handoff-sdc: $(HANDOFF_SDCS) $(HANDOFF_VIEWS)
 	$(flow_tools)
 	@mkdir -p $(HANDOFF_WORK)/reports
 	@status=0; \
-	for sdc in kaimai_txs kaimai_txs_shift; do \
+	for sdc in $(HANDOFF_NAMES); do \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    $(call handoff_check,$(abspath $(HANDOFF))/$$sdc.sdc,$$corner,check_$${sdc}_$$corner) \
 	      > /dev/null 2>&1 || status=1; \
@@ -94,18 +101,19 @@ check-handoff-sdc: $(HANDOFF)/kaimai_txs.sdc $(HANDOFF)/kaimai_txs_shift.sdc $(H
 	done; \
 	exit $$status
 
-# Each bad case is a sed script for a copy of one hand-off SDC, or lines added
-# to its end (shift cases name the shift mode). Every one must fail at SS.
+# Each bad case is a sed script for a copy of one hand-off SDC of the layout's
+# grade, or lines added to its end (shift cases name the shift mode). Every one
+# must fail at SS.
 HANDOFF_BAD_CASES = $(sort $(wildcard tests/cases/handoff_bad_func_* tests/cases/handoff_bad_shift_*))
 
-check-handoff-sdc-bad: $(HANDOFF)/kaimai_txs.sdc $(HANDOFF)/kaimai_txs_shift.sdc $(HANDOFF_VIEWS)
+check-handoff-sdc-bad: $(HANDOFF)/$(HANDOFF_LAYOUT).sdc $(HANDOFF)/$(HANDOFF_LAYOUT)_shift.sdc $(HANDOFF_VIEWS)
 	$(flow_tools)
 	@test -n "$(HANDOFF_BAD_CASES)" || { echo "no bad hand-off SDC cases"; exit 1; }
 	@mkdir -p $(HANDOFF_WORK)/cases $(HANDOFF_WORK)/reports
 	@for case in $(HANDOFF_BAD_CASES); do \
 	  name=$$(basename $${case%.*}); \
-	  good=$(HANDOFF)/kaimai_txs.sdc; \
-	  if [[ $$name == handoff_bad_shift_* ]]; then good=$(HANDOFF)/kaimai_txs_shift.sdc; fi; \
+	  good=$(HANDOFF)/$(HANDOFF_LAYOUT).sdc; \
+	  if [[ $$name == handoff_bad_shift_* ]]; then good=$(HANDOFF)/$(HANDOFF_LAYOUT)_shift.sdc; fi; \
 	  bad=$(HANDOFF_WORK)/cases/$$name.sdc; \
 	  if [[ $$case == *.sed ]]; then sed -f $$case $$good > $$bad; else cat $$good $$case > $$bad; fi; \
 	  if cmp -s $$good $$bad; then echo "FAIL $$name: the case changes nothing"; exit 1; fi; \
@@ -165,5 +173,32 @@ check-abstract-bad: $(VIEWS)/kaimai_txs.lef $(ABSTRACT_LAYOUT)
 	    grep -h -m 1 "^Abstract check (LEF against $$part): FAIL " $$verdicts \
 	      || { echo "FAIL $$name: the $$part part did not run to a verdict"; exit 1; }; \
 	  done; \
+	  echo "PASS $$name: rejected"; \
+	done
+
+# PINS AGAINST RELEASE 1.3
+# Both grades keep the outline, pin places, layers and order of release 1.3,
+# whose abstract stays in views/1.3. The new abstract is compared pin by pin.
+PINS_REFERENCE = views/1.3/kaimai_txs.lef
+PINS_BAD_CASES = $(sort $(wildcard tests/cases/pins_bad_*.sed))
+
+.PHONY: check-pins check-pins-bad
+check-pins: $(VIEWS)/kaimai_txs.lef $(PINS_REFERENCE) flow/check_pins.py
+	$(PYTHON) flow/check_pins.py $(PINS_REFERENCE) $(VIEWS)/kaimai_txs.lef
+
+# Each bad case edits a copy of the new abstract, which the check must reject.
+check-pins-bad: $(VIEWS)/kaimai_txs.lef $(PINS_REFERENCE) flow/check_pins.py $(PINS_BAD_CASES)
+	@test -n "$(PINS_BAD_CASES)" || { echo "no bad pin cases"; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)/cases
+	@for case in $(PINS_BAD_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  bad=$(HANDOFF_WORK)/cases/$$name.lef; \
+	  sed -f $$case $(VIEWS)/kaimai_txs.lef > $$bad; \
+	  if cmp -s $(VIEWS)/kaimai_txs.lef $$bad; then echo "FAIL $$name: the case changes nothing"; exit 1; fi; \
+	  if $(PYTHON) flow/check_pins.py $(PINS_REFERENCE) $$bad > $(HANDOFF_WORK)/cases/$$name.log 2>&1; then \
+	    echo "FAIL $$name: the check passed a bad input"; exit 1; \
+	  fi; \
+	  grep -h -m 1 "^Pin check: FAIL " $(HANDOFF_WORK)/cases/$$name.log \
+	    || { echo "FAIL $$name: the check did not run to a verdict"; exit 1; }; \
 	  echo "PASS $$name: rejected"; \
 	done

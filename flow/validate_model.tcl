@@ -103,22 +103,22 @@ read_verilog $wrapper
 link_design kaimai_txs_wrapper
 
 # CLOCKS AND PORT ELECTRICAL
-# The numbers are those of the mode's constraints. The model's delay arcs are
-# written without derates and its checks with them, so the model is derated here
-# as a top would derate it.
-if {$mode eq "func"} {
-  create_clock -name core_clk -period 1176.4706 [get_ports core_clk]
-  create_clock -name tx_clk -period 1280 [get_ports tx_clk]
-  create_clock -name pclk -period 10000 [get_ports pclk]
-  set_clock_uncertainty -setup 35.29 [get_clocks core_clk]
-  set_clock_uncertainty -setup 38.4 [get_clocks tx_clk]
-  set_clock_uncertainty -setup 300 [get_clocks pclk]
-} else {
-  create_clock -name shift_clk -period 10000 [get_ports {core_clk tx_clk pclk}]
-  set_clock_uncertainty -setup 300 [get_clocks shift_clk]
+# The clocks and their uncertainties are read from the mode's constraints, so
+# the model is timed at the grade that the flat block was timed at. The model's
+# delay arcs are written without derates and its checks with them, so the model
+# is derated here as a top would derate it.
+set channel [open $::env(MODEL_SDC)]
+set clock_lines [lsearch -all -inline -regexp [split [read $channel] \n] {^(create_clock|set_clock_uncertainty) }]
+close $channel
+if {[llength [lsearch -all $clock_lines create_clock*]] == 0} {
+  error "$::env(MODEL_SDC) creates no clock"
+}
+foreach line $clock_lines {
+  eval $line
+}
+if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
 }
-set_clock_uncertainty -hold 10 [all_clocks]
 set_propagated_clock [all_clocks]
 
 set_timing_derate -cell_delay -net_delay -early 0.95

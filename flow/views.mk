@@ -88,7 +88,8 @@ MODEL_LOGS      = $(MODEL_WORK)/logs/asap7/kaimai_txs/$(FLOW_VARIANT)
 MODEL_TOLERANCE = 1.0
 MODEL_BAD_CASES = $(wildcard tests/cases/model_bad_*.tcl)
 
-model_figures = MODEL_MODE=$(1) MODEL_CORNER=$(2) MODEL_TOLERANCE=$(MODEL_TOLERANCE) \
+model_mode_sdc = $$([ $(1) = shift ] && echo $(abspath $(FLOW_SHIFT_SDC)) || echo $(abspath $(FLOW_SDC)))
+model_figures = MODEL_MODE=$(1) MODEL_CORNER=$(2) MODEL_TOLERANCE=$(MODEL_TOLERANCE) MODEL_SDC=$(call model_mode_sdc,$(1)) \
 	MODEL_FIGURES=$(MODEL_WORK)/flat_$(1)_$(2).txt MODEL_WORK=$(MODEL_WORK) \
 	MODEL_LIB=$(abspath $(VIEWS))/kaimai_txs_$(1)_$(2).lib MODEL_REPORT=$(MODEL_WORK)/model_$(1)_$(2).rpt
 
@@ -97,13 +98,12 @@ $(MODEL_WORK)/flat_%.txt: $(FLOW_RESULTS)/6_final.odb $(VIEWS_SPEF) $(FLOW_SDC) 
 	$(flow_tools)
 	mkdir -p $(@D)
 	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	sdc=$$([ $$mode = func ] && echo $(abspath $(FLOW_SDC)) || echo $(abspath $(FLOW_SHIFT_SDC))); \
-	MODEL_SDC=$$sdc MODEL_DB=$(abspath $(FLOW_RESULTS)/6_final.odb) MODEL_SPEF=$(abspath $(VIEWS))/kaimai_txs_$$corner.spef \
+	MODEL_DB=$(abspath $(FLOW_RESULTS)/6_final.odb) MODEL_SPEF=$(abspath $(VIEWS))/kaimai_txs_$$corner.spef \
 	  $(call model_figures,$${mode},$${corner}) MODEL_FIGURES=$@.part \
 	  $(call pnr_session,$(MODEL_WORK),flow/validate_model_flat.tcl,flat_$*) > /dev/null
 	mv $@.part $@
 
-check-models: $(VIEWS_MODELS) $(MODEL_CHECKS:%=$(MODEL_WORK)/flat_%.txt) flow/validate_model.tcl
+check-models: $(VIEWS_MODELS) $(MODEL_CHECKS:%=$(MODEL_WORK)/flat_%.txt) flow/validate_model.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC)
 	$(flow_tools)
 	@status=0; \
 	for check in $(MODEL_CHECKS); do \

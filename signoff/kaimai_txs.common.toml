@@ -1,13 +1,3 @@
-# MODES
-
-[[mode]]
-name = "func"
-sdc = ["constraints/kaimai_txs.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/kaimai_txs_shift.sdc"]
-
 # MACROS
 
 [[macro]]

@@ -2,7 +2,10 @@ include = ["signoff/kaimai_txs.limits.toml", "signoff/kaimai_txs.common.toml"]
 design = "design.json"
 patience = 3
 
-# The hold ECO has layouts before the final one extracted by the same run,
+# The 850 MHz grade, the standard one, on the layout built under the 1 GHz
+# constraints.
+
+# The hold repair has layouts before the final one extracted by the same run,
 # with -D layout_def=PATH and --only parasitics.
 [vars]
 layout_def = "build/flow/final/kaimai_txs.def"
@@ -12,18 +15,27 @@ synth = "build/synth/kaimai_txs.v"
 def = "$layout_def"
 gds = "build/flow/final/kaimai_txs.gds"
 
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kaimai_txs.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kaimai_txs_shift.sdc"]
+
 # HAND-OFF VIEWS
-# This configuration judges the layout of release 1.2, whose views are kept
-# apart from those of the current release.
+# One layout serves both grades, so both configurations hold the same views.
 
 [[rebuilt]]
-committed = "views/1.2/kaimai_txs.lef"
+committed = "views/kaimai_txs.lef"
 built = "build/views/kaimai_txs.lef"
 
 [[rebuilt]]
-committed = "views/1.2/kaimai_txs_*.lib"
+committed = "views/kaimai_txs_*.lib"
 built = "build/views/kaimai_txs_*.lib"
 
 [[rebuilt]]
-committed = "views/1.2/kaimai_txs_spares.txt"
+committed = "views/kaimai_txs_spares.txt"
 built = "build/views/kaimai_txs_spares.txt"
