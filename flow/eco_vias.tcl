@@ -1,10 +1,13 @@
 # VIA PAIR REPAIR ON THE ROUTED DATABASE
 # The last stage that changes the routing. Each via pair that the router left on
 # one pin (flow/via_pairs.tcl) is mended by moving the cell that owns the pin
-# two sites east, legalized with every other cell locked, and routing the
+# two sites west, legalized with every other cell locked, and routing the
 # cell's nets again, so that the router reaches the pin another way. Rerouting
-# the net alone gives the same pair again. Up to three rounds; a pair left
-# after them stops the flow.
+# the net alone gives the same pair again. A cell whose new place leaves a pair
+# or a routing violation on its nets is tried at the next place of the list,
+# on alternate sides and farther out. A pair or a violation left after the
+# last round stops the flow, because the final report would then extract an
+# open net.
 source [file join [file dirname [info script]] via_pairs.tcl]
 
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
@@ -34,10 +37,26 @@ proc pair_owner {block net_name x y} {
   error "Via pairs: FAIL no cell of $net_name holds the pair at $x $y"
 }
 
+# The nets named in a report of the detailed router.
+proc violation_nets {report} {
+  set nets [dict create]
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {srcs:.*net:(\S+)} $line -> name]} { dict set nets $name 1 }
+  }
+  close $channel
+  return $nets
+}
+
 set pairs [current_pairs $scratch]
 puts "Via pairs: [llength $pairs] found in the input"
 set fillers_removed 0
-for {set round 1} {$round <= 3 && [llength $pairs] > 0} {incr round} {
+set offsets {-2 2 4 -4 6 -6 8}
+set origin [dict create]
+set tries [dict create]
+set retry [dict create]
+set violations [dict create]
+for {set round 1} {$round <= 8 && ([llength $pairs] > 0 || [dict size $retry] > 0)} {incr round} {
   if {!$fillers_removed} {
     remove_fillers
     source $::env(FASTROUTE_TCL)
@@ -45,15 +64,23 @@ for {set round 1} {$round <= 3 && [llength $pairs] > 0} {incr round} {
     set fillers_removed 1
   }
   global_route -start_incremental
-  set moved [dict create]
+  set moved $retry
   foreach pair $pairs {
     lassign $pair net_name x y
     set inst [pair_owner $block $net_name $x $y]
-    if {[dict exists $moved [$inst getName]]} continue
     dict set moved [$inst getName] $inst
-    lassign [$inst getLocation] ix iy
-    $inst setLocation [expr {$ix + 2 * $site_width}] $iy
     puts "Via pairs: round $round, $net_name at [expr {$x / 1000.0}] [expr {$y / 1000.0}] on [$inst getName] ([[$inst getMaster] getName])"
+  }
+  dict for {name inst} $moved {
+    if {![dict exists $origin $name]} { dict set origin $name [$inst getLocation] }
+    set try [expr {[dict exists $tries $name] ? [dict get $tries $name] : 0}]
+    if {$try >= [llength $offsets]} {
+      error "Via pairs: FAIL $name keeps a pair or a violation at every place tried"
+    }
+    dict set tries $name [expr {$try + 1}]
+    lassign [dict get $origin $name] ix iy
+    $inst setLocation [expr {$ix + [lindex $offsets $try] * $site_width}] $iy
+    if {$try > 0} { puts "Via pairs: round $round, $name tried [lindex $offsets $try] sites from its start" }
   }
   set locked {}
   foreach inst [$block getInsts] {
@@ -76,9 +103,20 @@ for {set round 1} {$round <= 3 && [llength $pairs] > 0} {incr round} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_4_vias_${round}_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+  set report $::env(REPORTS_DIR)/6_4_vias_${round}_drc.rpt
+  file delete $report
+  detailed_route -output_drc $report -or_seed $::env(OR_SEED) -verbose 1
+  set violations [expr {[file exists $report] ? [violation_nets $report] : [dict create]}]
   set pairs [current_pairs $scratch]
-  puts "Via pairs: round $round, [dict size $moved] cells moved, [dict size $touched] nets rerouted, [llength $pairs] pairs left"
+  set retry [dict create]
+  dict for {name inst} $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $violations [$net getName]]} { dict set retry $name $inst }
+    }
+  }
+  puts "Via pairs: round $round, [dict size $moved] cells moved, [dict size $touched] nets rerouted,\
+    [llength $pairs] pairs and [dict size $violations] nets with violations left"
 }
 if {$fillers_removed} {
   filler_placement $::env(FILL_CELLS)
@@ -86,7 +124,10 @@ if {$fillers_removed} {
 }
 file delete $scratch
 if {[llength $pairs] > 0} {
-  error "Via pairs: FAIL [llength $pairs] pairs left after three rounds, such as [lindex $pairs 0]"
+  error "Via pairs: FAIL [llength $pairs] pairs left after the last round, such as [lindex $pairs 0]"
+}
+if {[dict size $violations] > 0} {
+  error "Via pairs: FAIL routing violations left on [join [dict keys $violations] {, }]"
 }
 puts "Via pairs: none left"
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
