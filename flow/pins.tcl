@@ -1,50 +1,39 @@
-# PIN REGIONS
-# Each interface sits on the edge that faces its logic. Ranges are shares of the
-# die, so they follow the outline.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set die_width [expr {double([$die dx]) / $dbu}]
-set die_height [expr {double([$die dy]) / $dbu}]
-
-proc port_names {args} {
-  set names {}
-  foreach pattern $args {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
+# PIN PLACES OF RELEASE 1.3
+# Both speed grades keep the footprint of release 1.3, so every signal pin is
+# placed where the 1.3 abstract has it, on the same layer and with the same
+# size, and the pin placer finds nothing left to place. In 1.3 the placer chose
+# those places inside a region for each interface: the fabric on the west edge,
+# one slab per sublink on the east edge, APB and the clock spine on the north
+# edge and the receive return and scan on the south edge.
+set reference [file normalize [file join [file dirname [info script]] .. views 1.3 kaimai_txs.lef]]
+set channel [open $reference]
+set pin ""
+set layer ""
+set placed {}
+foreach line [split [read $channel] \n] {
+  set words [regexp -all -inline {\S+} $line]
+  switch -- [lindex $words 0] {
+    PIN   { set pin [lindex $words 1] }
+    LAYER { set layer [lindex $words 1] }
+    USE   { if {[lindex $words 1] in {POWER GROUND}} { set pin "" } }
+    RECT {
+      if {$pin eq ""} continue
+      lassign [lrange $words 1 4] x0 y0 x1 y1
+      place_pin -pin_name $pin -layer $layer \
+        -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+      lappend placed $pin
+      set pin ""
     }
   }
-  return $names
 }
+close $channel
 
-proc span {edge from to} {
-  return [format "%s:%.2f-%.2f" $edge $from $to]
+# Every signal port of the netlist must have had its place.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] ni $placed} {
+    error "Pins: [$bterm getName] has no place in $reference"
+  }
 }
-
-# WEST: fabric ingress
-set_io_pin_constraint -pin_names [port_names fab_*] -region left:*
-
-# NORTH: clock spine at the corner, then APB over the register block
-set_io_pin_constraint -pin_names [port_names core_clk] \
-  -region [span top 2.5 6.0]
-set_io_pin_constraint -pin_names [port_names pclk presetn core_rst_n apb_*] \
-  -region [span top [expr {0.30 * $die_width}] [expr {0.50 * $die_width}]]
-
-# SOUTH: receive return under the scheduler, scan beside it
-set_io_pin_constraint -pin_names [port_names rx_*] \
-  -region [span bottom [expr {0.34 * $die_width}] [expr {0.50 * $die_width}]]
-set_io_pin_constraint -pin_names [port_names scan_*] \
-  -region [span bottom [expr {0.22 * $die_width}] [expr {0.33 * $die_width}]]
-
-# EAST: one slab per sublink, sl0 at the top, tx clock and reset at the middle
-set slab [expr {$die_height / 4.0}]
-foreach sublink {0 1 2 3} {
-  set top [expr {$die_height - $sublink * $slab}]
-  set bottom [expr {$top - $slab}]
-  if {$sublink == 1} { set bottom [expr {$bottom + 1.5}] }
-  if {$sublink == 2} { set top [expr {$top - 1.5}] }
-  set_io_pin_constraint -pin_names [port_names sl${sublink}_*] \
-    -region [span right [expr {$bottom + 1.0}] [expr {$top - 1.0}]]
-}
-set_io_pin_constraint -pin_names [port_names tx_clk tx_rst_n] \
-  -region [span right [expr {$die_height / 2 - 1.0}] [expr {$die_height / 2 + 1.0}]]
+puts "Pins: [llength $placed] placed as in $reference"
