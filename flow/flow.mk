@@ -171,15 +171,19 @@ $(FLOW_RESULTS)/5_route.odb: $(call stamps,$(FLOW_RESULTS)/4_cts.odb flow/pre_gl
 
 gds: $(FLOW_FINAL)/kaimai_txs.gds $(FLOW_FINAL)/kaimai_txs.def
 
+# The cell LEFs that hold the decaps, for flow/decap_conflicts.py.
+DECAP_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef)
+
 # HOLD ECO
 # Sign-off times the ports against the mean clock arrival on extracted wires,
 # which the repair after the tree could only estimate. The routed, filled
 # database is trimmed of the hold cells that no mode needs and then gets hold
 # buffers where it still misses, each step judged on sign-off's own
 # extraction of the layout in front of it. The via pair repair then mends the
-# pins where the router landed two vias, and the final report is written from
-# the result under the name that it reads.
-ECO_SOURCES = $(addprefix flow/,route_config.mk eco_hold.tcl hold_tag.tcl scan_trace.tcl layer_rc.tcl pre_global_route.tcl \
+# pins where the router landed two vias, the decaps that cover signal M1 give
+# way to plain fillers, and the final report is written from the result under
+# the name that it reads.
+ECO_SOURCES = $(addprefix flow/,decap_conflicts.py decap_swap.tcl route_clean.tcl route_config.mk eco_hold.tcl hold_tag.tcl scan_trace.tcl layer_rc.tcl pre_global_route.tcl \
 	hold_trim.tcl hold_buffers.tcl clock_sinks.tcl write_stage_def.tcl eco_vias.tcl via_pairs.tcl) $(LAYOUT_CONFIG)
 
 # SIGN-OFF PARASITICS OF A STAGE
@@ -333,7 +337,13 @@ $(FLOW_RESULTS)/6_final.odb: $(call stamps,$(FLOW_RESULTS)/5_route.odb $(ECO_SOU
 	$(hold_eco)
 	ECO_INPUT=6_3_eco.odb ECO_OUTPUT=6_4_vias.odb $(call flow_script,flow/eco_vias.tcl,6_4_vias)
 	@grep -h "^Via pairs:" $(ECO_LOGS)/6_4_vias.log
-	cp $(FLOW_RESULTS)/6_4_vias.odb $(FLOW_RESULTS)/6_1_fill.odb
+	STAGE_DB=6_4_vias.odb STAGE_DEF=$(FLOW_RESULTS)/6_5_decaps_input.def \
+	  $(call flow_script,flow/write_stage_def.tcl,6_5_decaps_def) > /dev/null
+	$(PYTHON) flow/decap_conflicts.py $(FLOW_RESULTS)/6_5_decaps_input.def $(DECAP_LEFS) > $(FLOW_RESULTS)/6_5_decaps.txt
+	DECAP_LIST=$(FLOW_RESULTS)/6_5_decaps.txt ECO_INPUT=6_4_vias.odb ECO_OUTPUT=6_5_decaps.odb \
+	  $(call flow_script,flow/decap_swap.tcl,6_5_decaps)
+	@grep -h "^Decaps:" $(ECO_LOGS)/6_5_decaps.log
+	cp $(FLOW_RESULTS)/6_5_decaps.odb $(FLOW_RESULTS)/6_1_fill.odb
 	$(call flow_stages,do-6_report)
 
 .PHONY: hold-eco
