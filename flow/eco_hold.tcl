@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] hold_tag.tcl]
+source [file join [file dirname [info script]] route_clean.tcl]
 
 # ONE CORNER
 # A session holds the views of one corner only, as sign-off does, because the
@@ -114,7 +115,7 @@ dict for {name net} $touched {
 global_route -end_incremental
 puts "Hold ECO: round $round at $corner, [llength $added] buffers, [dict size $touched] nets rerouted"
 if {[llength $added] > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_hold_${round}_${corner}_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+  route_clean $::env(REPORTS_DIR)/6_hold_${round}_${corner}_drc.rpt
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -103,10 +103,14 @@ for {set round 1} {$round <= 8 && ([llength $pairs] > 0 || [dict size $retry] > 
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   global_route -end_incremental
+  # The router runs again while it leaves violations (flow/route_clean.tcl).
   set report $::env(REPORTS_DIR)/6_4_vias_${round}_drc.rpt
-  file delete $report
-  detailed_route -output_drc $report -or_seed $::env(OR_SEED) -verbose 1
-  set violations [expr {[file exists $report] ? [violation_nets $report] : [dict create]}]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    file delete $report
+    detailed_route -output_drc $report -or_seed $::env(OR_SEED) -verbose 1
+    set violations [expr {[file exists $report] ? [violation_nets $report] : [dict create]}]
+    if {[dict size $violations] == 0} break
+  }
   set pairs [current_pairs $scratch]
   set retry [dict create]
   dict for {name inst} $moved {

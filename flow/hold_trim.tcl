@@ -15,6 +15,7 @@
 #   TRIM_CORNER on its TRIM_SPEF, and the removed cells on their paths
 set ::trim_dir [file dirname [info script]]
 source [file join $::trim_dir hold_buffers.tcl]
+source [file join $::trim_dir route_clean.tcl]
 
 set phase $::env(TRIM_PHASE)
 set corners {fast typical slow}
@@ -289,7 +290,7 @@ dict for {net_name flag} $touched {
 }
 global_route -end_incremental
 if {[llength $chosen] > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_2_trim_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+  route_clean $::env(REPORTS_DIR)/6_2_trim_drc.rpt
 }
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
