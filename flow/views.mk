@@ -71,9 +71,9 @@ $(VIEWS)/kaimai_txs_shift_%.lib: $(VIEWS_SOURCES) $(VIEWS)/kaimai_txs_%.spef $(V
 # The abstract, the timing models and the list of spare cells are kept in the
 # repository, so that the top can be built without the block's build. Sign-off
 # compares them with the built ones.
-# The views of the current release stand in views/, those of the base layout
-# of release 1.2 in views/1.2.
-VIEWS_COMMITTED = $(if $(filter base,$(FLOW_VARIANT)),views/1.2,views)
+# The views of the current release stand in views/, those of releases 1.2
+# and 1.3 in views/1.2 and views/1.3.
+VIEWS_COMMITTED = views
 
 views-commit: $(VIEWS)/kaimai_txs.lef $(VIEWS_MODELS) $(VIEWS)/kaimai_txs_spares.txt
 	mkdir -p $(VIEWS_COMMITTED)
