@@ -7,7 +7,7 @@ FLOW_SCRIPTS := $(abspath $(dir $(DESIGN_CONFIG)))
 REPO_ROOT    := $(abspath $(FLOW_SCRIPTS)/..)
 
 export SYNTH_NETLIST_FILES ?= $(REPO_ROOT)/build/synth/kaimai_txs.v
-export SDC_FILE            ?= $(REPO_ROOT)/constraints/kaimai_txs.sdc
+export SDC_FILE            ?= $(REPO_ROOT)/constraints/kaimai_txs_1ghz.sdc
 
 export NUM_CORES = 8
 export OR_SEED   = 7

@@ -9,8 +9,8 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # Port budgets follow the tree, so timing repair runs in the post-tree hook,
 # which reads the constraints of both modes from these two files.
 export SKIP_CTS_REPAIR_TIMING = 1
-export FUNC_SDC  ?= $(REPO_ROOT)/constraints/kaimai_txs.sdc
-export SHIFT_SDC ?= $(REPO_ROOT)/constraints/kaimai_txs_shift.sdc
+export FUNC_SDC  ?= $(REPO_ROOT)/constraints/kaimai_txs_1ghz.sdc
+export SHIFT_SDC ?= $(REPO_ROOT)/constraints/kaimai_txs_1ghz_shift.sdc
 # In ps, the library's time unit. Near the margin, the placement estimate
 # flattered hold by up to 8.50 ps at the 99th percentile over every class,
 # mode and corner of the restitched layout (run record 2026-12-23-margin1).
