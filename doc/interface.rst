@@ -19,7 +19,7 @@ All resets are active low and asynchronous to the clocks.
 ================= === ===== ======== =====================================================
 port              dir width clock    meaning
 ================= === ===== ======== =====================================================
-``core_clk``      in  1              core clock, 850 MHz, from the GPU clock spine
+``core_clk``      in  1              core clock, 850 MHz or 1 GHz, from the GPU clock spine
 ``tx_clk``        in  1              sublink clock, 781.25 MHz, from the PHY transmit PLL
 ``pclk``          in  1              APB clock, 100 MHz
 ``core_rst_n``    in  1     async    core (link) reset
@@ -73,6 +73,38 @@ ports        edge    clock         external delay
 ``apb_*``    north   pclk          5 ns in, 5 ns out
 ``scan_*``   south   shift_clk     set for the shift mode
 ============ ======= ============= ======================================
+
+The table gives the standard grade. The 1 GHz grade is given below.
+
+Speed grades
+------------
+
+The block comes in two speed grades, which differ only in the frequency of
+core_clk. Both have the same outline, pins, pin order, registers and behavior
+at every port, and the same layout is signed off under both. The fabric and
+return budgets stay at 45% and 50% of the core_clk period, rounded up to the
+next 10 ps.
+
+============================== ================================ ==================================
+figure                         850 MHz (standard grade)         1 GHz
+============================== ================================ ==================================
+core_clk period                1.176 ns                         1.000 ns
+core_clk setup uncertainty     35.29 ps                         30 ps
+hold uncertainty, all clocks   10 ps                            10 ps
+``fab_*``                      530 ps in, 530 ps out            450 ps in, 450 ps out
+``rx_*``                       590 ps in                        500 ps in
+tx_clk and ``slN_*``           781.25 MHz, 512 ps out           781.25 MHz, 512 ps out
+pclk and ``apb_*``             100 MHz, 5 ns in, 5 ns out       100 MHz, 5 ns in, 5 ns out
+hand-off SDC, ``func``         ``kaimai_txs.sdc``               ``kaimai_txs_1ghz.sdc``
+hand-off SDC, ``shift``        ``kaimai_txs_shift.sdc``         ``kaimai_txs_1ghz_shift.sdc``
+============================== ================================ ==================================
+
+The integrating top reads the hand-off SDC of the grade at which it runs
+core_clk, the ``func`` file for functional timing and the ``shift`` file for
+scan shift. Latencies and ``REPLAY_TIMEOUT`` count core_clk cycles and do
+not change between the grades, so they are shorter in time at 1 GHz. The
+figures that follow from the period are given in *Kaimai-TXS
+specification*, section Speed grades.
 
 Fabric ingress
 ==============

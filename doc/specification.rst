@@ -61,7 +61,8 @@ shift_clk   all three clock pins             100 MHz     scan shift only        
 =========== ================================ =========== ============================ ==============
 
 Setup uncertainty is 3% of each period. Hold uncertainty is 10 ps for all
-clocks.
+clocks. The table gives the standard grade. Release 1.4 adds a grade with
+core_clk at 1 GHz on the same layout (section Speed grades).
 
 The block has two modes:
 
@@ -129,10 +130,11 @@ Egress FIFO pair rule
    read half is held while the tx reset is low or the synchronized write
    hold is high. The write side reports no room until both halves are out
    of reset, and the write half always leaves reset first, so the read
-   pointer is 0 when writing starts again. The scheme needs tx_clk above
-   about 330 MHz (three tx periods inside the 8-cycle hold). The free-slot
-   pulse into core_clk needs tx_clk below four times core_clk, because it
-   can report at most one freed slot per core_clk cycle.
+   pointer is 0 when writing starts again. The scheme needs three tx
+   periods inside the 8-cycle hold, so tx_clk must be above 3/8 of core_clk
+   (318.75 MHz). The free-slot pulse into core_clk needs tx_clk below four
+   times core_clk, because it can report at most one freed slot per core_clk
+   cycle.
 
 Assertion latency
 -----------------
@@ -173,7 +175,7 @@ assumed to be running.
 ============== ==================== ============================================= ======== =======
 reset          needs                because                                       minimum  margin
 ============== ==================== ============================================= ======== =======
-core_rst_n     2 core_clk periods   the 8-cycle write hold (9.4 ns) covers the    40 ns    16x
+core_rst_n     2 core_clk periods   the 8-cycle write hold (9.4 ns) covers the    40 ns    17x
                (2.4 ns)             4-stage grant pipeline and spans more than
                                     3 tx periods, so the tx synchronizer sees it
 tx_rst_n       3 tx_clk periods     stage 3 must stay low for 2 tx cycles so      20 ns    5x
@@ -850,3 +852,105 @@ figure                    measured as
 ``grant_rate_pct``        flits sent per core_clk cycle in steady state, with
                           tx_clk fast enough that the link is not the limit
 ========================= ====================================================
+
+Speed grades
+============
+
+The block has two speed grades, which differ only in the frequency of
+core_clk. The standard grade runs it at 850 MHz, and every figure elsewhere
+in this document is given for that grade. The second grade runs it at 1 GHz.
+Both grades have the same outline (die 166.644 x 107.46 um), the same pin
+placement and pin order, the same registers and the same function. One
+layout is signed off under the constraints of both grades.
+
+=============================== ================ ================
+figure                          850 MHz          1 GHz
+=============================== ================ ================
+core_clk period                 1.176 ns         1.000 ns
+setup uncertainty (3%)          35.29 ps         30 ps
+hold uncertainty                10 ps            10 ps
+``fab_*`` input and output      530 ps (45%)     450 ps (45%)
+delay
+``rx_*`` input delay            590 ps (50%)     500 ps (50%)
+=============================== ================ ================
+
+The constraints round each port budget up to the next 10 ps, which turns
+529.4 and 588.2 ps into 530 and 590 ps at 850 MHz. tx_clk (781.25 MHz,
+1.28 ns), pclk, shift_clk and their port budgets are the same in both grades.
+The hold uncertainty and the minimum port delays do not change either, so the
+grades differ in their setup checks only.
+
+Figures in time
+---------------
+
+The scheduler grants at most one flit per core_clk cycle. At 1 GHz it offers
+1,000 M flits/s against 781.25 M flits/s of link capacity, so the link is
+still the limit, and both figures of section Throughput must reach 99% in
+each grade. To measure ``grant_rate_pct`` at 1 GHz, tx_clk must run above
+1 GHz, because the link carries one flit per tx_clk cycle.
+
+Every latency, hold and timer in this document is a count of cycles and
+stays the same in both grades. A latency bound of N edges takes N core_clk
+periods from the edge at which the receive layer launches the input, which
+is the edge before edge 1. The figures that follow from the period are:
+
+======================================== ============ ============ ======================
+figure                                   850 MHz      1 GHz        rule
+======================================== ============ ============ ======================
+grant rate                               850 M        1,000 M      one flit per cycle
+                                         flits/s      flits/s
+credit return to grant register          4.71 ns      4.00 ns      4 cycles
+NACK to first replayed FIFO write        9.41 ns      8.00 ns      8 cycles
+credit loop, time left after setup       1.14 ns      0.97 ns      period less setup
+uncertainty                                                        uncertainty
+credit loop (about 600 ps), share of     53%          62%          600 ps over the time
+that time                                                          left
+egress FIFO write hold                   9.41 ns      8.00 ns      8 cycles
+lowest tx_clk (pair rule)                318.75 MHz   375 MHz      3/8 of core_clk
+highest tx_clk (free-slot pulse)         3.4 GHz      4 GHz        4 x core_clk
+``core_rst_n`` sampled low reliably      2.35 ns      2.00 ns      2 cycles
+margin of the 40 ns ``core_rst_n``       17x          20x          40 ns over 2 cycles
+minimum
+sublink usable after ``tx_rst_n``        about 25 ns  about 23 ns  15 core_clk and 6
+release                                                            tx_clk cycles
+default replay timeout                   1.20 us      1.02 us      1024 cycles
+======================================== ============ ============ ======================
+
+The PHY's 781.25 MHz lies inside the tx_clk range of both grades, and the
+reset minimums at the pins (40, 20 and 40 ns) hold for both. The reset value
+of ``REPLAY_TIMEOUT`` is the same in both grades, so software that wants the
+standard grade's timeout at 1 GHz writes 1205 in place of 1024.
+
+Constraints
+-----------
+
+The constraints of both grades are generated from one source with the
+core_clk period as the parameter. ``constraints/kaimai_txs.sdc`` is the
+850 MHz grade and ``constraints/kaimai_txs_1ghz.sdc`` the 1 GHz grade, and
+each has a ``_shift`` twin for scan shift. Scan shift runs all three trees on
+shift_clk, so the two shift twins time the same paths against the same
+figures.
+
+Besides the clock and the port budgets, the period sets four bounds, and
+each is one core_clk period in its grade:
+
+====================== ============================================ =========== ========
+bound                  paths                                        850 MHz     1 GHz
+====================== ============================================ =========== ========
+reset pins             ``core_rst_n``, ``tx_rst_n`` and             1,176.47 ps 1,000 ps
+                       ``presetn`` into their synchronizers
+core_clk to tx_clk     FIFO entries, write pointers, write hold     1,176.47 ps 1,000 ps
+tx_clk to core_clk     read pointers, tx reset request, read hold   1,176.47 ps 1,000 ps
+pclk to core_clk       APB handshake request and held data          1,176.47 ps 1,000 ps
+====================== ============================================ =========== ========
+
+A Johnson pointer moves one bit per step of its source clock. A bit whose
+path is longer than one source period could still be in flight when the next
+bit changes, and the receiving side could then sample a code that the pointer
+never held. core_clk is the faster clock of every crossing in both grades,
+so one core_clk period bounds both directions, and the bound must follow the
+grade. A path of 1,150 ps, for example, meets the 850 MHz bound but would be
+unsafe at 1 GHz. The reset pins and the APB handshake are bounded by the
+period of the fastest clock that samples them, which is core_clk as well.
+The bounds from core_clk into pclk (10 ns) and from tx_clk into pclk
+(1.28 ns) follow other clocks and are the same in both grades.
