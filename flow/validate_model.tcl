@@ -144,12 +144,24 @@ proc budget {clock direction ports max min} {
   }
 }
 
+# The core_clk budgets are the grade's, read from the same constraints as the clocks.
+proc grade_budget {pattern} {
+  set channel [open $::env(MODEL_SDC)]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line "^set_(?:input|output)_delay \\S+ -max (\\S+) $pattern\$" $text -> value]} {
+    error "$::env(MODEL_SDC) has no budget on $pattern"
+  }
+  return $value
+}
+
 if {$mode eq "func"} {
   set budgeted [get_ports {fab_valid fab_vc[*] fab_data[*] fab_ready[*] rx_* sl*_data[*] sl*_valid
     apb_addr[*] apb_sel apb_enable apb_write apb_wdata[*] apb_rdata[*] apb_ready apb_slverr}]
-  budget core_clk input [get_ports {fab_valid fab_vc[*] fab_data[*]}] 530 0
-  budget core_clk output [get_ports fab_ready[*]] 530 0
-  budget core_clk input [get_ports {rx_crd_inc[*] rx_ack_valid rx_ack_seq[*] rx_nack_valid rx_nack_seq[*]}] 590 0
+  budget core_clk input [get_ports {fab_valid fab_vc[*] fab_data[*]}] [grade_budget {\$fabric_inputs}] 0
+  budget core_clk output [get_ports fab_ready[*]] [grade_budget {\[get_ports fab_ready\[\*\]\]}] 0
+  budget core_clk input [get_ports {rx_crd_inc[*] rx_ack_valid rx_ack_seq[*] rx_nack_valid rx_nack_seq[*]}] \
+    [grade_budget {\$receive_inputs}] 0
   set_output_delay -clock tx_clk -max 512 [get_ports {sl*_data[*] sl*_valid}]
   set_output_delay -clock tx_clk -min 0 [get_ports {sl*_data[*] sl*_valid}]
   budget pclk input [get_ports {apb_addr[*] apb_sel apb_enable apb_write apb_wdata[*]}] 5000 0
