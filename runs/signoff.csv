@@ -1,19 +1,34 @@
 name,figure,value
 kaimai_txs,bench_grant_rate_pct,100
 kaimai_txs,bench_link_load_pct,100
-kaimai_txs,cell_area_um2,5329.51
+kaimai_txs,cell_area_um2,5393.96
 kaimai_txs,core_area_um2,16742.1
 kaimai_txs,die_area_um2,17907.6
 kaimai_txs,excepted_endpoints,12294
 kaimai_txs,exceptions,14
-kaimai_txs,hold_slack_ns,0.003061
+kaimai_txs,hold_slack_ns,0.004215
 kaimai_txs,max_delays_ns,17.4565
 kaimai_txs,period_ns,1.17647
-kaimai_txs,power_mw,41.1601
-kaimai_txs,setup_slack_ns,0.159858
-kaimai_txs,synth_cells,20654
+kaimai_txs,power_mw,41.296
+kaimai_txs,setup_slack_ns,0.161168
+kaimai_txs,synth_cells,20968
 kaimai_txs,timed_endpoints,51466
-kaimai_txs,wire_length_um,296323
+kaimai_txs,wire_length_um,311537
+kaimai_txs_1ghz,bench_grant_rate_pct,100
+kaimai_txs_1ghz,bench_link_load_pct,100
+kaimai_txs_1ghz,cell_area_um2,5393.96
+kaimai_txs_1ghz,core_area_um2,16742.1
+kaimai_txs_1ghz,die_area_um2,17907.6
+kaimai_txs_1ghz,excepted_endpoints,12294
+kaimai_txs_1ghz,exceptions,14
+kaimai_txs_1ghz,hold_slack_ns,0.004215
+kaimai_txs_1ghz,max_delays_ns,17.28
+kaimai_txs_1ghz,period_ns,1
+kaimai_txs_1ghz,power_mw,45.4126
+kaimai_txs_1ghz,setup_slack_ns,0.049301
+kaimai_txs_1ghz,synth_cells,20968
+kaimai_txs_1ghz,timed_endpoints,51466
+kaimai_txs_1ghz,wire_length_um,311537
 kaimai_txs_eco,bench_grant_rate_pct,100
 kaimai_txs_eco,bench_link_load_pct,100
 kaimai_txs_eco,cell_area_um2,5329.51
