@@ -7,7 +7,8 @@ design work, by working concrete cases through it. The first review covered
 budgets, clocking, power, the floorplan and the pipeline (rows 1 to 14). The
 second looked again at the replay protocol and the resets (rows 15 to 19).
 Rows 20 to 30 are findings on the first signed-off layout and its hand-off
-views. Each row gives the failing case, the fix now in the design, the flow or
+views, and later sections hold those of each release, rows 57 to 71 the
+1 GHz grade of release 1.4. Each row gives the failing case, the fix now in the design, the flow or
 the documents, and the test or run that covers it. A cover marked *planned* is
 not built yet.
 
@@ -787,3 +788,179 @@ and from its tests on the patched design.
        has been judged once (``make eco-drc-draws``).
      - Run record 2026-12-24-eco1 lists the 15 windows and the draws that
        reached each: seeds 1 to 56, all passing, judged every one of them.
+
+Release 1.4
+===========
+
+These rows come from the plan of the 1 GHz grade, from three faults that a
+review of that plan found (rows 61, 62 and 66), and from the builds of the one
+layout for both grades. The rows of release 1.3 stand as history: the patches,
+the metal ECO and the checks that rows 50 to 56 name were folded into the RTL
+or taken out in this release, and stay at commit 273596a.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 30
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 57
+     - The counter clear of 1.3 stood as a patch that make applied to copies,
+       so a new layout built from ``rtl/`` would lose it, and the locked
+       testbench is now that of 1.3.
+     - major
+     - The patch is folded into ``rtl/``, the locked testbench, model and run
+       list of 1.3 are copied in, and ``design.json`` runs the twelve locked
+       runs. The 1.2 base and the 1.3 ECO leave ``make signoff``; their ECO
+       tools are removed, with a line in the release note.
+     - Sign-off's ``lock``, ``bench``, ``gatesim``, ``equiv`` and ``rtl``
+       checks under both configurations (runs 2026-12-24-signoff18, 2026-12-24-release8 and 2026-12-24-release9), and in CI ``make
+       function`` and ``make function-850``.
+   * - 58
+     - A clear in the same cycle as the start of a core reset was not driven
+       by any test of 1.3.
+     - minor
+     - A unit test of the register path drives the clearing write of each of
+       the five counters at each core_clk edge from 3 before to 7 after the
+       reset's first sampling edge, and the first access after the reset.
+     - ``make test``: ``clear_reset`` (55 trials, the same-cycle case hit for
+       every counter) and its twin ``clear_reset_kept``, which models counters
+       that keep their value through the reset and must fail.
+   * - 59
+     - The specification gave every figure at 850 MHz only, so a top at 1 GHz
+       could not read its budgets, latencies in time or reset figures.
+     - moderate
+     - *Kaimai-TXS specification* and *Kaimai-TXS interface* have a section
+       Speed grades: the clock, budgets, hand-off SDC and the figures derived
+       from the period for each grade. Latencies stay in cycles.
+     - The bench runs at 1.000 ns under ``signoff/kaimai_txs_1ghz.toml``,
+       gate-level runs included (both throughput goals at 100%), and the
+       unit tests' latency bounds in cycles.
+   * - 60
+     - The plan's lowest tx_clk of the FIFO pair rule, "about 330 MHz" at
+       850 MHz, is not what the rule gives: three tx periods inside the
+       8-cycle write hold of 9.41 ns need a tx period under 3.137 ns, which is
+       318.75 MHz. The 40 ns ``core_rst_n`` minimum was given as 16 times
+       2.4 ns where the two periods are 2.35 ns (17 times).
+     - minor
+     - The specification derives each such figure from its rule for each grade:
+       318.75 MHz at 850 MHz and 375 MHz at 1 GHz, and the reset margins 17x
+       and 20x. The design is unchanged; the PHY's 781.25 MHz lies inside
+       both ranges.
+     - *Kaimai-TXS specification*, section Speed grades, figures in time.
+   * - 61
+     - Bounds set from the core_clk period (the reset pins, the pointer
+       crossings between core_clk and tx_clk both ways, pclk into core_clk)
+       would stay at 1,176 ps in a 1 GHz SDC made by changing the clock alone.
+       A Johnson pointer bit on a 1,150 ps path meets that bound but can be
+       sampled a step behind the next bit at 1 GHz.
+     - major
+     - Both grades' SDCs are written from one source with the period as the
+       parameter, and each of the four bounds is one core_clk period of its
+       grade.
+     - ``make check-grades``: the two grades' SDCs differ only in the nine
+       graded lines, each at its grade's value from the locked limits, and
+       the shift files match; ``make check-grades-bad`` rejects an extra
+       exception in the 1 GHz file and a 1 GHz file with an 850 MHz bound
+       left in. Sign-off's ``crossings``, ``exceptions`` and ``sdc`` under both
+       configurations.
+   * - 62
+     - The model check set the clocks with a typed 850 MHz period, so it would
+       time the 1 GHz models against the wrong clock.
+     - minor
+     - The check reads ``create_clock``, ``set_clock_uncertainty`` and the
+       core_clk port budgets from the grade's SDC (row 71). The hold account and the margin report read the flow's
+       SDC, which is the 1 GHz grade's.
+     - ``make check-models`` at 1 GHz (the six models within 0.88 ps of the
+       flat block) and ``make check-models-bad``.
+   * - 63
+     - The own checks of hold, clocks and cells run under one grade only.
+     - minor
+     - The grades' SDCs differ only in setup figures: the period, the setup
+       uncertainty, the maximum port delays and the maximum-delay bounds.
+       Hold uncertainty, minimum delays and every hold exception are the
+       same, and hold between clocks is not checked, so every hold reading is
+       the same at both grades. The own checks run under the 1 GHz grade; the
+       hold comparison with sign-off runs against each grade's report.
+     - ``make check-grades`` (the proof of the identity), ``make hold-compare``
+       under each grade in ``make signoff``.
+   * - 64
+     - New multicycle or false paths inside one clock.
+     - none
+     - None is added: the exceptions are those of 1.3 in both grades.
+     - ``make check-grades`` (no extra exception), sign-off's ``exceptions``.
+   * - 65
+     - Synthesis, placement, the tree and the repairs must close 1 GHz. At
+       850 MHz the block had 159.5 ps of setup, so at 1 GHz it would have
+       about 0 without new work.
+     - major
+     - Every stage runs under the 1 GHz SDC. Placed timing at SS with ideal
+       clocks, scan flops, clock gates, OCV and uncertainty left +36.0 ps
+       (no failing path); the closest classes were arithmetic (the credit
+       pool counters' adders) and control (the replay's flags). After the
+       route the worst path at SS is a control path from
+       ``u_egress3.write_hold`` into ``u_replay.active``, and at TT and FF a
+       port path from ``fab_vc`` into the ingress occupancy counters. No
+       change of placement rules, threshold or RTL was needed.
+     - Sign-off's ``slack`` under both configurations: setup +49.3 ps at
+       1 GHz and +161.2 ps at 850 MHz, hold +4.21 at shift FF under both ps.
+   * - 66
+     - The plan sized the core from the netlist's cell area at 52%
+       utilization. With a new netlist that gives another outline: one more
+       site of width breaks the die goal of both locked files and moves the
+       pins.
+     - major
+     - The core (162.324 x 103.14 um) and die (166.644 x 107.46 um) are fixed
+       figures in ``flow/floorplan.tcl``, and the utilization at the start is
+       reported (52.2%). The pin placer, left to itself, moved 503 of the 698
+       signal pins by up to 29.1 um on the new placement, so every pin is
+       placed from the 1.3 abstract in ``views/1.3``.
+     - ``make check-pins``: the new abstract equals the 1.3 one in size and
+       in every pin's layer and shapes; ``make check-pins-bad`` rejects a
+       moved pin and a wider outline. Sign-off's goal on the die area.
+   * - 67
+     - At the 1 GHz workload the VC queues' drop reached 0.506% of the supply
+       against the block's 0.5% share (run record 2026-12-24-grade1).
+     - moderate
+     - The M5 straps over the four 128x64 macros stand at 1.08 um instead of
+       2.16 um; a model of the grid with the macros' current alone put the
+       gain at 38%.
+     - Sign-off's ``ir`` under both configurations: 0.398% at 1 GHz and 0.350% at 850 MHz.
+   * - 68
+     - The fill places decaps after the route, and the router may have laid
+       M1 in an empty site that a decap then covers: sign-off's LVS found one
+       net shorted to a DECAPx10 (run record 2026-12-24-grade2).
+     - major
+     - After the last repair, the decaps that reach signal M1 are replaced by
+       plain fillers (``flow/decap_conflicts.py``, ``flow/decap_swap.tcl``).
+     - Sign-off's ``lvs`` and ``routing`` under both configurations.
+   * - 69
+     - The router's last whole-layout step left 3,101 M1 spacing faults after
+       one hold ECO round that its iterations had not shown, and the via pair
+       repair of one build left two open nets that only the final
+       extraction caught.
+     - major
+     - The repair stages run the router again while it reports violations
+       and stop on any left (``flow/route_clean.tcl``). The via pair repair
+       tries a cell at further places on alternate sides.
+     - Sign-off's ``routing`` and ``lvs``; the stage logs of run
+       2026-12-24-grade4.
+   * - 70
+     - The top needs constraints of the grade it runs.
+     - moderate
+     - ``make views`` writes a hand-off SDC for each grade and mode.
+     - ``make check-handoff-sdc`` reads all four at SS, TT and FF with only
+       the hand-off views; ``make check-handoff-sdc-bad`` and ``make
+       handoff-sdc-bad`` on the 1 GHz files.
+   * - 71
+     - The model check still set the ``fab_*`` and ``rx_*`` budgets of its
+       wrapper as typed 850 MHz figures, so at 1 GHz every fabric model slack
+       read 80 ps under the flat block's, and the first clean run failed it
+       (run 2026-12-24-signoff17).
+     - moderate
+     - The budgets are read from the grade's SDC like the clocks, and a
+       missing budget stops the check.
+     - ``make check-models`` in run 2026-12-24-signoff18.

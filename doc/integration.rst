@@ -11,6 +11,35 @@ that edge, so the instance should be placed with its west edge toward the
 fabric and its east edge toward its PHY. Ports, budgets and registers are in
 *Kaimai-TXS interface*.
 
+Speed grades
+============
+
+From release 1.4 the block comes in two speed grades on one layout: core_clk
+at 850 MHz, the standard grade, and at 1 GHz. The footprint, the pins and
+their order are those of release 1.3, so a top that placed the 1.3 block
+takes the 1.4 block without a change of floorplan. The function and the
+registers are the same, and latencies count core_clk cycles in both grades
+(*Kaimai-TXS specification*, section Speed grades).
+
+======================  ================================  ================================
+item                    850 MHz                           1 GHz
+======================  ================================  ================================
+core_clk period         1.1765 ns                         1.000 ns
+``fab_*`` budgets       530 ps in and out                 450 ps in and out
+``rx_*`` budget         590 ps in                         500 ps in
+hand-off SDC, func      ``kaimai_txs.sdc``                ``kaimai_txs_1ghz.sdc``
+hand-off SDC, shift     ``kaimai_txs_shift.sdc``          ``kaimai_txs_1ghz_shift.sdc``
+sign-off configuration  ``signoff/kaimai_txs.toml``       ``signoff/kaimai_txs_1ghz.toml``
+power at the workload   41.30 mW                            45.41 mW
+static drop             0.350% (2.45 mV)                           0.398% (2.79 mV)
+======================  ================================  ================================
+
+The top reads the hand-off SDC of the grade at which it clocks the block.
+The two shift files time the same paths with the same figures. The Liberty
+models hold the block's timing arcs, which do not depend on the grade; they
+were characterized with the 1 GHz constraints and checked against the flat
+block at that grade. Power and drop are sign-off's, at each grade's workload.
+
 Receive layer
 =============
 
@@ -59,8 +88,8 @@ pclk             APB, north edge                         none beyond the 5 ns bu
 The fabric and return budgets count from the mean core_clk arrival at the
 block's port registers, because the top balances core_clk from the spine.
 The Liberty models carry the block's insertion delay of each clock pin so that
-the top can account for it (290.1 ps at most at SS for core_clk, 281.6 ps for
-tx_clk, run 2026-12-24-signoff16). The sublink outputs count from the ``tx_clk`` pin, because the
+the top can account for it (281.5 ps at most at SS for core_clk, 248.0 ps for
+tx_clk, run 2026-12-24-signoff18). The sublink outputs count from the ``tx_clk`` pin, because the
 PHY captures them on its PLL clock, which the block's tree does not
 delay. Inside the block tx_clk and pclk are padded at their roots to about the
 insertion of core_clk, which the scan shift mode needs (see Scan).
@@ -111,17 +140,19 @@ the block's, so it is split between the levels:
 ============== ======= =================== ==========================
 level          share   at 0.7 V            measured
 ============== ======= =================== ==========================
-block          0.5%    3.5 mV              0.445% (3.12 mV), VDD
+block          0.5%    3.5 mV              0.398% (2.79 mV) at 1 GHz,
+                                           0.350% (2.45 mV) at 850 MHz
 GPU top grid   1.5%    10.5 mV             the top's to hold
 ============== ======= =================== ==========================
 
-The block's figure is sign-off's static drop in run 2026-12-24-signoff16, fed
-over all 45 pin shapes of each rail on M9, at the workload's power of
-41.2 mW at TT (standard cells 8.62 mW in release 1.2, spares included, which
-the ECO of 1.3 raises by about 0.001 mW; the whole block's
-leakage is 0.79 mW and its switching 3.39 mW). Of that, 32.5 mW is the
-macros' stated power (2.0 mW for each 256x128 macro and 1.2 mW for each
-128x64 macro), so power and drop are estimates there. The top must hold its
+The block's figures are sign-off's static drop in run 2026-12-24-signoff18,
+fed over all 45 pin shapes of each rail on M9, at each grade's workload:
+45.41 mW at TT at 1 GHz and 41.30 mW at 850 MHz (the whole block's leakage is
+0.79 mW and its switching 3.49 mW). Of that, 36.59 and 32.54 mW are the
+macros', which rest on their Liberty and the stated 2.0 mW for each 256x128
+macro and 1.2 mW for each 128x64 macro, so power and drop are estimates
+there. The worst node is a VC queue macro at both grades; the grid over the
+queues has M5 straps at 1.08 um from release 1.4. The top must hold its
 drop to the M9 straps of each instance within 1.5%.
 
 Scan
@@ -129,50 +160,51 @@ Scan
 
 * 16 chains of 619 or 620 flops at depth 7, with ``scan_in[15:0]`` and
   ``scan_out[15:0]`` on the south edge. The chains are stitched at placement
-  and stitched again after the clock tree, leaf by leaf, so that 9,402 of the
-  9,898 links join flops of one clock leaf, 494 join leaves of one tree and 2
-  pass between trees (run 2026-12-24-signoff16). The order is in the build's
+  and stitched again after the clock tree, leaf by leaf, so that 9,369 of the
+  9,898 links join flops of one clock leaf, 527 join leaves of one tree and 2
+  pass between trees (run 2026-12-24-signoff18). The order is in the build's
   ``4_scan_chains.rpt``, and the scan shift run on the routed netlist shifts
   a pattern through each chain.
 * In shift mode the test controller drives one 100 MHz clock (shift_clk) onto
   ``core_clk``, ``tx_clk`` and ``pclk`` together, and holds ``scan_en`` at 1.
   The pins must be driven from one source with matched delay, because the
   block's skew limit of 80 ps applies to shift_clk over all three trees
-  (40.5 ps at SS in run 2026-12-24-signoff16).
+  (40.9 ps at SS in run 2026-12-24-signoff18).
 * ``scan_en`` opens every clock gate and selects the scan path. It must be 0
   in functional mode.
 * Chains are ordered by clock tree and pass a lockup latch (``DLLx1``,
   ``scan_lockup_*``) where they cross from one tree to another. There are two,
   ``scan_lockup_14_tx_clk`` and ``scan_lockup_15_pclk``. Every chain ends on a
   flop that reset clears and on no synchronizer stage.
-* The shift models and ``kaimai_txs_shift.sdc`` carry the ``scan_in`` setup
+* The shift models and the shift hand-off SDC of either grade carry the ``scan_in`` setup
   and hold checks and the ``scan_out`` clock-to-output arcs for the top's
   own chains.
 
 Hold buffers
 ============
 
-The routed block holds 650 hold cells, 50.40 um2 or 0.96% of its 5,241.3 um2
+The routed block holds 689 hold cells, 54.82 um2 or 1.03% of its 5,305.8 um2
 of standard-cell area without the spares, against a budget of 8%
-(``doc/hold_account.rst``, run 2026-12-24-signoff16, on sign-off's parasitics
-at SS, TT and FF in both modes). The trim and the hold ECO judged every
+(``doc/hold_account.rst``, run 2026-12-24-signoff18, on sign-off's parasitics
+at SS, TT and FF in both modes). Hold is the same at both grades, because the
+grades' constraints differ only in setup figures. The trim and the hold ECO judged every
 layout on sign-off's own extraction, so the block's own reading and
 sign-off's agree within 1 ps on every register path, and differ on output
 paths by the two timers' convention for an output delay with a reference pin
-(run record 2026-12-23-signoff15, for the same hold cells in release 1.2).
+(run record 2026-12-23-signoff15, on release 1.2).
 The top must keep the port budgets'
 minimum delays, because the port hold buffers were sized for them.
 
 The block's least hold slack at its ports at FF, which the top inherits, is
-given below (own reading on sign-off's parasitics, run 2026-12-24-signoff16).
+given below (own reading on sign-off's parasitics, run 2026-12-24-signoff18).
 Flat timing at the top reads hold inside a block some ps worse than the block
 alone, so the top should keep that margin in its own budgets.
 
 =====  ==========================================================  ===============================
 mode   from the inputs                                             to the outputs
 =====  ==========================================================  ===============================
-func   +3.75 ps, ``rx_crd_inc[29]`` to ``u_sched.u_credit_pool``   +44.85 ps, ``fab_ready[1]``
-shift  +2.90 ps, ``apb_wdata[1]`` to ``u_apb_regs.request_wdata``  +30.58 ps, ``sl2_data[63]``
+func   +4.35 ps, ``fab_data[33]`` to ``u_ingress.in_data[33]``     +39.24 ps, ``fab_ready[0]``
+shift  +4.02 ps, ``fab_data[33]`` to ``u_ingress.in_data[33]``     +23.24 ps, ``sl1_data[52]``
 =====  ==========================================================  ===============================
 
 Spare cells
@@ -181,7 +213,7 @@ Spare cells
 The base layers hold 63 clusters of spare cells for metal-only fixes, laid
 out as *Kaimai-TXS specification*, section Floorplan, describes. Every
 register lies within 20 um of every cell of some cluster (the farthest at
-17.7 um in run 2026-12-24-signoff16).
+17.3 um in run 2026-12-24-signoff18).
 
 ============  =====================  =====  ========
 type          cell                   count  area_um2
@@ -198,43 +230,18 @@ tie           TIELOx1, TIEHIx1       189    8.27
 total                                882    88.18
 ============  =====================  =====  ========
 
-The 88.18 um2 are 1.68% of the standard-cell area without them. Their inputs
+The 88.18 um2 are 1.66% of the standard-cell area without them. Their inputs
 are tied (the flops' clocks included), their outputs are open, and no clock
 tree or scan chain reaches them. Gates, ties and tie nets are dont_touch: a
 metal fix clears the mark on what it rewires. ``views/kaimai_txs_spares.txt``
 lists every spare with its type, cell and place, from the final database.
 
-Spares in use after release 1.3
--------------------------------
+Spares in use
+-------------
 
-Release 1.3 makes the five event counters write-to-clear (*Kaimai-TXS
-interface*, section Register map) as a metal-only change of the 1.2 layout.
-It uses 21 spares of five clusters near the counters (``spare_c19``,
-``spare_c22``, ``spare_c28``, ``spare_c53`` and ``spare_c60``), each marked
-in ``views/kaimai_txs_spares.txt`` with the net that it drives. Their ties
-still hold the inputs of the cells left in those clusters.
-
-=========  ====  =====  ====
-type       used  left   of
-=========  ====  =====  ====
-NAND2      5     121    126
-NOR2       6     120    126
-inverter   5     121    126
-AOI21      5     58     63
-OAI21      0     63     63
-XOR2       0     63     63
-buffer     0     63     63
-flop       0     63     63
-tie        0     189    189
-=========  ====  =====  ====
-
-Every cluster is still in place, so every register lies within 17.7 um of
-all the cells of some cluster as before. Counting only unused spares, the
-farthest register lies 34.3 um from one unused spare of every type
-(``u_ingress.in_data[126]``, run 2026-12-24-signoff16), because the five AOI21s of the
-clusters around the counters and the register file are used. A further fix
-in that corner of the die can reach AOI21 and NAND2 cells from the clusters
-farther out, or build the gate from NAND2 and NOR2 spares.
+None. Release 1.3 used 21 spares for the counter clear as a metal-only
+change; from release 1.4 the clear is in the RTL, and all 882 spares of the
+new layout are free.
 
 Macros
 ======
@@ -299,7 +306,9 @@ name, direction, layer, edge and position, the supply pins and straps, and
 every wire of the DEF under the obstructions. A second part reads the GDS with
 KLayout and finds each pin's shape with its label, the M9 straps and every
 shape on M1 to M9 under the obstructions. Both parts pass in run
-2026-12-24-signoff16 (698 signal pins, 15 M9 straps of each rail). ``make check-abstract-bad`` sees both parts fail on a
+2026-12-24-signoff18 (698 signal pins, 15 M9 straps of each rail). ``make
+check-pins`` holds the abstract to that of release 1.3 in ``views/1.3``, pin
+by pin and in size; the two files are the same. ``make check-abstract-bad`` sees both parts fail on a
 pin moved, a pin removed, the M6 obstruction removed and a file cut off.
 
 Timing models
@@ -350,18 +359,18 @@ difference beyond the tolerance, which is the sum of two parts:
   wire's resistance shields part of it. We bound that part at one half; the
   largest share seen was 0.37.
 
-Results in run 2026-12-24-signoff16 (each row is the largest difference of any
-figure):
+Results in run 2026-12-24-signoff18, at 1 GHz (each row is the largest
+difference of any figure):
 
 =====  ======  ========  ========================  ======================================
 mode   corner  largest   where                     closest to its tolerance
 =====  ======  ========  ========================  ======================================
-func   SS      0.77 ps   ``sl2_data[16]`` setup    ``sl2_data[16]`` setup, 0.77 of 1.00
-func   TT      0.45 ps   ``fab_ready[7]`` setup    ``fab_ready[7]`` setup, 0.45 of 1.00
-func   FF      0.37 ps   ``sl1_data[40]`` setup    ``sl1_data[40]`` setup, 0.37 of 1.00
-shift  SS      0.88 ps   ``scan_out[7]`` setup     ``scan_out[7]`` setup, 0.88 of 1.00
-shift  TT      0.68 ps   ``scan_out[6]`` setup     ``scan_out[6]`` setup, 0.68 of 1.00
-shift  FF      0.43 ps   ``scan_out[2]`` setup     ``scan_out[2]`` setup, 0.43 of 1.00
+func   SS      0.79 ps   ``sl0_data[20]`` setup    ``sl0_data[20]`` setup, 0.79 of 1.00
+func   TT      0.43 ps   ``fab_ready[3]`` setup    ``fab_ready[3]`` setup, 0.43 of 1.00
+func   FF      0.39 ps   ``sl3_data[63]`` setup    ``sl3_data[63]`` setup, 0.39 of 1.00
+shift  SS      0.88 ps   ``scan_out[10]`` setup    ``scan_out[10]`` setup, 0.88 of 1.00
+shift  TT      0.50 ps   ``scan_out[3]`` setup     ``scan_out[3]`` setup, 0.50 of 1.00
+shift  FF      0.46 ps   ``scan_out[7]`` setup     ``scan_out[7]`` setup, 0.46 of 1.00
 =====  ======  ========  ========================  ======================================
 
 All six pass, and no figure is more than 0.88 ps from the flat block. Every
@@ -418,7 +427,8 @@ that matches no port), a selection that matches nothing, a loaded file, an
 unclocked register or loop (``check_setup``), an endpoint that ``check_setup
 -unconstrained_endpoints`` lists and no timed path reaches, and a port without
 a timed setup or hold path. Only the spare flops may be unclocked, each on a
-tie net of its cluster. All six sessions pass in run 2026-12-24-signoff16;
+tie net of its cluster. All twelve sessions, the ``func`` and ``shift`` files
+of both grades, pass in run 2026-12-24-signoff18;
 in ``func`` 640 ports are timed against a clock and 36 are bounded only, in
 ``shift`` 675 are timed, and the 19 inputs that the block does not read are
 listed. ``make check-handoff-sdc-bad`` sees seven bad copies fail and ``make
@@ -427,9 +437,8 @@ handoff-sdc-bad`` two bad inputs of the build.
 What was checked and what was not
 ---------------------------------
 
-* Checked in run 2026-12-24-signoff16, on the views of release 1.3: the
-  models against the flat block (all
-  six pass), the
+* Checked in run 2026-12-24-signoff18, on the views of release 1.4: the
+  models against the flat block at 1 GHz (all six pass), the
   SDC read with the hand-off views, the abstract against the DEF and GDS, the
   committed views against the rebuilt ones (sign-off ``rebuilt``). The
   hand-off netlist is written from the same final database whose netlist

@@ -80,30 +80,17 @@ Not covered at the top level:
 - For an access that straddles the start of a core reset, either outcome is
   accepted; accesses made entirely during the reset must give an error.
 
-Release 1.3: counter clear
-==========================
+Counter clear
+=============
 
-Release 1.3 makes the five event counters write-to-clear (*Kaimai-TXS
-specification*, section Event counters). The RTL in ``rtl/`` and the
-testbench and model in ``tb/`` stay those of release 1.2, so ``make`` still
-builds and checks the base. The change and its tests are patches, which
-``make eco-sources`` applies to clean copies in ``build/eco`` whenever a
-patch or a source changes. It stops with the patch's name when a hunk does
-not apply exactly.
-
-=====================  =============================================================
-patch                  change
-=====================  =============================================================
-``eco/rtl.patch``      clear strobes from the register file to the five counters
-``eco/model.patch``    the model's counters less the events that clears took away
-``eco/tb.patch``       the run ``counter_clear``
-=====================  =============================================================
-
-``eco/design.json`` gives the patched design to the sign-off command, with
-the eleven runs of release 1.2 and ``counter_clear`` (seed 10) as the twelfth.
-Every run of release 1.2 passes unchanged on the patched design. The ``apb``
-run writes the counters at random, and the model now takes those writes as
-clears.
+Release 1.3 made the five event counters write-to-clear (*Kaimai-TXS
+specification*, section Event counters). Release 1.3 built the change and its
+tests as patches of the 1.2 RTL, model and testbench (commit 273596a). From
+release 1.4 the clear is part of ``rtl/``, and the patched model, the patched
+testbench and the run list with ``counter_clear`` are the locked files in
+``tb/``. ``design.json`` gives the sign-off command the twelve locked runs,
+eleven from release 1.2 and ``counter_clear`` (seed 10). The ``apb`` run
+writes the counters at random, and the model takes those writes as clears.
 
 Model
 -----
@@ -175,42 +162,28 @@ Outside that list the run also passes at seeds 1 to 13 and with pclk from
 Results
 -------
 
-From ``make eco-function`` (the sign-off command's function checks on
-``eco/design.json``) and ``make eco-mutants``:
+From the sign-off command's function checks in run 2026-12-24-signoff17, on
+the folded RTL under both configurations:
 
 ===============================  ============================================================
 check                            result
 ===============================  ============================================================
-bench                            12 of 12 runs pass, 1.7 s in the simulator together
-coverage                         lines 100% (412 of 412), branches 99.47% (187 of 188; the
-                                 arm left is that of release 1.2)
-sign-off mutants                 30 of 30 over all modules, 19 of 20 in control logic (the
-                                 survivor of release 1.2); one of the 50 falls in the added
-                                 lines and is caught
-own mutants                      142 of 143 fail ``counter_clear``; the one left is
-                                 proved equivalent (below)
+bench                            12 of 12 runs pass at core_clk 1.000 ns and at 1.1765 ns,
+                                 both goals at 100%
+gate-level runs                  the same runs on the synthesized and final netlists pass at
+                                 both periods
+coverage                         lines 100%, branches 99.47% (187 of 188; the arm left is
+                                 the register file's write condition, reached only by a clock
+                                 edge in scan mode)
+sign-off mutants                 100% caught over all modules, 19 of 20 in control logic (the
+                                 survivor of release 1.2)
 ===============================  ============================================================
 
-The sign-off command draws too few mutants to judge the added lines, so
-``make eco-mutants`` (``tests/eco_mutants.py``) takes every mutant of the
-lines that ``eco/rtl.patch`` adds or changes. It builds them all into one
-copy of the patched bench, where ``+eco_mutant=N`` picks one at run time, and
-requires every run to pass with none picked. Each mutant then runs
-``counter_clear`` and, if that passes, the other eleven runs. The list covers
-the strobe's operators, its index constant bit by bit, each strobe bit stuck
-at 0 and 1, the wiring of the strobes into the two modules, and for each
-counter its clear condition inverted, dropped or stuck, the event put ahead
-of the clear, the event counted at the clear edge, the count held, and each
-bit of the cleared value set. The table of mutants and verdicts is
-``build/eco/mutants/mutants.csv``. ``make eco-mutants-bad`` runs a mutant that
-writes the same value in another form, which must survive and fail the step.
-
-The one mutant that survives drops the core-ready term from the strobe.
-``make eco-mutant-proof`` synthesizes it and proves its netlist equal to the
-patched RTL from reset by the equivalence checker, with registers free
-rather than paired, so that the counters may differ while no output shows
-it. It ends equal. The same job on the mutant whose reads also clear must
-end not equal, with a witness, and does. Both run in CI, in about 1.5 min.
+In release 1.3 an own test took every mutant of the lines that the patch
+added, and an equivalence proof closed its one survivor (commit 273596a).
+Neither was carried to the folded RTL, so in 1.4 those lines are judged by
+the run ``counter_clear``, the unit test ``clear_reset`` and sign-off's draw
+of mutants, which puts few of its 50 there.
 
 Not covered
 -----------
@@ -219,7 +192,7 @@ Not covered
   counters are in reset then or one edge later, so no port can show whether
   it cleared. The run checks the error and that the counters count after the
   reset. For the same reason the mutant that drops the core-ready term from
-  the strobe survives the testbench; it is proved equivalent (above).
+  the strobe would survive the testbench; release 1.3 proved it equivalent.
 - The exact clear edge rests on equal handshake latencies for accesses with
   equal idle time before them. The simulator models no metastability, so
   this holds in every run. In silicon a synchronizer can take one edge more,
@@ -408,69 +381,12 @@ without a slack and an endpoint that the layout lacks, and both must fail.
 Counter-clear ECO
 -----------------
 
-Release 1.3 makes the five event counters clear on a write. The change is a
-metal-only ECO on the routed layout of release 1.2: spare cells are wired into
-the clear decode, and the reset pins of the counters' next-state gates are
-moved onto its nets. No cell is added or removed, so the ECO may change the D
-inputs of these 80 flops and nothing else.
-
-==============================  ======  =====================
-register                        bits    flop names
-==============================  ======  =====================
-``u_ingress.cnt_vc_mismatch``   16      ``...[N]$_SDFFE_PP0P_``
-``u_replay.cnt_ack_ignored``    16      ``...[N]$_SDFFE_PP0P_``
-``u_replay.cnt_nack_ignored``   16      ``...[N]$_SDFFE_PP0P_``
-``u_replay.cnt_replay``         16      ``...[N]$_SDFFE_PP0P_``
-``u_replay.cnt_timeout``        16      ``...[N]$_SDFFE_PP0P_``
-==============================  ======  =====================
-
-``make equivalence-eco`` compares the ECO's final netlist (``ECO_NETLIST``)
-with the base's (``ECO_BASE_NETLIST``), with registers paired by name and
-``scan_en`` left free, so the scan chains are compared as well. A failed
-comparison names its differing points only in part, so we split the check
-into runs that each end in one verdict:
-
-- a proof of the whole design with the 80 counter D pins cut to new inputs on
-  both sides, which must end equal. It covers the outputs, the macro pins, the
-  next state of every other register and the scan path of the counter flops.
-- a comparison of the D cone of each counter bit, cut at registers, macros and
-  ports, which must differ with a witness. A cone proved equal is a missed bit.
-- when the proof does not pass, a sweep that names every point that differs or
-  stays open.
-
-The check passes only when all 80 counter D inputs differ and every other
-point is proved equal. An undecided point, a run that crashes or times out, a
-report that cannot be read and a missing netlist each fail it. The listing and
-the verdict are printed and kept in ``build/eco_equivalence/verdict.txt``.
-Neither netlist is a prerequisite, so the target never starts the flow.
-
-``make equivalence-eco-bad`` runs the check on edited copies of the ECO
-netlist. Each case passes only when the check fails for its own reason alone.
-
-====================================  ==========================================  ==============================
-case in ``tests/cases/``              change to the ECO netlist                   expected failure
-====================================  ==========================================  ==============================
-``eco_equivalence_bad_missed_bit``    reset pin of ``u_replay._0954_`` back on     ``cnt_timeout[8]`` missing
-                                      ``net2234``
-``eco_equivalence_bad_other_gate``    inputs A2 and B of ``u_sched._0937_``        ``u_sched.queued[3]`` differs
-                                      swapped
-====================================  ==========================================  ==============================
-
-In run 2026-12-24-signoff16, on the final netlists of the base and the ECO:
-
-====================  ==============================================================
-part                  result
-====================  ==============================================================
-proof                 equal, 41188 compare points, of which 41108 lie outside the
-                      counter D inputs
-bits                  80 of 80 differ with a witness, cones of 45 to 155 cells
-bad cases             both fail as expected
-====================  ==============================================================
-
-The check shows where the ECO changed the logic. That the new next states are
-the write-to-clear of ``eco/rtl.patch`` is judged by sign-off's ``equiv``
-check against the synthesized patched RTL and its ``rtl`` check against the
-patched RTL, under ``signoff/kaimai_txs_eco.toml``; both pass in the same run.
+Release 1.3 built the counter clear as a metal-only ECO and checked it with
+an own equivalence of the 1.2 and ECO netlists, which proved every point
+equal but the D inputs of the 80 counter flops (commit 273596a, run
+2026-12-24-signoff16). From release 1.4 the clear is part of the RTL and is
+synthesized with the rest, so sign-off's ``equiv`` and ``rtl`` checks judge
+it under both configurations, and the own check is no longer built.
 
 Protocol models
 ===============

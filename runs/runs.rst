@@ -10,6 +10,10 @@ router's markers, then those of the KLayout deck that stock blocks do not have. 
 standard-cell area without fill and taps. Each run has a record under its name; runs
 2026-12-24-signoff16 and 2026-12-24-release7 are recorded in 2026-12-24-release6, and from
 release 1.3 on, ``make signoff`` judges the 1.2 base and the ECO layout on it in one run.
+From release 1.4 on the layout is built at 1 GHz and ``make signoff`` judges it under both
+grades; WNS is that of the 1 GHz grade unless the stage names 850 MHz. Runs grade1 to grade4
+are recorded in 2026-12-24-grade1, and runs signoff17, signoff18 and release9 in
+2026-12-24-release8.
 
 =======================  =============  ========  ========  =================  ========  =============  ==========
 run                      stage          WNS (ps)  TNS (ps)  hold (ps)          overflow  DRC            area (um2)
@@ -56,4 +60,12 @@ run                      stage          WNS (ps)  TNS (ps)  hold (ps)          o
 2026-12-24-signoff16     ECO, sign-off  +159.5    0         +2.89              0         0 / 0          5,329.5
 2026-12-24-release6      release, base  +159.9    0         +3.06              0         0 / 0          5,329.5
 2026-12-24-release7      release, ECO   +159.5    0         +2.89              0         0 / 0          5,329.5
+2026-12-24-grade1        GDS, sign-off  +64.2     0         +3.44              0         0 / 0          5,361.0
+2026-12-24-grade2        GDS, sign-off  +87.8     0         +3.60              0         0 / 0          5,365.0
+2026-12-24-grade3        GDS, sign-off  +50.1     0         +1.93              0         3,101 / 0      5,393.9
+2026-12-24-grade4        GDS, sign-off  +49.3     0         +4.21              0         0 / 0          5,394.0
+2026-12-24-signoff17     1 GHz / 850    +49.3     0         +4.21              0         0 / 0          5,394.0
+2026-12-24-signoff18     1 GHz / 850    +49.3     0         +4.21              0         0 / 0          5,394.0
+2026-12-24-release8      release 1 GHz  +49.3     0         +4.21              0         0 / 0          5,394.0
+2026-12-24-release9      release 850    +161.2    0         +4.21              0         0 / 0          5,394.0
 =======================  =============  ========  ========  =================  ========  =============  ==========
