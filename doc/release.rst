@@ -19,7 +19,12 @@ with an empty build folder ran ``make signoff`` (run 2026-12-24-signoff17),
 which built the layout once and judged it under both configurations, and
 ``signoff run --release`` on that build judged each configuration again
 (runs 2026-12-24-release8 at 1 GHz and 2026-12-24-release9 at 850 MHz).
-@VERDICTS@
+Both sign-off runs of ``make signoff`` ended in SIGNOFF PASS (29 passed
+each). The release runs ended in SIGNOFF PASS with 30 passed each, ``rebuilt``
+and ``record`` among them: 2026-12-24-release8 under
+``signoff/kaimai_txs_1ghz.toml`` and 2026-12-24-release9 under
+``signoff/kaimai_txs.toml``. Every own and hand-off check passed with its bad
+inputs rejected, and the open-items list ``tb/pending`` is empty.
 
 Release 1.3 stays buildable at commit 273596a, which holds its patches, its
 metal ECO and the checks of that ECO. Release 1.2 stays buildable at commit
