@@ -958,8 +958,8 @@ or taken out in this release, and stay at commit 273596a.
    * - 71
      - The model check still set the ``fab_*`` and ``rx_*`` budgets of its
        wrapper as typed 850 MHz figures, so at 1 GHz every fabric model slack
-       read 80 ps under the flat block's, and the first clean run failed it
-       (run 2026-12-24-signoff17).
+       read 80 ps under the flat block's, and the first clean run, at commit
+       39f394b, failed it (run 2026-12-24-signoff17).
      - moderate
      - The budgets are read from the grade's SDC like the clocks, and a
        missing budget stops the check.

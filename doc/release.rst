@@ -15,16 +15,17 @@ MHz), pclk and scan shift are unchanged. The grades are described in
 *Kaimai-TXS specification* and *Kaimai-TXS interface*, sections Speed grades.
 
 The design, flow and views of 1.4 are those of commit 8e46d0a. A fresh clone
-with an empty build folder ran ``make signoff`` (run 2026-12-24-signoff17),
-which built the layout once and judged it under both configurations, and
-``signoff run --release`` on that build judged each configuration again
-(runs 2026-12-24-release8 at 1 GHz and 2026-12-24-release9 at 850 MHz).
-Both sign-off runs of ``make signoff`` ended in SIGNOFF PASS (29 passed
-each). The release runs ended in SIGNOFF PASS with 30 passed each, ``rebuilt``
-and ``record`` among them: 2026-12-24-release8 under
+of that commit with an empty build folder ran ``make signoff`` (run
+2026-12-24-signoff18, 44 min, exit status 0), which built the layout once and
+judged it under both configurations, and ``signoff run --release`` on that
+build judged each configuration again (runs 2026-12-24-release8 at 1 GHz and
+2026-12-24-release9 at 850 MHz). Both sign-off runs of signoff18 ended in
+SIGNOFF PASS (29 passed each). The release runs ended in SIGNOFF PASS with 30
+passed each, ``rebuilt`` and ``record`` among them: 2026-12-24-release8 under
 ``signoff/kaimai_txs_1ghz.toml`` and 2026-12-24-release9 under
-``signoff/kaimai_txs.toml``. Every own and hand-off check passed with its bad
-inputs rejected, and the open-items list ``tb/pending`` is empty.
+``signoff/kaimai_txs.toml``. Every own and hand-off check of signoff18 passed
+with its bad inputs rejected, and the open-items list ``tb/pending`` is
+empty.
 
 Release 1.3 stays buildable at commit 273596a, which holds its patches, its
 metal ECO and the checks of that ECO. Release 1.2 stays buildable at commit
@@ -71,37 +72,42 @@ What changed and why
 Results
 -------
 
-From runs 2026-12-24-signoff17, 2026-12-24-release8 and 2026-12-24-release9,
-against release 1.3 (run record 2026-12-24-release8 gives every figure, with
-the worst setup and hold path of each mode, corner and grade):
+The layout is that of run 2026-12-24-signoff18, compared with release 1.3.
+Sign-off figures are those of the release runs, 2026-12-24-release8 at 1 GHz
+and 2026-12-24-release9 at 850 MHz, unless a figure names signoff18. Own-check
+figures are those of signoff18. Run record 2026-12-24-release8 gives every
+figure, with the worst setup and hold path of each mode, corner and grade.
 
-* Setup at func SS +49.3 ps at 1 GHz (4.9% of the period), on a control path
-  from ``u_egress3.write_hold`` into ``u_replay.active``, and +161.2 ps at
-  850 MHz on the ``fab_vc[2]`` port path (1.3: +159.5 ps). Hold +4.21 ps at
-  shift FF in sign-off under both grades, whose hold figures are the same.
-* Power at the workload 45.41 mW at 1 GHz and 41.30 mW at 850 MHz (1.3:
-  41.16 mW). Static drop 0.398% at 1 GHz and 0.350% at 850 MHz (1.3:
-  0.445%), within the 0.5% share.
-* Standard-cell area 5,394.0 um2 (1.3: 5,329.5), 26,081 placed instances
-  (25,399) and 311,537 um of routed wire (296,723), in the same outline:
-  die 166.644 x 107.46 um, 52.2% utilization at the start and 56.4% routed.
+* Setup at func SS +49.3 ps at 1 GHz in release8 (4.9% of the period), on a
+  control path from ``u_egress3.write_hold`` into ``u_replay.active``, and
+  +161.2 ps at 850 MHz in release9 on the ``fab_vc[2]`` port path (1.3:
+  +159.5 ps). Hold +4.21 ps at shift FF in both release runs.
+* Power at the workload 45.41 mW in release8 and 41.30 mW in release9 (1.3:
+  41.16 mW). Static drop 0.398% at 1 GHz and 0.350% at 850 MHz in the
+  sign-off runs of signoff18 (1.3: 0.445%), within the 0.5% share.
+* Standard-cell area 5,394.0 um2 (1.3: 5,329.5) and 311,537 um of routed wire
+  (296,723) in both release runs. The layout of signoff18 has 26,081 placed
+  instances (25,399) in the same outline: die 166.644 x 107.46 um, 52.2%
+  utilization at the start and 56.4% routed.
 * The abstract is the same file as that of 1.3. Both throughput goals read
-  100% at both grades, and the gate-level runs pass at both periods.
-* Every own and hand-off check passed with its bad inputs rejected, among
-  them: the grade check, the pin check against the 1.3 abstract, the model
-  check at 1 GHz (within 0.88 ps), the four hand-off SDCs at SS, TT and FF,
-  the own hold account (689 cells, 1.03% of cell area, worst reading +4.02 ps
-  at shift FF) and the clocks (core_clk insertion 281.5 ps and skew 40.9 ps
-  at SS). Spares: 882 in place, 1.66% of cell area, every register within
-  17.3 um of a whole cluster.
+  100% and the gate-level runs pass, in release8 at 1 GHz and in release9 at
+  850 MHz.
+* Every own and hand-off check of signoff18 passed with its bad inputs
+  rejected, among them: the grade check, the pin check against the 1.3
+  abstract, the model check at 1 GHz (within 0.88 ps), the four hand-off
+  SDCs at SS, TT and FF, the own hold account (689 cells, 1.03% of cell area,
+  worst reading +4.02 ps at shift FF) and the clocks (core_clk insertion
+  281.5 ps and skew 40.9 ps at SS). Spares: 882 in place, 1.66% of cell area,
+  every register within 17.3 um of a whole cluster.
 
 Open or weak
 ------------
 
-* Branch coverage is 99.47% (187 of 188). The arm left is the implied else
-  of the register file's write condition in ``txs_apb_regs``: its clock
-  gate opens only on a write, so only a clock edge in scan mode, with the
-  gate held open, reaches it, and the locked bench runs no scan mode.
+* Branch coverage is 99.47% (187 of 188) in run 2026-12-24-signoff18. The
+  arm left is the implied else of the register file's write condition in
+  ``txs_apb_regs``: its clock gate opens only on a write, so only a clock
+  edge in scan mode, with the gate held open, reaches it, and the locked
+  bench runs no scan mode.
 * The control mutant of release 1.2 survives: the APB slave's capture
   condition held at 1, which no port shows.
 * The own mutant test of the counter clear's lines and the proof of its one
@@ -123,9 +129,10 @@ Open or weak
 * Up to 35 of the 689 hold cells are needed in no single reading (654 at
   shift FF is the most); the trim keeps a cell whose removal brought a path
   under its margin in its own round.
-* The first clean run (2026-12-24-signoff17) failed two own checks, the
-  model check with typed 850 MHz budgets and a bad input written for the 1.3
-  netlist; both were mended and the second clean run passed (run record
+* The first clean run, 2026-12-24-signoff17, ran commit 39f394b and failed
+  two own checks: the model check, whose wrapper still set typed 850 MHz
+  budgets, and a bad input of the point proof written for the 1.3 netlist.
+  Commit 8e46d0a mends both, and signoff18 at that commit passed (run record
   2026-12-24-release8).
 
 Release 1.3

@@ -162,8 +162,8 @@ Outside that list the run also passes at seeds 1 to 13 and with pclk from
 Results
 -------
 
-From the sign-off command's function checks in run 2026-12-24-signoff17, on
-the folded RTL under both configurations:
+From the sign-off command's function checks in run 2026-12-24-signoff18 at
+commit 8e46d0a, on the folded RTL under both configurations:
 
 ===============================  ============================================================
 check                            result

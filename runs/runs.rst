@@ -13,7 +13,8 @@ release 1.3 on, ``make signoff`` judges the 1.2 base and the ECO layout on it in
 From release 1.4 on the layout is built at 1 GHz and ``make signoff`` judges it under both
 grades; WNS is that of the 1 GHz grade unless the stage names 850 MHz. Runs grade1 to grade4
 are recorded in 2026-12-24-grade1, and runs signoff17, signoff18 and release9 in
-2026-12-24-release8.
+2026-12-24-release8. Run signoff17 ran commit 39f394b and failed two own checks. Release 1.4
+is the build of signoff18 at commit 8e46d0a, on which release8 and release9 ran.
 
 =======================  =============  ========  ========  =================  ========  =============  ==========
 run                      stage          WNS (ps)  TNS (ps)  hold (ps)          overflow  DRC            area (um2)
@@ -64,7 +65,7 @@ run                      stage          WNS (ps)  TNS (ps)  hold (ps)          o
 2026-12-24-grade2        GDS, sign-off  +87.8     0         +3.60              0         0 / 0          5,365.0
 2026-12-24-grade3        GDS, sign-off  +50.1     0         +1.93              0         3,101 / 0      5,393.9
 2026-12-24-grade4        GDS, sign-off  +49.3     0         +4.21              0         0 / 0          5,394.0
-2026-12-24-signoff17     1 GHz / 850    +49.3     0         +4.21              0         0 / 0          5,394.0
+2026-12-24-signoff17     2 own failed   +49.3     0         +4.21              0         0 / 0          5,394.0
 2026-12-24-signoff18     1 GHz / 850    +49.3     0         +4.21              0         0 / 0          5,394.0
 2026-12-24-release8      release 1 GHz  +49.3     0         +4.21              0         0 / 0          5,394.0
 2026-12-24-release9      release 850    +161.2    0         +4.21              0         0 / 0          5,394.0
