@@ -13,6 +13,17 @@ BUILD ?= build
 THREADS ?= 4
 FIFO_DEPTH ?= 7
 
+# LAYOUTS
+# Two layouts of the same design: the standard block in the specification's
+# outline and the compact derivative. LAYOUT chooses one. Each has its
+# settings in flow/layout_LAYOUT.mk, its build folder, its hand-off views and
+# a configuration for each grade; the synthesized netlist is shared.
+LAYOUTS       = standard compact
+LAYOUT       ?= standard
+LAYOUT_BUILD  = $(if $(filter standard,$(LAYOUT)),$(BUILD),$(BUILD)/$(LAYOUT))
+LAYOUT_SUFFIX = $(if $(filter standard,$(LAYOUT)),,_$(LAYOUT))
+VARIANT_BUILD = $(LAYOUT_BUILD)
+
 # SPEED GRADES
 # One layout serves both grades. It is built under the constraints of the
 # faster one, and signed off under each grade's own constraints.
@@ -58,6 +69,7 @@ include tools/tools.mk
 -include flow/margin.mk
 -include flow/hold_compare.mk
 -include tools/points.mk
+-include flow/regions.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -72,14 +84,23 @@ function-850:
 	signoff run $(call grade_config,850) --only lock,design,bench --out $(BUILD)/signoff_function_850
 
 early: $(FLOW_RESULTS)/3_place.def
-	signoff run $(LAYOUT_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(BUILD)/signoff_early
+	signoff run $(LAYOUT_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(LAYOUT_BUILD)/signoff_early
 
 # CI
 # Each step runs even when an earlier one failed, so one run shows every failure.
+# The compact derivative is floorplanned and placed as well, with its
+# floorplan, scan, spare and port-buffer checks and the early sign-off run on
+# its placed database.
+COMPACT_CI_STEPS = compact-place compact-check-spares compact-check-ports compact-early
+
 CI_STEPS := function function-850 sdc-current check-grades check-grades-bad test \
 	place place-checks place-checks-bad check-floorplan-bad check-spares check-spares-bad check-ports check-ports-bad \
 	equivalence early \
-	scan-sim scan-sim-bad
+	scan-sim scan-sim-bad \
+	$(COMPACT_CI_STEPS)
+
+compact-%:
+	$(MAKE) --no-print-directory LAYOUT=compact $*
 
 ci:
 	@passed=0; failed=0; failures=""; \

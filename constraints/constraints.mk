@@ -2,7 +2,7 @@
 # The SDC of each grade and mode is written by constraints/make_sdc.py and
 # committed. sdc-current writes them again into the build folder and compares.
 GRADE_SDCS = $(addprefix constraints/kaimai_txs,.sdc _shift.sdc _1ghz.sdc _1ghz_shift.sdc)
-GRADE_SDC_WORK = $(BUILD)/constraints
+GRADE_SDC_WORK = $(LAYOUT_BUILD)/constraints
 
 .PHONY: sdc sdc-current check-grades check-grades-bad
 sdc:

@@ -20,9 +20,11 @@ proc fail {text} {
 }
 
 # UTILIZATION
-# Cells, taps and macros over the core, after placement repair. The core is
-# sized for 52%, and buffering at placement may add a few points.
-set utilization_band {49.0 57.0}
+# Cells, taps and macros over the core, after placement repair, within the
+# band of the layout's settings: the start that the outline gives, less a few
+# points that synthesis may save and plus those that buffering at placement
+# may add.
+set utilization_band $::env(LAYOUT_PLACED_BAND)
 set cell_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

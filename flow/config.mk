@@ -12,6 +12,12 @@ export SDC_FILE            ?= $(REPO_ROOT)/constraints/kaimai_txs_1ghz.sdc
 export NUM_CORES = 8
 export OR_SEED   = 7
 
+# LAYOUT
+# Outline, macro arrangement, pin plan, grid, placement density and the bands
+# of the own checks, from the settings file of the layout in hand.
+export LAYOUT ?= standard
+include $(FLOW_SCRIPTS)/layout_$(LAYOUT).mk
+
 # LIBRARIES
 # LVT is named first, so flops, clock buffers, taps and fillers are LVT.
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -50,7 +56,6 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/post_global_place.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/pins.tcl
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
-export PLACE_DENSITY                 = 0.62
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 

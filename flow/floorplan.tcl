@@ -1,12 +1,13 @@
 # CORE SIZE
-# The outline is that of release 1.3, given as fixed figures: both speed grades
-# have the same footprint and pins, so the core is not sized again from the
-# netlist. One more site of width would break the die area goal and move the
-# pins. The utilization at the start, with each plain flop counted at the area
-# of the scan flop that replaces it after the floorplan, is reported.
-set core_width  162.324
-set core_height 103.14
-set core_margin 2.16
+# The outline comes as fixed figures from the layout's settings: both speed
+# grades of a layout have the same footprint and pins, so the core is not
+# sized again from the netlist. The utilization at the start, with each plain
+# flop counted at the area of the scan flop that replaces it after the
+# floorplan, is reported.
+if {[llength $::env(LAYOUT_CORE)] != 3} {
+  error "Floorplan: LAYOUT_CORE must give width, height and margin, not '$::env(LAYOUT_CORE)'"
+}
+lassign $::env(LAYOUT_CORE) core_width core_height core_margin
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -4,17 +4,16 @@
 # chosen by GRADE. The flow's stages and their parasitics runs always use the
 # layout's own configuration, so a check under the other grade redoes none.
 FLOW_VARIANT  = base
-FLOW_WORK     = $(abspath $(BUILD))/flow
+FLOW_WORK     = $(abspath $(LAYOUT_BUILD))/flow
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/kaimai_txs/$(FLOW_VARIANT)
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/kaimai_txs/$(FLOW_VARIANT)
 FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/kaimai_txs/$(FLOW_VARIANT)
-VARIANT_BUILD = $(BUILD)
 FLOW_FINAL    = $(FLOW_WORK)/final
 FLOW_NETLIST ?= $(BUILD)/synth/kaimai_txs.v
 
 GRADES         = 1ghz 850
 GRADE         ?= 1ghz
-grade_config   = signoff/$(TOP)$(if $(filter 850,$(1)),,_$(1)).toml
+grade_config   = signoff/$(TOP)$(LAYOUT_SUFFIX)$(if $(filter 850,$(1)),,_$(1)).toml
 LAYOUT_CONFIG  = $(call grade_config,1ghz)
 SIGNOFF_CONFIG = $(call grade_config,$(GRADE))
 FLOW_SDC     ?= $(LAYOUT_SDC)
@@ -26,10 +25,11 @@ VIEWS        = $(VARIANT_BUILD)/views
 # expand to nothing and pass, so each one checks for it first.
 flow_tools = $(if $(flow_script),,$(error the router's make include is not loaded))
 
-FLOW_SOURCES = $(addprefix flow/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl \
+FLOW_SOURCES = $(addprefix flow/,config.mk layout_$(LAYOUT).mk floorplan.tcl macros.tcl pins.tcl pdn.tcl \
 	scan_swap.tcl scan_stitch.tcl scan_trace.tcl layer_rc.tcl spare_plan.tcl spares.tcl \
 	port_buffers.tcl post_global_place.tcl)
 FLOW_VARS = WORK_HOME=$(FLOW_WORK) \
+	LAYOUT=$(LAYOUT) \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
 	SDC_FILE=$(abspath $(FLOW_SDC)) \
@@ -69,8 +69,8 @@ place-report:
 
 # PICTURES
 # One of the placement, and one of the routed layout from the final DEF.
-PICTURE        ?= doc/layout_placed.png
-ROUTED_PICTURE ?= doc/layout.png
+PICTURE        ?= doc/layout$(LAYOUT_SUFFIX)_placed.png
+ROUTED_PICTURE ?= doc/layout$(LAYOUT_SUFFIX).png
 
 picture: $(PICTURE)
 
@@ -430,47 +430,69 @@ HOLD_ACCOUNT_RUN ?= 2026-12-23-signoff8
 
 # The account of the current release is a document; that of the base layout
 # stays in its build folder.
-HOLD_ACCOUNT_DOC ?= doc/hold_account.rst
+HOLD_ACCOUNT_DOC ?= doc/hold_account$(LAYOUT_SUFFIX).rst
 
 hold-account:
 	tclsh flow/hold_account.tcl $(HOLD_ACCOUNT_RUN) $(FLOW_REPORTS) $(FLOW_FINAL)/kaimai_txs.def \
 	  $(SIGNOFF_OUT)/layout/final.def $(HOLD_ACCOUNT_DOC)
 
 # SIGN-OFF
-# The layout is rebuilt from an empty build folder to GDS and the hand-off
-# views, and judged by the sign-off command under the configuration of each
-# grade. The own checks and the hand-off checks, each with its bad inputs, run
-# under the 1 GHz grade. Hold, the clocks, the cells and the hold margin do
-# not depend on the core_clk period, because the grades' constraints differ
-# only in setup figures (check-grades), so these run once. Under the 850 MHz
-# grade the hold comparison is made against that run's own report. All of
-# them run to the end, so one run shows every miss. SIGNOFF_RUN names the run
-# in the hold-buffer account.
+# Both layouts are rebuilt from an empty build folder to GDS and the hand-off
+# views, side by side, each at the flow's thread count, and each is judged by
+# the sign-off command under the configuration of each grade. The own checks
+# and the hand-off checks, each with its bad inputs, run under the 1 GHz
+# grade. Hold, the clocks, the cells and the hold margin do not depend on the
+# core_clk period, because the grades' constraints differ only in setup
+# figures (check-grades), so these run once. Under the 850 MHz grade the hold
+# comparison is made against that run's own report. All of them run to the
+# end, so one run shows every miss. SIGNOFF_RUN names the run in the
+# hold-buffer account. Sign-off runs that record their figures share
+# runs/signoff.csv, so they take turns.
 SIGNOFF_OUT = $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_RUN ?= unnamed
 SIGNOFF_ARGS ?= --record
+SIGNOFF_LOGS = $(BUILD)/signoff_logs
+SIGNOFF_TURN = flock $(abspath $(BUILD))/signoff.lock
 SIGNOFF_CHECKS = check-grades own-checks check-chains check-spares-final check-ports-final check-via-pairs hold-compare \
 	equivalence-final equivalence-points check-models check-handoff-sdc check-abstract check-pins measure-margin
 SIGNOFF_BAD_CHECKS = check-grades-bad own-checks-bad check-via-pairs-bad hold-compare-bad equivalence-points-bad \
 	measure-margin-bad check-models-bad handoff-sdc-bad check-handoff-sdc-bad check-abstract-bad check-pins-bad \
 	check-chains-bad check-spares-bad check-ports-bad hold-trim-bad
 GRADE_SIGNOFF_CHECKS = hold-compare
+STANDARD_SIGNOFF_CHECKS = check-standard-def check-standard-def-bad
 
-.PHONY: signoff signoff-layout signoff-grade
+.PHONY: signoff signoff-build signoff-layout signoff-grade $(LAYOUTS:%=signoff-%)
 signoff:
-	rm -rf $(BUILD)/synth $(FLOW_WORK) $(VIEWS) $(VIEWS_PARASITICS) $(STAMPS)
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/signoff_parasitics $(BUILD)/compact $(STAMPS) $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory synth
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	$(MAKE) --no-print-directory -j 2 $(LAYOUTS:%=signoff-%) || status=1; \
+	for layout in $(LAYOUTS); do echo "=== $$layout layout"; cat $(SIGNOFF_LOGS)/$$layout.log; done; \
+	$(MAKE) --no-print-directory test || status=1; \
+	exit $$status
+
+$(LAYOUTS:%=signoff-%): signoff-%:
+	@$(MAKE) --no-print-directory LAYOUT=$* signoff-build > $(SIGNOFF_LOGS)/$*.log 2>&1; \
+	status=$$?; echo "$* layout: exit $$status"; exit $$status
+
+signoff-build:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory views
 	@status=0; \
 	$(MAKE) --no-print-directory GRADE=1ghz signoff-layout || status=1; \
 	$(MAKE) --no-print-directory GRADE=850 signoff-grade || status=1; \
-	$(MAKE) --no-print-directory test || status=1; \
+	if [ $(LAYOUT) = standard ]; then \
+	  for check in $(STANDARD_SIGNOFF_CHECKS); do \
+	    echo "=== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
+	  done; \
+	fi; \
 	exit $$status
 
 signoff-layout:
 	@status=0; \
 	echo "=== sign-off of the layout, $(GRADE) grade"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF_TURN) signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(SIGNOFF_CHECKS) $(SIGNOFF_BAD_CHECKS); do \
 	  echo "=== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
@@ -481,8 +503,37 @@ signoff-layout:
 signoff-grade:
 	@status=0; \
 	echo "=== sign-off of the layout, $(GRADE) grade"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF_TURN) signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(GRADE_SIGNOFF_CHECKS); do \
 	  echo "=== $$check ($(GRADE))"; $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# STANDARD LAYOUT DIGEST
+# The standard block's final DEF stays the file of release 1.4, which it is
+# only at the flow's thread count (8). A flow change that moves it needs a
+# recorded reason, and both standard configurations must pass again.
+STANDARD_DEF        = $(BUILD)/flow/final/kaimai_txs.def
+STANDARD_DEF_DIGEST = 49f57a2ed13819b9838069d95e18b80a
+DIGEST_BAD_CASES    = $(sort $(wildcard tests/cases/digest_bad_*.sed))
+
+.PHONY: check-standard-def check-standard-def-bad
+check-standard-def:
+	$(PYTHON) flow/check_digest.py $(STANDARD_DEF) $(STANDARD_DEF_DIGEST)
+
+# Each bad case edits a copy of the final DEF, which the check must reject.
+check-standard-def-bad:
+	@test -n "$(DIGEST_BAD_CASES)" || { echo "no bad digest cases"; exit 1; }
+	@mkdir -p $(BUILD)/digest_cases
+	@for case in $(DIGEST_BAD_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  bad=$(BUILD)/digest_cases/$$name.def; \
+	  sed -f $$case $(STANDARD_DEF) > $$bad; \
+	  if cmp -s $(STANDARD_DEF) $$bad; then echo "FAIL $$name: the case changes nothing"; exit 1; fi; \
+	  if $(PYTHON) flow/check_digest.py $$bad $(STANDARD_DEF_DIGEST) > $(BUILD)/digest_cases/$$name.log 2>&1; then \
+	    echo "FAIL $$name: the check passed a bad input"; exit 1; \
+	  fi; \
+	  grep -h -m 1 "^DEF digest check: FAIL " $(BUILD)/digest_cases/$$name.log \
+	    || { echo "FAIL $$name: the check did not run to a verdict"; exit 1; }; \
+	  echo "PASS $$name: rejected"; \
+	done

@@ -176,15 +176,18 @@ check-abstract-bad: $(VIEWS)/kaimai_txs.lef $(ABSTRACT_LAYOUT)
 	  echo "PASS $$name: rejected"; \
 	done
 
-# PINS AGAINST RELEASE 1.3
-# Both grades keep the outline, pin places, layers and order of release 1.3,
-# whose abstract stays in views/1.3. The new abstract is compared pin by pin.
-PINS_REFERENCE = views/1.3/kaimai_txs.lef
-PINS_BAD_CASES = $(sort $(wildcard tests/cases/pins_bad_*.sed))
+# PINS AGAINST THE REFERENCE
+# The standard block keeps the outline, pin places, layers and order of
+# release 1.3, whose abstract stays in views/1.3, and its new abstract is
+# compared pin by pin. The compact derivative is held to the standard block's
+# abstract in views/ by the rules for a derivative of another width.
+PINS_REFERENCE = $(if $(filter standard,$(LAYOUT)),views/1.3/kaimai_txs.lef,views/kaimai_txs.lef)
+PINS_MODE      = $(if $(filter standard,$(LAYOUT)),,--derivative)
+PINS_BAD_CASES = $(sort $(wildcard tests/cases/pins$(LAYOUT_SUFFIX)_bad_*.sed))
 
 .PHONY: check-pins check-pins-bad
 check-pins: $(VIEWS)/kaimai_txs.lef $(PINS_REFERENCE) flow/check_pins.py
-	$(PYTHON) flow/check_pins.py $(PINS_REFERENCE) $(VIEWS)/kaimai_txs.lef
+	$(PYTHON) flow/check_pins.py $(PINS_MODE) $(PINS_REFERENCE) $(VIEWS)/kaimai_txs.lef
 
 # Each bad case edits a copy of the new abstract, which the check must reject.
 check-pins-bad: $(VIEWS)/kaimai_txs.lef $(PINS_REFERENCE) flow/check_pins.py $(PINS_BAD_CASES)
@@ -195,7 +198,7 @@ check-pins-bad: $(VIEWS)/kaimai_txs.lef $(PINS_REFERENCE) flow/check_pins.py $(P
 	  bad=$(HANDOFF_WORK)/cases/$$name.lef; \
 	  sed -f $$case $(VIEWS)/kaimai_txs.lef > $$bad; \
 	  if cmp -s $(VIEWS)/kaimai_txs.lef $$bad; then echo "FAIL $$name: the case changes nothing"; exit 1; fi; \
-	  if $(PYTHON) flow/check_pins.py $(PINS_REFERENCE) $$bad > $(HANDOFF_WORK)/cases/$$name.log 2>&1; then \
+	  if $(PYTHON) flow/check_pins.py $(PINS_MODE) $(PINS_REFERENCE) $$bad > $(HANDOFF_WORK)/cases/$$name.log 2>&1; then \
 	    echo "FAIL $$name: the check passed a bad input"; exit 1; \
 	  fi; \
 	  grep -h -m 1 "^Pin check: FAIL " $(HANDOFF_WORK)/cases/$$name.log \

@@ -1,5 +1,6 @@
 # MACRO PLACEMENT
-# Positions are shares of the core, so they follow the outline that the netlist sets.
+# Positions come from the layout's settings, in um from the core's lower left
+# corner, and each macro is found by its master.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -38,8 +39,8 @@ proc place_on_grid {inst x y orientation} {
 
 # VC QUEUES
 # Two columns of two, pins mirrored to the east edge toward the scheduler, with
-# their east halo on the line of the west third. The channel between the columns
-# takes the pins of the west column.
+# their east halo on the settings' line. The channel between the columns takes
+# the pins of the west column.
 set queues [macros_of fakeregfile_128x64]
 if {[llength $queues] != 4} {
   error "expected 4 VC queue macros, found [llength $queues]"
@@ -50,7 +51,7 @@ set queue_height [expr {double([$queue_master getHeight]) / $dbu}]
 set queue_channel 10.0
 set queue_gap 6.0
 set queue_halo 2.0
-set queue_x [expr {$core_x + $core_width / 3 - 2 * $queue_width - $queue_channel - $queue_halo}]
+set queue_x [expr {$core_x + $::env(LAYOUT_QUEUE_EAST) - 2 * $queue_width - $queue_channel - $queue_halo}]
 set queue_y [expr {$core_y + ($core_height - 2 * $queue_height - $queue_gap) / 2}]
 # An M5 track right at the pin edge puts the pins' vias against the macro's M4
 # supply pins (628 spacing faults at one column). Each column therefore moves by
@@ -84,8 +85,8 @@ if {[llength $replays] != 2} {
   error "expected 2 replay macros, found [llength $replays]"
 }
 set replay_width [expr {double([[[lindex $replays 0] getMaster] getWidth]) / $dbu}]
-set replay_channel 12.0
-set replay_x [expr {$core_x + 0.52 * $core_width}]
+set replay_channel $::env(LAYOUT_REPLAY_CHANNEL)
+set replay_x [expr {$core_x + $::env(LAYOUT_REPLAY_WEST)}]
 foreach inst $replays column {0 1} {
   set x [expr {$replay_x + $column * ($replay_width + $replay_channel)}]
   place_on_grid $inst $x $core_y R0

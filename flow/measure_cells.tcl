@@ -1,8 +1,9 @@
 # SLVT share of the logic cells (the specification's limit) and core
-# utilization. The utilization ceiling keeps room for the rows that a routed
-# ECO needs, over the 52% start, placement repair, the trees and hold buffers.
+# utilization. The utilization ceiling of the layout's settings keeps room
+# for the rows that a routed ECO needs, over the start, placement repair, the
+# trees and hold buffers.
 set slvt_limit_pct 35.0
-set utilization_limit_pct 65.0
+set utilization_limit_pct $::env(LAYOUT_ROUTED_CEILING)
 source [file join [file dirname [info script]] measure_views.tcl]
 
 set block [ord::get_db_block]

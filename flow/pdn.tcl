@@ -43,11 +43,12 @@ add_pdn_connect -grid macros -layers {M2 M5}
 
 # At 1 GHz the VC queues draw a sixth more current, and their drop went over
 # the limit, with the M4 rails feeding each queue through the M5 straps over
-# it. Their straps stand at 1.08 um, which halves that part of the path. The
+# it. Their straps stand at 1.08 um in the standard block (the layout's
+# settings give the pitch), which halves that part of the path. The
 # replay RAMs keep 2.16 um, because at 1.08 um a strap would fall on their
 # edge where no via fits.
 define_pdn_grid -name queues -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo 1.8
-add_pdn_stripe -grid queues -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid queues -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(LAYOUT_QUEUE_STRAP_PITCH) -offset 0.3
 add_pdn_connect -grid queues -layers {M4 M5}
 add_pdn_connect -grid queues -layers {M5 M6}
 add_pdn_connect -grid queues -layers {M2 M5}

@@ -72,8 +72,9 @@ $(VIEWS)/kaimai_txs_shift_%.lib: $(VIEWS_SOURCES) $(VIEWS)/kaimai_txs_%.spef $(V
 # repository, so that the top can be built without the block's build. Sign-off
 # compares them with the built ones.
 # The views of the current release stand in views/, those of releases 1.2
-# and 1.3 in views/1.2 and views/1.3.
-VIEWS_COMMITTED = views
+# and 1.3 in views/1.2 and views/1.3, and the compact derivative's in
+# views/compact.
+VIEWS_COMMITTED = views$(if $(filter standard,$(LAYOUT)),,/$(LAYOUT))
 
 views-commit: $(VIEWS)/kaimai_txs.lef $(VIEWS_MODELS) $(VIEWS)/kaimai_txs_spares.txt
 	mkdir -p $(VIEWS_COMMITTED)

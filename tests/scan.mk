@@ -1,9 +1,9 @@
 # SCAN SHIFT SIMULATION
 # GATE_NETLIST is the netlist under test: the placed, stitched one by default,
 # the routed one once it exists.
-GATE_NETLIST ?= $(BUILD)/flow/results/asap7/$(TOP)/base/3_place.v
+GATE_NETLIST ?= $(LAYOUT_BUILD)/flow/results/asap7/$(TOP)/base/3_place.v
 GATE_MACRO_MODELS := $(MACROS:%=rtl/models/%.v)
-SCAN_DIR := $(BUILD)/scan_sim
+SCAN_DIR := $(LAYOUT_BUILD)/scan_sim
 SCAN_BAD_CASES := enable chain
 
 include tools/sim.mk

@@ -1,9 +1,9 @@
 # FOUR-STATE RESET SIMULATION
 # The netlist starts from X, gets each reset at its minimum length and must show
 # no unknown control output afterwards.
-GATE_NETLIST ?= $(BUILD)/flow/results/asap7/$(TOP)/base/3_place.v
+GATE_NETLIST ?= $(LAYOUT_BUILD)/flow/results/asap7/$(TOP)/base/3_place.v
 GATE_MACRO_MODELS := $(MACROS:%=rtl/models/%.v)
-XPROP_DIR := $(BUILD)/xprop_sim
+XPROP_DIR := $(LAYOUT_BUILD)/xprop_sim
 
 include tools/sim.mk
 
