@@ -106,6 +106,56 @@ not change between the grades, so they are shorter in time at 1 GHz. The
 figures that follow from the period are given in *Kaimai-TXS
 specification*, section Speed grades.
 
+Compact derivative
+------------------
+
+The block also comes as a compact derivative, a second layout of the same
+design. It has the module ``kaimai_txs`` with the same ports, and its abstract
+is views/compact/kaimai_txs.lef. It keeps the height of the standard block and
+is 21.924 um narrower, which takes 13.2% off the die area.
+
+=========== ====================== ============================
+figure      standard block         compact derivative
+=========== ====================== ============================
+abstract    views/kaimai_txs.lef   views/compact/kaimai_txs.lef
+die         166.644 x 107.46 um    144.72 x 107.46 um
+die area    17,907.6 um2           15,551.6 um2
+core        162.324 x 103.14 um    140.4 x 103.14 um
+margin      2.16 um                2.16 um
+=========== ====================== ============================
+
+Every pin keeps its edge, layer and size. A span gives the lowest and highest
+pin centre along the edge, in um from the lower left corner of the die (y on
+the west and east edges, x on the north and south edges).
+
+===================================== ===== ===== ===== ================== ==================
+pins                                  edge  count layer standard span      derivative span
+===================================== ===== ===== ===== ================== ==================
+``fab_*``                             west  268   M4    0.780 to 102.828   0.780 to 102.828
+``sl0_*``                             east  65    M4    81.612 to 106.188  81.612 to 106.188
+``sl1_*``                             east  65    M4    56.268 to 79.500   56.268 to 79.500
+``sl2_*``                             east  65    M4    27.948 to 51.180   27.948 to 51.180
+``sl3_*``                             east  65    M4    1.740 to 25.836    1.740 to 25.836
+``tx_clk``, ``tx_rst_n``              east  2     M4    54.540 to 54.636   54.540 to 54.636
+``core_clk``                          north 1     M5    5.964              5.964
+``apb_*``                             north 81    M5    50.028 to 83.244   9.996 to 43.212
+``pclk``, ``presetn``, ``core_rst_n`` north 3     M5    55.980 to 56.172   15.948 to 16.140
+``rx_*``                              south 50    M5    56.748 to 61.452   56.748 to 61.452
+``scan_*``                            south 33    M5    36.684 to 54.924   36.684 to 54.924
+===================================== ===== ===== ===== ================== ==================
+
+The west pins keep their places, and the east pins keep their y and move
+21.924 um west with the east edge. The top's fabric and PHY routes therefore
+do not change between the two layouts. core_clk stays at the northwest corner.
+The other north pins move 40.032 um west (417 M5 tracks) in the same order, so
+that they lie over the APB registers above the VC queues. The receive return
+and scan pins keep their places on the south edge, over the scheduler column.
+The pin check of the compact layout holds its abstract to the standard one by
+these rules.
+
+Both abstracts describe the macro ``kaimai_txs``, so a top reads one of the
+two and not both.
+
 Fabric ingress
 ==============
 
