@@ -11,7 +11,7 @@ POINTS_REGISTER := u_stamp.s3_flit
 POINTS_BITS := 16:31
 POINTS_WALL_S ?= 600
 POINTS_SCRIPTS := tools/points/cut.py tools/points/verdict.py tools/points/job.yaml
-POINTS_BAD_CASES = $(sort $(wildcard tests/cases/points_bad_*.sed))
+POINTS_BAD_CASES = $(sort $(wildcard tests/cases/points$(LAYOUT_SUFFIX)_bad_*.sed))
 
 # $(1) netlist, $(2) folder. Leaves the exit code of eqcheck in $(2)/status.
 define points_proof
