@@ -70,6 +70,7 @@ include tools/tools.mk
 -include flow/hold_compare.mk
 -include tools/points.mk
 -include flow/regions.mk
+-include flow/drop.mk
 
 clean:
 	rm -rf $(BUILD)/*

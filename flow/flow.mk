@@ -454,11 +454,11 @@ SIGNOFF_ARGS ?= --record
 SIGNOFF_LOGS = $(BUILD)/signoff_logs
 SIGNOFF_TURN = flock $(abspath $(BUILD))/signoff.lock
 SIGNOFF_CHECKS = check-grades own-checks check-chains check-spares-final check-ports-final check-via-pairs hold-compare \
-	equivalence-final equivalence-points check-models check-handoff-sdc check-abstract check-pins measure-margin
+	equivalence-final equivalence-points check-models check-handoff-sdc check-abstract check-pins measure-margin check-drop-nodes
 SIGNOFF_BAD_CHECKS = check-grades-bad own-checks-bad check-via-pairs-bad hold-compare-bad equivalence-points-bad \
 	measure-margin-bad check-models-bad handoff-sdc-bad check-handoff-sdc-bad check-abstract-bad check-pins-bad \
-	check-chains-bad check-spares-bad check-ports-bad hold-trim-bad
-GRADE_SIGNOFF_CHECKS = hold-compare
+	check-chains-bad check-spares-bad check-ports-bad hold-trim-bad check-drop-nodes-bad
+GRADE_SIGNOFF_CHECKS = hold-compare check-drop-nodes
 STANDARD_SIGNOFF_CHECKS = check-standard-def check-standard-def-bad
 
 .PHONY: signoff signoff-build signoff-layout signoff-grade $(LAYOUTS:%=signoff-%)
@@ -473,7 +473,7 @@ signoff:
 	exit $$status
 
 $(LAYOUTS:%=signoff-%): signoff-%:
-	@$(MAKE) --no-print-directory LAYOUT=$* signoff-build > $(SIGNOFF_LOGS)/$*.log 2>&1; \
+	@$(MAKE) -j 1 --no-print-directory LAYOUT=$* signoff-build > $(SIGNOFF_LOGS)/$*.log 2>&1; \
 	status=$$?; echo "$* layout: exit $$status"; exit $$status
 
 signoff-build:

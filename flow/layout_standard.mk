@@ -1,6 +1,6 @@
 # LAYOUT SETTINGS: THE STANDARD BLOCK
-# The specification's outline and arrangement (specification, sections
-# Floorplan and Physical design), as built since release 1.3. The flow's
+# The specification's outline and arrangement (specification, section
+# Floorplan), as built since release 1.3. The flow's
 # scripts read these figures and find every object by query. Distances are
 # in um from the core's lower left corner.
 
