@@ -954,3 +954,156 @@ unsafe at 1 GHz. The reset pins and the APB handshake are bounded by the
 period of the fastest clock that samples them, which is core_clk as well.
 The bounds from core_clk into pclk (10 ns) and from tx_clk into pclk
 (1.28 ns) follow other clocks and are the same in both grades.
+
+Compact derivative
+==================
+
+The GPU places the block 18 times. The standard outline starts at 52% and is
+56.4% full when routed, and its rows outside the macros and halos end about
+47% full. The compact derivative is the same design in an outline of the
+same height and 13.2% less area, for a top that wants the area back: 18
+instances give back 42,408 um2 (18 x 2,356.0 um2). It is a second layout of
+the same level, and the standard block keeps the outline of section
+Floorplan.
+
+The RTL (``FIFO_DEPTH`` 7), registers, function, memories, clocks, modes,
+testbench, both grades' constraints, the scan plan (16 balanced chains), the
+port buffer rule, the spare plan and every limit but the die area stay as
+they are. The layout is built under the 1 GHz constraints and signed off
+under both grades, as the standard block's is. The module is still
+``kaimai_txs``. Its configurations, ``signoff/kaimai_txs_compact.toml``
+(850 MHz) and ``signoff/kaimai_txs_compact_1ghz.toml`` (1 GHz), differ from
+the standard ones only in the die goal (at most 15,560 um2) and in the
+build files they read.
+
+Outline
+-------
+
+=============================== ============================ ============================
+quantity                        standard block               compact derivative
+=============================== ============================ ============================
+core                            162.324 x 103.14 um          140.4 x 103.14 um
+sites by rows                   3,006 by 382                 2,600 by 382
+core area                       16,742.1 um2                 14,480.9 um2
+die (2.16 um margin)            166.644 x 107.46 um          144.72 x 107.46 um
+die area                        17,907.6 um2                 15,551.6 um2
+aspect                          1.57:1                       1.36:1
+utilization at the start        52.2%                        60.4%
+=============================== ============================ ============================
+
+The height cannot fall. A replay macro is 84 um tall, and with its halo and
+a 14 um band of rows above it the floor is 103 um, as in section Floorplan.
+The width follows from the routed contents of the standard block (5,394.0
+um2 of cells, 3,932.5 um2 of macros and about 85 um2 of taps), which fill
+65.0% of a 2,600-site core. A core of 130.356 um (die 14,480 um2) would be
+70.0% full routed with the same contents, over the standard block's own
+ceiling of 65%, so the derivative keeps 2,600 sites. At the start the
+netlist gives 4,811.5 um2 of cells, each flop counted at the area of its
+scan flop, and 60.4% of the core with the macros.
+
+Region budget
+-------------
+
+The cells of each function, measured on the routed standard block (final
+database of run 2026-12-24-signoff18, region report):
+
+================================================= =========
+function                                          um2
+================================================= =========
+egress FIFOs and gearboxes (storage, read         3,790.4
+multiplexers, pointers, clock gates)
+scheduler, credit pools, stamp, replay control    644.8
+APB registers                                     119.2
+ingress and VC queue logic                        206.9
+port buffers                                      50.2
+clock tree                                        171.9
+hold buffers                                      51.8
+other repair buffers                              198.9
+top-level glue, reset synchronizers, lockups      71.7
+spares                                            88.2
+total                                             5,394.0
+================================================= =========
+
+The derivative's floorplan has five vertical regions, from west to east. The
+rows of a region are its core area outside the macros and their 2 um halos,
+and the pin bands are the 6 um soft bands in front of the macros' pin edges.
+At the flow's placement density (0.62) with the pin bands taken out, the
+regions hold:
+
+============ ============== ======== ========= ========== =============================
+region       x (um)         rows     pin bands at 0.62    planned contents
+============ ============== ======== ========= ========== =============================
+ingress      0 to 8.15      840.8    0         521        ingress, fabric port buffers
+queues       8.15 to 38.71  1,292.8  392.3     558        APB registers and glue above
+                                                          and below the queues
+scheduler    38.71 to 66.74 2,891.2  907.2     1,230      scheduler, credit pools,
+                                                          stamp, replay control, part
+                                                          of the FIFO storage
+replay pair  66.74 to       1,530.7  504.0     637        FIFO storage in the band
+             116.14                                       above the pair and the channel
+egress       116.14 to      2,502.6  0         1,552      FIFO storage and gearboxes,
+             140.4                                        one slab per sublink
+total                       9,058.1  1,803.5   4,498
+============ ============== ======== ========= ========== =============================
+
+The egress alone needs 3,790 um2 and its region holds 1,552 um2 at 0.62, so
+the FIFO storage fills the egress region and spills west over the pair and
+into the scheduler column, as it does in the standard block. The budget as a
+whole is short: 4,498 um2 at 0.62 against 4,811.5 um2 at the start. The
+placer therefore runs above 0.62 outside the pin bands and places cells in
+the soft bands. The first placement (run 2026-12-24-compact1) measured,
+with the pin bands counted and without them:
+
+============ ========= =============== =================
+region       cells     density         without pin bands
+============ ========= =============== =================
+ingress      582.2     69.2%           69.2%
+queues       632.3     48.9%           70.2%
+scheduler    1,424.5   49.3%           71.8%
+replay pair  715.3     46.7%           69.7%
+egress       1,783.9   71.3%           71.3%
+============ ========= =============== =================
+
+Every region lies within 3 points of the others, so no region is
+overfilled against the rest, and the egress cells lie where the budget
+puts them (1,649 um2 in the egress region, 606 over the pair, 1,025 in the
+scheduler column and 499 west of it).
+
+Replay pair
+-----------
+
+Two arrangements of the replay RAMs were open. We keep the standard block's:
+both RAMs with their pins facing west, 12 um apart.
+
+* Both RAMs face the replay control and the stamp stage, so the east RAM's
+  267 signals cross only the west RAM (17 um of M6) and its pin band lies in
+  the channel.
+* An abutted, mirrored pair saves 12 um of width, 1,032 um2 of macro
+  footprint. 672 um2 of that is the channel's rows, which hold FIFO storage
+  already, so 360 um2 of rows would be gained. The east RAM's pins would then
+  face the egress, and its 504 um2 pin band would take egress rows, so the
+  egress would lose more than it gains. Its 267 signals would also cross both
+  RAMs.
+* The macro grid, halos and pin access are those that routed clean in the
+  standard block.
+
+Over the pair only M6 runs horizontally, because the RAMs block M1 to M4 and
+M8 and M9 carry power. The RAMs' 84 um hold 1,313 M6 tracks, of which the 32
+M6 supply straps take 212, which leaves 1,101 free. In the routed standard
+block 378 nets cross the west RAM on M6, 218 the east RAM and 42 both. With
+the same arrangement and data flow the derivative was expected at about the
+same count, 34% of the free tracks (about 560 would have crossed an abutted
+pair). Its first placement gave 517, 328 and 148 nets with pins on both
+sides over the RAMs' rows, and its routed layout has 452, 291 and 29 nets on
+M6 across the west RAM, the east RAM and both, at most 41% of the free
+tracks.
+
+Own-check bands
+---------------
+
+* Utilization after placement: 57.3 to 65.3%, which is 3 points under and
+  5 over the 60.4% start, as the standard block's 49 to 57% are around 52%.
+* Routed ceiling: 66.5%. It is the macros, the taps and the rows outside
+  macros and halos at the placement density, (3,932.5 + 85 + 0.62 x
+  9,058.1) / 14,480.9. The same rule gives 65.9% for the standard block,
+  whose ceiling stays at 65%.
