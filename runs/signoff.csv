@@ -29,6 +29,36 @@ kaimai_txs_1ghz,setup_slack_ns,0.049301
 kaimai_txs_1ghz,synth_cells,20968
 kaimai_txs_1ghz,timed_endpoints,51466
 kaimai_txs_1ghz,wire_length_um,311537
+kaimai_txs_compact,bench_grant_rate_pct,100
+kaimai_txs_compact,bench_link_load_pct,100
+kaimai_txs_compact,cell_area_um2,5352.93
+kaimai_txs_compact,core_area_um2,14480.9
+kaimai_txs_compact,die_area_um2,15551.6
+kaimai_txs_compact,excepted_endpoints,12294
+kaimai_txs_compact,exceptions,14
+kaimai_txs_compact,hold_slack_ns,0.004548
+kaimai_txs_compact,max_delays_ns,17.4565
+kaimai_txs_compact,period_ns,1.17647
+kaimai_txs_compact,power_mw,41.1635
+kaimai_txs_compact,setup_slack_ns,0.158019
+kaimai_txs_compact,synth_cells,20968
+kaimai_txs_compact,timed_endpoints,51466
+kaimai_txs_compact,wire_length_um,291616
+kaimai_txs_compact_1ghz,bench_grant_rate_pct,100
+kaimai_txs_compact_1ghz,bench_link_load_pct,100
+kaimai_txs_compact_1ghz,cell_area_um2,5352.93
+kaimai_txs_compact_1ghz,core_area_um2,14480.9
+kaimai_txs_compact_1ghz,die_area_um2,15551.6
+kaimai_txs_compact_1ghz,excepted_endpoints,12294
+kaimai_txs_compact_1ghz,exceptions,14
+kaimai_txs_compact_1ghz,hold_slack_ns,0.004548
+kaimai_txs_compact_1ghz,max_delays_ns,17.28
+kaimai_txs_compact_1ghz,period_ns,1
+kaimai_txs_compact_1ghz,power_mw,45.2912
+kaimai_txs_compact_1ghz,setup_slack_ns,0.066532
+kaimai_txs_compact_1ghz,synth_cells,20968
+kaimai_txs_compact_1ghz,timed_endpoints,51466
+kaimai_txs_compact_1ghz,wire_length_um,291616
 kaimai_txs_eco,bench_grant_rate_pct,100
 kaimai_txs_eco,bench_link_load_pct,100
 kaimai_txs_eco,cell_area_um2,5329.51
