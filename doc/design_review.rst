@@ -8,7 +8,8 @@ budgets, clocking, power, the floorplan and the pipeline (rows 1 to 14). The
 second looked again at the replay protocol and the resets (rows 15 to 19).
 Rows 20 to 30 are findings on the first signed-off layout and its hand-off
 views, and later sections hold those of each release, rows 57 to 71 the
-1 GHz grade of release 1.4. Each row gives the failing case, the fix now in the design, the flow or
+1 GHz grade of release 1.4 and rows 72 to 92 the compact derivative of
+release 1.5. Each row gives the failing case, the fix now in the design, the flow or
 the documents, and the test or run that covers it. A cover marked *planned* is
 not built yet.
 
@@ -964,3 +965,202 @@ or taken out in this release, and stay at commit 273596a.
      - The budgets are read from the grade's SDC like the clocks, and a
        missing budget stops the check.
      - ``make check-models`` in run 2026-12-24-signoff18.
+
+Release 1.5
+===========
+
+These rows come from the plan of the compact derivative, from five faults
+that a review of that plan found (rows 88 to 92), and from its first builds
+(run record 2026-12-24-compact1). The standard block is not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 30
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 72
+     - The derivative needs limits and configurations of its own, and a
+       configuration must include the locked limits of its name.
+     - serious
+     - ``signoff/kaimai_txs_compact.toml`` and
+       ``signoff/kaimai_txs_compact_1ghz.toml`` include their locked limits
+       and the common settings, with the derivative's build files and views.
+     - Sign-off's ``lock`` under all four configurations.
+   * - 73
+     - With a second outline, any coordinate of the standard block left in a
+       script would place the derivative's macros, pins or grid wrongly.
+     - serious
+     - Outline, macro places, pin moves, placement density, grid pitches and
+       the own checks' bands come from ``flow/layout_standard.mk`` or
+       ``flow/layout_compact.mk``. The scripts find macros by master and pins
+       by the reference abstract, and the derivative's build, views and
+       configurations are its own.
+     - Both layouts built from one checkout by ``make signoff`` (run
+       2026-12-24-signoff19); the floorplan check on each.
+   * - 74
+     - A flow change for the derivative could move the standard block's
+       layout, which is the file of release 1.4 only at 8 threads.
+     - serious
+     - ``make check-standard-def`` compares the standard final DEF with the
+       digest of 1.4 (``49f57a2ed13819b9838069d95e18b80a``) in every ``make
+       signoff``.
+     - ``make check-standard-def`` and ``make check-standard-def-bad`` (a
+       flipped cell) in run 2026-12-24-signoff19; the working build of run
+       2026-12-24-compact1.
+   * - 75
+     - CI built only the standard block's placement, so a change that breaks
+       the derivative's floorplan would land unseen.
+     - moderate
+     - CI places the derivative and runs its floorplan, scan, spare and port
+       checks and ``signoff run --early`` on its placed database (``make
+       compact-place`` and the rest).
+     - CI.
+   * - 76
+     - The derivative's pins must keep the standard block's edges, order and
+       west and east places, which the standard pin check (every shape
+       equal) cannot judge.
+     - serious
+     - ``flow/check_pins.py --derivative`` holds the derivative's abstract to
+       the standard one: west shapes equal, east shapes moved with the edge,
+       north and south in the reference order on their edge line, core_clk
+       in the west tenth.
+     - ``make LAYOUT=compact check-pins``; ``check-pins-bad`` rejects a
+       moved west pin and two swapped north pins.
+   * - 77
+     - The bad input of the point proof named a gate of the standard
+       netlist, so on the derivative it changed nothing and the check was
+       not seen to fail (run 2026-12-24-compact1).
+     - moderate
+     - Each layout has its own cases. The derivative's swaps the D and SI
+       nets of ``u_stamp.s3_flit[20]``, found by register name.
+     - ``make LAYOUT=compact equivalence-points-bad``.
+   * - 78
+     - The drop has two nodes, the VC queues behind their own straps and the
+       rows, and sign-off gives only the worst of both.
+     - moderate
+     - ``make check-drop-nodes`` reads sign-off's drop map for the VC queue
+       macros, the replay macros and the cells apart, each against 0.5%.
+     - ``make check-drop-nodes`` under both grades of both layouts, and
+       ``check-drop-nodes-bad``.
+   * - 79
+     - The first drop map of the derivative put the cells at 3.07 mV
+       (0.439%), twice the standard block's, in the channel between the
+       replay RAMs, where one core M5 strap feeds 8 um rails.
+     - moderate
+     - Two grids were tried and dropped (run record 2026-12-24-compact1): a
+       pair moved 2 um west read 0.526%, and core M5 straps at 2.7 um left
+       an open pin in a hold ECO. The grid stays the standard block's.
+     - Sign-off's ``ir`` and ``make check-drop-nodes`` at 1 GHz and 850 MHz
+       (run 2026-12-24-signoff19). Open: 0.06 points of margin.
+   * - 80
+     - Closure of a denser layout: timing at placement and global route,
+       clocks, hold budget and the router's last step.
+     - moderate
+     - Judged at placement (+45.2 ps at SS with ideal clocks) and global
+       route (+63.4 ps, no overflow over the pair) before the detailed
+       route. No path failed, so no class needed a fix.
+     - Sign-off's ``slack`` and ``clocks``, the own clock check and hold
+       account under both grades (run 2026-12-24-signoff19).
+   * - 81
+     - The notes of release 1.4 named run 2026-12-24-signoff17, which ran
+       commit 39f394b and failed two own checks, as the run of the release's
+       build and the source of its results.
+     - minor
+     - They name run 2026-12-24-signoff18 (commit 8e46d0a) for the build and
+       each figure's run.
+     - Release notes, section Release 1.4; verification notes.
+   * - 82
+     - Two layouts recording into ``runs/signoff.csv`` at once could lose a
+       row.
+     - minor
+     - ``make signoff`` builds the layouts side by side and their recording
+       sign-off runs take turns.
+     - Run 2026-12-24-signoff19's record, with the rows of all four
+       configurations.
+   * - 83
+     - Spares, scan and port buffers must keep the plan's figures in the
+       smaller rows.
+     - moderate
+     - The spare plan, the chains and the port buffers are placed by query.
+     - ``make LAYOUT=compact check-spares`` (57 clusters, 1.58% of cell
+       area, 17.3 um reach), the chain check (16 chains of 619 to 620 flops)
+       and ``check-ports`` (5.8 um); CI.
+   * - 84
+     - The region budget must be read against the first placement, not
+       only written down.
+     - moderate
+     - ``make region-report`` gives the cells of each function in each
+       region and the M6 crossings of the replay pair, from any stage's
+       database.
+     - Region report of the first placement and of the routed layout (run
+       record 2026-12-24-compact1).
+   * - 85
+     - The region report could read a database with no macros or cells
+       unplaced and report zeros.
+     - minor
+     - It stops with a failure on a missing database, missing or unplaced
+       macros and unplaced cells.
+     - Seen to fail on each of these inputs when it was written.
+   * - 86
+     - The routed ceiling of the standard block (65%) would leave the
+       derivative, at 65.0% with the contents of 1.4, no room.
+     - moderate
+     - Its ceiling is derived: macros, taps and the rows outside macros and
+       halos at the placement density, 66.5% (*Kaimai-TXS specification*,
+       section Compact derivative).
+     - ``make own-checks`` under the derivative (64.8% routed).
+   * - 87
+     - Pins of the north edge keep their order but not their place, so the
+       APB pins would lie over the scheduler column.
+     - minor
+     - The north pins but core_clk move 40.032 um west, over the APB
+       registers above the queues.
+     - The derivative's pin check; *Kaimai-TXS interface*, section Compact
+       derivative.
+   * - 88
+     - A core of 130.356 um (die 14,480 um2) holds 1.4's contents at 70.0%
+       routed, over the project's routed ceiling.
+     - serious
+     - Core 140.4 um (2,600 sites), die 144.72 x 107.46 um (15,551.6 um2),
+       60.3% at the start and 65.0% routed with 1.4's contents; own bands
+       derived for this outline. The reading that the specification's 52%
+       start binds the derivative is not taken: the standard block keeps it.
+     - The die goal of both compact limits files; the floorplan check and the
+       cell check with the derivative's bands.
+   * - 89
+     - Egress slabs budgeted on flops alone (3,000 um2) were 118% full at the
+       start.
+     - serious
+     - Region budget with every cell of each function, at the flow's
+       placement density with the pin bands taken out; part of the FIFO
+       storage lies west of and over the pair.
+     - The region budget in the specification against the first placement's
+       densities (69 to 72% in every region outside the pin bands).
+   * - 90
+     - A scheduler column of about 16 um left 743 um2 of rows for about 700
+       um2 of routed control, and the APB registers had no region.
+     - serious
+     - A 28 um column; APB registers and glue above and below the queues.
+     - The same budget and density map.
+   * - 91
+     - The plan described the replay crossing wrongly: with a mirrored pair
+       all 267 signals of the east RAM cross it, and only M6 is free above the
+       RAMs.
+     - moderate
+     - The pair keeps the standard arrangement, pins west with a 12 um
+       channel, chosen in the specification with the M6 count before
+       placement.
+     - Routed: 452 nets across the west RAM and 29 across both, against
+       1,101 free M6 tracks; no overflow over the pair in the global route.
+   * - 92
+     - The drop was scaled by die area, while the worst node is a VC queue
+       fed by its own straps and the rows take more current in less area.
+     - moderate
+     - The two nodes are estimated and checked apart (row 78). The queue node
+       read as estimated (2.83 mV); the cells read twice the standard's
+       (row 79).
+     - Sign-off's ``ir`` and the derivative's first drop map.

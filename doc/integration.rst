@@ -40,6 +40,48 @@ models hold the block's timing arcs, which do not depend on the grade; they
 were characterized with the 1 GHz constraints and checked against the flat
 block at that grade. Power and drop are sign-off's, at each grade's workload.
 
+Compact derivative
+==================
+
+From release 1.5 the block also comes as a compact derivative, a second
+layout of the same module ``kaimai_txs`` with the same design, registers,
+function, memories and both speed grades, in an outline 21.924 um narrower:
+die 144.72 x 107.46 um (15,551.6 um2 against 17,907.6 um2, 13.2% less). On 18
+instances it gives back 42,408 um2 of the GPU. Both abstracts describe the
+macro ``kaimai_txs``, so a top reads one of the two and places every instance
+from it.
+
+======================  ==========================================  ==========================================
+item                    standard block                              compact derivative
+======================  ==========================================  ==========================================
+abstract                ``views/kaimai_txs.lef``                    ``views/compact/kaimai_txs.lef``
+timing models           ``views/kaimai_txs_{func,shift}_*.lib``     ``views/compact/kaimai_txs_{func,shift}_*.lib``
+spare list              ``views/kaimai_txs_spares.txt``             ``views/compact/kaimai_txs_spares.txt``
+hand-off SDC            ``build/views/kaimai_txs*.sdc``             ``build/compact/views/kaimai_txs*.sdc``
+GDS                     ``build/flow/final/kaimai_txs.gds``         ``build/compact/flow/final/kaimai_txs.gds``
+configurations          ``signoff/kaimai_txs.toml``,                ``signoff/kaimai_txs_compact.toml``,
+                        ``signoff/kaimai_txs_1ghz.toml``            ``signoff/kaimai_txs_compact_1ghz.toml``
+power, 1 GHz / 850 MHz  45.41 / 41.30 mW                            45.29 / 41.16 mW
+static drop, 1 GHz      0.398% (2.79 mV, a VC queue)                0.439% (3.07 mV, cells between the RAMs)
+static drop, 850 MHz    0.350% (2.45 mV)                            0.397% (2.78 mV)
+core_clk insertion, SS  281.5 ps                                    264.6 ps
+======================  ==========================================  ==========================================
+
+The hand-off SDC files have the same names in both layouts, one for each
+grade and mode, and differ only in the register clock pin that stands for
+the mean core_clk arrival. The west pins keep their places and the east pins
+their y, so the top's fabric and PHY routes are the same for both layouts
+once the east edge is moved. core_clk stays at the northwest corner, the
+other north pins move 40.032 um west in their order, and the south pins stay
+(*Kaimai-TXS interface*, section Compact derivative). The derivative's
+core_clk tree is 17 ps shorter at SS, which its timing models carry, so a top
+balances its own tree to the models of the layout that it places.
+
+The derivative's worst drop is on the cells in the 12 um channel between
+the replay RAMs, 0.43 mV under the block's 0.5% share at 1 GHz, where the
+standard block's is a VC queue macro. The power and drop figures are
+sign-off's in run 2026-12-24-signoff19, at each grade's workload.
+
 Receive layer
 =============
 

@@ -2,6 +2,108 @@
 Kaimai-TXS release notes
 ==========================
 
+Release 1.5
+===========
+
+Release 1.5 adds the compact derivative: the same design in an outline of
+the standard block's height and 13.2% less area, die 144.72 x 107.46 um
+(15,551.6 um2 against 17,907.6 um2), for a top that places the block 18
+times and wants the area back. It has the same RTL, registers, function,
+memories, clocks, modes, testbench and constraints, and it is built under
+the 1 GHz constraints and signed off under both grades, as the standard block
+is (*Kaimai-TXS specification*, section Compact derivative). The standard
+block is that of release 1.4, unchanged: its final DEF keeps the digest of
+1.4.
+
+The design, flow and views of 1.5 are those of commit 60d83ce. A fresh clone
+with an empty build folder ran ``make signoff`` (run 2026-12-24-signoff19),
+which built both layouts side by side and judged each under its two
+configurations, and ``signoff run --release`` on that build judged each of
+the four configurations again (runs 2026-12-24-release10 and release11 under the derivative's 1 GHz and
+850 MHz configurations, release12 and release13 under the standard block's).
+
+Release 1.4 stays buildable at commit 8e46d0a, 1.3 at 273596a, 1.2 at
+24fc99d, 1.1 at 3d0e47b and 1.0 at 167870b.
+
+What changed and why
+--------------------
+
+* The flow takes each layout's outline, macro places, pin moves, placement
+  density, grid pitches and own-check bands from a settings file,
+  ``flow/layout_standard.mk`` or ``flow/layout_compact.mk``, chosen by
+  ``LAYOUT``. Each layout has its own build folder, views and two
+  configurations, and the synthesized netlist is shared. The standard block's
+  settings give the figures of 1.4, and its rebuilt final DEF is the file of
+  1.4, which ``make check-standard-def`` holds in every build.
+* The derivative's pins come from the same reference abstract: west pins
+  where they were, east pins moved with the east edge, the north pins but
+  core_clk 40.032 um west over the APB registers, and the south pins where
+  they were. ``make check-pins`` holds its abstract to the standard one by
+  those rules.
+* The replay pair keeps the standard arrangement, pins west with a 12 um
+  channel, after a scheduler column of 28 um. An abutted pair would have
+  given the egress no more rows.
+* ``make check-drop-nodes`` reads sign-off's drop map for the VC queues, the
+  replay RAMs and the cells apart. ``make region-report`` gives the cells of
+  each function in each region and the M6 crossings of the replay pair.
+* ``make signoff`` builds both layouts, and the recording sign-off runs take
+  turns on ``runs/signoff.csv``. CI places the derivative and runs its
+  placement checks and the early sign-off run.
+* The notes of 1.4 now name run 2026-12-24-signoff18 (commit 8e46d0a) as the
+  run of that release's build, in place of signoff17, which ran commit
+  39f394b and failed two own checks.
+
+Results
+-------
+
+Figures of the derivative are sign-off's in run 2026-12-24-signoff19 and the
+release runs on its build, own-check figures those of signoff19; those of
+the standard block are the same as in release 1.4 (run record
+2026-12-24-signoff19 gives every figure and the worst path of each mode,
+corner, grade and layout):
+
+* Both layouts are signed off at both grades: SIGNOFF PASS in the four
+  sign-off runs of signoff19 and in release10 to release13.
+* Derivative: die 15,551.6 um2 against the goal of 15,560 um2, 60.4% at the
+  start and 64.8% routed. Setup at func SS +66.5 ps at 1 GHz on the CRC path
+  from ``u_stamp.s2_body[163]`` into ``u_stamp.s3_flit[21]``, and +158.0 ps
+  at 850 MHz on the ``sl1_data[51]`` output. Hold +4.55 ps at shift FF.
+* Derivative: power 45.29 mW at 1 GHz and 41.16 mW at 850 MHz, static drop
+  0.439% and 0.397%, standard-cell area 5,352.9 um2, 25,879 placed instances
+  and 291,616 um of routed wire (standard block: 45.41 and 41.30 mW, 0.398%
+  and 0.350%, 5,394.0 um2, 26,081 and 311,537 um).
+* Derivative, own checks: core_clk insertion 264.6 ps and skew 30.9 ps at
+  SS, tx_clk 256.3 and 12.0 ps, 657 hold cells (1.02% of cell area, worst
+  reading +4.79 ps), SLVT 1.0%, 798 spares (1.51%, every register within
+  17.3 um of a whole cluster), port buffers within 8.3 um, 16 chains of 619
+  to 620 flops. The model check at 1 GHz is within 0.79 ps, and the hand-off
+  SDCs of both grades pass with only the derivative's views.
+* The router's last step left no violation in any stage of the derivative,
+  and 96 decaps were taken off signal M1 (standard block: 3,101 violations
+  after one ECO round, cleared by a second route, and 154 decaps).
+* The standard block's final DEF has the digest of 1.4, its views and record
+  are unchanged, and its figures are those of release 1.4.
+
+Open or weak
+------------
+
+* The derivative's worst drop at 1 GHz is 0.439% against the 0.5% share, on
+  the cells in the channel between the replay RAMs, which one core M5 strap
+  feeds. Two grids that would have fed them better were tried and not kept:
+  a pair moved 2 um west read 0.526%, and core M5 straps at 2.7 um left an
+  open pin in a hold ECO whose cause was not found (run record
+  2026-12-24-compact1).
+* The derivative places above the flow's density of 0.62 outside the pin
+  bands (69 to 72% in each region at the first placement), because its rows
+  at 0.62 hold less than its cells. It routed with no violation, but a later
+  change of function has less room than in the standard block: 64.8% routed
+  against the derivative's ceiling of 66.5%.
+* The open items of release 1.4 stand: branch coverage 99.47%, the 1.2
+  control-mutant survivor, the own mutant test of the clear lines not carried
+  to the folded RTL, the ECO tools kept only at commit 273596a, the router's
+  last-step violations whose cause is not known, and decaps placed over M1
+  and replaced afterwards.
+
 Release 1.4
 ===========
 

@@ -1098,6 +1098,27 @@ sides over the RAMs' rows, and its routed layout has 452, 291 and 29 nets on
 M6 across the west RAM, the east RAM and both, at most 41% of the free
 tracks.
 
+Clocks and grid
+---------------
+
+The derivative keeps the standard block's clock tree settings and grid. The
+core_clk paths to the egress sinks are shorter, so insertion falls (264.6 ps
+at SS against 281.5 ps). The static drop has two nodes, estimated and
+checked apart:
+
+* A VC queue macro draws its current through its own M5 straps at 1.08 um,
+  which the outline does not change, so it stays near the standard block's
+  2.79 mV at 1 GHz. The first run read 2.83 mV (0.405%).
+* The cells draw about a third more current for each um2 of row, so from the
+  standard block's 1.54 mV they were expected near 2.1 mV. The first run read
+  3.07 mV (0.439%), in the channel between the replay RAMs, where the macro
+  grids keep the core straps 1.8 um from each RAM and one core M5 strap feeds
+  the channel's 8 um rails under FIFO storage at 74%.
+
+Both are within the block's 0.5% share. Two grids with more margin for the
+cells were tried (run record 2026-12-24-compact1) and not kept, so the
+margin on the cells is 0.43 mV at 1 GHz.
+
 Own-check bands
 ---------------
 

@@ -1,5 +1,5 @@
 Runs 2026-12-24-compact1 to compact3: first builds of the compact derivative
-==========================================================================
+============================================================================
 
 Run compact1 is the first build of the derivative, made in the working
 build at commit d946fc1 (``make LAYOUT=compact place``, ``route``, ``gds``,

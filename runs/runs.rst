@@ -15,6 +15,9 @@ grades; WNS is that of the 1 GHz grade unless the stage names 850 MHz. Runs grad
 are recorded in 2026-12-24-grade1, and runs signoff17, signoff18 and release9 in
 2026-12-24-release8. Run signoff17 ran commit 39f394b and failed two own checks. Release 1.4
 is the build of signoff18 at commit 8e46d0a, on which release8 and release9 ran.
+From release 1.5 on ``make signoff`` builds the standard block and the compact derivative;
+rows of the derivative name it in the stage (c). Runs compact1 to compact3 are recorded in
+2026-12-24-compact1, and runs signoff19 and release10 to release13 in 2026-12-24-signoff19.
 
 =======================  =============  ========  ========  =================  ========  =============  ==========
 run                      stage          WNS (ps)  TNS (ps)  hold (ps)          overflow  DRC            area (um2)
@@ -69,4 +72,13 @@ run                      stage          WNS (ps)  TNS (ps)  hold (ps)          o
 2026-12-24-signoff18     1 GHz / 850    +49.3     0         +4.21              0         0 / 0          5,394.0
 2026-12-24-release8      release 1 GHz  +49.3     0         +4.21              0         0 / 0          5,394.0
 2026-12-24-release9      release 850    +161.2    0         +4.21              0         0 / 0          5,394.0
+2026-12-24-compact1      compact, GDS   +66.5     0         +4.55              0         0 / 0          5,352.9
+2026-12-24-compact2      compact, drop  +56.1     0         +4.41              4         0 / not run    not read
+2026-12-24-compact3      compact, ECO   not run   not run   not run            0         stopped        not read
+2026-12-24-signoff19     standard       +49.3     0         +4.21              0         0 / 0          5,394.0
+2026-12-24-signoff19     compact        +66.5     0         +4.55              0         0 / 0          5,352.9
+2026-12-24-release10     release c 1G   +66.5     0         +4.55              0         0 / 0          5,352.9
+2026-12-24-release11     release c 850  +158.0    0         +4.55              0         0 / 0          5,352.9
+2026-12-24-release12     release 1 GHz  +49.3     0         +4.21              0         0 / 0          5,394.0
+2026-12-24-release13     release 850    +161.2    0         +4.21              0         0 / 0          5,394.0
 =======================  =============  ========  ========  =================  ========  =============  ==========
