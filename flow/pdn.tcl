@@ -7,9 +7,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # M9 straps are the block's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
+set core_m5_pitch 5.4
+if {[info exists ::env(LAYOUT_CORE_M5_PITCH)]} {
+  set core_m5_pitch $::env(LAYOUT_CORE_M5_PITCH)
+}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_m5_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 0
