@@ -169,6 +169,19 @@ module txs_replay (
   end
 
   // REPLAY BUFFER
+  // The ram256 derivative keeps the whole flit in one 256x256 macro. The
+  // other layouts keep the pair, with its instance names.
+`ifdef TXS_REPLAY_RAM256
+  txs_sram_1p_wide u_sram (
+    .clk     (clk),
+    .rd_en   (rep_req),
+    .rd_addr (pointer),
+    .rd_data (rd_data),
+    .wr_en   (wr_valid),
+    .wr_addr (wr_seq),
+    .wr_data (wr_data)
+  );
+`else
   txs_sram_1p u_sram_lo (
     .clk     (clk),
     .rd_en   (rep_req),
@@ -188,6 +201,7 @@ module txs_replay (
     .wr_addr (wr_seq),
     .wr_data (wr_data[255:128])
   );
+`endif
 
   always @(posedge clk) begin
     if (rst_n) begin

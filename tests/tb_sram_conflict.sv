@@ -1,33 +1,49 @@
 // Replay RAM wrapper driven with a read and a write in one cycle.
-module tb_sram_conflict;
+module tb_sram_conflict #(
+  parameter bit WIDE = 1'b0        // the ram256 derivative's 256-bit wrapper
+);
 
-  logic         clk = 1'b0;
-  logic         rd_en = 1'b0;
-  logic [7:0]   rd_addr = 8'd0;
-  logic [127:0] rd_data;
-  logic         wr_en = 1'b0;
-  logic [7:0]   wr_addr = 8'd0;
-  logic [127:0] wr_data = 128'd0;
+  localparam int WIDTH = WIDE ? 256 : 128;
+
+  logic             clk = 1'b0;
+  logic             rd_en = 1'b0;
+  logic [7:0]       rd_addr = 8'd0;
+  logic [WIDTH-1:0] rd_data;
+  logic             wr_en = 1'b0;
+  logic [7:0]       wr_addr = 8'd0;
+  logic [WIDTH-1:0] wr_data = '0;
 
   always #5 clk = ~clk;
 
-  txs_sram_1p u_sram (
-    .clk     (clk),
-    .rd_en   (rd_en),
-    .rd_addr (rd_addr),
-    .rd_data (rd_data),
-    .wr_en   (wr_en),
-    .wr_addr (wr_addr),
-    .wr_data (wr_data)
-  );
+  if (WIDE) begin : g_wide
+    txs_sram_1p_wide u_sram (
+      .clk     (clk),
+      .rd_en   (rd_en),
+      .rd_addr (rd_addr),
+      .rd_data (rd_data),
+      .wr_en   (wr_en),
+      .wr_addr (wr_addr),
+      .wr_data (wr_data)
+    );
+  end else begin : g_half
+    txs_sram_1p u_sram (
+      .clk     (clk),
+      .rd_en   (rd_en),
+      .rd_addr (rd_addr),
+      .rd_data (rd_data),
+      .wr_en   (wr_en),
+      .wr_addr (wr_addr),
+      .wr_data (wr_data)
+    );
+  end
 
   task automatic tick();
     @(posedge clk);
     #1;
   endtask
 
-  function automatic logic [127:0] pattern(input int address);
-    return {4{32'(address) * 32'h9E3779B1}};
+  function automatic logic [WIDTH-1:0] pattern(input int address);
+    return {(WIDTH / 32){32'(address) * 32'h9E3779B1}};
   endfunction
 
   int errors = 0;

@@ -1,13 +1,13 @@
 # UNIT TESTS
 # Each bench is built on its own. The *_slow, *_corrupt, *_stage1, *_kept and
-# sram_conflict runs feed a deliberate bad input and pass only when the check
+# sram_*conflict runs feed a deliberate bad input and pass only when the check
 # fails with the expected message.
 TEST_DIR := $(BUILD)/tests
 TEST_TIMEOUT := 10
 TEST_RTL := rtl/txs_sched.v rtl/txs_wrr_arb.v rtl/txs_credit_pool.v \
-  rtl/txs_replay.v rtl/txs_sram_1p.v rtl/txs_stamp.v rtl/txs_clock_gate.v \
+  rtl/txs_replay.v rtl/txs_sram_1p.v rtl/txs_sram_1p_wide.v rtl/txs_stamp.v rtl/txs_clock_gate.v \
   rtl/txs_reset_sync.v rtl/txs_ingress.v rtl/txs_apb_regs.v rtl/txs_sync.v \
-  rtl/models/fakeram_256x128.v tests/models/ICGx1_ASAP7_75t_L.v
+  rtl/models/fakeram_256x128.v rtl/models/fakeram7_256x256.v tests/models/ICGx1_ASAP7_75t_L.v
 TEST_BENCHES := tests/tb_credit_latency.sv tests/tb_core.sv tests/tb_sram_conflict.sv \
   tests/tb_reset_meta.sv tests/tb_clear_reset.sv
 TEST_FLAGS := --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-LATCH
@@ -30,7 +30,10 @@ replay_data_corrupt_ARGS := -GTEST=1 -GCORRUPT=1
 replay_data_corrupt_EXPECT := replayed flit differs from the first one
 
 sram_conflict_TOP := tb_sram_conflict
-sram_conflict_EXPECT := Assertion failed in tb_sram_conflict.u_sram
+sram_conflict_EXPECT := Assertion failed in tb_sram_conflict.g_half.u_sram
+sram_wide_conflict_TOP := tb_sram_conflict
+sram_wide_conflict_ARGS := -GWIDE=1
+sram_wide_conflict_EXPECT := Assertion failed in tb_sram_conflict.g_wide.u_sram
 
 reset_meta_TOP := tb_reset_meta
 reset_meta_stage1_TOP := tb_reset_meta
@@ -43,7 +46,7 @@ clear_reset_kept_ARGS := -GKEEP_COUNT=1
 clear_reset_kept_EXPECT := counter not cleared by the core reset
 
 UNIT_PASS := credit_latency nack_latency replay_data reset_meta clear_reset
-UNIT_FAIL := credit_latency_slow nack_latency_slow replay_data_corrupt sram_conflict \
+UNIT_FAIL := credit_latency_slow nack_latency_slow replay_data_corrupt sram_conflict sram_wide_conflict \
   reset_meta_stage1 clear_reset_kept
 
 test: $(UNIT_PASS:%=$(TEST_DIR)/%/pass) $(UNIT_FAIL:%=$(TEST_DIR)/%/fail)
