@@ -1,7 +1,8 @@
 # CONSTRAINTS OF THE SPEED GRADES
 # The SDC of each grade and mode is written by constraints/make_sdc.py and
 # committed. sdc-current writes them again into the build folder and compares.
-GRADE_SDCS = $(addprefix constraints/kaimai_txs,.sdc _shift.sdc _1ghz.sdc _1ghz_shift.sdc)
+GRADE_DESIGNS = kaimai_txs kaimai_txs_ram256
+GRADE_SDCS = $(foreach design,$(GRADE_DESIGNS),$(addprefix constraints/$(design),.sdc _shift.sdc _1ghz.sdc _1ghz_shift.sdc))
 GRADE_SDC_WORK = $(LAYOUT_BUILD)/constraints
 
 .PHONY: sdc sdc-current check-grades check-grades-bad
@@ -17,11 +18,14 @@ sdc-current: constraints/make_sdc.py $(wildcard constraints/source/*.sdc.in)
 	done
 	@echo "sdc-current: the $(words $(GRADE_SDCS)) committed SDCs match their source"
 
-grade_check = $(PYTHON) constraints/check_grades.py constraints/kaimai_txs.sdc signoff/kaimai_txs.limits.toml \
-	$(1) signoff/kaimai_txs_1ghz.limits.toml constraints/kaimai_txs_shift.sdc constraints/kaimai_txs_1ghz_shift.sdc
+# $(call grade_check,1 GHZ FUNC SDC[,DESIGN]): the grades of the standard
+# design, or of the design named.
+grade_check = $(PYTHON) constraints/check_grades.py constraints/$(or $(2),kaimai_txs).sdc signoff/$(or $(2),kaimai_txs).limits.toml \
+	$(1) signoff/$(or $(2),kaimai_txs)_1ghz.limits.toml constraints/$(or $(2),kaimai_txs)_shift.sdc constraints/$(or $(2),kaimai_txs)_1ghz_shift.sdc
 
 check-grades: $(GRADE_SDCS) constraints/check_grades.py
 	@$(call grade_check,constraints/kaimai_txs_1ghz.sdc)
+	@$(call grade_check,constraints/kaimai_txs_ram256_1ghz.sdc,kaimai_txs_ram256)
 
 # Each bad case edits a copy of the 1 GHz func SDC, and the check must reject it.
 GRADE_BAD_CASES = $(sort $(wildcard tests/cases/grades_bad_*.sed))
