@@ -12,8 +12,9 @@ read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $lef_dir/fakeregfile_128x64.lef
-read_lef $lef_dir/fakeram_256x128.lef
+foreach macro $::env(SYNTH_MACROS) {
+  read_lef $lef_dir/$macro.lef
+}
 
 # CELLS
 # Scan flops come in at the floorplan, by swapping each DFFHQN for its SDFH twin.
@@ -21,7 +22,11 @@ read_lef $lef_dir/fakeram_256x128.lef
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
 
 # DESIGN
-read_rtl -top kaimai_txs -parameter FIFO_DEPTH=$fifo_depth [lsort [glob $rtl_dir/*.v]]
+set defines {}
+foreach define $::env(SYNTH_DEFINES) {
+  lappend defines -define $define
+}
+read_rtl -top kaimai_txs -parameter FIFO_DEPTH=$fifo_depth {*}$defines [lsort [glob $rtl_dir/*.v]]
 
 # Registers keep their names and are never joined, so that the sign-off checks
 # that compare registers with the RTL can follow them. The CRC is written as its

@@ -13,7 +13,7 @@ comma := ,
 
 TOP := kaimai_txs
 RTL_FILES := $(sort $(wildcard rtl/*.v))
-MACROS := fakeregfile_128x64 fakeram_256x128
+MACROS := fakeregfile_128x64 $(REPLAY_MACRO)
 
 # LIBRARIES
 # Slow corner only. LVT is named first because the first flavour gives the flops
@@ -31,7 +31,7 @@ export SLOW_LIB_FILES
 
 # SYNTHESIS
 # build/synth is the design's netlist at FIFO_DEPTH; build/synth_dN are sizing runs.
-SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIR := $(DESIGN_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_INPUTS := $(RTL_FILES) $(LAYOUT_SDC) tools/synth.tcl tools/cells_by_unit.py
 
@@ -41,7 +41,8 @@ $(shell mkdir -p $(BUILD) && { test "$$(cat $(SYNTH_DEPTH_STAMP) 2>/dev/null)" =
 
 define run_synthesis
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(SYNTH) tools/synth.tcl $(1) $(@D) $(THREADS) $(LAYOUT_SDC) $(2) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	SYNTH_MACROS='$(MACROS)' SYNTH_DEFINES='$(RTL_DEFINES)' \
+	  $(SYNTH) tools/synth.tcl $(1) $(@D) $(THREADS) $(LAYOUT_SDC) $(2) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -h -E "FLOW-04[0-2]" $(@D)/synth.log || true
 	cp $(LAYOUT_SDC) $(@D)/$(TOP).sdc
 	$(PYTHON) tools/cells_by_unit.py $@ > $(@D)/cells_by_unit.txt
@@ -66,7 +67,7 @@ $(BUILD)/synth_d%/$(TOP).v: $(call stamps,$(SYNTH_INPUTS))
 # The scan outputs exist only once the chains are stitched, so they are left out of
 # both sides, and scan_en is held at 0.
 EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
-EQCHECK_DIR := $(BUILD)/eqcheck
+EQCHECK_DIR := $(DESIGN_BUILD)/eqcheck
 EQCHECK_RTL   = $(RTL_FILES)
 EQCHECK_SYNTH = $(SYNTH_NETLIST)
 EQCHECK_WALL_S ?= 3600
@@ -75,7 +76,7 @@ EQCHECK_LIBS = $(subst $(space),$(comma)$(space),$(strip $(SLOW_LIB_FILES:%='%')
 equivalence: $(EQCHECK_SYNTH) tools/eqcheck/job.yaml tools/eqcheck/strip_port.py
 	test -f $(EQCHECK_NETLIST) || { echo "eqcheck: no netlist $(EQCHECK_NETLIST)"; exit 1; }
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
-	$(SYNTH) ref --top $(TOP) -G FIFO_DEPTH=$(FIFO_DEPTH) $(SLOW_LIB_FILES:%=--lib %) --remove-port scan_out \
+	$(SYNTH) ref --top $(TOP) -G FIFO_DEPTH=$(FIFO_DEPTH) $(RTL_DEFINES:%=-D %) $(SLOW_LIB_FILES:%=--lib %) --remove-port scan_out \
 	  --threads $(THREADS) --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(EQCHECK_RTL)
 	$(PYTHON) tools/eqcheck/strip_port.py $(TOP) scan_out < $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/net.v
 	cp -r $(dir $(EQCHECK_SYNTH))stages $(EQCHECK_DIR)/in/stages
