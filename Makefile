@@ -14,21 +14,33 @@ THREADS ?= 4
 FIFO_DEPTH ?= 7
 
 # LAYOUTS
-# Two layouts of the same design: the standard block in the specification's
-# outline and the compact derivative. LAYOUT chooses one. Each has its
-# settings in flow/layout_LAYOUT.mk, its build folder, its hand-off views and
-# a configuration for each grade; the synthesized netlist is shared.
-LAYOUTS       = standard compact
+# Three layouts of the level: the standard block in the specification's
+# outline, the compact derivative and the ram256 derivative. LAYOUT chooses
+# one. Each has its settings in flow/layout_LAYOUT.mk, its build folder, its
+# hand-off views and a configuration for each grade. The standard block and
+# the compact derivative share one netlist.
+LAYOUTS       = standard compact ram256
 LAYOUT       ?= standard
 LAYOUT_BUILD  = $(if $(filter standard,$(LAYOUT)),$(BUILD),$(BUILD)/$(LAYOUT))
 LAYOUT_SUFFIX = $(if $(filter standard,$(LAYOUT)),,_$(LAYOUT))
 VARIANT_BUILD = $(LAYOUT_BUILD)
 
+# DESIGNS
+# The ram256 derivative keeps its replay buffer in one 256x256 RAM, which a
+# define selects in the RTL. It has its own netlist, constraints and design
+# descriptions, named with DESIGN_SUFFIX.
+RAM256        = $(filter ram256,$(LAYOUT))
+DESIGN_SUFFIX = $(if $(RAM256),_ram256)
+DESIGN_BUILD  = $(if $(RAM256),$(LAYOUT_BUILD),$(BUILD))
+RTL_DEFINES   = $(if $(RAM256),TXS_REPLAY_RAM256)
+REPLAY_MACRO  = $(if $(RAM256),fakeram7_256x256,fakeram_256x128)
+REPLAY_COUNT  = $(if $(RAM256),1,2)
+
 # SPEED GRADES
 # One layout serves both grades. It is built under the constraints of the
 # faster one, and signed off under each grade's own constraints.
-LAYOUT_SDC       := constraints/kaimai_txs_1ghz.sdc
-LAYOUT_SHIFT_SDC := constraints/kaimai_txs_1ghz_shift.sdc
+LAYOUT_SDC       := constraints/kaimai_txs$(DESIGN_SUFFIX)_1ghz.sdc
+LAYOUT_SHIFT_SDC := constraints/kaimai_txs$(DESIGN_SUFFIX)_1ghz_shift.sdc
 
 .PHONY: all sim test model synth place ci signoff clean function function-850 early
 all: sim
@@ -94,14 +106,21 @@ early: $(FLOW_RESULTS)/3_place.def
 # its placed database.
 COMPACT_CI_STEPS = compact-place compact-check-spares compact-check-ports compact-early
 
+# The ram256 derivative is synthesized and placed in the same way, and its
+# placed netlist is proved against its RTL as well.
+RAM256_CI_STEPS = ram256-place ram256-check-spares ram256-check-ports ram256-equivalence ram256-early
+
 CI_STEPS := function function-850 sdc-current check-grades check-grades-bad test \
 	place place-checks place-checks-bad check-floorplan-bad check-spares check-spares-bad check-ports check-ports-bad \
 	equivalence early \
 	scan-sim scan-sim-bad \
-	$(COMPACT_CI_STEPS)
+	$(COMPACT_CI_STEPS) $(RAM256_CI_STEPS)
 
 compact-%:
 	$(MAKE) --no-print-directory LAYOUT=compact $*
+
+ram256-%:
+	$(MAKE) --no-print-directory LAYOUT=ram256 $*
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -50,8 +50,9 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set box [$inst getBBox]
   set name [$inst getName]
-  switch $master {
-    fakeregfile_128x64 {
+  set kind [expr {$master eq "fakeregfile_128x64" ? "queue" : ($master eq $::env(LAYOUT_REPLAY_MACRO) ? "replay" : "")}]
+  switch $kind {
+    queue {
       if {[$inst getOrient] ne "MY"} {
         fail "VC queue $name faces [$inst getOrient], not east (MY)"
       }
@@ -59,7 +60,7 @@ foreach inst [$block getInsts] {
         fail "VC queue $name lies east of the west third"
       }
     }
-    fakeram_256x128 {
+    replay {
       if {[$inst getOrient] ne "R0"} {
         fail "replay macro $name faces [$inst getOrient], not west (R0)"
       }
@@ -75,8 +76,9 @@ foreach inst [$block getInsts] {
   }
   lappend macros $inst
 }
-if {[llength $macros] != 6} {
-  fail "[llength $macros] macros found, not 6"
+set macro_count [expr {4 + $::env(LAYOUT_REPLAY_COUNT)}]
+if {[llength $macros] != $macro_count} {
+  fail "[llength $macros] macros found, not $macro_count"
 }
 
 # KEEP-OUTS

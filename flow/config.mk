@@ -24,7 +24,10 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER       = WC
 export CORNERS      = slow fast
 
-MACRO_NAMES = fakeregfile_128x64 fakeram_256x128
+# The replay RAM's master comes from the build, which knows the design.
+export LAYOUT_REPLAY_MACRO ?= fakeram_256x128
+export LAYOUT_REPLAY_COUNT ?= 2
+MACRO_NAMES = fakeregfile_128x64 $(LAYOUT_REPLAY_MACRO)
 export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

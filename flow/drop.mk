@@ -5,12 +5,14 @@
 DROP_SUPPLY_V  = 0.7
 DROP_LIMIT_PCT = 0.5
 DROP_MAP       = $(SIGNOFF_OUT)/ir
+DROP_INSTANCES = $(SIGNOFF_OUT)/power/instances.tsv
+DROP_MACROS    = fakeregfile_128x64:4 $(REPLAY_MACRO):$(REPLAY_COUNT)
 DROP_WORK      = $(LAYOUT_BUILD)/drop_cases/$(GRADE)
 DROP_BAD_CASES = $(sort $(wildcard tests/cases/drop_bad_*.sed))
 
 .PHONY: check-drop-nodes check-drop-nodes-bad
 check-drop-nodes:
-	$(PYTHON) flow/drop_nodes.py $(DROP_MAP) $(DROP_SUPPLY_V) $(DROP_LIMIT_PCT)
+	$(PYTHON) flow/drop_nodes.py $(DROP_MAP) $(DROP_INSTANCES) $(DROP_SUPPLY_V) $(DROP_LIMIT_PCT) $(DROP_MACROS)
 
 # Each bad case edits a copy of the VDD map, which the check must reject.
 check-drop-nodes-bad:
@@ -23,7 +25,7 @@ check-drop-nodes-bad:
 	  if cmp -s $(DROP_MAP)/VDD.voltage.csv $(DROP_WORK)/$$name/VDD.voltage.csv; then \
 	    echo "FAIL $$name: the case changes nothing"; exit 1; \
 	  fi; \
-	  if $(PYTHON) flow/drop_nodes.py $(DROP_WORK)/$$name $(DROP_SUPPLY_V) $(DROP_LIMIT_PCT) \
+	  if $(PYTHON) flow/drop_nodes.py $(DROP_WORK)/$$name $(DROP_INSTANCES) $(DROP_SUPPLY_V) $(DROP_LIMIT_PCT) $(DROP_MACROS) \
 	       > $(DROP_WORK)/$$name.log 2>&1; then \
 	    echo "FAIL $$name: the check passed a bad input"; exit 1; \
 	  fi; \

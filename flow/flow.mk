@@ -9,7 +9,7 @@ FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/kaimai_txs/$(FLOW_VARIANT)
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/kaimai_txs/$(FLOW_VARIANT)
 FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/kaimai_txs/$(FLOW_VARIANT)
 FLOW_FINAL    = $(FLOW_WORK)/final
-FLOW_NETLIST ?= $(BUILD)/synth/kaimai_txs.v
+FLOW_NETLIST ?= $(DESIGN_BUILD)/synth/kaimai_txs.v
 
 GRADES         = 1ghz 850
 GRADE         ?= 1ghz
@@ -18,7 +18,10 @@ LAYOUT_CONFIG  = $(call grade_config,1ghz)
 SIGNOFF_CONFIG = $(call grade_config,$(GRADE))
 FLOW_SDC     ?= $(LAYOUT_SDC)
 FLOW_SHIFT_SDC ?= $(LAYOUT_SHIFT_SDC)
-FLOW_THREADS = 8
+# The standard block and the compact derivative are built at 8 threads, which
+# their held DEF digests need, and the ram256 derivative at 7 beside one of
+# them, within 15 cores.
+FLOW_THREADS = $(if $(RAM256),7,8)
 VIEWS        = $(VARIANT_BUILD)/views
 
 # The recipes below come from the router's make include. Without it they would
@@ -35,6 +38,8 @@ FLOW_VARS = WORK_HOME=$(FLOW_WORK) \
 	SDC_FILE=$(abspath $(FLOW_SDC)) \
 	FUNC_SDC=$(abspath $(FLOW_SDC)) \
 	SHIFT_SDC=$(abspath $(FLOW_SHIFT_SDC)) \
+	LAYOUT_REPLAY_MACRO=$(REPLAY_MACRO) \
+	LAYOUT_REPLAY_COUNT=$(REPLAY_COUNT) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(FLOW_THREADS)
 
@@ -437,17 +442,18 @@ hold-account:
 	  $(SIGNOFF_OUT)/layout/final.def $(HOLD_ACCOUNT_DOC)
 
 # SIGN-OFF
-# Both layouts are rebuilt from an empty build folder to GDS and the hand-off
-# views, side by side, each at the flow's thread count, and each is judged by
-# the sign-off command under the configuration of each grade. The own checks
-# and the hand-off checks, each with its bad inputs, run under the 1 GHz
-# grade. Hold, the clocks, the cells and the hold margin do not depend on the
-# core_clk period, because the grades' constraints differ only in setup
-# figures (check-grades), so these run once. Under the 850 MHz grade the hold
-# comparison is made against that run's own report. All of them run to the
-# end, so one run shows every miss. SIGNOFF_RUN names the run in the
-# hold-buffer account. Sign-off runs that record their figures share
-# runs/signoff.csv, so they take turns.
+# The three layouts are rebuilt from an empty build folder to GDS and the
+# hand-off views, and each is judged by the sign-off command under the
+# configuration of each grade. The standard block and then the compact
+# derivative are built at 8 threads, beside the ram256 derivative at 7, which
+# keeps to 15 cores. The own checks and the hand-off checks, each with its bad
+# inputs, run under the 1 GHz grade. Hold, the clocks, the cells and the hold
+# margin do not depend on the core_clk period, because the grades'
+# constraints differ only in setup figures (check-grades), so these run once.
+# Under the 850 MHz grade the hold comparison is made against that run's own
+# report. All of them run to the end, so one run shows every miss.
+# SIGNOFF_RUN names the run in the hold-buffer account. Sign-off runs that
+# record their figures share runs/signoff.csv, so they take turns.
 SIGNOFF_OUT = $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_RUN ?= unnamed
 SIGNOFF_ARGS ?= --record
@@ -459,17 +465,25 @@ SIGNOFF_BAD_CHECKS = check-grades-bad own-checks-bad check-via-pairs-bad hold-co
 	measure-margin-bad check-models-bad handoff-sdc-bad check-handoff-sdc-bad check-abstract-bad check-pins-bad \
 	check-chains-bad check-spares-bad check-ports-bad hold-trim-bad check-drop-nodes-bad
 GRADE_SIGNOFF_CHECKS = hold-compare check-drop-nodes
-STANDARD_SIGNOFF_CHECKS = check-standard-def check-standard-def-bad
+HELD_SIGNOFF_CHECKS = check-held-def check-held-def-bad
 
-.PHONY: signoff signoff-build signoff-layout signoff-grade $(LAYOUTS:%=signoff-%)
+.PHONY: signoff signoff-build signoff-layout signoff-grade signoff-lane $(LAYOUTS:%=signoff-%)
 signoff:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/signoff_parasitics $(BUILD)/compact $(STAMPS) $(SIGNOFF_LOGS)
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/signoff_parasitics $(BUILD)/compact $(BUILD)/ram256 \
+	  $(STAMPS) $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory LAYOUT=ram256 synth
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	$(MAKE) --no-print-directory -j 2 $(LAYOUTS:%=signoff-%) || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-lane signoff-ram256 || status=1; \
 	for layout in $(LAYOUTS); do echo "=== $$layout layout"; cat $(SIGNOFF_LOGS)/$$layout.log; done; \
 	$(MAKE) --no-print-directory test || status=1; \
+	exit $$status
+
+signoff-lane:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-standard || status=1; \
+	$(MAKE) --no-print-directory signoff-compact || status=1; \
 	exit $$status
 
 $(LAYOUTS:%=signoff-%): signoff-%:
@@ -482,8 +496,8 @@ signoff-build:
 	@status=0; \
 	$(MAKE) --no-print-directory GRADE=1ghz signoff-layout || status=1; \
 	$(MAKE) --no-print-directory GRADE=850 signoff-grade || status=1; \
-	if [ $(LAYOUT) = standard ]; then \
-	  for check in $(STANDARD_SIGNOFF_CHECKS); do \
+	if [ -n "$(HELD_DEF_DIGEST)" ]; then \
+	  for check in $(HELD_SIGNOFF_CHECKS); do \
 	    echo "=== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
 	  done; \
 	fi; \
@@ -509,31 +523,40 @@ signoff-grade:
 	done; \
 	exit $$status
 
-# STANDARD LAYOUT DIGEST
-# The standard block's final DEF stays the file of release 1.4, which it is
-# only at the flow's thread count (8). A flow change that moves it needs a
-# recorded reason, and both standard configurations must pass again.
-STANDARD_DEF        = $(BUILD)/flow/final/kaimai_txs.def
-STANDARD_DEF_DIGEST = 49f57a2ed13819b9838069d95e18b80a
-DIGEST_BAD_CASES    = $(sort $(wildcard tests/cases/digest_bad_*.sed))
+# HELD LAYOUT DIGESTS
+# The standard block's final DEF stays the file of release 1.4 and the compact
+# derivative's that of release 1.5, each only at the flow's thread count for
+# it (8). A flow change that moves one needs a recorded reason, and that
+# layout's two configurations must pass again.
+HELD_DEF_DIGEST_standard = 49f57a2ed13819b9838069d95e18b80a
+HELD_DEF_DIGEST_compact  = 79af9b50b0c84feba7ca4a74bcfc775b
+HELD_DEF                 = $(FLOW_FINAL)/kaimai_txs.def
+HELD_DEF_DIGEST          = $(HELD_DEF_DIGEST_$(LAYOUT))
+HELD_DEF_WORK            = $(LAYOUT_BUILD)/digest_cases
+DIGEST_BAD_CASES         = $(sort $(wildcard tests/cases/digest_bad_*.sed))
 
-.PHONY: check-standard-def check-standard-def-bad
-check-standard-def:
-	$(PYTHON) flow/check_digest.py $(STANDARD_DEF) $(STANDARD_DEF_DIGEST)
+.PHONY: check-held-def check-held-def-bad check-standard-def check-standard-def-bad
+check-held-def:
+	@test -n "$(HELD_DEF_DIGEST)" || { echo "DEF digest check: FAIL the $(LAYOUT) layout holds no digest"; exit 1; }
+	$(PYTHON) flow/check_digest.py $(HELD_DEF) $(HELD_DEF_DIGEST)
 
 # Each bad case edits a copy of the final DEF, which the check must reject.
-check-standard-def-bad:
+check-held-def-bad:
+	@test -n "$(HELD_DEF_DIGEST)" || { echo "DEF digest check: FAIL the $(LAYOUT) layout holds no digest"; exit 1; }
 	@test -n "$(DIGEST_BAD_CASES)" || { echo "no bad digest cases"; exit 1; }
-	@mkdir -p $(BUILD)/digest_cases
+	@mkdir -p $(HELD_DEF_WORK)
 	@for case in $(DIGEST_BAD_CASES); do \
 	  name=$$(basename $$case .sed); \
-	  bad=$(BUILD)/digest_cases/$$name.def; \
-	  sed -f $$case $(STANDARD_DEF) > $$bad; \
-	  if cmp -s $(STANDARD_DEF) $$bad; then echo "FAIL $$name: the case changes nothing"; exit 1; fi; \
-	  if $(PYTHON) flow/check_digest.py $$bad $(STANDARD_DEF_DIGEST) > $(BUILD)/digest_cases/$$name.log 2>&1; then \
+	  bad=$(HELD_DEF_WORK)/$$name.def; \
+	  sed -f $$case $(HELD_DEF) > $$bad; \
+	  if cmp -s $(HELD_DEF) $$bad; then echo "FAIL $$name: the case changes nothing"; exit 1; fi; \
+	  if $(PYTHON) flow/check_digest.py $$bad $(HELD_DEF_DIGEST) > $(HELD_DEF_WORK)/$$name.log 2>&1; then \
 	    echo "FAIL $$name: the check passed a bad input"; exit 1; \
 	  fi; \
-	  grep -h -m 1 "^DEF digest check: FAIL " $(BUILD)/digest_cases/$$name.log \
+	  grep -h -m 1 "^DEF digest check: FAIL " $(HELD_DEF_WORK)/$$name.log \
 	    || { echo "FAIL $$name: the check did not run to a verdict"; exit 1; }; \
 	  echo "PASS $$name: rejected"; \
 	done
+
+check-standard-def check-standard-def-bad: check-standard-%:
+	$(MAKE) --no-print-directory LAYOUT=standard check-held-$*

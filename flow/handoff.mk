@@ -7,7 +7,8 @@ HANDOFF         = $(VIEWS)
 HANDOFF_WORK    = $(abspath $(HANDOFF))/handoff
 HANDOFF_DB      = $(FLOW_RESULTS)/6_final.odb
 HANDOFF_CORNERS = ss tt ff
-HANDOFF_NAMES   = kaimai_txs kaimai_txs_shift kaimai_txs_1ghz kaimai_txs_1ghz_shift
+HANDOFF_NAMES   = $(foreach name,kaimai_txs kaimai_txs_shift kaimai_txs_1ghz kaimai_txs_1ghz_shift,\
+	$(subst kaimai_txs,kaimai_txs$(DESIGN_SUFFIX),$(name)))
 HANDOFF_SDCS    = $(HANDOFF_NAMES:%=$(HANDOFF)/%.sdc)
 HANDOFF_LAYOUT  = $(basename $(notdir $(LAYOUT_SDC)))
 HANDOFF_SOURCES = $(HANDOFF_DB) $(VIEWS_SPEF) flow/handoff_arrival.tcl
@@ -180,9 +181,11 @@ check-abstract-bad: $(VIEWS)/kaimai_txs.lef $(ABSTRACT_LAYOUT)
 # The standard block keeps the outline, pin places, layers and order of
 # release 1.3, whose abstract stays in views/1.3, and its new abstract is
 # compared pin by pin. The compact derivative is held to the standard block's
-# abstract in views/ by the rules for a derivative of another width.
-PINS_REFERENCE = $(if $(filter standard,$(LAYOUT)),views/1.3/kaimai_txs.lef,views/kaimai_txs.lef)
-PINS_MODE      = $(if $(filter standard,$(LAYOUT)),,--derivative)
+# abstract in views/ by the rules for a derivative of another width. The
+# ram256 derivative is held pin by pin to the compact derivative's abstract,
+# so that a top built on that changes only its views.
+PINS_REFERENCE = $(or $(if $(filter standard,$(LAYOUT)),views/1.3/kaimai_txs.lef),$(if $(RAM256),views/compact/kaimai_txs.lef),views/kaimai_txs.lef)
+PINS_MODE      = $(if $(filter compact,$(LAYOUT)),--derivative)
 PINS_BAD_CASES = $(sort $(wildcard tests/cases/pins$(LAYOUT_SUFFIX)_bad_*.sed))
 
 .PHONY: check-pins check-pins-bad

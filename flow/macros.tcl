@@ -56,7 +56,7 @@ set queue_y [expr {$core_y + ($core_height - 2 * $queue_height - $queue_gap) / 2
 # An M5 track right at the pin edge puts the pins' vias against the macro's M4
 # supply pins (628 spacing faults at one column). Each column therefore moves by
 # whole sites until its pin edge lies midway between two M5 tracks.
-proc clear_of_tracks {x width} {
+proc clear_of_tracks {x width {tolerance ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
@@ -64,9 +64,12 @@ proc clear_of_tracks {x width} {
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
   set core_x [[$block getCoreArea] xMin]
   set x [expr {round(($x * $dbu - $core_x) / $site) * $site + $core_x}]
+  if {$tolerance eq ""} {
+    set tolerance [expr {$pitch / 8}]
+  }
   for {set step 0} {$step < $pitch} {incr step} {
     set edge [expr {$x + round($width * $dbu)}]
-    if {abs(($edge - $origin) % $pitch - $pitch / 2) <= $pitch / 8} break
+    if {abs(($edge - $origin) % $pitch - $pitch / 2) <= $tolerance} break
     set x [expr {$x + $site}]
   }
   return [expr {double($x) / $dbu}]
@@ -78,33 +81,46 @@ foreach inst $queues column {0 0 1 1} row {0 1 0 1} {
 }
 
 # REPLAY BUFFER
-# Flush with the south edge, pins west toward the stamp stage. The rows above
-# them stay at least 14 um high, so they keep their taps.
-set replays [macros_of fakeram_256x128]
-if {[llength $replays] != 2} {
-  error "expected 2 replay macros, found [llength $replays]"
+# Flush with the south edge, pins west toward the stamp stage, side by side
+# with a channel where there are two. The rows above them stay at least 14 um
+# high, so they keep their taps.
+set replay_master $::env(LAYOUT_REPLAY_MACRO)
+set replays [macros_of $replay_master]
+if {[llength $replays] != $::env(LAYOUT_REPLAY_COUNT)} {
+  error "expected $::env(LAYOUT_REPLAY_COUNT) replay macros of $replay_master, found [llength $replays]"
 }
 set replay_width [expr {double([[[lindex $replays 0] getMaster] getWidth]) / $dbu}]
-set replay_channel $::env(LAYOUT_REPLAY_CHANNEL)
+set replay_channel 0.0
+if {[llength $replays] > 1} {
+  set replay_channel $::env(LAYOUT_REPLAY_CHANNEL)
+}
 set replay_x [expr {$core_x + $::env(LAYOUT_REPLAY_WEST)}]
-foreach inst $replays column {0 1} {
+
+# A RAM with pins at the queues' pitch gets its pin edge exactly midway
+# between two M5 tracks, where the layout asks for it.
+if {[info exists ::env(LAYOUT_REPLAY_CLEAR_TRACKS)] && $::env(LAYOUT_REPLAY_CLEAR_TRACKS)} {
+  set replay_x [clear_of_tracks $replay_x 0 0]
+}
+set column 0
+foreach inst $replays {
   set x [expr {$replay_x + $column * ($replay_width + $replay_channel)}]
   place_on_grid $inst $x $core_y R0
+  incr column
 }
 
 # PIN EDGE BANDS
 # The wires into a macro fan out along its pin edge. With full rows there the
 # global route overflowed on M3 and M5 beside the upper replay macro, so the
-# global placer keeps a band 6 um wide in front of each pin edge, outside the
-# halo, free of cells. The band is soft, because taps stand in it and detailed
-# placement may still use it.
-proc pin_band {inst side} {
+# global placer keeps a band in front of each pin edge, outside the halo, free
+# of cells: 6 um, or the layout's width for the replay RAMs. The band is soft,
+# because taps stand in it and detailed placement may still use it.
+proc pin_band {inst side {band_width 6}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set box [$inst getBBox]
   set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
-  set width [expr {6 * $dbu}]
+  set width [expr {round($band_width * $dbu)}]
   if {$side eq "east"} {
     set x_low [expr {[$box xMax] + $halo}]
     set x_high [expr {min($x_low + $width, [$core xMax])}]
@@ -118,6 +134,10 @@ proc pin_band {inst side} {
 foreach inst $queues {
   pin_band $inst east
 }
+set replay_band 6
+if {[info exists ::env(LAYOUT_REPLAY_PIN_BAND)]} {
+  set replay_band $::env(LAYOUT_REPLAY_PIN_BAND)
+}
 foreach inst $replays {
-  pin_band $inst west
+  pin_band $inst west $replay_band
 }

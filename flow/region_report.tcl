@@ -116,14 +116,16 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  switch [$master getName] {
-    fakeregfile_128x64 { lappend queues $inst }
-    fakeram_256x128 { lappend rams $inst }
-    default { give_up "unexpected macro [$inst getName] ([$master getName])" }
+  if {[$master getName] eq "fakeregfile_128x64"} {
+    lappend queues $inst
+  } elseif {[$master getName] eq $::env(LAYOUT_REPLAY_MACRO)} {
+    lappend rams $inst
+  } else {
+    give_up "unexpected macro [$inst getName] ([$master getName])"
   }
 }
-if {[llength $queues] != 4 || [llength $rams] != 2} {
-  give_up "expected 4 VC queues and 2 replay RAMs, found [llength $queues] and [llength $rams]"
+if {[llength $queues] != 4 || [llength $rams] != $::env(LAYOUT_REPLAY_COUNT)} {
+  give_up "expected 4 VC queues and $::env(LAYOUT_REPLAY_COUNT) replay RAMs, found [llength $queues] and [llength $rams]"
 }
 set halos {}
 foreach box $macros {
@@ -134,7 +136,8 @@ foreach box $macros {
 set queue_west [tcl::mathfunc::min {*}[lmap inst $queues {[$inst getBBox] xMin}]]
 set queue_east [tcl::mathfunc::max {*}[lmap inst $queues {[$inst getBBox] xMax}]]
 set rams [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $rams]
-lassign $rams west_ram east_ram
+set west_ram [lindex $rams 0]
+set east_ram [lindex $rams end]
 set west_box [$west_ram getBBox]
 set east_box [$east_ram getBBox]
 set ram_bottom [expr {max([$west_box yMin], [$east_box yMin])}]
@@ -302,7 +305,7 @@ if {$unplaced > 0} {
 
 say "database $database"
 say "core [um [$core dx]] x [um [$core dy]] um, macro halo [um $halo_x] x [um $halo_y] um,\
-  west RAM [$west_ram getName], east RAM [$east_ram getName]"
+  replay RAMs [join [lmap ram $rams {$ram getName}] {, }]"
 say "cells skipped as fill, decap, tap or spacer: $skipped"
 set total_area 0.0
 set total_count 0
@@ -399,10 +402,14 @@ say "M6 tracks over the RAMs (y [um $ram_bottom] to [um $ram_top] um): [llength 
   [dict size $taken] taken by $straps supply straps, $free_tracks free"
 
 # CROSSING NETS
-set spans [dict create \
-  "west RAM" [list [$west_box xMin] [$west_box xMax]] \
-  "east RAM" [list [$east_box xMin] [$east_box xMax]] \
-  "pair" [list $pair_low $pair_high]]
+if {[llength $rams] == 1} {
+  set spans [dict create "RAM" [list $pair_low $pair_high]]
+} else {
+  set spans [dict create \
+    "west RAM" [list [$west_box xMin] [$west_box xMax]] \
+    "east RAM" [list [$east_box xMin] [$east_box xMax]] \
+    "pair" [list $pair_low $pair_high]]
+}
 
 proc pin_box {net} {
   set xs {}

@@ -92,10 +92,21 @@ proc cluster_centre {cluster} {
   lassign $cluster start row
   return [list [expr {$start + $::spare_length / 2}] [lindex $row 2]]
 }
+# The count runs over row pieces, so where every row is cut by the same
+# macros the same piece is always skipped. A layout can count whole rows by
+# their height instead (LAYOUT_SPARE_SAMPLING = rows). The standard block and
+# the compact derivative keep the piece count, which their held layouts were
+# planned with.
+set by_height [expr {[info exists ::env(LAYOUT_SPARE_SAMPLING)] && $::env(LAYOUT_SPARE_SAMPLING) eq "rows"}]
+set heights [lsort -real -unique [lmap row $::spare_rows {lindex $row 2}]]
 set samples {}
 set row_number 0
 foreach row [lsort -real -index 2 $::spare_rows] {
-  if {[incr row_number] % 4} continue
+  if {$by_height} {
+    if {[lsearch -exact -real $heights [lindex $row 2]] % 4} continue
+  } elseif {[incr row_number] % 4} {
+    continue
+  }
   lassign $row x_low x_high y_centre
   for {set x [expr {$x_low + 0.5}]} {$x < $x_high} {set x [expr {$x + 1.0}]} {
     lappend samples [list $x $y_centre]

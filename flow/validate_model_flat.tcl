@@ -77,7 +77,7 @@ sta::set_crpr_enabled 1
 # flat tree is measured without them too, one clock a pin.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
-foreach macro {fakeregfile_128x64 fakeram_256x128} {
+foreach macro [list fakeregfile_128x64 $::env(LAYOUT_REPLAY_MACRO)] {
   set_timing_derate -cell_delay -early 1.0 [get_lib_cells */$macro]
   set_timing_derate -cell_delay -late 1.0 [get_lib_cells */$macro]
 }

@@ -1,6 +1,6 @@
 # A macro clock pin cut from its clock buffer.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  if {[[$inst getMaster] getName] ne $::env(LAYOUT_REPLAY_MACRO)} continue
   [$inst findITerm clk] disconnect
   break
 }

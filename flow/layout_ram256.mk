@@ -1,0 +1,36 @@
+# LAYOUT SETTINGS: THE RAM256 DERIVATIVE
+# The compact derivative's outline and pins with the replay buffer in one
+# 256x256 RAM (specification, section Ram256 derivative, where each figure
+# below is derived). Distances are in um from the core's lower left corner.
+
+# Core width, height and margin: the compact derivative's.
+export LAYOUT_CORE = 140.4 103.14 2.16
+
+# VC queues: as in the compact derivative.
+export LAYOUT_QUEUE_EAST = 38.72
+
+# Replay RAM: the compact west RAM's place, moved east by whole sites until
+# its pin edge lies midway between two M5 tracks, as the queues' do, because
+# its pins have their pitch. The pin band is twice the pair's 6 um, which
+# keeps the M5 tracks per pin of the 256x128.
+export LAYOUT_REPLAY_WEST         = 68.72
+export LAYOUT_REPLAY_CLEAR_TRACKS = 1
+export LAYOUT_REPLAY_PIN_BAND     = 12
+
+# Pins: exactly those of the compact derivative's abstract.
+export LAYOUT_PIN_REFERENCE = views/compact/kaimai_txs.lef
+export LAYOUT_PIN_MOVES     =
+
+# Placement density that the global placer aims at.
+export PLACE_DENSITY = 0.62
+
+# Grid: pitch of the M5 straps over each VC queue.
+export LAYOUT_QUEUE_STRAP_PITCH = 1.08
+
+# Own checks: the band of core utilization after placement, 3 points under
+# and 5 over the start, and the routed ceiling.
+export LAYOUT_PLACED_BAND    = 57.3 65.3
+export LAYOUT_ROUTED_CEILING = 66.5
+
+# Spares: samples of the plan on every fourth row by height.
+export LAYOUT_SPARE_SAMPLING = rows
