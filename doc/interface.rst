@@ -153,8 +153,20 @@ and scan pins keep their places on the south edge, over the scheduler column.
 The pin check of the compact layout holds its abstract to the standard one by
 these rules.
 
-Both abstracts describe the macro ``kaimai_txs``, so a top reads one of the
-two and not both.
+Ram256 derivative
+-----------------
+
+The ram256 derivative is the compact derivative with its replay buffer in
+one 256x256 RAM in place of the two 256x128 RAMs. Its ports, pins, registers,
+function and latencies are those of the compact derivative. Its abstract,
+views/ram256/kaimai_txs.lef, has the compact outline and every pin of
+views/compact/kaimai_txs.lef, signal and supply, on the same edge, layer,
+place and size. The pin check of the ram256 layout holds the two abstracts
+equal shape for shape. A top built on the compact derivative therefore
+changes only the views it reads.
+
+All three abstracts describe the macro ``kaimai_txs``, so a top reads one of
+them and not more.
 
 Fabric ingress
 ==============

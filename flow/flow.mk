@@ -167,9 +167,11 @@ $(FLOW_RESULTS)/4_cts.odb: $(call stamps,$(FLOW_RESULTS)/3_place.def $(CTS_SOURC
 # ROUTING
 route: $(FLOW_RESULTS)/5_route.odb
 
+# The first global route's guides are kept for the guide-density report.
 $(FLOW_RESULTS)/5_route.odb: $(call stamps,$(FLOW_RESULTS)/4_cts.odb flow/pre_global_route.tcl)
 	$(flow_tools)
 	$(call flow_stages,do-route)
+	cp $(FLOW_RESULTS)/route.guide $(FLOW_RESULTS)/5_1_route.guide
 
 # FINISH AND GDS
 # Sign-off reads the final DEF and GDS from FLOW_FINAL.

@@ -9,11 +9,13 @@ export LAYOUT_CORE = 140.4 103.14 2.16
 # VC queues: as in the compact derivative.
 export LAYOUT_QUEUE_EAST = 38.72
 
-# Replay RAM: the compact west RAM's place, moved east by whole sites until
-# its pin edge lies midway between two M5 tracks, as the queues' do, because
-# its pins have their pitch. The pin band is twice the pair's 6 um, which
-# keeps the M5 tracks per pin of the 256x128.
-export LAYOUT_REPLAY_WEST         = 68.72
+# Replay RAM: east of the compact west RAM's place by 1.296 um (three steps
+# of 0.432 um, on both the site and the M5 track grid), so that the core M5
+# straps stand nearer the first rows beside both RAM edges, and moved by whole
+# sites until its pin edge lies midway between two M5 tracks, as the queues'
+# does, because its pins have their pitch. The pin band is twice the pair's
+# 6 um, which keeps the M5 tracks per pin of the 256x128.
+export LAYOUT_REPLAY_WEST         = 70.3
 export LAYOUT_REPLAY_CLEAR_TRACKS = 1
 export LAYOUT_REPLAY_PIN_BAND     = 12
 

@@ -18,3 +18,14 @@ region-report:
 	  > /dev/null 2>&1 || status=1; \
 	grep -h "^Region report:" $(FLOW_LOGS)/$(REGION_LOG).log || status=1; \
 	exit $$status
+
+# GUIDE DENSITY
+# Demand of the first global route on M4 to M7 over the replay RAMs and their
+# pin bands, against the free tracks.
+GUIDE_HALO = 2
+GUIDE_BAND = $(if $(RAM256),12,6)
+
+.PHONY: guide-density
+guide-density:
+	$(PYTHON) flow/guide_density.py $(FLOW_RESULTS)/5_1_route.guide $(FLOW_RESULTS)/3_place.def \
+	  $(FLOW_HOME)/platforms/asap7/lef/$(REPLAY_MACRO).lef $(GUIDE_HALO) $(GUIDE_BAND)

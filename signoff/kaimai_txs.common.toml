@@ -4,10 +4,6 @@
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]
 
-[[macro]]
-name = "fakeram_256x128"
-model = ["rtl/models/fakeram_256x128.v"]
-
 # SCAN
 
 [[inserted]]

@@ -17,6 +17,12 @@ synth = "build/synth/kaimai_txs.v"
 def = "$layout_def"
 gds = "build/compact/flow/final/kaimai_txs.gds"
 
+# MACROS
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
 # MODES
 
 [[mode]]
