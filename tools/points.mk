@@ -17,7 +17,7 @@ POINTS_BAD_CASES = $(sort $(wildcard tests/cases/points$(LAYOUT_SUFFIX)_bad_*.se
 define points_proof
 	test -f $(1) || { echo "points: no netlist $(1)"; exit 1; }
 	rm -rf $(2) && mkdir -p $(2)/in $(2)/ref
-	$(SYNTH) ref --top $(TOP) -G FIFO_DEPTH=$(FIFO_DEPTH) $(SLOW_LIB_FILES:%=--lib %) --threads $(THREADS) \
+	$(SYNTH) ref --top $(TOP) -G FIFO_DEPTH=$(FIFO_DEPTH) $(RTL_DEFINES:%=-D %) $(SLOW_LIB_FILES:%=--lib %) --threads $(THREADS) \
 	  --findings $(2)/ref/findings.txt -o $(2)/ref/ref.v $(EQCHECK_RTL) > $(2)/ref/ref.log 2>&1 \
 	  || { tail -5 $(2)/ref/ref.log; exit 1; }
 	$(PYTHON) tools/points/cut.py reference $(2)/ref/ref.v --top $(TOP) --register $(POINTS_REGISTER) \
