@@ -255,6 +255,63 @@ estimate_parasitics -placement
 setup_repair_tagged $::env(REPORTS_DIR)/4_hold_setup_last.rpt
 detailed_placement
 check_placement -verbose
+
+# PORT BUFFERS AFTER REPAIR
+# Where the legalizer in the repair placed every cell anew (DPL-9534), port
+# buffers went back toward their loads. If any stands farther from its pin
+# than the port check's 10 um, every port cell more than 5 um from its pin is
+# set at the nearest row place to the pin, and the legalizer makes room.
+proc port_cells {} {
+  set block [ord::get_db_block]
+  set clocks {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clocks [get_full_name $source] }
+  }
+  set cells {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getName] in $clocks} continue
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+    set pin [$bterm getBBox]
+    set inst [[lindex [$net getITerms] 0] getInst]
+    set cell [$inst getBBox]
+    set distance [expr {(abs([$cell xCenter] - [$pin xCenter]) + abs([$cell yCenter] - [$pin yCenter])) \
+      / double([$block getDbUnitsPerMicron])}]
+    lappend cells [list $inst [$pin xCenter] [$pin yCenter] $distance]
+  }
+  return $cells
+}
+proc port_farthest {} {
+  return [tcl::mathfunc::max 0.0 {*}[lmap cell [port_cells] {lindex $cell 3}]]
+}
+set port_farthest [port_farthest]
+if {$port_farthest > 10.0} {
+  set moved 0
+  foreach cell [port_cells] {
+    lassign $cell inst pin_x pin_y distance
+    if {$distance <= 5.0} continue
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box dx] < $width} continue
+      set start [expr {min(max($pin_x - $width / 2, [$box xMin]), [$box xMax] - $width)}]
+      set gap [expr {abs($start + $width / 2 - $pin_x) + abs([$box yCenter] - $pin_y)}]
+      if {$best eq "" || $gap < [lindex $best 0]} {
+        set best [list $gap $start [$box yMin] [$row getOrient]]
+      }
+    }
+    lassign $best gap x y orientation
+    $inst setOrient $orientation
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  detailed_placement
+  check_placement -verbose
+  puts [format "Port buffers: after repair the farthest stood %.1f um from its pin; %d moved back, now %.1f um" \
+    $port_farthest $moved [port_farthest]]
+}
 estimate_parasitics -placement
 report_trees "Slow corner, placement parasitics, after timing repair"
 
