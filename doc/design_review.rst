@@ -1164,3 +1164,133 @@ that a review of that plan found (rows 88 to 92), and from its first builds
        read as estimated (2.83 mV); the cells read twice the standard's
        (row 79).
      - Sign-off's ``ir`` and the derivative's first drop map.
+
+Release 1.6
+===========
+
+These rows come from the plan of the ram256 derivative, from five faults
+that a review of that plan found (rows 93 to 97), and from its first builds
+(run record 2026-12-24-ram256). The standard block and the compact
+derivative are not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 30
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 93
+     - The grades' constraints derate the typical-only macros by master
+       name (``*/fakeram_256x128``). The ram256 build loads no such Liberty
+       and the placement check stops on a selection that matches nothing,
+       while a shared line naming both RAMs fails the other builds.
+     - serious
+     - The replay RAM's master is a parameter of the constraint source, and
+       the generator writes four ram256 SDCs with the 10% derate on
+       ``fakeram7_256x256``. The standard and compact SDCs are byte for byte
+       those of 1.5. The hand-off SDCs of ram256 are written from its own.
+     - ``make sdc-current`` (eight SDCs), ``make check-grades`` over both
+       sets with its bad inputs, CI's ram256 placement checks (unmatched
+       constraints stop them).
+   * - 94
+     - An M5 track 6 nm inside the pin edge at the compact west RAM's place,
+       with pins at the queues' 0.144 um pitch.
+     - serious
+     - The macro placement moves the RAM by whole sites until its pin edge
+       lies exactly midway between two M5 tracks (24 nm each side).
+     - The router left no violation in any stage; sign-off's ``routing`` and
+       ``drc`` on the ram256 layout.
+   * - 95
+     - ``txs_replay`` instantiates the 128-bit wrapper twice, so a new file
+       for that wrapper gives two 256x256 RAMs, and a new wrapper for every
+       layout moves both held DEFs. The scripts took the pair by name.
+     - serious
+     - The define ``TXS_REPLAY_RAM256``, set only in the ram256 design
+       descriptions, selects one ``txs_sram_1p_wide`` instance; without it
+       the pair and its instance names stay. Macro placement, the floorplan
+       check, the region report, the model check and the drop by node find
+       the replay RAMs by master and count.
+     - The standard netlist's md5 is unchanged; ``make check-held-def`` on
+       the standard and compact layouts with its bad input; the floorplan
+       check's macro count (five on ram256); unit test
+       ``sram_wide_conflict``.
+   * - 96
+     - The plan's pin promise named the west and east pins (530), but the
+       abstract has 698 signal pins, and the derivative rules of the pin
+       check let north and south pins slide along their edge.
+     - serious
+     - The ram256 abstract is held shape for shape to
+       ``views/compact/kaimai_txs.lef``, signal and supply pins.
+     - ``make LAYOUT=ram256 check-pins`` and ``check-pins-bad``: a north pin
+       moved 1.008 um (which the derivative rules pass) and two pins
+       swapped are both rejected.
+   * - 97
+     - The plan named S3 as the RAM's write source. It is written from S2
+       (``s2_body``, ``s2_header``) on the gated S2 clock, and
+       ``wd_in[31:16]`` are tied.
+     - moderate
+     - The specification names S2 as the source of the write bus and the
+       start of its hold paths.
+     - The worst hold paths of the RAM's write pins at FF in run record
+       2026-12-24-ram256, under the macro-pin cause of the hold account.
+   * - 98
+     - The plan counts 525 pins on the RAM's west edge. The LEF has 523
+       signal pins there; the other two are the supply pins, whose M4 rails
+       run across the macro.
+     - minor
+     - The specification gives 523 signal pins, and the pin band is sized
+       for them.
+     - The LEF, read in the specification's macro table.
+   * - 99
+     - The spare plan samples every fourth row piece. Where every row is cut
+       by the same macros, the same piece is always skipped, and on the
+       first ram256 placement 14 registers in the ingress strip were 20.1 to
+       22.1 um from a whole cluster.
+     - moderate
+     - A layout can sample every fourth row by height
+       (``LAYOUT_SPARE_SAMPLING = rows``), which the ram256 derivative does:
+       56 clusters, farthest register 17.6 um. The standard block and the
+       compact derivative keep the piece count, which their held layouts
+       were planned with and whose spare checks pass.
+     - ``make LAYOUT=ram256 check-spares`` and ``check-spares-final``.
+   * - 100
+     - On the ram256 layout the legalizer inside the repair after the tree
+       placed every cell anew (DPL-9534), and 205 port buffers went back
+       toward their loads, up to 47 um from their pins.
+     - serious
+     - After the repair, if any port cell stands more than 10 um from its
+       pin, every port cell more than 5 um from its pin is set at the row
+       place nearest to it and the legalizer makes room. Layouts where no
+       port cell moved do not reach the step.
+     - ``make check-ports-final`` on the ram256 layout (run 2026-12-24-ram3),
+       and the held DEFs of the other two.
+   * - 101
+     - The drop by node took every instance named ``u_replay.u_sram_*.u_ram*``
+       as a replay RAM node, and with it the 16 tie cells named
+       ``u_ram_17`` and up.
+     - minor
+     - Nodes are classed by the master of each instance in sign-off's power
+       report, and each macro class must have exactly its count of
+       instances in the map. The compact derivative's figures do not move,
+       because the worst node of each class is the same.
+     - ``make check-drop-nodes`` and ``check-drop-nodes-bad`` under all six
+       configurations.
+   * - 102
+     - A hold ECO on the compact derivative with the core M5 straps at
+       2.7 um left one open M1 pin in three router passes (run record
+       2026-12-24-compact1, compact3), with no cause found.
+     - moderate
+     - Rebuilt in a scratch build from committed settings
+       (``LAYOUT_CORE_M5_PITCH=2.7``), the open came back on the A pin of
+       the typical corner's new hold buffer, placed beside the fast corner's
+       buffer on the same scan input: their pins interleave, and every M2
+       track over them held other nets' wires, which the router keeps. Now
+       an open left after three passes gets the wires of the signal nets
+       within 0.5 um along the row and one row up or down taken out, and one
+       more pass; that routed the case clean through three ECO rounds.
+       Builds that close in three passes never reach the step.
+     - The scratch build to its final DEF with no violation; the held DEFs
+       of the standard and compact layouts.

@@ -1128,3 +1128,168 @@ Own-check bands
   macros and halos at the placement density, (3,932.5 + 85 + 0.62 x
   9,058.1) / 14,480.9. The same rule gives 65.9% for the standard block,
   whose ceiling stays at 65%.
+
+Ram256 derivative
+=================
+
+The GPU's memory plan keeps the replay buffer of each link block in one
+single-port RAM of 256 words by 256 bits, ``fakeram7_256x256``, so that one
+macro type and one memory test setup serve every link. The ram256
+derivative is the compact derivative with its two 256x128 replay RAMs
+replaced by one such RAM. It is a third layout of the level ``kaimai_txs``,
+in the compact outline and with the compact abstract's pins, so that a top
+built on the compact derivative changes only the views it reads. The
+standard block and the compact derivative stay as they are.
+
+Everything of the compact derivative but the replay storage stays: the RTL
+of every other unit, registers, function and latency bounds, the testbench,
+the four VC queue macros, clocks, modes, the grades' constraint source, the
+scan plan, the port buffer rule, the spare plan, the outline (core 140.4 x
+103.14 um, die 144.72 x 107.46 um) and every pin of the abstract. The
+sequence tag addresses the one RAM as it did the pair, and the RAM is
+written at grant and read on replay, never both in one cycle.
+
+The define ``TXS_REPLAY_RAM256``, set only in the derivative's design
+descriptions (``design_ram256.json``, ``design_ram256_1ghz.json``), selects
+one instance ``u_replay.u_sram`` of the 256-bit wrapper
+``txs_sram_1p_wide`` in place of ``u_sram_lo`` and ``u_sram_hi``. The
+wrapper keeps the port assertion. The derivative has its own netlist, scan
+stitch, equivalence proof and constraints (``constraints/kaimai_txs_ram256*.sdc``,
+written by the same generator with the replay RAM's master as a parameter),
+and its configurations are ``signoff/kaimai_txs_ram256.toml`` (850 MHz) and
+``signoff/kaimai_txs_ram256_1ghz.toml`` (1 GHz).
+
+The macro
+---------
+
+============================ =================================== ===================================
+figure                       fakeram_256x128 (pair)              fakeram7_256x256
+============================ =================================== ===================================
+size                         16.72 x 84 um each, 2,809 um2       33.25 x 84 um, 2,793 um2
+signal pins                  267 each, west edge, M4             523, west edge, M4
+pin pitch                    0.288 um (every sixth M4 track)     0.144 um (every third M4 track)
+pin span                     0.05 to 83.6 um                     ``rd_out`` 0.05 to 36.8 um,
+                                                                 ``wd_in`` 39.7 to 76.5 um,
+                                                                 address, enables, clk to 83.7 um
+blocked layers               M1 to M4                            M1 to M4
+timing arcs                  typical view only                   the same tables
+energy of one access         one table each                      the same table
+power taken for the drop     2.0 mW each                         4.0 mW
+============================ =================================== ===================================
+
+Both Liberty views come from the same generator, with equal timing tables,
+so the RAM's setup, hold and clock-to-output are those of the pair and its
+figures are estimates, with the 10% macro derate of the grades' constraints.
+One access of the 256x256 RAM costs what one 256x128 access does, so the
+sign-off power of the replay storage about halves. That rests on the fake
+model. The drop analysis takes 4.0 mW for the RAM, the pair's two 2.0 mW,
+because one access moves the same 256 bits as the pair did.
+
+The RAM is written from S2 (``u_stamp.s2_body`` and ``s2_header``, on the
+gated S2 clock), and replayed flits return into S2, so all 523 RAM signals
+stay in the stamp column west of the RAM. ``wd_in[31:16]``, the CRC field,
+are tied low, because the CRC is written as zero.
+
+Placement of the RAM
+--------------------
+
+The RAM stands flush with the south edge, pins facing west into the stamp
+column, with its origin on the 8-row step that gives the router access to
+its M4 pins. Its pin edge lies exactly midway between two M5 tracks, as the
+VC queues' edges do, because its pins have their pitch. At the compact west
+RAM's place (pin edge 70.902 um) an M5 track runs 6 nm inside the edge, the
+alignment that gave 631 router violations at the queues' pins. The RAM
+therefore stands at 72.468 um: 1.296 um (three steps of 0.432 um, which lie
+on both the site grid and the M5 track grid) east of the compact west RAM,
+so that a core M5 strap pair falls in the first rows beside each RAM edge
+(section Clocks and grid of the ram256 derivative), plus the sites that put
+the pin edge 24 nm from the M5 tracks on both sides.
+
+The pin band in front of the RAM is 12 um wide, twice the pair's 6 um. Each
+256x128 band gave 125 M5 tracks (6 um at 0.048 um) to 267 pins, 0.47 tracks
+a pin, and routed with no violation. The same share for 523 pins is 245
+tracks, 11.8 um, so the band is 12 um (250 tracks). It takes 1,008 um2 of
+rows, as the pair's two bands did.
+
+Region budget
+-------------
+
+The five regions of the compact derivative stay, with the replay region
+now the rows above the one RAM. The channel's rows and the east RAM's go to
+the egress region, which starts 10.6 um further west. At the flow's
+placement density with the pin bands taken out, the regions of the first
+placement (run 2026-12-24-ram2) hold:
+
+============ ============== ======== ========= ========== =============================
+region       x (um)         rows     pin bands at 0.62    planned contents
+============ ============== ======== ========= ========== =============================
+ingress      0 to 8.15      840.8    0         521        ingress, fabric port buffers
+queues       8.15 to 38.71  1,292.8  392.3     558        APB registers and glue above
+                                                          and below the queues
+scheduler    38.71 to 68.31 3,052.7  1,411.2   1,018      scheduler, credit pools,
+                                                          stamp, replay control, part
+                                                          of the FIFO storage
+replay       68.31 to       638.5    0         396        FIFO storage above the RAM
+             105.56
+egress       105.56 to      3,593.6  0         2,228      FIFO storage and gearboxes,
+             140.4                                        one slab per sublink
+total                       9,418.4  1,803.5   4,721
+============ ============== ======== ========= ========== =============================
+
+The derivative has 360 um2 more rows than the compact one (9,418.4 against
+9,058.1 um2) and the same pin band area. The egress region holds 2,228 um2
+at 0.62 against the compact's 1,552, so less FIFO storage spills west. The
+first placement measured 65.6% in the ingress, 67.3% in the queues and
+68.1% in the scheduler column outside the pin bands, 66.9% above the RAM and
+67.4% in the egress. Of the 3,779 um2 of egress cells, 2,217 lie in the
+egress region, 387 above the RAM and 1,175 west of it.
+
+Crossing of the RAM
+-------------------
+
+Over the RAM only M6 runs horizontally, because the RAM blocks M1 to M4 and
+M8 and M9 carry power. Its 84 um hold 1,313 M6 tracks, of which the 32 M6
+supply straps take 212, which leaves 1,101, as over the pair. No RAM signal
+crosses the RAM. What crosses is S3's write bus into the egress FIFOs (256
+data and about 40 control nets) and the nets of the FIFO storage west of the
+RAM, now over 33 um. The first placement gave 322 nets with pins on both
+sides over the RAM's rows (29% of the free tracks), against 517 across the
+compact west RAM. The routed count is given with the run (run record
+2026-12-24-ram256).
+
+The first global route was read over the pin band and the RAM before any
+detailed route (``make LAYOUT=ram256 guide-density``): on M4 to M7 in the
+band the mean demand is 5 to 23% of the free tracks and the highest gcell
+75% (M4), and over the RAM M6 takes 30% on the mean and 78% at most, with no
+gcell over 100% in either area. The router's own tightest area lies over a
+VC queue.
+
+Clocks and grid
+---------------
+
+The derivative keeps the compact derivative's clock tree settings and grid.
+The RAM's one clock pin, at its northwest corner, times 256 write-data pins
+and the address. The write bus comes from the S2 flops on the gated S2
+clock, and its hold at FF counts under the macro-pin cause of the hold
+account. The RAM hangs on the register tree, as each RAM of the pair did.
+
+The first run (run 2026-12-24-ram1, RAM at the compact west RAM's place)
+read its worst drop on the cells, 3.26 mV (0.466%) at 1 GHz, on the first
+rail east of the RAM. The macro grid keeps the core M5 straps 1.8 um from
+the RAM, so the strap pair at 105.06 um ran only above the RAM, and the rows
+from 106.42 um were fed by the pair at 110.46 um, 4.2 um of M1 and M2 rail.
+Moving the RAM 1.296 um east puts those rows 2.9 um from their strap and
+the rows west of the RAM 3.2 um from theirs. The VC queue node keeps the
+compact derivative's 2.83 mV, and the RAM, at the pair's power density, is
+fed by its own M5 straps at 2.16 um.
+
+Own-check bands
+---------------
+
+* Utilization at the start: 60.2%, 4,807 um2 of cells with each flop at its
+  scan flop's area and 3,916.6 um2 of macros.
+* Utilization after placement: 57.2 to 65.2%, 3 points under and 5 over the
+  start.
+* Routed ceiling: 68.0%, the macros, the taps and the rows outside macros
+  and halos at the placement density, (3,916.6 + 85 + 0.62 x 9,418.4) /
+  14,480.9.

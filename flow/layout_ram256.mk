@@ -30,9 +30,10 @@ export PLACE_DENSITY = 0.62
 export LAYOUT_QUEUE_STRAP_PITCH = 1.08
 
 # Own checks: the band of core utilization after placement, 3 points under
-# and 5 over the start, and the routed ceiling.
-export LAYOUT_PLACED_BAND    = 57.3 65.3
-export LAYOUT_ROUTED_CEILING = 66.5
+# and 5 over the 60.2% start, and the routed ceiling: macros, taps and the
+# rows outside macros and halos at the placement density.
+export LAYOUT_PLACED_BAND    = 57.2 65.2
+export LAYOUT_ROUTED_CEILING = 68.0
 
 # Spares: samples of the plan on every fourth row by height.
 export LAYOUT_SPARE_SAMPLING = rows

@@ -103,12 +103,15 @@ queue edges show the same pattern at lower density.
   global route fell to +28.5 ps, with the scheduler column 2 um narrower.
 * Run compact3 halved the core M5 pitch to 2.7 um, which halves the longest
   rail run at every macro edge. The global route ended with no overflow at
-  +72.9 ps and the route with no violation, but after the second hold ECO
-  round the router left one open M1 pin on a new hold buffer
-  (``eco1_shift_fast_4567`` at 28.93, 94.64 um, above the VC queues) in three
-  passes. Two more passes that took out that net's wires and routed it from a
-  new global route left it open too, so the stage stopped, and no drop was
-  read.
+  +72.9 ps and the route with no violation, but in the first hold ECO round,
+  at the typical corner, the router left one open M1 pin in three passes: the
+  A pin of a new hold buffer on net ``eco1_shift_fast_4567`` at (28.93,
+  94.64) um, above the VC queues. (This record first named the net as the
+  buffer and the round as the second; the rebuild in run record
+  2026-12-24-ram256 corrected both.) Two more passes that took out that
+  net's wires and routed it from a new global route left it open too, so the
+  stage stopped, and no drop was read.
 
 The grid therefore stays that of compact1, with 0.06 points of margin on
-the cells at 1 GHz. The cause of compact3's open pin was not found.
+the cells at 1 GHz. The cause of compact3's open pin was not found in this
+run; it was found in release 1.6 (design review row 102).
