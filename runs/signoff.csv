@@ -74,3 +74,18 @@ kaimai_txs_eco,setup_slack_ns,0.159525
 kaimai_txs_eco,synth_cells,20723
 kaimai_txs_eco,timed_endpoints,51466
 kaimai_txs_eco,wire_length_um,296723
+kaimai_txs_ram256_1ghz,bench_grant_rate_pct,100
+kaimai_txs_ram256_1ghz,bench_link_load_pct,100
+kaimai_txs_ram256_1ghz,cell_area_um2,5367.34
+kaimai_txs_ram256_1ghz,core_area_um2,14480.9
+kaimai_txs_ram256_1ghz,die_area_um2,15551.6
+kaimai_txs_ram256_1ghz,excepted_endpoints,12294
+kaimai_txs_ram256_1ghz,exceptions,14
+kaimai_txs_ram256_1ghz,hold_slack_ns,0.002355
+kaimai_txs_ram256_1ghz,max_delays_ns,17.28
+kaimai_txs_ram256_1ghz,period_ns,1
+kaimai_txs_ram256_1ghz,power_mw,42.3697
+kaimai_txs_ram256_1ghz,setup_slack_ns,0.041922
+kaimai_txs_ram256_1ghz,synth_cells,20925
+kaimai_txs_ram256_1ghz,timed_endpoints,51446
+kaimai_txs_ram256_1ghz,wire_length_um,280499
