@@ -5,13 +5,13 @@ Kaimai-TXS design review
 The plan of Kaimai-TXS was reviewed twice against the requirements before any
 design work, by working concrete cases through it. The first review covered
 budgets, clocking, power, the floorplan and the pipeline (rows 1 to 14). The
-second looked again at the replay protocol and the resets (rows 15 to 19).
-Rows 20 to 30 are findings on the first signed-off layout and its hand-off
-views, and later sections hold those of each release, rows 57 to 71 the
-1 GHz grade of release 1.4 and rows 72 to 92 the compact derivative of
-release 1.5. Each row gives the failing case, the fix now in the design, the flow or
-the documents, and the test or run that covers it. A cover marked *planned* is
-not built yet.
+second looked again at the replay protocol and the resets (rows 15 to 19). Rows
+20 to 30 are findings on the first signed-off layout and its hand-off views,
+and later sections hold those of each release, rows 57 to 71 the 1 GHz grade of
+release 1.4, rows 72 to 92 the compact derivative of release 1.5 and rows 93 to
+109 the ram256 derivative of release 1.6. Each row gives the failing case, the
+fix now in the design, the flow or the documents, and the test or run that
+covers it. A cover marked *planned* is not built yet.
 
 Testbench runs are the ``+test=`` runs of ``tb/kaimai_txs_tb.sv`` (``make
 sim``). Unit tests are the runs in ``tests/`` (``make test``), each with a
@@ -1168,10 +1168,11 @@ that a review of that plan found (rows 88 to 92), and from its first builds
 Release 1.6
 ===========
 
-These rows come from the plan of the ram256 derivative, from five faults
-that a review of that plan found (rows 93 to 97), and from its first builds
-(run record 2026-12-24-ram256). The standard block and the compact
-derivative are not changed.
+These rows come from five faults that a review of the ram256 derivative's
+plan found (rows 93 to 97), from its first builds (rows 98 to 102, run
+record 2026-12-24-ram256), from the items of its plan (rows 103 to 108), and
+from its sign-off (row 109). The standard block and the compact derivative
+are not changed.
 
 .. list-table::
    :header-rows: 1
@@ -1235,7 +1236,8 @@ derivative are not changed.
      - The specification names S2 as the source of the write bus and the
        start of its hold paths.
      - The worst hold paths of the RAM's write pins at FF in run record
-       2026-12-24-ram256, under the macro-pin cause of the hold account.
+       2026-12-24-signoff20 (+7.41 ps from ``u_stamp.s2_body[200]``), under
+       the macro-pin cause of the hold account.
    * - 98
      - The plan counts 525 pins on the RAM's west edge. The LEF has 523
        signal pins there; the other two are the supply pins, whose M4 rails
@@ -1292,5 +1294,80 @@ derivative are not changed.
        within 0.5 um along the row and one row up or down taken out, and one
        more pass; that routed the case clean through three ECO rounds.
        Builds that close in three passes never reach the step.
-     - The scratch build to its final DEF with no violation; the held DEFs
-       of the standard and compact layouts.
+     - Run 2026-12-24-compact4 (run record 2026-12-24-ram256) to its final
+       DEF with no violation; the held DEFs of the standard and compact
+       layouts.
+   * - 103
+     - The derivative needs configurations of its own that include its
+       locked limits (4.0 mW for the 256x256 RAM in the drop), design
+       descriptions that select its RAM, a model of the RAM for the
+       gate-level runs, and the locked bench judged on its RTL and netlists.
+     - serious
+     - ``signoff/kaimai_txs_ram256.toml`` and ``_1ghz.toml`` include their
+       limits and the common settings and name ``design_ram256.json`` and
+       ``design_ram256_1ghz.json`` (define ``TXS_REPLAY_RAM256``, macros
+       ``fakeregfile_128x64`` and ``fakeram7_256x256``) and the project's
+       model ``rtl/models/fakeram7_256x256.v``. The 256x128 model is named
+       only by the configurations that use it.
+     - Sign-off's ``lock``, ``design``, ``bench``, ``coverage``, ``mutants``
+       and ``gatesim`` under both ram256 configurations (run
+       2026-12-24-signoff20 and the release runs); the equivalence proof of
+       the placed netlist in CI.
+   * - 104
+     - The specification had no section on the derivative: its macro, region
+       budget, pin band, crossing count and own-check bands.
+     - moderate
+     - *Kaimai-TXS specification*, section Ram256 derivative, and
+       *Kaimai-TXS interface*, section Ram256 derivative.
+     - The floorplan check and the cell check with the derivative's bands
+       (60.2% start, 57.2 to 65.2% placed, 68.0% routed ceiling), the region
+       report and the guide density of run 2026-12-24-ram2.
+   * - 105
+     - The derivative's floorplan, pins and grid: the compact outline and
+       pins, the RAM at the 8-row step with its pin edge clear of the M5
+       tracks, every RAM pin reached, the drop by node within 0.5% at 1 GHz.
+     - serious
+     - Settings in ``flow/layout_ram256.mk``; the RAM moved 1.296 um east
+       after the first run's drop map (run record 2026-12-24-ram256).
+     - Sign-off's ``routing``, ``lvs`` and ``macros``; ``make check-pins``,
+       ``check-drop-nodes`` (cells 0.427%, VC queues 0.405%, RAM 0.158% at
+       1 GHz), ``check-spares-final``, ``check-ports-final`` and
+       ``check-chains`` in run 2026-12-24-signoff20.
+   * - 106
+     - Closure of the derivative: setup and hold in both modes at three
+       corners and both grades, clocks within 350 ps and 80 ps, hold buffers
+       within 8%, SLVT within 35%.
+     - serious
+     - No new setting beyond rows 94 to 100: repair after the tree closed
+       the control paths, and the hold ECO the rest.
+     - ``slack`` and ``clocks`` under both configurations; ``make
+       own-checks`` (266.1 ps, 20.4 ps, 1.04%, 0.5%) in run
+       2026-12-24-signoff20.
+   * - 107
+     - ``make signoff`` built two layouts side by side at 8 threads each,
+       16 threads on 15 cores, and the third layout needs its own build.
+     - moderate
+     - The standard block and then the compact derivative at 8 threads, the
+       thread count of their held DEFs, beside the ram256 derivative at 7.
+     - Run 2026-12-24-signoff20, with both held digests and the ram256 DEF
+       of run 2026-12-24-ram3.
+   * - 108
+     - The derivative's hand-off views, hand-off SDCs, model check and
+       abstract check, beside unchanged views of the other two layouts.
+     - serious
+     - ``views/ram256`` (``make LAYOUT=ram256 views-commit``); the hand-off
+       SDCs carry the derivative's name.
+     - Sign-off's ``rebuilt`` under both ram256 configurations; ``make
+       check-models``, ``check-handoff-sdc``, ``check-abstract`` with their
+       bad inputs in run 2026-12-24-signoff20.
+   * - 109
+     - Under the ram256 configurations the sign-off draw of mutants holds
+       ``near_limit & grant_valid`` at 0 in ``window_full``, and the locked
+       bench does not catch it (29 of 30 caught, above the 26 that the check
+       needs): the window would close one grant late.
+     - moderate
+     - The unit test ``window_limit`` requires exactly 192 outstanding flits
+       after 200 grants with no acknowledgment; ``window_limit_near`` runs it
+       on a copy of ``txs_replay`` with that mutant and sees 193. The design
+       is unchanged, and sign-off still lists the survivor.
+     - ``make test``; sign-off's ``mutants`` under the ram256 configurations.

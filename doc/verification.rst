@@ -179,6 +179,20 @@ sign-off mutants                 100% caught over all modules, 19 of 20 in contr
                                  survivor of release 1.2)
 ===============================  ============================================================
 
+Under the ram256 derivative's configurations (run 2026-12-24-ram3, and run
+2026-12-24-signoff20 for the release) the same bench passes on its RTL and
+netlists, with the same coverage (187 of 188 branches, the same arm left).
+Its draw of mutants differs, because ``txs_replay`` changed: 29 of 30 are
+caught over all modules and 19 of 20 in control logic. The new survivor
+holds ``near_limit & grant_valid`` at 0 in ``window_full``, so the window
+closes one grant late and 193 flits can be outstanding. The locked bench
+never grants back to back into the limit. The unit test ``window_limit``
+sends 200 flits with no acknowledgment and requires exactly 192 outstanding;
+it passes on the RTL, and ``window_limit_near`` runs it on a copy of
+``txs_replay`` with that mutant, which it rejects with 193. The sign-off
+draw still counts the mutant as a survivor, because the unit test is not a
+bench of the top.
+
 In release 1.3 an own test took every mutant of the lines that the patch
 added, and an equivalence proof closed its one survivor (commit 273596a).
 Neither was carried to the folded RTL, so in 1.4 those lines are judged by

@@ -1,7 +1,7 @@
 // Replay latency and replay data through the scheduler, replay and stamp units.
 module tb_core;
 
-  parameter int TEST = 0;            // 0: NACK latency sweep, 1: ten-flit replay
+  parameter int TEST = 0;            // 0: NACK latency sweep, 1: ten-flit replay, 2: window limit
   parameter int OBSERVE_DELAY = 0;   // extra cycles in the FIFO stand-in
   parameter int LIMIT = 8;
   parameter bit CORRUPT = 1'b0;      // flip one bit of every replay read
@@ -468,11 +468,40 @@ module tb_core;
     check(conflicts == 0, "replay read and buffer write in one cycle");
   endtask
 
+  // WINDOW LIMIT
+  // 200 flits with no acknowledgment: grants must stop at exactly 192
+  // outstanding, also when the last grants come back to back.
+  int most_outstanding = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && int'(stat_outstanding) > most_outstanding) most_outstanding = int'(stat_outstanding);
+  end
+
+  task automatic window_limit();
+    restart();
+    most_outstanding = 0;
+    for (int c = 0; c < 200; c++) begin
+      enqueue(3'(c % 8), 8'(c));
+      tick();
+    end
+    enq_valid = 1'b0;
+    repeat (60) tick();
+    $display("window limit: %0d fresh flits, at most %0d outstanding", fresh_count, most_outstanding);
+    if (most_outstanding > 192) begin
+      $error("outstanding %0d over the window of 192", most_outstanding);
+      errors++;
+    end
+    check(fresh_count == 192, $sformatf("%0d fresh flits sent, not 192", fresh_count));
+    check(window_full, "window not full with 192 outstanding");
+  endtask
+
   initial begin
     if (TEST == 0) begin
       nack_sweep();
-    end else begin
+    end else if (TEST == 1) begin
       replay_ten();
+    end else begin
+      window_limit();
     end
     if (errors != 0) begin
       $fatal(1, "tb_core: %0d errors", errors);

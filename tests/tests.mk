@@ -1,6 +1,6 @@
 # UNIT TESTS
-# Each bench is built on its own. The *_slow, *_corrupt, *_stage1, *_kept and
-# sram_*conflict runs feed a deliberate bad input and pass only when the check
+# Each bench is built on its own. The *_slow, *_corrupt, *_near, *_stage1,
+# *_kept and sram_*conflict runs feed a deliberate bad input and pass only when the check
 # fails with the expected message.
 TEST_DIR := $(BUILD)/tests
 TEST_TIMEOUT := 10
@@ -29,6 +29,13 @@ replay_data_corrupt_TOP := tb_core
 replay_data_corrupt_ARGS := -GTEST=1 -GCORRUPT=1
 replay_data_corrupt_EXPECT := replayed flit differs from the first one
 
+window_limit_TOP := tb_core
+window_limit_ARGS := -GTEST=2
+window_limit_near_TOP := tb_core
+window_limit_near_ARGS := -GTEST=2
+window_limit_near_RTL := $(filter-out rtl/txs_replay.v,$(TEST_RTL)) $(TEST_DIR)/cases/txs_replay_near.v
+window_limit_near_EXPECT := over the window of 192
+
 sram_conflict_TOP := tb_sram_conflict
 sram_conflict_EXPECT := Assertion failed in tb_sram_conflict.g_half.u_sram
 sram_wide_conflict_TOP := tb_sram_conflict
@@ -45,8 +52,8 @@ clear_reset_kept_TOP := tb_clear_reset
 clear_reset_kept_ARGS := -GKEEP_COUNT=1
 clear_reset_kept_EXPECT := counter not cleared by the core reset
 
-UNIT_PASS := credit_latency nack_latency replay_data reset_meta clear_reset
-UNIT_FAIL := credit_latency_slow nack_latency_slow replay_data_corrupt sram_conflict sram_wide_conflict \
+UNIT_PASS := credit_latency nack_latency replay_data window_limit reset_meta clear_reset
+UNIT_FAIL := credit_latency_slow nack_latency_slow replay_data_corrupt window_limit_near sram_conflict sram_wide_conflict \
   reset_meta_stage1 clear_reset_kept
 
 test: $(UNIT_PASS:%=$(TEST_DIR)/%/pass) $(UNIT_FAIL:%=$(TEST_DIR)/%/fail)
@@ -58,7 +65,15 @@ test: $(UNIT_PASS:%=$(TEST_DIR)/%/pass) $(UNIT_FAIL:%=$(TEST_DIR)/%/fail)
 $(TEST_DIR)/%/sim: $(TEST_BENCHES) $(TEST_RTL) tests/tests.mk
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(VERILATOR) $(TEST_FLAGS) --top-module $($*_TOP) $($*_ARGS) -Mdir $(@D) -o sim \
-	  tests/$($*_TOP).sv $(TEST_RTL) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+	  tests/$($*_TOP).sv $(or $($*_RTL),$(TEST_RTL)) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+# The replay unit with its window closing one grant late, from a sed case.
+$(TEST_DIR)/window_limit_near/sim: $(TEST_DIR)/cases/txs_replay_near.v
+
+$(TEST_DIR)/cases/txs_replay_near.v: rtl/txs_replay.v tests/cases/replay_bad_near_limit.sed
+	mkdir -p $(@D)
+	sed -f tests/cases/replay_bad_near_limit.sed $< > $@
+	! cmp -s $< $@ || { echo "replay_bad_near_limit: the case changes nothing"; exit 1; }
 
 $(TEST_DIR)/%/pass: $(TEST_DIR)/%/sim
 	rm -f $@
