@@ -74,6 +74,21 @@ kaimai_txs_eco,setup_slack_ns,0.159525
 kaimai_txs_eco,synth_cells,20723
 kaimai_txs_eco,timed_endpoints,51466
 kaimai_txs_eco,wire_length_um,296723
+kaimai_txs_ram256,bench_grant_rate_pct,100
+kaimai_txs_ram256,bench_link_load_pct,100
+kaimai_txs_ram256,cell_area_um2,5367.34
+kaimai_txs_ram256,core_area_um2,14480.9
+kaimai_txs_ram256,die_area_um2,15551.6
+kaimai_txs_ram256,excepted_endpoints,12294
+kaimai_txs_ram256,exceptions,14
+kaimai_txs_ram256,hold_slack_ns,0.002355
+kaimai_txs_ram256,max_delays_ns,17.4565
+kaimai_txs_ram256,period_ns,1.17647
+kaimai_txs_ram256,power_mw,38.6515
+kaimai_txs_ram256,setup_slack_ns,0.159312
+kaimai_txs_ram256,synth_cells,20925
+kaimai_txs_ram256,timed_endpoints,51446
+kaimai_txs_ram256,wire_length_um,280499
 kaimai_txs_ram256_1ghz,bench_grant_rate_pct,100
 kaimai_txs_ram256_1ghz,bench_link_load_pct,100
 kaimai_txs_ram256_1ghz,cell_area_um2,5367.34
