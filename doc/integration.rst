@@ -82,6 +82,56 @@ the replay RAMs, 0.43 mV under the block's 0.5% share at 1 GHz, where the
 standard block's is a VC queue macro. The power and drop figures are
 sign-off's in run 2026-12-24-signoff19, at each grade's workload.
 
+Ram256 derivative
+=================
+
+From release 1.6 the block also comes as the ram256 derivative: the compact
+derivative with its replay buffer in one 256x256 single-port RAM,
+``fakeram7_256x256``, in place of the two 256x128 RAMs, for the GPU's memory
+plan, which serves every link's replay buffer with one macro type and one
+memory test setup. Outline, pins, registers, function, clocks, modes and
+both grades are those of the compact derivative, so a top built on the
+compact derivative changes only the views that it reads:
+
+======================  ===============================================  ==============================================
+item                    compact derivative                               ram256 derivative
+======================  ===============================================  ==============================================
+abstract                ``views/compact/kaimai_txs.lef``                 ``views/ram256/kaimai_txs.lef`` (every pin and
+                                                                         the outline equal)
+timing models           ``views/compact/kaimai_txs_{func,shift}_*.lib``  ``views/ram256/kaimai_txs_{func,shift}_*.lib``
+spare list              ``views/compact/kaimai_txs_spares.txt``          ``views/ram256/kaimai_txs_spares.txt``
+hand-off SDC            ``build/compact/views/kaimai_txs*.sdc``          ``build/ram256/views/kaimai_txs_ram256*.sdc``
+GDS                     ``build/compact/flow/final/kaimai_txs.gds``      ``build/ram256/flow/final/kaimai_txs.gds``
+configurations          ``signoff/kaimai_txs_compact.toml``,             ``signoff/kaimai_txs_ram256.toml``,
+                        ``signoff/kaimai_txs_compact_1ghz.toml``         ``signoff/kaimai_txs_ram256_1ghz.toml``
+power, 1 GHz / 850 MHz  45.29 / 41.16 mW                                 42.37 / 38.65 mW
+static drop, 1 GHz      0.439% (3.07 mV, cells between the RAMs)         0.427% (2.99 mV, cells west of the RAM)
+static drop, 850 MHz    0.397% (2.78 mV)                                 0.377% (2.64 mV)
+core_clk insertion, SS  264.6 ps                                         266.1 ps
+======================  ===============================================  ==============================================
+
+The hand-off SDC files of the derivative carry its name
+(``kaimai_txs_ram256_1ghz.sdc``, ``kaimai_txs_ram256_1ghz_shift.sdc``,
+``kaimai_txs_ram256.sdc`` and ``kaimai_txs_ram256_shift.sdc``), and like the
+others differ from the project's only in the register clock pin that stands
+for the mean core_clk arrival. A top balances its core_clk spine to the
+models of the layout it places, because the insertion of each layout is its
+own.
+
+For the GPU's memory test plan the replay RAM is one instance of
+``fakeram7_256x256`` at ``u_replay.u_sram.u_ram`` (the compact derivative and
+the standard block have two ``fakeram_256x128`` at ``u_replay.u_sram_lo.u_ram``
+and ``u_replay.u_sram_hi.u_ram``). The four VC queue macros,
+``fakeregfile_128x64`` at ``u_vc_queue.g_slice[0..3].u_sram.u_macro``, are
+the same in all three layouts. The RAM is written at grant from the stamp
+stage and read only while a replay runs, never both in one cycle. Its
+Liberty view is typical-only, and its timing, power and the drop rest on that
+model and are estimates: the drop takes 4.0 mW for it, the power of the pair
+that it replaces, while the sign-off power of the RAM itself (2.83 mW at 1 GHz and 2.42 mW at 850 MHz, against 5.65 and 4.84 mW for the pair) is
+about half the pair's, because the model gives one access the energy of one
+256x128 access. The power and drop figures are sign-off's in run 2026-12-24-signoff20, at
+each grade's workload.
+
 Receive layer
 =============
 

@@ -2,6 +2,131 @@
 Kaimai-TXS release notes
 ==========================
 
+Release 1.6
+===========
+
+Release 1.6 adds the ram256 derivative: the compact derivative with its
+replay buffer in one 256x256 single-port RAM, ``fakeram7_256x256``, in place
+of the two 256x128 RAMs, in the compact outline and with every pin of the
+compact abstract. The GPU's memory plan serves the replay buffers of all its
+link blocks with this one macro type, and a top built on the compact
+derivative changes only the views that it reads (*Kaimai-TXS specification*,
+section Ram256 derivative). The standard block of release 1.4 and the
+compact derivative of release 1.5 are unchanged: their final DEFs keep their
+digests.
+
+The design, flow and views of 1.6 are those of commit 474b1eb. A fresh clone
+with an empty build folder ran ``make signoff`` (run 2026-12-24-signoff20),
+which built the three layouts and judged each under its two configurations,
+and ``signoff run --release`` on that build judged each of the six
+configurations again (runs 2026-12-24-release14 and release15 under the
+ram256 derivative's 1 GHz and 850 MHz configurations, release16 and
+release17 under the compact derivative's, release18 and release19 under the
+standard block's).
+
+Release 1.5 stays buildable at commit 60d83ce, 1.4 at 8e46d0a, 1.3 at
+273596a, 1.2 at 24fc99d, 1.1 at 3d0e47b and 1.0 at 167870b.
+
+What changed and why
+--------------------
+
+* ``txs_replay`` selects one instance of the new 256-bit wrapper
+  ``txs_sram_1p_wide`` (``u_replay.u_sram``) when the define
+  ``TXS_REPLAY_RAM256`` is set, which only the ram256 design descriptions
+  do. Without it the pair and its instance names stay, and the standard and
+  compact netlists are unchanged. The wrapper keeps the port assertion, and
+  the unit test ``sram_wide_conflict`` sees it fire.
+* The grades' constraints take the replay RAM's master as a parameter, as
+  they take the core_clk period. The generator writes eight SDCs; the four
+  of the standard design are byte for byte those of 1.5, and the grade check
+  covers both sets.
+* The flow takes the derivative's settings from ``flow/layout_ram256.mk``
+  (``LAYOUT=ram256``), with its own netlist, equivalence proof, build folder
+  and views (``views/ram256``). Macro placement, the floorplan check, the
+  region report, the model check and the drop by node find the replay RAMs
+  by master and count.
+* The RAM stands with its pin edge midway between two M5 tracks and 1.296 um
+  east of the compact west RAM, after the first run's drop map, with a 12 um
+  pin band. The derivative's spare plan samples every fourth row by height,
+  because the piece count of the other layouts left the ingress strip
+  unsampled here.
+* After the repair that follows the clock tree, port cells that its
+  legalizer moved more than 10 um from their pins go back to them; only the
+  ram256 layout reached that case.
+* The router's clean-up after a hold ECO now takes out the wires around a
+  pin that three passes left open and routes once more. This was the cause of
+  the open pin of release 1.5's grid trial with core M5 straps at 2.7 um.
+* The drop by node classes nodes by their master in sign-off's power report
+  (1.5 counted 16 tie cells as replay RAM nodes). ``make check-held-def``
+  holds the standard and compact final DEFs to their digests in every build.
+  ``make guide-density`` reads the first global route's demand over the
+  replay RAMs and their pin bands.
+* ``make signoff`` builds the standard block and then the compact derivative
+  at 8 threads beside the ram256 derivative at 7. CI also synthesizes and
+  places the ram256 derivative, with its floorplan, scan, spare and port
+  checks, its equivalence proof and the early sign-off run.
+
+Results
+-------
+
+Figures are sign-off's in run 2026-12-24-signoff20 and the release runs on
+its build, own-check figures those of signoff20 (run record
+2026-12-24-signoff20 gives every figure against the compact derivative and
+the worst path of each mode, corner and grade):
+
+* The three layouts are signed off at both grades: SIGNOFF PASS in the six
+  sign-off runs of signoff20 and in release14 to release19. The standard and
+  compact final DEFs keep the digests of 1.4 and 1.5.
+* Ram256: die 15,551.6 um2 (goal 15,560 um2), 60.2% at the start and 64.7%
+  routed. Setup at func SS +41.9 ps at 1 GHz, from ``u_replay.base[1]`` into
+  ``u_replay.cnt_replay[12]``, and +159.3 ps at 850 MHz on the
+  ``sl3_data[1]`` output. Hold +2.36 ps at shift FF; the RAM's write pins
+  from the S2 flops have +7.41 ps at func FF.
+* Ram256: power 42.37 mW at 1 GHz and 38.65 mW at 850 MHz (macros 33.74 and
+  30.10 mW, the replay RAM 2.83 and 2.42 mW), static drop 0.427% and 0.377%,
+  with the VC queues at 0.405% and the RAM at 0.158% at 1 GHz.
+  Standard-cell area 5,367.3 um2, 25,865 placed instances and 280,499 um of
+  routed wire (compact: 45.29 and 41.16 mW, 0.439% and 0.397%, 5,352.9 um2,
+  25,879 and 291,616 um).
+* Ram256, own checks: core_clk insertion 266.1 ps at SS and skew 20.4 ps,
+  tx_clk 252.0 and 7.0 ps, shift_clk skew 23.2 ps (skews at FF), 678 hold
+  cells (1.04% of cell area, 365 of them at macro pins), SLVT 0.5%, 784
+  spares in 56 clusters (1.48%, every register within 17.6 um of a whole
+  cluster), port buffers within 4.9 um, 16 chains of 619 to 620 flops. The
+  abstract equals the compact one shape for shape.
+* Ram256: 228 nets cross the RAM on M6 (20.7% of the 1,101 free tracks;
+  compact 452 across its west RAM). The router's last step left no
+  violation in any stage, and 111 decaps were taken off signal M1 (compact:
+  none and 96).
+
+Open or weak
+------------
+
+* The ram256 RAM's timing, power and drop rest on its typical-only fake
+  view. Its sign-off power (2.83 mW at 1 GHz) is half the pair's because the
+  model gives one 256-bit access the energy of one 128-bit access; the drop
+  takes the pair's 4.0 mW.
+* The ram256 derivative's hold margin is the smallest of the three layouts
+  (+2.36 ps at shift FF, against +4.55 and +4.21 ps). Sign-off's reading
+  lies 0.14 ps under the 2.5 ps margin that the hold ECO keeps on its own
+  reading of the same extraction, within the 1 ps agreement of the two
+  readings that ``make hold-compare`` holds.
+* The derivative places above the flow's density of 0.62 outside the pin
+  bands (65.6 to 68.1% in each region at the first placement), as the
+  compact derivative does, and routes at 64.7% against its ceiling of 68.0%.
+* The fix that moves port cells back after the repair is a repair of a
+  legalizer's choice whose trigger (DPL-9534) is the tool's own; it acts only
+  where the port check would fail.
+* The router clean-up for an open pin was tested on one case (run record
+  2026-12-24-ram256); the core M5 grid at 2.7 um was not signed off, and no
+  layout uses it.
+* Under the ram256 configurations sign-off's mutant draw has a survivor
+  that the locked bench does not catch (``window_full`` closing one grant
+  late), 29 of 30 caught. The unit test ``window_limit`` catches it on a
+  mutated copy (*Kaimai-TXS verification*, design review row 109).
+* The compact derivative's drop margin (0.439% at 1 GHz) and the open items of
+  releases 1.4 and 1.5 stand.
+
 Release 1.5
 ===========
 

@@ -1254,11 +1254,13 @@ crosses the RAM. What crosses is S3's write bus into the egress FIFOs (256
 data and about 40 control nets) and the nets of the FIFO storage west of the
 RAM, now over 33 um. The first placement gave 322 nets with pins on both
 sides over the RAM's rows (29% of the free tracks), against 517 across the
-compact west RAM. The routed count is given with the run (run record
-2026-12-24-ram256).
+compact west RAM, and the routed layout (run 2026-12-24-ram3) has 228 nets
+on M6 across the RAM, 20.7% of the free tracks, against 452 across the
+compact west RAM.
 
-The first global route was read over the pin band and the RAM before any
-detailed route (``make LAYOUT=ram256 guide-density``): on M4 to M7 in the
+The first global route of this placement (run 2026-12-24-ram2) was read
+over the pin band and the RAM before any detailed route (``make
+LAYOUT=ram256 guide-density``): on M4 to M7 in the
 band the mean demand is 5 to 23% of the free tracks and the highest gcell
 75% (M4), and over the RAM M6 takes 30% on the mean and 78% at most, with no
 gcell over 100% in either area. The router's own tightest area lies over a

@@ -18,6 +18,9 @@ is the build of signoff18 at commit 8e46d0a, on which release8 and release9 ran.
 From release 1.5 on ``make signoff`` builds the standard block and the compact derivative;
 rows of the derivative name it in the stage (c). Runs compact1 to compact3 are recorded in
 2026-12-24-compact1, and runs signoff19 and release10 to release13 in 2026-12-24-signoff19.
+From release 1.6 on ``make signoff`` builds the ram256 derivative as well, whose rows name it
+in the stage (r). Runs ram1 to ram3 and compact4 are recorded in 2026-12-24-ram256, and runs
+signoff20 and release14 to release19 in 2026-12-24-signoff20.
 
 =======================  =============  ========  ========  =================  ========  =============  ==========
 run                      stage          WNS (ps)  TNS (ps)  hold (ps)          overflow  DRC            area (um2)
@@ -81,4 +84,12 @@ run                      stage          WNS (ps)  TNS (ps)  hold (ps)          o
 2026-12-24-release11     release c 850  +158.0    0         +4.55              0         0 / 0          5,352.9
 2026-12-24-release12     release 1 GHz  +49.3     0         +4.21              0         0 / 0          5,394.0
 2026-12-24-release13     release 850    +161.2    0         +4.21              0         0 / 0          5,394.0
+2026-12-24-ram1          r, 1 GHz       +55.3     0         +3.22              0         0 / 0          not read
+2026-12-24-ram2          r, ports fail  +41.9     0         +3.27              0         0 / 0          5,367.0
+2026-12-24-ram3          r, GDS         +41.9     0         +2.36              0         0 / 0          5,367.3
+2026-12-24-compact4      c 2.7 um, ECO  not run   not run   not run            0         0 / not run    not read
+2026-12-24-signoff20     ram256         +41.9     0         +2.36              0         0 / 0          5,367.3
+2026-12-24-signoff20     compact        +66.5     0         +4.55              0         0 / 0          5,352.9
+2026-12-24-signoff20     standard       +49.3     0         +4.21              0         0 / 0          5,394.0
+@RELROWS@
 =======================  =============  ========  ========  =================  ========  =============  ==========
