@@ -1197,12 +1197,13 @@ The RAM stands flush with the south edge, pins facing west into the stamp
 column, with its origin on the 8-row step that gives the router access to
 its M4 pins. Its pin edge lies exactly midway between two M5 tracks, as the
 VC queues' edges do, because its pins have their pitch. At the compact west
-RAM's place (pin edge 70.902 um) an M5 track runs 6 nm inside the edge, the
-alignment that gave 631 router violations at the queues' pins. The RAM
-therefore stands at 72.468 um: 1.296 um (three steps of 0.432 um, which lie
+RAM's place (pin edge at x = 70.902 um in the die) an M5 track runs 6 nm
+inside the edge, the alignment that gave 631 router violations at the
+queues' pins. The RAM therefore stands at x = 72.468 um in the die (70.308
+um from the core's west edge): 1.296 um (three steps of 0.432 um, which lie
 on both the site grid and the M5 track grid) east of the compact west RAM,
-so that a core M5 strap pair falls in the first rows beside each RAM edge
-(section Clocks and grid of the ram256 derivative), plus the sites that put
+so that the core M5 straps stand nearer the first rows beside both RAM
+edges (see Clocks and grid below), plus the sites that put
 the pin edge 24 nm from the M5 tracks on both sides.
 
 The pin band in front of the RAM is 12 um wide, twice the pair's 6 um. Each
@@ -1275,7 +1276,7 @@ and the address. The write bus comes from the S2 flops on the gated S2
 clock, and its hold at FF counts under the macro-pin cause of the hold
 account. The RAM hangs on the register tree, as each RAM of the pair did.
 
-The first run (run 2026-12-24-ram1, RAM at the compact west RAM's place)
+The first run (run 2026-12-24-ram1, RAM five sites east of the compact west RAM)
 read its worst drop on the cells, 3.26 mV (0.466%) at 1 GHz, on the first
 rail east of the RAM. The macro grid keeps the core M5 straps 1.8 um from
 the RAM, so the strap pair at 105.06 um ran only above the RAM, and the rows

@@ -30,8 +30,8 @@ derivative was still being built and judged:
   SIGNOFF PASS, 30 passed, ``lock``, ``rebuilt`` and ``record`` among them;
 * run 2026-12-24-release15, ``signoff/kaimai_txs_ram256.toml``: SIGNOFF
   PASS, 30 passed;
-* run 2026-12-24-release16, ``signoff/kaimai_txs_compact_1ghz.toml``: @R16@;
-* run 2026-12-24-release17, ``signoff/kaimai_txs_compact.toml``: @R17@;
+* run 2026-12-24-release16, ``signoff/kaimai_txs_compact_1ghz.toml``: SIGNOFF PASS, 30 passed;
+* run 2026-12-24-release17, ``signoff/kaimai_txs_compact.toml``: SIGNOFF PASS, 30 passed;
 * run 2026-12-24-release18, ``signoff/kaimai_txs_1ghz.toml``: SIGNOFF PASS,
   30 passed;
 * run 2026-12-24-release19, ``signoff/kaimai_txs.toml``: SIGNOFF PASS, 30

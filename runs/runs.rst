@@ -91,5 +91,10 @@ run                      stage          WNS (ps)  TNS (ps)  hold (ps)          o
 2026-12-24-signoff20     ram256         +41.9     0         +2.36              0         0 / 0          5,367.3
 2026-12-24-signoff20     compact        +66.5     0         +4.55              0         0 / 0          5,352.9
 2026-12-24-signoff20     standard       +49.3     0         +4.21              0         0 / 0          5,394.0
-@RELROWS@
+2026-12-24-release14     release r 1G   +41.9     0         +2.36              0         0 / 0          5,367.3
+2026-12-24-release15     release r 850  +159.3    0         +2.36              0         0 / 0          5,367.3
+2026-12-24-release16     release c 1G   +66.5     0         +4.55              0         0 / 0          5,352.9
+2026-12-24-release17     release c 850  +158.0    0         +4.55              0         0 / 0          5,352.9
+2026-12-24-release18     release 1 GHz  +49.3     0         +4.21              0         0 / 0          5,394.0
+2026-12-24-release19     release 850    +161.2    0         +4.21              0         0 / 0          5,394.0
 =======================  =============  ========  ========  =================  ========  =============  ==========
