@@ -23,7 +23,17 @@ LAYOUTS       = standard compact ram256
 LAYOUT       ?= standard
 LAYOUT_BUILD  = $(if $(filter standard,$(LAYOUT)),$(BUILD),$(BUILD)/$(LAYOUT))
 LAYOUT_SUFFIX = $(if $(filter standard,$(LAYOUT)),,_$(LAYOUT))
-VARIANT_BUILD = $(LAYOUT_BUILD)
+
+# ECO
+# The sublink flit counters of release 1.7 are an ECO on each layout's routed
+# database (flow/flits.mk). FLOW_VARIANT=flits chooses the ECO layout, with
+# the patched RTL, its netlist, configurations, build folder and views.
+FLOW_VARIANT  ?= base
+FLITS          = $(filter flits,$(FLOW_VARIANT))
+VARIANT_SUFFIX = $(if $(FLITS),_flits)
+VARIANT_BUILD  = $(LAYOUT_BUILD)$(if $(FLITS),/flits)
+DESIGN_RTL_DIR = $(if $(FLITS),$(BUILD)/flits/rtl,rtl)
+DESIGN_RTL     = $(if $(FLITS),$(RTL_FILES:rtl/%=$(BUILD)/flits/rtl/%),$(RTL_FILES))
 
 # DESIGNS
 # The ram256 derivative keeps its replay buffer in one 256x256 RAM, which a
@@ -81,8 +91,11 @@ include tools/tools.mk
 -include flow/margin.mk
 -include flow/hold_compare.mk
 -include tools/points.mk
+-include tools/flits_equivalence.mk
 -include flow/regions.mk
 -include flow/drop.mk
+-include flow/flits.mk
+-include eco/function.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -74,7 +74,8 @@ $(VIEWS)/kaimai_txs_shift_%.lib: $(VIEWS_SOURCES) $(VIEWS)/kaimai_txs_%.spef $(V
 # The views of the current release stand in views/, those of releases 1.2
 # and 1.3 in views/1.2 and views/1.3, and the compact derivative's in
 # views/compact.
-VIEWS_COMMITTED = views$(if $(filter standard,$(LAYOUT)),,/$(LAYOUT))
+VIEWS_FOLDER    = $(patsubst _%,%,$(LAYOUT_SUFFIX)$(VARIANT_SUFFIX))
+VIEWS_COMMITTED = views$(if $(VIEWS_FOLDER),/$(VIEWS_FOLDER))
 
 views-commit: $(VIEWS)/kaimai_txs.lef $(VIEWS_MODELS) $(VIEWS)/kaimai_txs_spares.txt
 	mkdir -p $(VIEWS_COMMITTED)
