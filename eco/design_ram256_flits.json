@@ -1,0 +1,105 @@
+{
+  "top": "kaimai_txs",
+  "files": [
+    "build/flits/rtl/kaimai_txs.v",
+    "build/flits/rtl/txs_apb_regs.v",
+    "build/flits/rtl/txs_clock_gate.v",
+    "build/flits/rtl/txs_credit_pool.v",
+    "build/flits/rtl/txs_egress_fifo.v",
+    "build/flits/rtl/txs_gearbox.v",
+    "build/flits/rtl/txs_ingress.v",
+    "build/flits/rtl/txs_replay.v",
+    "build/flits/rtl/txs_reset_sync.v",
+    "build/flits/rtl/txs_sched.v",
+    "build/flits/rtl/txs_sram_1p_wide.v",
+    "build/flits/rtl/txs_sram_2p.v",
+    "build/flits/rtl/txs_stamp.v",
+    "build/flits/rtl/txs_sync.v",
+    "build/flits/rtl/txs_vc_queue.v",
+    "build/flits/rtl/txs_wrr_arb.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.1764706,
+      "target_ns": 1.1764706
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "defines": {
+    "TXS_REPLAY_RAM256": "1"
+  },
+  "bench": {
+    "top": "kaimai_txs_tb",
+    "files": [
+      "build/flits/tb/kaimai_txs_model.sv",
+      "build/flits/tb/kaimai_txs_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=grant_rate +tx_ns=0.8",
+      "+test=credits_weights +seed=3",
+      "+test=ack_nack +seed=4",
+      "+test=window +seed=5",
+      "+test=masks +seed=6",
+      "+test=resets +seed=7",
+      "+test=reset_min +seed=8",
+      "+test=apb +seed=9",
+      "+test=random +seed=1 +tx_ns=1.6 +pclk_ns=7.0",
+      "+test=random +seed=2 +tx_ns=1.05 +pclk_ns=13.0",
+      "+test=counter_clear +seed=10 +limit_us=300"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/flits/tb/kaimai_txs_model.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_256x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/kaimai_txs_ram256.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_link_load_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
