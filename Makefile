@@ -123,11 +123,21 @@ COMPACT_CI_STEPS = compact-place compact-check-spares compact-check-ports compac
 # placed netlist is proved against its RTL as well.
 RAM256_CI_STEPS = ram256-place ram256-check-spares ram256-check-ports ram256-equivalence ram256-early
 
+# The ECO of the sublink flit counters: the patch refused when it does not
+# apply, the sign-off command's function checks under the 1 GHz ECO
+# configuration of each netlist, and the patch, placement and scan steps on
+# the placed start of the standard block and the ram256 derivative, judged by
+# the command's frozen check, the chain trace and the proof of the patched
+# netlist against the patched RTL.
+FLITS_CI_STEPS = eco-sources-bad flits-function flits-function-ram256 \
+	flits-frozen-placed flits-placed-chains flits-placed-equivalence \
+	ram256-flits-frozen-placed ram256-flits-placed-equivalence
+
 CI_STEPS := function function-850 sdc-current check-grades check-grades-bad test \
 	place place-checks place-checks-bad check-floorplan-bad check-spares check-spares-bad check-ports check-ports-bad \
 	equivalence early \
 	scan-sim scan-sim-bad \
-	$(COMPACT_CI_STEPS) $(RAM256_CI_STEPS)
+	$(COMPACT_CI_STEPS) $(RAM256_CI_STEPS) $(FLITS_CI_STEPS)
 
 compact-%:
 	$(MAKE) --no-print-directory LAYOUT=compact $*

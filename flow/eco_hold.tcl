@@ -71,6 +71,16 @@ source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] pre_global_route.tcl]
 global_route -start_incremental
 
+# On an ECO layout the cells of the start are marked, and stay locked while
+# the hold cells go in, which would otherwise push a neighbour aside.
+set frozen_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [odb::dbIntProperty_find $inst frozen] ne "NULL"} {
+    $inst setPlacementStatus LOCKED
+    lappend frozen_cells $inst
+  }
+}
+
 # FUNCTIONAL MODE
 source $::env(FUNC_SDC)
 set added [repair_mode func $margin $corner]
@@ -96,7 +106,7 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-foreach inst $locked {
+foreach inst [concat $locked $frozen_cells] {
   $inst setPlacementStatus PLACED
 }
 

@@ -9,6 +9,7 @@
 # last round stops the flow, because the final report would then extract an
 # open net.
 source [file join [file dirname [info script]] via_pairs.tcl]
+source [file join [file dirname [info script]] route_clean.tcl]
 
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 set block [ord::get_db_block]
@@ -48,6 +49,26 @@ proc violation_nets {report} {
   return $nets
 }
 
+# On an ECO layout the cells of the start are marked and stay in place, so
+# the nearest new cell on the net moves instead of the owner.
+proc frozen {inst} {
+  return [expr {[odb::dbIntProperty_find $inst frozen] ne "NULL"}]
+}
+
+proc nearest_free {block net_name x y owner} {
+  set best ""
+  set best_distance -1
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    set inst [$iterm getInst]
+    if {[frozen $inst] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} { set best $inst; set best_distance $distance }
+  }
+  if {$best ne ""} { puts "Via pairs: [$owner getName] is a start cell, so [$best getName] moves instead" }
+  return $best
+}
+
 set pairs [current_pairs $scratch]
 puts "Via pairs: [llength $pairs] found in the input"
 set fillers_removed 0
@@ -65,9 +86,21 @@ for {set round 1} {$round <= 8 && ([llength $pairs] > 0 || [dict size $retry] > 
   }
   global_route -start_incremental
   set moved $retry
+  set crowded {}
   foreach pair $pairs {
     lassign $pair net_name x y
     set inst [pair_owner $block $net_name $x $y]
+    # A pair on a start net that holds no new cell is routed again with the
+    # nets around it, which gives the router another way in.
+    if {[frozen $inst]} {
+      set owner $inst
+      set inst [nearest_free $block $net_name $x $y $owner]
+      if {$inst eq ""} {
+        lappend crowded [list [expr {$x / 1000.0 - 0.1}] [expr {$y / 1000.0 - 0.1}] [expr {$x / 1000.0 + 0.1}] [expr {$y / 1000.0 + 0.1}]]
+        puts "Via pairs: round $round, $net_name at [expr {$x / 1000.0}] [expr {$y / 1000.0}] on [$owner getName], a start cell, routed again with its neighbours"
+        continue
+      }
+    }
     dict set moved [$inst getName] $inst
     puts "Via pairs: round $round, $net_name at [expr {$x / 1000.0}] [expr {$y / 1000.0}] on [$inst getName] ([[$inst getMaster] getName])"
   }
@@ -98,6 +131,9 @@ for {set round 1} {$round <= 8 && ([llength $pairs] > 0 || [dict size $retry] > 
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       dict set touched [$net getName] $net
     }
+  }
+  if {[llength $crowded] > 0} {
+    foreach net [nets_near $crowded 0.5 0.27] { dict set touched [$net getName] $net }
   }
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

@@ -32,6 +32,15 @@ proc is_storage {master} {
   return [regexp {^(DFF|SDF|DLL|DHL|ICG|fake)} $master]
 }
 
+# START CELLS
+# Each logic cell of the start is marked, so that the later stages of the
+# ECO move none of them.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in {CORE CORE_TIEHIGH CORE_TIELOW BLOCK}} {
+    odb::dbIntProperty_create $inst frozen 1
+  }
+}
+
 # ROUTER STATE
 # Fill and decaps leave the rows, so that their sites are free for the new
 # cells, and are placed again at the end.
@@ -93,6 +102,7 @@ foreach line $lines {
       if {[regexp {^DFFHQNx([0-9])_(ASAP7_75t_[A-Z]+)$} $master -> drive flavour]} {
         set master SDFHx${drive}_$flavour
       }
+      if {[string match ICG* $master]} { set master $::env(FLITS_GATE_MASTER) }
       set cell_name [escaped [expr {[is_storage $master] ? $name : "flits_$name"}]]
       if {[$block findInst $cell_name] ne "NULL"} { error "Flits patch: FAIL $cell_name exists in the start" }
       set master_object [$db findMaster $master]
@@ -466,6 +476,57 @@ if {[llength $lockups] > 0} {
   }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+# SLEW AND SETUP OF THE NEW CELLS
+# On placement estimates at the slow corner. Only the nets that the patch
+# touched may take buffers and only new cells may change size, with every
+# start cell locked, because the repair legalizes what it may move.
+if {$routed} {
+  foreach library $::env(SLOW_LIB_FILES) { read_liberty $library }
+  source $::env(SET_RC_TCL)
+  set ::clock_tree_built 1
+  source $::env(FUNC_SDC)
+  set held_cells {}
+  set held_nets {}
+  foreach inst [$block getInsts] {
+    if {[odb::dbIntProperty_find $inst frozen] ne "NULL"} {
+      if {![$inst isDoNotTouch]} { lappend held_cells [$inst getName] }
+      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch]} {
+      lappend held_nets [$net getName]
+    }
+  }
+  set_dont_touch [get_cells $held_cells]
+  set_dont_touch [get_nets $held_nets]
+  estimate_parasitics -placement
+  set before [llength [$block getInsts]]
+  repair_design
+  repair_timing -setup -setup_margin $::env(FLITS_SETUP_MARGIN) -skip_pin_swap
+  puts "Flits patch: repair added [expr {[llength [$block getInsts]] - $before}] cells; worst setup slack [format %.1f [worst_slack -max]] ps on placement estimates"
+  unset_dont_touch [get_cells $held_cells]
+  unset_dont_touch [get_nets $held_nets]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend new_cells $inst
+      dict set new_set [$inst getName] 1
+    }
+  }
+  set new_cells [lsort -unique $new_cells]
+  foreach inst [$block getInsts] {
+    if {[odb::dbIntProperty_find $inst frozen] ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+  }
 }
 
 # ROUTING

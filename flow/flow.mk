@@ -441,7 +441,7 @@ HOLD_ACCOUNT_RUN ?= 2026-12-23-signoff8
 
 # The account of the current release is a document; that of the base layout
 # stays in its build folder.
-HOLD_ACCOUNT_DOC ?= doc/hold_account$(LAYOUT_SUFFIX).rst
+HOLD_ACCOUNT_DOC ?= doc/hold_account$(LAYOUT_SUFFIX)$(VARIANT_SUFFIX).rst
 
 hold-account:
 	tclsh flow/hold_account.tcl $(HOLD_ACCOUNT_RUN) $(FLOW_REPORTS) $(FLOW_FINAL)/kaimai_txs.def \
