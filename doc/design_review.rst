@@ -8,8 +8,9 @@ budgets, clocking, power, the floorplan and the pipeline (rows 1 to 14). The
 second looked again at the replay protocol and the resets (rows 15 to 19). Rows
 20 to 30 are findings on the first signed-off layout and its hand-off views,
 and later sections hold those of each release, rows 57 to 71 the 1 GHz grade of
-release 1.4, rows 72 to 92 the compact derivative of release 1.5 and rows 93 to
-109 the ram256 derivative of release 1.6. Each row gives the failing case, the
+release 1.4, rows 72 to 92 the compact derivative of release 1.5, rows 93 to
+109 the ram256 derivative of release 1.6 and rows 110 to 120 the sublink flit
+counters of release 1.7. Each row gives the failing case, the
 fix now in the design, the flow or the documents, and the test or run that
 covers it. A cover marked *planned* is not built yet.
 
@@ -1371,3 +1372,162 @@ are not changed.
        on a copy of ``txs_replay`` with that mutant and sees 193. The design
        is unchanged, and sign-off still lists the survivor.
      - ``make test``; sign-off's ``mutants`` under the ram256 configurations.
+
+Release 1.7
+===========
+
+These rows come from five faults that a review of the plan of the sublink
+flit counters found (rows 110 to 114), from an item of that plan found wrong
+(row 115), from the first ECO runs and their sign-off (rows 116 to 118 and
+120), and from the cause of row 100 (row 119). The ECO runs with the fixes are run 2026-12-25-flits2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 30
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 110
+     - With a register on the event terms at the counters, the count is one
+       edge late. A clear at edge E then drops the flit written at E-1 and
+       keeps the one written at E, so after a clear at an edge with a FIFO
+       write the counter reads one more than the specification gives.
+     - serious
+     - The event term is taken from S3's registers in ``u_stamp`` with no
+       register of its own (*Kaimai-TXS specification*, section Sublink flit
+       counters).
+     - The step of ``counter_clear`` that clears at edges with a FIFO write,
+       edge exact against the arrivals. The own mutants that let the event
+       win over the clear, or count it at the clear edge, fail that step.
+   * - 111
+     - The plan added a bench run for the counters. The locked bench holds
+       twelve runs, and sign-off's design check allows no more, so a
+       thirteenth run fails every ECO configuration.
+     - serious
+     - The new steps go inside the locked runs ``masks``, ``resets``,
+       ``counter_clear``, ``window`` and ``apb``.
+     - Sign-off's ``design`` (12 runs, at most 12) and ``bench`` under the
+       1 GHz ECO configurations of both netlists in CI, and under the six ECO
+       configurations in run 2026-12-25-flits2.
+   * - 112
+     - The plan put the decaps that the finish swaps for fill on the except
+       list of the frozen check. The check's placement comparison covers
+       logic cells only, so the entries excuse nothing, and the list would no
+       longer say which cells the ECO removed.
+     - minor
+     - The except list names only the removed dead gates, written from the
+       patch stage's list of removed cells, with the reason.
+     - Sign-off's ``frozen`` under the six ECO configurations in run
+       2026-12-25-flits2. In run 2026-12-25-flits1 its placement item on the
+       standard block listed the 152 removed gates and the 14 moved cells of
+       row 117.
+   * - 113
+     - The plan's ECO configurations included the limits file of their
+       start's configuration. Sign-off's lock check requires each
+       configuration to include the locked limits file of its own name.
+     - moderate
+     - Each ECO configuration includes the locked limits file of its own
+       name, with the limits of its start, and the common file.
+     - Sign-off's ``lock`` (0 locked limits files of this name left out)
+       under the 1 GHz ECO configurations in CI.
+   * - 114
+     - The plan had CI run its own copy of a sign-off check on the ECO. A
+       copy can drift from the command, and CI would then pass what sign-off
+       fails.
+     - moderate
+     - CI runs the command's function checks (``lock``, ``design``,
+       ``bench``, ``coverage``, ``mutants``) under the 1 GHz ECO
+       configuration of each netlist, and the command's own frozen check on
+       the ECO placed on the placed start.
+     - ``make ci`` (``flits-function``, ``flits-function-ram256``,
+       ``flits-frozen-placed`` and ``ram256-flits-frozen-placed``).
+   * - 115
+     - The plan's step for a clear at an edge with a FIFO write asked for
+       tx_clk fast enough for one flit at every core_clk edge on one open
+       sublink. The FIFO reservations cap one sublink at 7 flits (the depth)
+       in a round trip of about 9 core cycles, whatever tx_clk. A probe gave
+       0.50 flits a cycle at tx_clk twice core_clk, 0.73 at three times and
+       0.78 from 3.9 to 5 times, and the flit train measured 0.78 at
+       four times. The specification also keeps tx_clk below four times
+       core_clk.
+     - moderate
+     - The step runs tx_clk at exactly four times core_clk and aims its
+       clears at the edges that carry a FIFO write, which it infers from the
+       flit arrival times. At that ratio every timed read must agree with
+       one offset from its request to the arrivals. The step still reaches
+       saturation. The design was left alone.
+     - The flit train of ``counter_clear`` put 5 of 5 clears at an edge
+       with a FIFO write and counted 66,820 flits in 85,910 cycles, the run
+       ending at 213 us of its 300 us limit, in sign-off's ``bench`` under
+       both 1 GHz ECO configurations. In ``make eco-sim`` at 850 MHz it put
+       3 of 5 clears on a FIFO write, with 66,689 flits in 85,741 cycles
+       (240 us).
+   * - 116
+     - The patch stage named new registers with unescaped brackets in the
+       database. Their nets' names in the DEF did not match the SPEF of
+       sign-off's extraction, and 174 nets had no parasitics.
+     - serious
+     - New names take the database's escaped form.
+     - Sign-off's ``parasitics`` in run 2026-12-25-flits1 (standard block,
+       1 GHz) found no loaded net without parasitics at SS, TT or FF (26,805
+       nets).
+   * - 117
+     - Start cells moved in the finish. The hold cells pushed a start
+       neighbour one site aside (``rebuffer2067``), and the via-pair repair
+       moved the start cell under a pair (``_10496_``) by two sites. The
+       frozen check of the first standard run counted 14 start cells moved.
+     - serious
+     - The patch stage marks every logic cell of the start. The hold rounds
+       lock the marked cells while hold cells go in, and the via-pair repair
+       moves the nearest new cell on the net instead of a start cell. A pair
+       on a net with no new cell stops the repair with a failure.
+     - Sign-off's ``frozen`` (cells moved 0) under the six ECO
+       configurations in run 2026-12-25-flits2.
+   * - 118
+     - After the first patch, sign-off found slew over 0.32 ns on the long
+       scan links that some chains need (0.52 ns at SS at the first new flop
+       of chain 15 on the standard block, whose chain runs from
+       ``scan_in`` to the bank and on to gearbox 0, 198 um away), and the
+       counters' increment missed setup by 90 ps at SS and 1 GHz
+       (``sublink_flits[16]`` to ``sublink_flits[31]``).
+     - serious
+     - The patch stage repairs slew and setup on placement estimates with a
+       20 ps margin. It adds buffers on the touched nets only, sizes new
+       cells only and keeps the start cells locked.
+     - Sign-off's ``electrical`` and ``slack`` under the six ECO
+       configurations in run 2026-12-25-flits2. In that run the repair added
+       16 cells on the compact derivative and 56 on the ram256 derivative,
+       for a worst setup slack on estimates of +54.2 and +32.9 ps.
+   * - 119
+     - Row 100 left the cause open. In the ram256 derivative the first setup
+       repair after the tree sizes and moves cells and then legalizes. That
+       raised the tree's largest register clock slew from 43.9 to 44.3 ps,
+       beyond a tree built with no skew to spare, and the legalizer then
+       placed every cell anew, drawing 309 port cells back toward their
+       loads (run record 2026-12-25-legalizer1).
+     - moderate
+     - The setup repairs after the tree run without cell moves in the ram256
+       layout. This is recorded for its next full rebuild and not applied,
+       because the fix changes the released ram256 DEF, which is the start of
+       this ECO. The standard block and the compact derivative keep their
+       commands and digests.
+     - Run record 2026-12-25-legalizer1, which ran the fix to the tree
+       database only. No cell was placed anew, no port cell was set back, and
+       setup ended at +28.1 ps. Routing, the hold ECO and sign-off on the fix
+       are *planned* for that rebuild.
+   * - 120
+     - Sign-off of the first standard run also failed ``clocks`` and
+       ``drc``. The counters' clock pins had a slew of 141.5 ps at TT
+       against 60 ps (65 of 9,981 clock pins over, worst
+       ``u_apb_regs.sublink_flits[4]``), and the deck's V0 width rule
+       (V0.M1.AUX.3) had one marker at (7.68, 76.00) um. The via-pair repair
+       had left no pair of its own pattern.
+     - serious
+     - None yet. The causes were not analysed when these rows were written.
+       Each counter's 16 flops hang on one new clock gate on a leaf of the
+       1.6 tree, which the ECO does not rebuild.
+     - *planned*, sign-off's ``clocks`` and ``drc`` under the six ECO
+       configurations in run 2026-12-25-flits2.

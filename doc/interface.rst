@@ -272,14 +272,19 @@ offset     name                   access bits                                   
 0x018      ``NACK_IGNORED_COUNT`` RC     [15:0]                                      0
 0x01C      ``REPLAY_COUNT``       RC     [15:0]                                      0
 0x020      ``TIMEOUT_COUNT``      RC     [15:0]                                      0
+0x024      ``SUBLINK_FLITS[0]``   RC     [15:0] flits handed to sublink 0's FIFO     0
+0x028      ``SUBLINK_FLITS[1]``   RC     [15:0] flits handed to sublink 1's FIFO     0
+0x02C      ``SUBLINK_FLITS[2]``   RC     [15:0] flits handed to sublink 2's FIFO     0
+0x030      ``SUBLINK_FLITS[3]``   RC     [15:0] flits handed to sublink 3's FIFO     0
 0x040+4v   ``CREDIT[v]``          RW     write [9:0] loads the counter, read gives   0
                                          the current count (v = 0 to 7)
 0x060+4v   ``WEIGHT[v]``          RW     [3:0] grants in a row for VC v, 0 acts as 1 1
 ========== ====================== ====== =========================================== =======
 
-RC marks the five event counters of release 1.3, which are read and cleared
-by a write. Every register is in the core domain and takes its reset value on
-a core reset. A pclk reset leaves them all unchanged.
+RC marks the five event counters of release 1.3 and the four sublink flit
+counters of release 1.7, which are read and cleared by a write. Every
+register is in the core domain and takes its reset value on a core reset. A
+pclk reset leaves them all unchanged.
 
 Event counters
 --------------
@@ -311,6 +316,33 @@ Start-up after a core reset:
    ``REPLAY_TIMEOUT``.
 #. Software sets ``CTRL.LINK_EN``. Grants start and returns are counted from
    then on.
+
+Sublink flit counters
+---------------------
+
+Release 1.7 adds a counter for each sublink. ``SUBLINK_FLITS[N]`` counts the
+flits that the stamp stage hands to sublink N's FIFO, fresh or replayed, one
+at each core_clk edge that writes a flit for that sublink. It counts whether
+or not the sublink is in a tx reset, so it gives what the scheduler sent to
+the sublink, not what the receiver got. The counters saturate at 0xFFFF and
+are cleared like the event counters, by a write of any value at the core_clk
+edge at which the core side performs it. A clear wins over a flit at the same
+edge.
+
+============================ ========================================== ==========================================
+access to 0x024 to 0x030     release 1.6                                release 1.7
+============================ ========================================== ==========================================
+read                         ``apb_slverr``, read data 0                the count of sublink N in [15:0], 0 above
+write of any value           ``apb_slverr``, no effect                  clears that counter only, no error
+access during a core reset   ``apb_slverr``, no effect                  ``apb_slverr``, clears nothing
+core reset                   \-                                         clears all four
+pclk reset                   \-                                         leaves them unchanged
+============================ ========================================== ==========================================
+
+Offsets 0x034 to 0x03C are still outside the map. Every other register,
+offset, latency and port is as in release 1.6. The timing of the count and
+its special cases are given in *Kaimai-TXS specification*, section Sublink
+flit counters, and under Where requests meet below.
 
 Resets at the ports
 ===================
@@ -383,10 +415,10 @@ APB access to a domain in reset
    handshake is reset only by ``presetn``, so it keeps answering during a
    core reset. An access that reaches the core side while the core domain is
    in reset completes with ``apb_slverr`` high and read data 0, and has no
-   effect. A write to an event counter then clears nothing, and the counter
-   is cleared by the reset itself. An access that reached it just before the
-   reset completes normally, and a write it carried is then cleared by the
-   reset. A tx reset does not affect APB. While ``presetn`` is low the slave
+   effect. A write to an event counter or a sublink flit counter then clears
+   nothing, and the counter is cleared by the reset itself. An access that
+   reached it just before the reset completes normally, and a write it
+   carried is then cleared by the reset. A tx reset does not affect APB. While ``presetn`` is low the slave
    is in reset and must not be accessed.
 
 pclk reset in the middle of an access
@@ -408,6 +440,33 @@ Fabric transfer and grant on one VC
 Counter clear and event in one cycle
    The clear wins. The counter is 0 after the edge, the event is lost, and
    the counter counts again from the next edge. This holds at saturation too.
+
+Sublink flit counter clear and FIFO write in one cycle
+   The clear wins here too. If the core side performs the write at the same
+   edge at which a flit is written into that sublink's FIFO, the counter
+   reads 0 after the edge, not 1, and the flit is not counted. The flit
+   itself is sent as usual. The counter counts again from the next FIFO
+   write, also after saturation.
+
+Mask change and the sublink flit counters
+   A masked sublink's counter stops once the stamp stage no longer hands it
+   flits. Flits that were granted or replayed to it before the mask took
+   effect are still written into its FIFO and counted. A sublink that is
+   unmasked again counts from its first new flit.
+
+Replay and the sublink flit counters
+   A replayed flit is striped again, so it counts on the sublink that it is
+   handed to, which need not be the sublink of its first copy. With no
+   clear since the core reset and below saturation, the sum of the four
+   counters is the number of fresh flits plus the replayed copies.
+
+tx reset and the sublink flit counters
+   The counters count while a sublink's FIFO is held in a tx reset. A flit
+   in flight to that sublink is handed to the FIFO and counted, and the FIFO
+   drops it. A flit already in the FIFO or gearbox was counted when it was
+   written and is then cut. The
+   count can therefore exceed the flits that the receiver saw by the flits
+   that the reset dropped. Their copies come back by replay and count again.
 
 NACK and timeout in one cycle
    The NACK wins. The replay starts from the NACK's tag, ``REPLAY_COUNT``

@@ -410,3 +410,184 @@ leave out and what they found. The message model found that the window, the
 receiver's reorder window and the largest overtaking between sublinks must
 together stay within 256 tags, which set the window limit to 192. Each
 counterexample is a case in ``tests/cases/`` and a phase of the testbench.
+
+Sublink flit counters
+=====================
+
+Release 1.7 adds the four sublink flit counters by an ECO on each released
+layout (*Kaimai-TXS specification*, section Sublink flit counters). As in
+release 1.3, ``rtl/`` and ``tb/`` stay locked, and the change, the model and
+the bench steps are patches in ``eco/`` that make applies to copies in the
+build folder. ``make eco-sim`` builds the patched bench and runs the twelve
+runs of ``eco/design_flits.json`` at 850 MHz, judging each as sign-off does.
+No run is added, because the bench holds twelve (*Kaimai-TXS design review*,
+section Release 1.7).
+
+Model
+-----
+
+For each sublink the model counts the flits that its receiver saw since the
+core reset, outside a receiver flush, and the flits that clears took away. A
+counter reads as the difference, saturated at 0xFFFF. A clear with the link
+quiet takes away every flit seen so far. A tx reset makes all four counters
+unknown to the model, because a flit handed to a FIFO and then dropped counts
+in the block but reaches no receiver. The bench then reads the counters and
+hands the model the writes that no receiver saw. ``check_registers`` compares
+the counters only when the model knows them and the link is quiet.
+
+Bench steps
+-----------
+
+=================== ================================================ ==============================================
+run                 step                                             passes when
+=================== ================================================ ==============================================
+``window``          grants back to back into the limit, with tx_clk  exactly 192 fresh flits arrive and ``STATUS``
+                    at 0.68 of the core_clk period and no            shows 192 outstanding
+                    acknowledgment
+``masks``           reads before each mask change, each counter      every read equals the model, and the counters
+                    cleared alone in random order and followed by 5  do not move while every sublink is masked
+                    to 12 flits, and a NACK with every sublink
+                    masked
+``resets``          a clear, 40 flits and a pclk reset               the counts equal the model before and after
+                                                                     the pclk reset
+``resets``          a tx reset 0 to 13 cycles after a single flit's  no counter reads below the flits its receiver
+                    transfer, and one 0 to 7 cycles ahead of a       saw, the writes that no receiver saw equal the
+                    single flit's grant                              first copies dropped, and at least one trial
+                                                                     ahead of a grant drops a first copy
+``apb``             0x034 and 0x038 among the unmapped offsets,      errors only at unmapped offsets, and random
+                    random accesses to indexes 3 to 12               writes to the counters taken as clears
+``counter_clear``   each flit counter cleared alone in random order  each reads above 0 before its clear and 0
+                    after 20 to 40 flits                             after, and the others are unchanged
+``counter_clear``   the flit train below                             every timed read agrees with one offset,
+                                                                     at least one clear lands on a FIFO write,
+                                                                     and the counter saturates
+``counter_clear``   four writes and a read of the counters during a  each ends with ``apb_slverr`` (read data 0),
+                    core reset of 40 pclk cycles, after 40 flits     and the counters count from 0 after it
+=================== ================================================ ==============================================
+
+The bench takes the first copy of a flit as dropped by a tx reset when the
+flit reaches its receiver more than half the replay timeout after its
+transfer, because only a timeout replay brings it that late. It expects that
+many writes that no receiver saw in each trial.
+
+The flit train checks a clear at an edge with a FIFO write and saturation
+on one sublink chosen at random. Three sublinks are masked, tx_clk runs at
+exactly four times core_clk and the fabric keeps the queues backlogged. The
+bench does four rounds of a timed read, a timed clearing write and a timed
+read, waits for more than 65,535 flits after the last clear, then reads
+(0xFFFF expected), clears and reads again. One open sublink takes only about
+7 flits in 9 cycles, so the edges with a FIFO write are found from the
+arrival times at the receiver. At this clock ratio an access and a flit's way
+from its FIFO write to the receiver take fixed numbers of edges, so the
+bench tries every offset from 0 to 60 edges between a request and the
+arrivals and requires one offset that explains all ten reads. A read returns
+the writes before its edge, and a clear drops the write at its own edge. A
+clear that lost to the write, or that counted it, fits no offset.
+
+Own mutants
+-----------
+
+``make eco-mutants`` builds every mutant of the lines that ``eco/rtl.patch``
+adds into one bench and runs the twelve runs on each until one fails. A
+mutant that survives fails the step, unless it is listed as equivalent with
+its reason. ``make eco-mutants-bad`` runs the step with one mutant that
+changes nothing, which must survive and fail the step. ``make
+eco-sources-bad`` gives make a copy of the RTL patch whose context no longer
+matches the register file's write strobe, which must be refused without
+putting a patched copy in place.
+
+The three equivalent mutants are these:
+
+- The clear strobe without ``core_ready``. A write performed during a core
+  reset then clears, but the counters are in reset at that edge or the next,
+  so no port shows the clear. The access still ends with ``apb_slverr``,
+  because the error flag keeps its own ``core_ready`` term.
+- The counter's clock gate held open. The counters then take every core_clk
+  edge and hold their value where no case applies, which costs only power.
+- The event term removed from the counter's increment condition. The gate
+  passes only edges with an event, a clear or a core reset, and the first
+  two cases take the clear and the reset, so every other edge that reaches
+  the flops has an event.
+
+Results
+-------
+
+=================================== ==================================================================
+check                               result
+=================================== ==================================================================
+``make eco-sim``, 850 MHz           12 of 12 runs pass. The flit train ran on sublink 1 with 66,689
+                                    flits in 85,741 cycles, 10 reads agreed with offset 4, and 3 of 5
+                                    clears fell on an edge with a FIFO write. The ``counter_clear``
+                                    run ends at 240 us of its 300 us limit
+``make eco-mutants``                160 mutants, 157 killed (126 by ``masks``, 20 by
+                                    ``counter_clear``, 10 by ``apb``, 1 by ``resets``), 3 equivalent
+``make eco-mutants-bad``            the inert mutant survives and the step fails, as it must
+``make eco-sources-bad``            the bad patch is refused (one hunk of four fails at the write
+                                    strobe), and no patched copy is put in place
+sign-off function checks under      ``lock``, ``design`` (12 runs), ``bench`` (12 of 12, both goals at
+``kaimai_txs_flits_1ghz`` and       100%), ``coverage`` (lines 424 of 424, branches 195 of 196) and
+``kaimai_txs_ram256_flits_1ghz``    ``mutants`` (30 of 30 over all modules, 19 of 20 in control) pass
+                                    under both. The flit train ran on sublink 3 with 66,820 flits in
+                                    85,910 cycles and 5 of 5 clears on an edge with a FIFO write, and
+                                    the run ends at 213 us
+own equivalence, standard block,    41,154 points of the start proved equal in the ECO, 18 changed
+ECO netlist of run                  pins cut, 64 new registers and 4 new clock gates taken out, and
+2026-12-25-flits1                   96 changed and new points proved against the patched RTL. Both
+                                    bad cases fail for their own point (``sublink_flits[17]`` wrong,
+                                    ``cfg_mask[2]`` changed outside the ECO)
+frozen check on the placed start    671 cells added, 152 removed, 0 moved, 0 resized. The placement
+(CI step), standard block           item fails on the 152 removed gates, which the except list must
+                                    name
+=================================== ==================================================================
+
+The branch left uncovered is the register file's write condition again,
+whose clock gate opens only on a write. In the own equivalence the lockup
+latch of chain 15 is taken out with the new cells, and the 16 start scan
+inputs that the new flops drove are tied low. The proof holds ``scan_en`` at
+0, so the chains are judged by the chain check and the scan shift
+simulation.
+
+Under the ram256 configuration the survivor of release 1.6, ``near_limit &
+grant_valid`` held at 0 in ``window_full`` (the window closing one grant
+late), is now caught by ``window``, whose new step grants back to back into
+the limit. The one survivor left in both draws is number 103,
+``u_apb_regs.start`` held at 1, the capture condition of the request address
+and the survivor of release 1.2 (section Top-level testbench). It lies
+outside the ECO logic, and the check passes with it.
+
+The full sign-off of the first standard run (run 2026-12-25-flits1, 1 GHz)
+passed the gate-level runs on the synthesized and final netlists from every
+start, ``equiv``, ``rtl`` (with the 16 CRC points of section CRC register
+points on random cycles, as before), ``parasitics`` and ``routing``. It
+failed ``frozen``, ``slack``, ``electrical``, ``clocks`` and ``drc``
+(*Kaimai-TXS design review*, rows 117, 118 and 120), and ``rebuilt`` and
+``record``, because the ECO views were not yet committed and the
+configuration had no recorded row. The chain check and the scan shift
+simulation of the ECO layouts run in ``make signoff``, and their results
+will come from run 2026-12-25-flits2.
+
+Not covered
+-----------
+
+- The tx reset steps of ``resets`` are exact only in total. Each trial checks
+  the sum over the four counters of the writes that no receiver saw, and
+  that no counter reads below its receiver, but not which counter held a
+  dropped write. Whether a first copy was dropped is itself inferred from
+  its arrival time.
+- Older checks of the locked bench fail at some other seeds and clock
+  ratios, as they do on the unpatched RTL. The runs are judged at their
+  listed seeds and clocks only.
+- ``make eco-sim`` and ``make eco-mutants`` cover the standard design only.
+  The ram256 design is covered only by the sign-off function checks under
+  its ECO configuration.
+- The clear at an edge with a FIFO write is checked at tx_clk four times
+  core_clk, and saturation on the one sublink of the train.
+- The unit test ``clear_reset`` is not patched, so a clear of a flit counter
+  in the cycle in which a core reset starts is not driven. The
+  ``counter_clear`` step checks writes made entirely during the reset.
+- The bad cases of the chain, spare and port checks are not run on the ECO
+  layouts, because they edit the placed and tree databases that an ECO
+  layout shares with its start. They run on the start.
+- Sign-off's DRC judges its own draw of windows. The further draws over the
+  windows of rerouted wires that release 1.3 made are not made for this
+  ECO.
