@@ -94,6 +94,11 @@ flits-placed-chains: flits-place
 	$(MAKE) --no-print-directory chain-links CHAINS_ODB=$(FLOW_RESULTS)/7_0_placed.odb CHAINS_REPORT=7_0_placed_chains
 endif
 
+# NEW CELLS
+# The logic cells of the ECO layout that its start lacks, marked in the picture.
+$(FLITS_MARKS): $(FLOW_WORK)/final/kaimai_txs.def $(FLOW_WORK)/flits_final/kaimai_txs.def flow/new_cells.py
+	$(PYTHON) flow/new_cells.py $(FLOW_WORK)/final/kaimai_txs.def $(FLOW_WORK)/flits_final/kaimai_txs.def > $@
+
 # EXCEPTIONS OF THE FROZEN CHECK
 # The removed cells of the ECO go into both configurations of the layout. The
 # script prints the names that CI's placed patch removes in their stead, for

@@ -75,7 +75,8 @@ place-report:
 # PICTURES
 # One of the placement, and one of the routed layout from the final DEF.
 PICTURE        ?= doc/layout$(LAYOUT_SUFFIX)_placed.png
-ROUTED_PICTURE ?= doc/layout$(LAYOUT_SUFFIX).png
+ROUTED_PICTURE ?= doc/layout$(LAYOUT_SUFFIX)$(VARIANT_SUFFIX).png
+FLITS_MARKS     = $(VARIANT_BUILD)/new_cells.txt
 
 picture: $(PICTURE)
 
@@ -85,9 +86,10 @@ $(PICTURE): $(FLOW_RESULTS)/3_place.def flow/picture.tcl
 	$(flow_tools)
 	$(call flow_picture,$<,$@)
 
-$(ROUTED_PICTURE): $(FLOW_FINAL)/kaimai_txs.def flow/picture.tcl
+# An ECO layout's picture marks its new cells.
+$(ROUTED_PICTURE): $(FLOW_FINAL)/kaimai_txs.def flow/picture.tcl $(if $(FLITS),$(FLITS_MARKS))
 	$(flow_tools)
-	PICTURE_WIDTH=1000 $(call flow_picture,$<,$@)
+	PICTURE_WIDTH=1000 $(if $(FLITS),PICTURE_MARK=$(abspath $(FLITS_MARKS))) $(call flow_picture,$<,$@)
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(FLOW_RESULTS)/3_place.odb

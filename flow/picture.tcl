@@ -11,7 +11,16 @@ read_def $::env(PICTURE_DEF)
 # mostly wires, which compress less, so its picture is drawn narrower.
 set raw_file [file rootname $::env(PICTURE_FILE)].ppm
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
-save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $raw_file
+set marked [info exists ::env(PICTURE_MARK)]
+if {$marked} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  save_image -area $area -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $raw_file
+} else {
+  save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $raw_file
+}
 
 # PALETTE
 # A full colour image of this size is about 1 MB. Cut to 3-3-2 bits a channel
@@ -22,6 +31,32 @@ close $channel
 file delete $raw_file
 regexp {^P6\s+(\d+)\s+(\d+)\s+255\s} $data header width height
 binary scan $data @[string length $header]cu* values
+
+# MARKS
+# The cells named in PICTURE_MARK, an ECO's new cells, get a white box of at
+# least 3 by 3 pixels, because most are narrower than a pixel.
+if {$marked} {
+  set scale_x [expr {double($width) / [$die xMax]}]
+  set scale_y [expr {double($height) / [$die yMax]}]
+  set channel [open $::env(PICTURE_MARK)]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "picture: no cell $name to mark" }
+    set box [$inst getBBox]
+    set x0 [expr {max(0, int([$box xMin] * $scale_x) - 1)}]
+    set x1 [expr {min($width - 1, int([$box xMax] * $scale_x) + 1)}]
+    set y0 [expr {max(0, $height - 1 - int([$box yMax] * $scale_y) - 1)}]
+    set y1 [expr {min($height - 1, $height - 1 - int([$box yMin] * $scale_y) + 1)}]
+    for {set y $y0} {$y <= $y1} {incr y} {
+      for {set index [expr {($y * $width + $x0) * 3}]} {$index < ($y * $width + $x1 + 1) * 3} {incr index} {
+        lset values $index 255
+      }
+    }
+  }
+  puts "picture: [llength $names] cells marked"
+}
 
 set rows {}
 set index 0
