@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] scan_trace.tcl]
 source [file join [file dirname [info script]] route_clean.tcl]
+source [file join [file dirname [info script]] hold_tag.tcl]
 
 read_db $::env(FLITS_START)
 set block [ord::get_db_block]
@@ -504,8 +505,21 @@ if {$routed} {
   set_dont_touch [get_nets $held_nets]
   estimate_parasitics -placement
   set before [llength [$block getInsts]]
+  hold_tag_mark
   repair_design
   repair_timing -setup -setup_margin $::env(FLITS_SETUP_MARGIN) -skip_pin_swap
+
+  # The setup repair mends hold on the way, and its hold cells are tagged
+  # with their cause for the hold account.
+  set hold_added {}
+  foreach inst [hold_tag_new] {
+    if {[string match HB* [[$inst getMaster] getName]]} { lappend hold_added $inst }
+  }
+  hold_tag_record $hold_added $::env(REPORTS_DIR)/7_1_patch_hold.rpt
+  foreach inst $hold_added {
+    odb::dbStringProperty_create $inst hold_mode func
+    odb::dbStringProperty_create $inst hold_stage flits
+  }
   puts "Flits patch: repair added [expr {[llength [$block getInsts]] - $before}] cells; worst setup slack [format %.1f [worst_slack -max]] ps on placement estimates"
   unset_dont_touch [get_cells $held_cells]
   unset_dont_touch [get_nets $held_nets]
