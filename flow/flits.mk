@@ -108,3 +108,25 @@ flits-except:
 	$(PYTHON) flow/frozen_except.py $(FLOW_WORK)/results/asap7/kaimai_txs/flits/7_1_removed.txt \
 	  $(if $(filter compact,$(LAYOUT)),-,$(FLOW_WORK)/results/asap7/kaimai_txs/flits/7_0_removed.txt) \
 	  signoff/$(TOP)$(LAYOUT_SUFFIX)_flits.toml signoff/$(TOP)$(LAYOUT_SUFFIX)_flits_1ghz.toml
+
+# NEW PATHS
+# The worst setup and hold slack of the new path classes at each corner and
+# mode, for the run record.
+.PHONY: flits-paths
+flits-paths:
+	$(MAKE) --no-print-directory FLOW_VARIANT=flits flits-paths-run
+
+# The views are not prerequisites, so that the target never starts the flow.
+flits-paths-run:
+	$(flow_tools)
+	@for spef in $(VIEWS_SPEF); do test -f $$spef || { echo "Flits paths: FAIL no $$spef"; exit 1; }; done
+	@status=0; \
+	for corner in slow typical fast; do \
+	  case $$corner in slow) spef=ss;; typical) spef=tt;; fast) spef=ff;; esac; \
+	  for mode in func shift; do \
+	    MEASURE_CORNER=$$corner MEASURE_MODE=$$mode MEASURE_SPEF=$(abspath $(VIEWS))/kaimai_txs_$$spef.spef \
+	      $(call flow_script,flow/flits_paths.tcl,7_flits_paths_$${mode}_$$corner) > /dev/null 2>&1 || status=1; \
+	    grep -h "^Flits paths:" $(FLOW_LOGS)/7_flits_paths_$${mode}_$$corner.log || status=1; \
+	  done; \
+	done; \
+	exit $$status

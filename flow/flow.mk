@@ -476,7 +476,7 @@ SIGNOFF_BAD_CHECKS = check-grades-bad own-checks-bad check-via-pairs-bad hold-co
 	check-drop-nodes-bad $(if $(FLITS),,check-chains-bad check-spares-bad check-ports-bad hold-trim-bad)
 GRADE_SIGNOFF_CHECKS = hold-compare check-drop-nodes
 HELD_SIGNOFF_CHECKS = check-held-def check-held-def-bad
-FLITS_SIGNOFF_CHECKS = flits-equivalence flits-equivalence-bad
+FLITS_SIGNOFF_CHECKS = flits-equivalence flits-equivalence-bad flits-paths
 
 .PHONY: signoff signoff-build signoff-layout signoff-grade signoff-all $(LAYOUTS:%=signoff-%) $(LAYOUTS:%=signoff-%-flits)
 signoff:
