@@ -9,12 +9,14 @@
 FLITS_START_RESULTS = $(FLOW_WORK)/results/asap7/kaimai_txs/base
 FLITS_POINTS        = eco/flits_points.txt
 FLITS_LEFS          = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-# In ps. The new paths are repaired on placement estimates, which read up to
-# about 20 ps better than sign-off's extraction of the routed patch.
-FLITS_SETUP_MARGIN  = 20
 # Each new clock gate drives its 16 flops straight from a leaf of the tree,
 # where the synthesized x1 gate gave them 141 ps of clock slew at TT.
 FLITS_GATE_MASTER   = ICGx8DC_ASAP7_75t_L
+# The new logic goes in as SLVT. The counters' increment is a ripple of
+# about 16 gates, which sign-off's extraction timed 12 ps from missing at SS
+# and 1 GHz in LVT and RVT, so that it would have become the layout's worst
+# path. SLVT cells have the footprints of the others.
+FLITS_LOGIC_FLAVOUR = SL
 FLITS_STAGE_SOURCES = flow/flits.mk $(addprefix flow/,flits_cones.py flits_patch.tcl scan_trace.tcl route_clean.tcl pre_global_route.tcl)
 
 .PHONY: flits flits-synth flits-place flits-frozen-placed flits-placed-chains
@@ -41,7 +43,8 @@ $(FLOW_RESULTS)/7_1_patch.odb: $(call stamps,$(FLOW_RESULTS)/7_1_patch.txt $(FLI
 	$(flow_tools)
 	cp $(FLITS_START_RESULTS)/3_3_spares.txt $(FLOW_RESULTS)/
 	FLITS_START=$(FLITS_START_RESULTS)/6_final.odb FLITS_STAGE=routed FLITS_PATCH=$(FLOW_RESULTS)/7_1_patch.txt \
-	  FLITS_SETUP_MARGIN=$(FLITS_SETUP_MARGIN) FLITS_GATE_MASTER=$(FLITS_GATE_MASTER) FLITS_OUTPUT=7_1_patch.odb FLITS_REMOVED=7_1_removed.txt $(call flow_script,flow/flits_patch.tcl,7_1_patch)
+	  FLITS_GATE_MASTER=$(FLITS_GATE_MASTER) \
+	  FLITS_LOGIC_FLAVOUR=$(FLITS_LOGIC_FLAVOUR) FLITS_OUTPUT=7_1_patch.odb FLITS_REMOVED=7_1_removed.txt $(call flow_script,flow/flits_patch.tcl,7_1_patch)
 	@grep -h "^Flits patch:" $(FLOW_LOGS)/7_1_patch.log
 
 # FINISH
@@ -75,7 +78,7 @@ flits-place: $(SYNTH_NETLIST)
 	$(flow_tools)
 	$(call flits_cones,$(FLITS_START_RESULTS)/3_place.v,$(FLOW_RESULTS)/7_0_patch.txt)
 	FLITS_START=$(FLITS_START_RESULTS)/3_place.odb FLITS_STAGE=placed FLITS_PATCH=$(FLOW_RESULTS)/7_0_patch.txt \
-	  FLITS_GATE_MASTER=$(FLITS_GATE_MASTER) \
+	  FLITS_GATE_MASTER=$(FLITS_GATE_MASTER) FLITS_LOGIC_FLAVOUR=$(FLITS_LOGIC_FLAVOUR) \
 	  FLITS_OUTPUT=7_0_placed.odb FLITS_REMOVED=7_0_removed.txt $(call flow_script,flow/flits_patch.tcl,7_0_placed)
 	@grep -h "^Flits patch:" $(FLOW_LOGS)/7_0_placed.log
 	STAGE_DB=7_0_placed.odb STAGE_DEF=$(FLITS_PLACED).def STAGE_NETLIST=$(FLITS_PLACED).v \

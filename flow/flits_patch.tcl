@@ -104,6 +104,7 @@ foreach line $lines {
         set master SDFHx${drive}_$flavour
       }
       if {[string match ICG* $master]} { set master $::env(FLITS_GATE_MASTER) }
+      if {![is_storage $master]} { regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_$::env(FLITS_LOGIC_FLAVOUR) master }
       set cell_name [escaped [expr {[is_storage $master] ? $name : "flits_$name"}]]
       if {[$block findInst $cell_name] ne "NULL"} { error "Flits patch: FAIL $cell_name exists in the start" }
       set master_object [$db findMaster $master]
@@ -479,10 +480,13 @@ if {[llength $lockups] > 0} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 
-# SLEW AND SETUP OF THE NEW CELLS
+# SLEW OF THE NEW NETS
 # On placement estimates at the slow corner. Only the nets that the patch
 # touched may take buffers and only new cells may change size, with every
-# start cell locked, because the repair legalizes what it may move.
+# start cell locked, because the repair legalizes what it may move. Setup is
+# left to the SLVT logic: placement estimates read the new paths some 200 ps
+# better than sign-off's extraction, and a setup repair on them gave the
+# SLVT cells back to RVT and LVT on paths that it took to be met.
 if {$routed} {
   foreach library $::env(SLOW_LIB_FILES) { read_liberty $library }
   source $::env(SET_RC_TCL)
@@ -507,10 +511,8 @@ if {$routed} {
   set before [llength [$block getInsts]]
   hold_tag_mark
   repair_design
-  repair_timing -setup -setup_margin $::env(FLITS_SETUP_MARGIN) -skip_pin_swap
 
-  # The setup repair mends hold on the way, and its hold cells are tagged
-  # with their cause for the hold account.
+  # Hold cells of the repair are tagged with their cause for the hold account.
   set hold_added {}
   foreach inst [hold_tag_new] {
     if {[string match HB* [[$inst getMaster] getName]]} { lappend hold_added $inst }
@@ -523,16 +525,15 @@ if {$routed} {
   puts "Flits patch: repair added [expr {[llength [$block getInsts]] - $before}] cells; worst setup slack [format %.1f [worst_slack -max]] ps on placement estimates"
   unset_dont_touch [get_cells $held_cells]
   unset_dont_touch [get_nets $held_nets]
+
+  # The repair may have removed cells and nets of the patch, so the new
+  # cells are those without the start's mark.
+  set new_cells {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[odb::dbIntProperty_find $inst frozen] ne "NULL"} {
+      if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    } elseif {[[$inst getMaster] getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
       lappend new_cells $inst
-      dict set new_set [$inst getName] 1
-    }
-  }
-  set new_cells [lsort -unique $new_cells]
-  foreach inst [$block getInsts] {
-    if {[odb::dbIntProperty_find $inst frozen] ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
     }
   }
   foreach inst $new_cells {
@@ -545,8 +546,9 @@ if {$routed} {
 
 # ROUTING
 if {$routed} {
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   global_route -end_incremental
   route_clean $::env(REPORTS_DIR)/7_1_patch_drc.rpt
