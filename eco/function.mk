@@ -109,11 +109,11 @@ eco-sim: $(FLITS_SIM_BIN) $(FLITS_RUNS)
 
 # SIGN-OFF FUNCTION CHECKS
 flits-function: eco-sources
-	signoff run signoff/kaimai_txs_flits_1ghz.toml --only lock,design,bench,coverage,mutants -j 4 \
+	signoff run signoff/kaimai_txs_flits_1ghz.toml --only lock,design,bench,coverage,mutants -j 8 \
 	  --out $(BUILD)/signoff_flits_function
 
 flits-function-ram256: eco-sources
-	signoff run signoff/kaimai_txs_ram256_flits_1ghz.toml --only lock,design,bench,coverage,mutants -j 4 \
+	signoff run signoff/kaimai_txs_ram256_flits_1ghz.toml --only lock,design,bench,coverage,mutants -j 8 \
 	  --out $(BUILD)/signoff_flits_function_ram256
 
 # OWN MUTANTS OF THE ECO
