@@ -1379,7 +1379,9 @@ Release 1.7
 These rows come from five faults that a review of the plan of the sublink
 flit counters found (rows 110 to 114), from an item of that plan found wrong
 (row 115), from the first ECO runs and their sign-off (rows 116 to 118 and
-120), and from the cause of row 100 (row 119). The ECO runs with the fixes are run 2026-12-25-flits2.
+120), and from the cause of row 100 (row 119). The first ECO runs are runs
+2026-12-25-flits1 to flits5, and the ECO runs with every fix are those of
+the clean ``make signoff`` run 2026-12-25-signoff21.
 
 .. list-table::
    :header-rows: 1
@@ -1411,7 +1413,7 @@ flit counters found (rows 110 to 114), from an item of that plan found wrong
        ``counter_clear``, ``window`` and ``apb``.
      - Sign-off's ``design`` (12 runs, at most 12) and ``bench`` under the
        1 GHz ECO configurations of both netlists in CI, and under the six ECO
-       configurations in run 2026-12-25-flits2.
+       configurations in run 2026-12-25-signoff21.
    * - 112
      - The plan put the decaps that the finish swaps for fill on the except
        list of the frozen check. The check's placement comparison covers
@@ -1421,7 +1423,7 @@ flit counters found (rows 110 to 114), from an item of that plan found wrong
      - The except list names only the removed dead gates, written from the
        patch stage's list of removed cells, with the reason.
      - Sign-off's ``frozen`` under the six ECO configurations in run
-       2026-12-25-flits2. In run 2026-12-25-flits1 its placement item on the
+       2026-12-25-signoff21. In run 2026-12-25-flits1 its placement item on the
        standard block listed the 152 removed gates and the 14 moved cells of
        row 117.
    * - 113
@@ -1485,22 +1487,30 @@ flit counters found (rows 110 to 114), from an item of that plan found wrong
        moves the nearest new cell on the net instead of a start cell. A pair
        on a net with no new cell stops the repair with a failure.
      - Sign-off's ``frozen`` (cells moved 0) under the six ECO
-       configurations in run 2026-12-25-flits2.
+       configurations in run 2026-12-25-signoff21.
    * - 118
      - After the first patch, sign-off found slew over 0.32 ns on the long
        scan links that some chains need (0.52 ns at SS at the first new flop
        of chain 15 on the standard block, whose chain runs from
        ``scan_in`` to the bank and on to gearbox 0, 198 um away), and the
-       counters' increment missed setup by 90 ps at SS and 1 GHz
-       (``sublink_flits[16]`` to ``sublink_flits[31]``).
+       counters' increment, a ripple of about 16 gates in LVT and RVT cells,
+       missed setup by 90 ps at SS and 1 GHz (``sublink_flits[16]`` to
+       ``sublink_flits[31]``). A setup repair on placement estimates then
+       left it at +12.2 ps in run 2026-12-25-flits3, which would have made
+       it the worst path of the layout at 1 GHz: the estimates read the new
+       paths about 200 ps better than sign-off's extraction, and the repair
+       gave cells that it took to be fast enough back to RVT and LVT
+       (+14.7 ps in run 2026-12-25-flits4 with SLVT cells to begin with).
      - serious
-     - The patch stage repairs slew and setup on placement estimates with a
-       20 ps margin. It adds buffers on the touched nets only, sizes new
-       cells only and keeps the start cells locked.
+     - The new logic goes in as SLVT cells, which have the footprints of the
+       others, and the patch stage repairs only slew, by buffers on the
+       touched nets and sizing of new cells, with the start cells locked. No
+       setup repair runs on estimates.
      - Sign-off's ``electrical`` and ``slack`` under the six ECO
-       configurations in run 2026-12-25-flits2. In that run the repair added
-       16 cells on the compact derivative and 56 on the ram256 derivative,
-       for a worst setup slack on estimates of +54.2 and +32.9 ps.
+       configurations in run 2026-12-25-signoff21, and the own report of the
+       new paths (``make flits-paths``). In run 2026-12-25-flits5 the
+       increment had +291.6, +310.6 and +302.5 ps at SS and 1 GHz on the
+       standard block, the compact and the ram256 derivative.
    * - 119
      - Row 100 left the cause open. In the ram256 derivative the first setup
        repair after the tree sizes and moves cells and then legalizes. That
@@ -1519,15 +1529,17 @@ flit counters found (rows 110 to 114), from an item of that plan found wrong
        setup ended at +28.1 ps. Routing, the hold ECO and sign-off on the fix
        are *planned* for that rebuild.
    * - 120
-     - Sign-off of the first standard run also failed ``clocks`` and
-       ``drc``. The counters' clock pins had a slew of 141.5 ps at TT
-       against 60 ps (65 of 9,981 clock pins over, worst
-       ``u_apb_regs.sublink_flits[4]``), and the deck's V0 width rule
-       (V0.M1.AUX.3) had one marker at (7.68, 76.00) um. The via-pair repair
-       had left no pair of its own pattern.
+     - Sign-off of the first standard run also failed ``clocks``. The
+       counters' clock pins had a slew of 141.5 ps at TT against 60 ps (65 of
+       9,981 clock pins over, worst ``u_apb_regs.sublink_flits[4]``): each
+       counter's 16 flops hang on one new clock gate on a leaf of the 1.6
+       tree, which the ECO does not rebuild, and the synthesized gate was
+       ICGx1. The same run's DRC draw had one marker of the V0 width rule
+       (V0.M1.AUX.3) at (7.68, 76.00) um, which no later run showed.
      - serious
-     - None yet. The causes were not analysed when these rows were written.
-       Each counter's 16 flops hang on one new clock gate on a leaf of the
-       1.6 tree, which the ECO does not rebuild.
-     - *planned*, sign-off's ``clocks`` and ``drc`` under the six ECO
-       configurations in run 2026-12-25-flits2.
+     - The new clock gates are ICGx8DC, which drives the 16 flops from the
+       leaf within the limit. The DRC marker lay in a layout that later runs
+       replaced, and was not analysed further.
+     - Sign-off's ``clocks`` and ``drc`` under the six ECO configurations in
+       run 2026-12-25-signoff21. The DRC deck judges a draw of windows, so a
+       window of the new wiring that no draw reaches is not judged.

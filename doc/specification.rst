@@ -1395,9 +1395,11 @@ on the start in these steps:
    group. A chain with no such link takes its group behind ``scan_in``, with
    a lockup latch on the group's clock, as wherever a chain passes from one
    tree to another. The chains stay within one flop of each other.
-#. Slew and setup are repaired on placement estimates at the slow corner
-   with a 20 ps margin. Only the nets that the patch touched may take new
-   buffers, only new cells may be sized, and the start cells stay locked.
+#. The new logic goes in as SLVT cells, and slew is repaired on placement
+   estimates at the slow corner. Only the nets that the patch touched may
+   take new buffers, only new cells may be sized, and the start cells stay
+   locked. No setup repair runs on the estimates, which read the new paths
+   about 200 ps better than sign-off's extraction.
 #. The touched nets are routed incrementally and the rows are filled again.
 
 The layout is then finished as the start was, without the hold trim, which
@@ -1459,9 +1461,9 @@ The frozen check of the first standard run, under the 1 GHz ECO
 configuration, counted 719 cells added (the copy, the lockup latch and 48
 hold buffers, all of them on the scan inputs of the counters), 152
 removed, 14 moved (*Kaimai-TXS design review*, section Release 1.7), none
-resized and 5,725 nets rerouted. In the runs with the patch stage's repair
-(run 2026-12-25-flits2) the repair added 16 cells on the compact derivative
-and 56 on the ram256 derivative, and the hold rounds added 1 to 9 buffers.
+resized and 5,725 nets rerouted. In the runs with the SLVT logic and the
+slew repair (run 2026-12-25-flits5) the repair added 6, 0 and 1 cells on
+the standard block, the compact and the ram256 derivative.
 
 Timing of the new paths
 -----------------------
@@ -1487,13 +1489,17 @@ rebuild, so the counters are clocked one gate later than the leaf. That delay
 eases setup on the event path and costs hold there and on the scan links into
 the counters, and it costs setup on the read path.
 
-The patch stage repairs these paths on placement estimates. These read up
-to about 20 ps better than sign-off's extraction of the routed patch, so the
-repair keeps a setup margin of 20 ps. The first patch had no repair. Its
-increment missed setup by 90 ps at SS and 1 GHz (``sublink_flits[16]`` to
-``sublink_flits[31]``). Chain 15 on the standard block runs from ``scan_in``
-to the bank and from there to its first flop in gearbox 0, 198 um away, and
-the slew at the first new flop's scan input was 0.52 ns against 0.32 ns.
+The increment and saturation of a counter is a ripple of about 16 gates.
+Synthesized in LVT and RVT cells it missed setup by 90 ps at SS and 1 GHz
+after the first patch (``sublink_flits[16]`` to ``sublink_flits[31]``), and
+a setup repair on placement estimates left it at +12 to +15 ps, which would
+have made it the worst path of the layout. In SLVT cells it has about
++300 ps (run 2026-12-25-flits5), and the new paths stay well clear of the
+replay counters and CRC adders, the worst paths of the start layouts. The
+SLVT share stays near 3% of the cells against the limit of 35%. Chain 15 on
+the standard block runs from ``scan_in`` to the bank and from there to its
+first flop in gearbox 0, 198 um away, and the slew at the first new flop's
+scan input was 0.52 ns against 0.32 ns before the slew repair.
 
 Test plan
 ---------
