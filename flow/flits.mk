@@ -9,15 +9,8 @@
 FLITS_START_RESULTS = $(FLOW_WORK)/results/asap7/kaimai_txs/base
 FLITS_POINTS        = eco/flits_points.txt
 FLITS_LEFS          = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-# Each new clock gate drives its 16 flops straight from a leaf of the tree,
-# where the synthesized x1 gate gave them 141 ps of clock slew at TT.
-FLITS_GATE_MASTER   = ICGx8DC_ASAP7_75t_L
-# The new logic goes in as SLVT. The counters' increment is a ripple of
-# about 16 gates, which sign-off's extraction timed 12 ps from missing at SS
-# and 1 GHz in LVT and RVT, so that it would have become the layout's worst
-# path. SLVT cells have the footprints of the others.
-FLITS_LOGIC_FLAVOUR = SL
-FLITS_STAGE_SOURCES = flow/flits.mk $(addprefix flow/,flits_cones.py flits_patch.tcl scan_trace.tcl route_clean.tcl pre_global_route.tcl)
+include flow/flits_config.mk
+FLITS_STAGE_SOURCES = flow/flits_config.mk $(addprefix flow/,flits_cones.py flits_patch.tcl scan_trace.tcl route_clean.tcl pre_global_route.tcl)
 
 .PHONY: flits flits-synth flits-place flits-frozen-placed flits-placed-chains
 flits-synth:
@@ -133,3 +126,22 @@ flits-paths-run:
 	  done; \
 	done; \
 	exit $$status
+
+# DENSITY OF THE NEW CELLS' ROWS
+.PHONY: flits-density
+flits-density:
+	$(MAKE) --no-print-directory FLOW_VARIANT=flits flits-density-run
+
+# The box holds the copied cells, not the repair and hold buffers along the
+# chain links.
+flits-density-run: $(FLITS_MARKS)
+	$(flow_tools)
+	@grep -E '^(flits_|u_apb_regs\.(sublink_flits|g_flits))' $(FLITS_MARKS) > $(VARIANT_BUILD)/density_cells.txt
+	@for label in eco start; do \
+	  if [ $$label = eco ]; then database=$(FLOW_RESULTS)/6_final.odb; cells="DENSITY_CELLS=$(abspath $(VARIANT_BUILD))/density_cells.txt"; \
+	  else database=$(FLITS_START_RESULTS)/6_final.odb; cells=; fi; \
+	  env $$cells DENSITY_LABEL=$$label DENSITY_DB=$$database DENSITY_BOX=$(abspath $(VARIANT_BUILD))/density_box.txt \
+	    $(call flow_script,flow/flits_density.tcl,7_flits_density_$$label) > /dev/null 2>&1 \
+	    || { tail -5 $(FLOW_LOGS)/7_flits_density_$$label.log; exit 1; }; \
+	  grep -h "^Flits density:" $(FLOW_LOGS)/7_flits_density_$$label.log; \
+	done
