@@ -486,6 +486,7 @@ signoff:
 	$(MAKE) --no-print-directory LAYOUT=ram256 synth
 	$(MAKE) --no-print-directory FLOW_VARIANT=flits synth
 	$(MAKE) --no-print-directory LAYOUT=ram256 FLOW_VARIANT=flits synth
+	$(MAKE) --no-print-directory eco-sources
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-all || status=1; \
