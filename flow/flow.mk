@@ -494,6 +494,9 @@ signoff:
 	  for log in $$layout $$layout-flits; do echo "=== $$log"; cat $(SIGNOFF_LOGS)/$$log.log; done; \
 	done; \
 	$(MAKE) --no-print-directory test || status=1; \
+	for check in eco-mutants eco-mutants-bad eco-sources-bad; do \
+	  echo "=== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	exit $$status
 
 # Two builds at a time: the standard block, the compact derivative and its
