@@ -37,7 +37,7 @@ $(FLOW_RESULTS)/7_1_patch.odb: $(call stamps,$(FLOW_RESULTS)/7_1_patch.txt $(FLI
 	cp $(FLITS_START_RESULTS)/3_3_spares.txt $(FLOW_RESULTS)/
 	FLITS_START=$(FLITS_START_RESULTS)/6_final.odb FLITS_STAGE=routed FLITS_PATCH=$(FLOW_RESULTS)/7_1_patch.txt \
 	  FLITS_GATE_MASTER=$(FLITS_GATE_MASTER) \
-	  FLITS_LOGIC_FLAVOUR=$(FLITS_LOGIC_FLAVOUR) FLITS_OUTPUT=7_1_patch.odb FLITS_REMOVED=7_1_removed.txt $(call flow_script,flow/flits_patch.tcl,7_1_patch)
+	  FLITS_LOGIC_FLAVOUR=$(FLITS_LOGIC_FLAVOUR) FLITS_CLOCK_LEVEL=$(FLITS_CLOCK_LEVEL) FLITS_OUTPUT=7_1_patch.odb FLITS_REMOVED=7_1_removed.txt $(call flow_script,flow/flits_patch.tcl,7_1_patch)
 	@grep -h "^Flits patch:" $(FLOW_LOGS)/7_1_patch.log
 
 # FINISH
@@ -71,7 +71,7 @@ flits-place: $(SYNTH_NETLIST)
 	$(flow_tools)
 	$(call flits_cones,$(FLITS_START_RESULTS)/3_place.v,$(FLOW_RESULTS)/7_0_patch.txt)
 	FLITS_START=$(FLITS_START_RESULTS)/3_place.odb FLITS_STAGE=placed FLITS_PATCH=$(FLOW_RESULTS)/7_0_patch.txt \
-	  FLITS_GATE_MASTER=$(FLITS_GATE_MASTER) FLITS_LOGIC_FLAVOUR=$(FLITS_LOGIC_FLAVOUR) \
+	  FLITS_GATE_MASTER=$(FLITS_GATE_MASTER) FLITS_LOGIC_FLAVOUR=$(FLITS_LOGIC_FLAVOUR) FLITS_CLOCK_LEVEL=leaf \
 	  FLITS_OUTPUT=7_0_placed.odb FLITS_REMOVED=7_0_removed.txt $(call flow_script,flow/flits_patch.tcl,7_0_placed)
 	@grep -h "^Flits patch:" $(FLOW_LOGS)/7_0_placed.log
 	STAGE_DB=7_0_placed.odb STAGE_DEF=$(FLITS_PLACED).def STAGE_NETLIST=$(FLITS_PLACED).v \

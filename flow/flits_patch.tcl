@@ -320,10 +320,17 @@ foreach inst $new_cells {
   $enable connect $net
   dict set touched [$net getName] $net
 }
+# With FLITS_CLOCK_LEVEL at trunk, a gate takes the net that feeds that
+# leaf's buffer instead, where the leaves by the bank arrive late.
 foreach iterm $clock_pins {
   set inst [$iterm getInst]
   set source [nearest $inst $free_flops]
   set net [[$source findITerm CLK] getNet]
+  set driver [driver_of $net]
+  if {$::env(FLITS_CLOCK_LEVEL) eq "trunk" && $driver ne "NULL"
+      && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
   $iterm connect $net
   dict set touched [$net getName] $net
   puts "Flits patch: [$inst getName] clocked from [$net getName], beside [$source getName]"
