@@ -9,7 +9,7 @@ second looked again at the replay protocol and the resets (rows 15 to 19). Rows
 20 to 30 are findings on the first signed-off layout and its hand-off views,
 and later sections hold those of each release, rows 57 to 71 the 1 GHz grade of
 release 1.4, rows 72 to 92 the compact derivative of release 1.5, rows 93 to
-109 the ram256 derivative of release 1.6 and rows 110 to 120 the sublink flit
+109 the ram256 derivative of release 1.6 and rows 110 to 123 the sublink flit
 counters of release 1.7. Each row gives the failing case, the
 fix now in the design, the flow or the documents, and the test or run that
 covers it. A cover marked *planned* is not built yet.
@@ -1379,9 +1379,9 @@ Release 1.7
 These rows come from five faults that a review of the plan of the sublink
 flit counters found (rows 110 to 114), from an item of that plan found wrong
 (row 115), from the first ECO runs and their sign-off (rows 116 to 118 and
-120), and from the cause of row 100 (row 119). The first ECO runs are runs
-2026-12-25-flits1 to flits5, and the ECO runs with every fix are those of
-the clean ``make signoff`` run 2026-12-25-signoff21.
+120), from the cause of row 100 (row 119) and from the clean ``make
+signoff`` run 2026-12-25-signoff21 (rows 121 to 123). The first ECO runs are
+runs 2026-12-25-flits1 to flits6.
 
 .. list-table::
    :header-rows: 1
@@ -1543,3 +1543,43 @@ the clean ``make signoff`` run 2026-12-25-signoff21.
      - Sign-off's ``clocks`` and ``drc`` under the six ECO configurations in
        run 2026-12-25-signoff21. The DRC deck judges a draw of windows, so a
        window of the new wiring that no draw reaches is not judged.
+   * - 121
+     - ``make signoff`` made the patched RTL for synthesis but not the
+       patched testbench and model, which the ECO configurations' design
+       descriptions name. The first 1 GHz sign-off run of the ram256 ECO in
+       run 2026-12-25-signoff21 failed ``design``, ``bench``, ``coverage``,
+       ``mutants``, ``gatesim``, ``power``, ``ir`` and ``goals``, and the drop
+       check after it had no power report to read.
+     - serious
+     - ``make signoff`` makes the patched copies (``make eco-sources``)
+       after synthesis, and ends with the own mutants of the added lines.
+     - The repeated 1 GHz run of the ram256 ECO in run 2026-12-25-signoff21
+       (SIGNOFF PASS, 30 passed) after ``make eco-sources`` in the clone. A
+       clean ``make signoff`` of the final commit in one piece has not run.
+   * - 122
+     - In the standard block the core_clk skew at SS came to 80.4 ps against
+       the limit of 80 ps in run 2026-12-25-signoff21. The leaves near the
+       bank arrive late in that layout (the counters 321.2 ps against the
+       earliest register's 240.8 ps), and each new clock gate adds its own
+       delay on top of its leaf.
+     - moderate
+     - In the standard block the gates take the net that feeds the nearest
+       leaf buffer (``FLITS_CLOCK_LEVEL``), which takes that buffer's delay
+       off the counters. The compact and ram256 ECOs keep their gates on the
+       leaves (62.4 and 59.7 ps).
+     - Run 2026-12-25-flits6 (60.7 ps at SS), and the standard ECO lane of
+       run 2026-12-25-signoff21 run again on the fix.
+   * - 123
+     - The copied cones read start registers straight from their output
+       nets, so the new gates load start paths. In the ram256 derivative the
+       worst path at 1 GHz moved from the replay counters (+41.9 ps) to
+       ``u_apb_regs.cfg_mask[3]`` into ``u_replay.active`` at +21.3 ps, whose
+       first net now carries 5.3 fF and a 120 ps stage to the bank's read
+       mux. The new paths themselves have over 280 ps.
+     - moderate
+     - Left as it is, because setup is met at every corner and grade. An ECO
+       that reads start registers through a buffer beside each would keep
+       the start paths as they were, for about 250 more cells.
+     - Sign-off's ``slack`` under the ram256 ECO configurations in run
+       2026-12-25-signoff21 and release runs 2026-12-25-release20 and
+       release21.
