@@ -59,6 +59,36 @@ kaimai_txs_compact_1ghz,setup_slack_ns,0.066532
 kaimai_txs_compact_1ghz,synth_cells,20968
 kaimai_txs_compact_1ghz,timed_endpoints,51466
 kaimai_txs_compact_1ghz,wire_length_um,291616
+kaimai_txs_compact_flits,bench_grant_rate_pct,100
+kaimai_txs_compact_flits,bench_link_load_pct,100
+kaimai_txs_compact_flits,cell_area_um2,5419.94
+kaimai_txs_compact_flits,core_area_um2,14480.9
+kaimai_txs_compact_flits,die_area_um2,15551.6
+kaimai_txs_compact_flits,excepted_endpoints,12364
+kaimai_txs_compact_flits,exceptions,14
+kaimai_txs_compact_flits,hold_slack_ns,0.003373
+kaimai_txs_compact_flits,max_delays_ns,17.4565
+kaimai_txs_compact_flits,period_ns,1.17647
+kaimai_txs_compact_flits,power_mw,41.005
+kaimai_txs_compact_flits,setup_slack_ns,0.158023
+kaimai_txs_compact_flits,synth_cells,21487
+kaimai_txs_compact_flits,timed_endpoints,51800
+kaimai_txs_compact_flits,wire_length_um,299102
+kaimai_txs_compact_flits_1ghz,bench_grant_rate_pct,100
+kaimai_txs_compact_flits_1ghz,bench_link_load_pct,100
+kaimai_txs_compact_flits_1ghz,cell_area_um2,5419.94
+kaimai_txs_compact_flits_1ghz,core_area_um2,14480.9
+kaimai_txs_compact_flits_1ghz,die_area_um2,15551.6
+kaimai_txs_compact_flits_1ghz,excepted_endpoints,12364
+kaimai_txs_compact_flits_1ghz,exceptions,14
+kaimai_txs_compact_flits_1ghz,hold_slack_ns,0.003373
+kaimai_txs_compact_flits_1ghz,max_delays_ns,17.28
+kaimai_txs_compact_flits_1ghz,period_ns,1
+kaimai_txs_compact_flits_1ghz,power_mw,45.1486
+kaimai_txs_compact_flits_1ghz,setup_slack_ns,0.06654
+kaimai_txs_compact_flits_1ghz,synth_cells,21487
+kaimai_txs_compact_flits_1ghz,timed_endpoints,51800
+kaimai_txs_compact_flits_1ghz,wire_length_um,299102
 kaimai_txs_eco,bench_grant_rate_pct,100
 kaimai_txs_eco,bench_link_load_pct,100
 kaimai_txs_eco,cell_area_um2,5329.51
@@ -74,6 +104,36 @@ kaimai_txs_eco,setup_slack_ns,0.159525
 kaimai_txs_eco,synth_cells,20723
 kaimai_txs_eco,timed_endpoints,51466
 kaimai_txs_eco,wire_length_um,296723
+kaimai_txs_flits,bench_grant_rate_pct,100
+kaimai_txs_flits,bench_link_load_pct,100
+kaimai_txs_flits,cell_area_um2,5461.3
+kaimai_txs_flits,core_area_um2,16742.1
+kaimai_txs_flits,die_area_um2,17907.6
+kaimai_txs_flits,excepted_endpoints,12364
+kaimai_txs_flits,exceptions,14
+kaimai_txs_flits,hold_slack_ns,0.003599
+kaimai_txs_flits,max_delays_ns,17.4565
+kaimai_txs_flits,period_ns,1.17647
+kaimai_txs_flits,power_mw,41.138
+kaimai_txs_flits,setup_slack_ns,0.16031
+kaimai_txs_flits,synth_cells,21487
+kaimai_txs_flits,timed_endpoints,51800
+kaimai_txs_flits,wire_length_um,318699
+kaimai_txs_flits_1ghz,bench_grant_rate_pct,100
+kaimai_txs_flits_1ghz,bench_link_load_pct,100
+kaimai_txs_flits_1ghz,cell_area_um2,5461.3
+kaimai_txs_flits_1ghz,core_area_um2,16742.1
+kaimai_txs_flits_1ghz,die_area_um2,17907.6
+kaimai_txs_flits_1ghz,excepted_endpoints,12364
+kaimai_txs_flits_1ghz,exceptions,14
+kaimai_txs_flits_1ghz,hold_slack_ns,0.003599
+kaimai_txs_flits_1ghz,max_delays_ns,17.28
+kaimai_txs_flits_1ghz,period_ns,1
+kaimai_txs_flits_1ghz,power_mw,45.2698
+kaimai_txs_flits_1ghz,setup_slack_ns,0.035931
+kaimai_txs_flits_1ghz,synth_cells,21487
+kaimai_txs_flits_1ghz,timed_endpoints,51800
+kaimai_txs_flits_1ghz,wire_length_um,318699
 kaimai_txs_ram256,bench_grant_rate_pct,100
 kaimai_txs_ram256,bench_link_load_pct,100
 kaimai_txs_ram256,cell_area_um2,5367.34
@@ -104,3 +164,33 @@ kaimai_txs_ram256_1ghz,setup_slack_ns,0.041922
 kaimai_txs_ram256_1ghz,synth_cells,20925
 kaimai_txs_ram256_1ghz,timed_endpoints,51446
 kaimai_txs_ram256_1ghz,wire_length_um,280499
+kaimai_txs_ram256_flits,bench_grant_rate_pct,100
+kaimai_txs_ram256_flits,bench_link_load_pct,100
+kaimai_txs_ram256_flits,cell_area_um2,5434.42
+kaimai_txs_ram256_flits,core_area_um2,14480.9
+kaimai_txs_ram256_flits,die_area_um2,15551.6
+kaimai_txs_ram256_flits,excepted_endpoints,12364
+kaimai_txs_ram256_flits,exceptions,14
+kaimai_txs_ram256_flits,hold_slack_ns,0.003072
+kaimai_txs_ram256_flits,max_delays_ns,17.4565
+kaimai_txs_ram256_flits,period_ns,1.17647
+kaimai_txs_ram256_flits,power_mw,38.4969
+kaimai_txs_ram256_flits,setup_slack_ns,0.159317
+kaimai_txs_ram256_flits,synth_cells,21516
+kaimai_txs_ram256_flits,timed_endpoints,51780
+kaimai_txs_ram256_flits,wire_length_um,287556
+kaimai_txs_ram256_flits_1ghz,bench_grant_rate_pct,100
+kaimai_txs_ram256_flits_1ghz,bench_link_load_pct,100
+kaimai_txs_ram256_flits_1ghz,cell_area_um2,5434.42
+kaimai_txs_ram256_flits_1ghz,core_area_um2,14480.9
+kaimai_txs_ram256_flits_1ghz,die_area_um2,15551.6
+kaimai_txs_ram256_flits_1ghz,excepted_endpoints,12364
+kaimai_txs_ram256_flits_1ghz,exceptions,14
+kaimai_txs_ram256_flits_1ghz,hold_slack_ns,0.003072
+kaimai_txs_ram256_flits_1ghz,max_delays_ns,17.28
+kaimai_txs_ram256_flits_1ghz,period_ns,1
+kaimai_txs_ram256_flits_1ghz,power_mw,42.2301
+kaimai_txs_ram256_flits_1ghz,setup_slack_ns,0.021341
+kaimai_txs_ram256_flits_1ghz,synth_cells,21516
+kaimai_txs_ram256_flits_1ghz,timed_endpoints,51780
+kaimai_txs_ram256_flits_1ghz,wire_length_um,287556
