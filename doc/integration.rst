@@ -158,8 +158,11 @@ The views folder holds the abstract ``kaimai_txs.lef``, the timing models
 
 Each ECO abstract equals its start's shape for shape (``make
 FLOW_VARIANT=flits check-pins``), so the top's floorplan, pin access and
-routing stay. The hand-off SDCs are those of 1.6, unchanged, and were
-checked against the ECO views. Software that probed 0x024 to 0x030 and took
+routing stay. The hand-off SDCs of 1.6 still serve: checked against each ECO
+layout's netlist and parasitics at SS, TT and FF, all twelve files pass (run
+2026-12-25-signoff21, by hand with the project's hand-off check). The ECO's
+own hand-off SDCs differ from them only in the register clock pin that
+stands for the mean core_clk arrival, which moved by under 1 ps. Software that probed 0x024 to 0x030 and took
 ``apb_slverr`` as the answer must be changed, because those offsets now read
 the counters. Every other offset keeps its meaning and latency.
 

@@ -1,4 +1,4 @@
-Runs 2026-12-25-flits1 to flits5: the first ECO runs of the sublink flit counters
+Runs 2026-12-25-flits1 to flits6: the first ECO runs of the sublink flit counters
 ==================================================================================
 
 These runs took the ECO of release 1.7 from its first patch to the stage
@@ -82,6 +82,27 @@ The slew repair added 6, 0 and 1 cells. The ram256 ECO of run flits5 gave
 the final DEF that the clean build of run 2026-12-25-signoff21 gave
 (md5 ``ee3bdd73``), and the committed views of the three ECO layouts are
 those of run flits5.
+
+flits6: the standard block's clock gates one level up
+-----------------------------------------------------
+
+The clean run 2026-12-25-signoff21 found the standard ECO's core_clk skew at
+80.4 ps at SS against 80 ps (design review row 122). In run flits6 the
+standard block's gates take the net that feeds the nearest leaf buffer
+instead of the leaf:
+
+===================================  ==============  ============
+standard block, SS                   gates on leaf   one level up
+===================================  ==============  ============
+core_clk insertion at the counters   321.2 ps        301.5 ps
+core_clk skew                        80.4 ps         60.7 ps
+increment setup, 1 GHz               +291.6 ps       +288.0 ps
+read data hold                       +193.4 ps       +98.0 ps
+===================================  ==============  ============
+
+The own clock, hold and cell checks passed at SS, TT and FF, and the
+abstract still equals the start's. The views of the standard ECO are those
+of run flits6.
 
 Not checked here
 ----------------

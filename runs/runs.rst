@@ -21,6 +21,11 @@ rows of the derivative name it in the stage (c). Runs compact1 to compact3 are r
 From release 1.6 on ``make signoff`` builds the ram256 derivative as well, whose rows name it
 in the stage (r). Runs ram1 to ram3 and compact4 are recorded in 2026-12-24-ram256, and runs
 signoff20 and release14 to release19 in 2026-12-24-signoff20.
+From release 1.7 on ``make signoff`` runs the ECO of the sublink flit counters on each of
+the three layouts, whose rows name it in the stage (ECO). Runs flits1 to flits6 are recorded in
+2026-12-25-flits, run legalizer1 in 2026-12-25-legalizer, and runs signoff21 and release20
+to release25 in 2026-12-25-signoff21, whose rows of the start layouts equal those of
+signoff20.
 
 =======================  =============  ========  ========  =================  ========  =============  ==========
 run                      stage          WNS (ps)  TNS (ps)  hold (ps)          overflow  DRC            area (um2)
@@ -97,4 +102,20 @@ run                      stage          WNS (ps)  TNS (ps)  hold (ps)          o
 2026-12-24-release17     release c 850  +158.0    0         +4.55              0         0 / 0          5,352.9
 2026-12-24-release18     release 1 GHz  +49.3     0         +4.21              0         0 / 0          5,394.0
 2026-12-24-release19     release 850    +161.2    0         +4.21              0         0 / 0          5,394.0
+2026-12-25-legalizer1    r, tree        +28.1     0         not run            not run   not run        not read
+2026-12-25-flits1        ECO 1 GHz      -90.3     not read  not read           0         0 / 1          not read
+2026-12-25-flits3        ECO 1 GHz      not read  not read  not read           0         0 / 0          not read
+2026-12-25-flits3        r, ECO 1 GHz   not read  not read  not read           0         0 / 0          not read
+2026-12-25-flits3        c, ECO 1 GHz   not read  not read  not read           0         0 / 0          not read
+2026-12-25-flits5        ECO, to GDS    not run   not run   not run            0         0 / not run    not read
+2026-12-25-flits6        ECO, to GDS    not run   not run   not run            0         0 / not run    not read
+2026-12-25-signoff21     ram256 ECO     +21.3     0         +3.07              0         0 / 0          5,434.4
+2026-12-25-signoff21     compact ECO    +66.5     0         +3.37              0         0 / 0          5,419.9
+2026-12-25-signoff21     standard ECO   +35.9     0         +3.60              0         0 / 0          5,461.3
+2026-12-25-release20     release r 1G   +21.3     0         +3.07              0         0 / 0          5,434.4
+2026-12-25-release21     release r 850  +159.3    0         +3.07              0         0 / 0          5,434.4
+2026-12-25-release22     release c 1G   +66.5     0         +3.37              0         0 / 0          5,419.9
+2026-12-25-release23     release c 850  +158.0    0         +3.37              0         0 / 0          5,419.9
+2026-12-25-release24     release 1 GHz  +35.9     0         +3.60              0         0 / 0          5,461.3
+2026-12-25-release25     release 850    +160.3    0         +3.60              0         0 / 0          5,461.3
 =======================  =============  ========  ========  =================  ========  =============  ==========
