@@ -2,6 +2,145 @@
 Kaimai-TXS release notes
 ==========================
 
+Release 1.7
+===========
+
+Release 1.7 adds four event counters, ``SUBLINK_FLITS[0..3]`` at 0x024 to
+0x030, which count the flits that stage S3 hands to each sublink's FIFO.
+Lane repair masks a sublink through ``SUBLINK_MASK``, and the software that
+decides it reads them to see that the masked sublink has drained and that
+the others carry its share (*Kaimai-TXS specification*, section Sublink flit
+counters). The 1.6 views had gone to the top, so the counters were added by
+an ECO on each of the three released routed databases, the standard block,
+the compact derivative and the ram256 derivative, with every start cell left
+in place and the pins and outline unchanged. A top changes only the views
+that it reads (*Kaimai-TXS integration notes*, section Sublink flit
+counters).
+
+The design, flow and views of 1.7 are those of commit 49b2e29. A fresh clone
+with an empty build folder ran ``make signoff`` (run 2026-12-25-signoff21),
+which built the three 1.6 layouts, held their final DEFs to the released
+digests, ran the ECO on each and judged the twelve configurations, and
+``signoff run --release`` on that build judged each of the six ECO
+configurations again (runs 2026-12-25-release20 and release21 under the
+ram256 ECO's 1 GHz and 850 MHz configurations, release22 and release23 under
+the compact ECO's, release24 and release25 under the standard ECO's). Its
+record lists the steps that ran by hand: the clone moved to later commits
+before the ECO lanes, the ram256 ECO's 1 GHz sign-off run was repeated once
+the patched testbench copies existed, and the standard ECO's lane was run
+again on the fix of its clock skew.
+
+Release 1.6 stays buildable at commit 474b1eb, 1.5 at 60d83ce, 1.4 at
+8e46d0a, 1.3 at 273596a, 1.2 at 24fc99d, 1.1 at 3d0e47b and 1.0 at 167870b.
+The 1.6 layouts are the start databases of the ECO, and ``make signoff``
+still builds and judges them under their six configurations.
+
+What changed and why
+--------------------
+
+* ``rtl/`` and ``tb/`` are those of 1.6, byte for byte, so that make still
+  builds each released database. The change is ``eco/rtl.patch`` (the
+  counters, their four clock gates and the bank's decode, clears and read
+  mux rows for indexes 9 to 12), ``eco/model.patch`` and ``eco/tb.patch``,
+  which make applies to copies in ``build/flits``. The patched bench keeps
+  every check of the locked one and adds steps inside its twelve runs.
+* The ECO stage (``flow/flits_patch.tcl``, ``make FLOW_VARIANT=flits``) is
+  one script for the three layouts. It copies the new registers and the
+  fan-in cones of the changed points from the patched netlist into the start
+  database by register name, sweeps the gates that then drive nothing,
+  places the new cells with every start cell locked, splices four new flops
+  into each of the 16 chains, hangs the four clock gates on the nearest
+  core_clk leaves, repairs slew on the touched nets and routes them
+  incrementally. The finish is that of 1.6 without the hold trim.
+* The new logic is SLVT. The counters' increment, a ripple of about 16
+  gates, came out 12 ps from missing at SS and 1 GHz in LVT and RVT, which
+  would have made it the worst path of the layout. A setup repair on
+  placement estimates read the new paths about 200 ps too well and gave the
+  SLVT back, so none runs (run record 2026-12-25-flits1).
+* The start cells are marked in the database. The hold rounds lock them
+  while hold cells go in, and the via-pair repair moves a new cell instead,
+  or routes the net again with its neighbours, because both had moved start
+  cells by a site or two.
+* Six ECO configurations judge the ECO layouts beside the six start ones,
+  each with ``[frozen]`` against its start's DEF (placement, pins, pin order
+  and outline kept, the removed dead gates named), goals on the ECO's size,
+  and its own views under ``views/flits``, ``views/compact_flits`` and
+  ``views/ram256_flits``. ``make flits-equivalence`` proves every point of
+  the start netlist equal in the ECO netlist except the changed and new
+  ones, which it proves against the patched RTL.
+* ``make check-held-def`` now holds the ram256 final DEF to its digest as
+  well, and every ECO starts only after its start's digest is checked.
+* CI makes the patched copies and rejects a patch that does not apply, runs
+  sign-off's function checks under the 1 GHz ECO configuration of each
+  netlist, places the ECO on the placed start of the standard block and the
+  ram256 derivative, judges it by sign-off's frozen check, traces the chains
+  and proves the placed ECO netlist against the patched RTL.
+* The legalizer that placed every cell anew after the tree in the ram256
+  derivative (release 1.6) was traced to the first setup repair after the
+  tree (run record 2026-12-25-legalizer1). The fix changes the released
+  ram256 DEF, so it is recorded for that layout's next rebuild.
+
+Results
+-------
+
+Figures are sign-off's in run 2026-12-25-signoff21 and the release runs on
+its build, own-check figures those of signoff21 (the run record gives every
+figure of each ECO layout against its 1.6 start and the worst path of each
+mode, corner, grade and layout):
+
+* The three ECO layouts are signed off at both grades: SIGNOFF PASS in the
+  six ECO sign-off runs of signoff21 and in release20 to release25, and the
+  six 1.6 configurations pass on the start layouts, whose final DEFs keep
+  their digests.
+* Frozen check: no start cell moved or resized on any layout. Cells added
+  679 (ram256), 682 (compact) and 685 (standard), against the estimate's
+  663 to 800; removed 155, 156 and 152, the dead gates that each
+  configuration names; nets rerouted 4,139, 3,880 and 1,751. Pins, pin
+  order and outline are kept, and each ECO abstract equals its start's.
+* New paths at SS and 1 GHz: event to counter +433.6, +459.9 and +438.6 ps,
+  the increment +302.5, +310.6 and +288.0 ps, counter to read data +603.9,
+  +607.0 and +629.7 ps (ram256, compact, standard).
+* Worst setup at func SS, 1 GHz: ram256 +21.3 ps (1.6: +41.9), compact +66.5
+  ps (unchanged), standard +35.9 ps (1.6: +49.3). Hold +3.07, +3.37 and
+  +3.60 ps. core_clk insertion 306.1, 296.4 and 301.5 ps at SS, skew 59.7,
+  62.4 and 60.7 ps. SLVT 2.7%, 3.2% and 2.8%.
+* Power at 1 GHz 42.23, 45.15 and 45.27 mW (1.6: 42.37, 45.29, 45.41), at
+  850 MHz 38.50, 41.00 and 41.14 mW; static drop at 1 GHz 0.427%, 0.433% and
+  0.398%, the VC queues 0.405% on all three. Standard-cell area 5,434.4,
+  5,419.9 and 5,461.3 um2 (+1.2 to +1.3%), placed instances 26,389, 26,405 and
+  26,614, routed wire 287,556, 299,102 and 318,699 um.
+* Spares: every cluster of the 1.2 plan is whole and unused (784, 798 and 882
+  cells), and every register, the new ones included, is within 17.3 to
+  17.6 um of a whole cluster of each type. Port buffers stay within 4.9, 8.3
+  and 9.0 um of their pins. The 16 chains hold 623 to 624 flops each, the
+  router left no violation, and 97, 99 and 151 decaps were taken off signal
+  M1.
+
+Open or weak
+------------
+
+* The copied cones read start registers straight from their output nets,
+  and the new loads slow start paths from those registers. At 1 GHz the
+  ram256 ECO's worst path became ``u_apb_regs.cfg_mask[3]`` into
+  ``u_replay.active`` at +21.3 ps and the standard ECO's
+  ``u_replay.cnt_nack_ignored[0]`` into ``cnt_nack_ignored[2]`` at +35.9 ps
+  (design review row 123): met, but 20.6 and 13.4 ps less than in 1.6.
+* The counters' clocks come one gate after a leaf of the 1.6 tree, so
+  core_clk insertion rose by 20 to 40 ps and skew to about 60 ps at SS, inside
+  the limits of 350 and 80 ps. The rows around the copied cells are fuller:
+  84.5%, 84.3% and 69.9% of the box of the copied cells (68.6%, 70.4% and
+  58.3% in 1.6), with a densest 10 um tile of 97.3%, 99.5% and 94.6%.
+* A ``make signoff`` of the final commit in one piece has not run: run
+  signoff21 needed the steps by hand that its record lists, whose fixes are
+  in the final commit.
+* The bench's step for a clear at an event cannot give one open sublink a
+  flit at every core_clk edge (design review row 115); it aims its clears at
+  the edges that carry a FIFO write.
+* The DRC deck judges a draw of windows, so a window of the rerouted wiring
+  that no draw reaches is not judged. The ram256 derivative's legalizer fix
+  waits for that layout's next rebuild. The open items of releases 1.4 to
+  1.6 stand.
+
 Release 1.6
 ===========
 
