@@ -1575,11 +1575,13 @@ runs 2026-12-25-flits1 to flits6.
        worst path at 1 GHz moved from the replay counters (+41.9 ps) to
        ``u_apb_regs.cfg_mask[3]`` into ``u_replay.active`` at +21.3 ps, whose
        first net now carries 5.3 fF and a 120 ps stage to the bank's read
-       mux. The new paths themselves have over 280 ps.
+       mux. In the standard block it is ``u_replay.cnt_nack_ignored[0]``
+       into ``cnt_nack_ignored[2]`` at +35.9 ps (+49.3 ps in 1.6), a counter
+       that the read mux reads. The new paths themselves have over 280 ps.
      - moderate
      - Left as it is, because setup is met at every corner and grade. An ECO
        that reads start registers through a buffer beside each would keep
        the start paths as they were, for about 250 more cells.
-     - Sign-off's ``slack`` under the ram256 ECO configurations in run
-       2026-12-25-signoff21 and release runs 2026-12-25-release20 and
-       release21.
+     - Sign-off's ``slack`` under the ECO configurations in run
+       2026-12-25-signoff21 and release runs 2026-12-25-release20 to
+       release25.
