@@ -489,9 +489,12 @@ signoff:
 	$(MAKE) --no-print-directory eco-sources
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-all || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-all || status=1; \
 	for layout in $(LAYOUTS); do \
-	  for log in $$layout $$layout-flits; do echo "=== $$log"; cat $(SIGNOFF_LOGS)/$$log.log; done; \
+	  for log in $$layout $$layout-flits; do \
+	    echo "=== $$log"; cat $(SIGNOFF_LOGS)/$$log.log; \
+	    test "$$(cat $(SIGNOFF_LOGS)/$$log.status 2>/dev/null)" = 0 || status=1; \
+	  done; \
 	done; \
 	$(MAKE) --no-print-directory test || status=1; \
 	for check in eco-mutants eco-mutants-bad eco-sources-bad; do \
@@ -501,7 +504,9 @@ signoff:
 
 # Two builds at a time: the standard block, the compact derivative and its
 # ECO at 8, 8 and 7 threads, beside the ram256 derivative, its ECO and the
-# standard block's ECO at 7. An ECO starts once its start is signed off.
+# standard block's ECO at 7. An ECO starts once its start's lane has ended,
+# and every lane runs whatever another's verdict: each leaves its exit status
+# beside its log, which the sign-off target reads at the end.
 signoff-all: $(LAYOUTS:%=signoff-%) $(LAYOUTS:%=signoff-%-flits)
 signoff-compact: | signoff-standard
 signoff-compact-flits: | signoff-compact
@@ -510,11 +515,11 @@ signoff-standard-flits: | signoff-standard signoff-ram256-flits
 
 $(LAYOUTS:%=signoff-%): signoff-%:
 	@$(MAKE) -j 1 --no-print-directory LAYOUT=$* signoff-build > $(SIGNOFF_LOGS)/$*.log 2>&1; \
-	status=$$?; echo "$* layout: exit $$status"; exit $$status
+	status=$$?; echo $$status > $(SIGNOFF_LOGS)/$*.status; echo "$* layout: exit $$status"
 
 $(LAYOUTS:%=signoff-%-flits): signoff-%-flits:
 	@$(MAKE) -j 1 --no-print-directory LAYOUT=$* FLOW_VARIANT=flits signoff-build > $(SIGNOFF_LOGS)/$*-flits.log 2>&1; \
-	status=$$?; echo "$* layout, ECO: exit $$status"; exit $$status
+	status=$$?; echo $$status > $(SIGNOFF_LOGS)/$*-flits.status; echo "$* layout, ECO: exit $$status"
 
 # The ECO starts only on a start database whose final DEF has its digest.
 signoff-build:
