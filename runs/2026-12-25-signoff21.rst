@@ -28,7 +28,8 @@ The clone did not stay at one commit, and some steps ran by hand:
   lane; the lane's 850 MHz run passed as it stood. The failed lane kept make
   from starting the standard block's ECO lane, which was started by hand
   with the same target. ``make signoff`` makes the copies from commit
-  6c0e776 on (design review row 121).
+  6c0e776 on (design review row 121), and from 4641944 on a failed lane no
+  longer keeps another from starting.
 * The standard block's ECO lane then failed one own check: core_clk skew at
   SS was 80.4 ps against 80 ps (design review row 122). Its clock gates now
   take the net that feeds the nearest leaf buffer, the clone was moved to
