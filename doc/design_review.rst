@@ -1380,7 +1380,8 @@ These rows come from five faults that a review of the plan of the sublink
 flit counters found (rows 110 to 114), from an item of that plan found wrong
 (row 115), from the first ECO runs and their sign-off (rows 116 to 118 and
 120), from the cause of row 100 (row 119) and from the clean ``make
-signoff`` run 2026-12-25-signoff21 (rows 121 to 123). The first ECO runs are
+signoff`` run 2026-12-25-signoff21 (rows 121 to 123), whose fixes the clean
+run 2026-12-25-signoff22 ran as committed. The first ECO runs are
 runs 2026-12-25-flits1 to flits6.
 
 .. list-table::
@@ -1554,8 +1555,10 @@ runs 2026-12-25-flits1 to flits6.
      - ``make signoff`` makes the patched copies (``make eco-sources``)
        after synthesis, and ends with the own mutants of the added lines.
      - The repeated 1 GHz run of the ram256 ECO in run 2026-12-25-signoff21
-       (SIGNOFF PASS, 30 passed) after ``make eco-sources`` in the clone. A
-       clean ``make signoff`` of the final commit in one piece has not run.
+       (SIGNOFF PASS, 30 passed) after ``make eco-sources`` in the clone, and
+       run 2026-12-25-signoff22, a clean ``make signoff`` of commit d730f5c in
+       one piece with no step by hand, in which all twelve configurations
+       passed and the own mutants ran at the end.
    * - 122
      - In the standard block the core_clk skew at SS came to 80.4 ps against
        the limit of 80 ps in run 2026-12-25-signoff21. The leaves near the
@@ -1567,8 +1570,9 @@ runs 2026-12-25-flits1 to flits6.
        leaf buffer (``FLITS_CLOCK_LEVEL``), which takes that buffer's delay
        off the counters. The compact and ram256 ECOs keep their gates on the
        leaves (62.4 and 59.7 ps).
-     - Run 2026-12-25-flits6 (60.7 ps at SS), and the standard ECO lane of
-       run 2026-12-25-signoff21 run again on the fix.
+     - Run 2026-12-25-flits6 (60.7 ps at SS), the standard ECO lane of run
+       2026-12-25-signoff21 run again on the fix, and run
+       2026-12-25-signoff22 (60.7 ps).
    * - 123
      - The copied cones read start registers straight from their output
        nets, so the new gates load start paths. In the ram256 derivative the

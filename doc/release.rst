@@ -17,18 +17,20 @@ in place and the pins and outline unchanged. A top changes only the views
 that it reads (*Kaimai-TXS integration notes*, section Sublink flit
 counters).
 
-The design, flow and views of 1.7 are those of commit 49b2e29. A fresh clone
-with an empty build folder ran ``make signoff`` (run 2026-12-25-signoff21),
-which built the three 1.6 layouts, held their final DEFs to the released
-digests, ran the ECO on each and judged the twelve configurations, and
-``signoff run --release`` on that build judged each of the six ECO
-configurations again (runs 2026-12-25-release20 and release21 under the
-ram256 ECO's 1 GHz and 850 MHz configurations, release22 and release23 under
-the compact ECO's, release24 and release25 under the standard ECO's). Its
-record lists the steps that ran by hand: the clone moved to later commits
-before the ECO lanes, the ram256 ECO's 1 GHz sign-off run was repeated once
-the patched testbench copies existed, and the standard ECO's lane was run
-again on the fix of its clock skew.
+The design, flow and views of 1.7 are those of commit 49b2e29; later commits
+change the records and the make's sign-off target. A fresh clone of commit
+d730f5c with an empty build folder ran ``make signoff`` in one piece, with no
+step by hand (run 2026-12-25-signoff22, 154 min 13 s): it built the three 1.6
+layouts, held their final DEFs to the released digests, ran the ECO on each
+and judged the twelve configurations, all SIGNOFF PASS. ``signoff run
+--release`` on that build judged each of the six ECO configurations again
+(runs 2026-12-25-release26 and release27 under the ram256 ECO's 1 GHz and
+850 MHz configurations, release28 and release29 under the compact ECO's,
+release30 and release31 under the standard ECO's), all SIGNOFF PASS. The
+earlier clean run 2026-12-25-signoff21 and its release runs release20 to
+release25 gave the same final DEFs and figures; its record lists the steps
+that it needed by hand, whose fixes the final commit holds, and has every
+figure of each ECO layout against its 1.6 start.
 
 Release 1.6 stays buildable at commit 474b1eb, 1.5 at 60d83ce, 1.4 at
 8e46d0a, 1.3 at 273596a, 1.2 at 24fc99d, 1.1 at 3d0e47b and 1.0 at 167870b.
@@ -84,14 +86,16 @@ Results
 -------
 
 Figures are sign-off's in run 2026-12-25-signoff21 and the release runs on
-its build, own-check figures those of signoff21 (the run record gives every
-figure of each ECO layout against its 1.6 start and the worst path of each
-mode, corner, grade and layout):
+its build, own-check figures those of signoff21, all of which run
+2026-12-25-signoff22 and release26 to release31 gave again on the same final
+DEFs (the run record of signoff21 gives every figure of each ECO layout
+against its 1.6 start and the worst path of each mode, corner, grade and
+layout):
 
 * The three ECO layouts are signed off at both grades: SIGNOFF PASS in the
-  six ECO sign-off runs of signoff21 and in release20 to release25, and the
-  six 1.6 configurations pass on the start layouts, whose final DEFs keep
-  their digests.
+  six ECO sign-off runs of signoff21 and of signoff22, in release20 to
+  release25 and in release26 to release31, and the six 1.6 configurations
+  pass on the start layouts, whose final DEFs keep their digests.
 * Frozen check: no start cell moved or resized on any layout. Cells added
   679 (ram256), 682 (compact) and 685 (standard), against the estimate's
   663 to 800; removed 155, 156 and 152, the dead gates that each
@@ -130,9 +134,6 @@ Open or weak
   the limits of 350 and 80 ps. The rows around the copied cells are fuller:
   84.5%, 84.3% and 69.9% of the box of the copied cells (68.6%, 70.4% and
   58.3% in 1.6), with a densest 10 um tile of 97.3%, 99.5% and 94.6%.
-* A ``make signoff`` of the final commit in one piece has not run: run
-  signoff21 needed the steps by hand that its record lists, whose fixes are
-  in the final commit.
 * The bench's step for a clear at an event cannot give one open sublink a
   flit at every core_clk edge (design review row 115); it aims its clears at
   the edges that carry a FIFO write.

@@ -563,8 +563,8 @@ failed ``frozen``, ``slack``, ``electrical``, ``clocks`` and ``drc``
 (*Kaimai-TXS design review*, rows 117, 118 and 120), and ``rebuilt`` and
 ``record``, because the ECO views were not yet committed and the
 configuration had no recorded row. The chain check and the scan shift
-simulation of the ECO layouts run in ``make signoff`` (run
-2026-12-25-signoff21).
+simulation of the ECO layouts run in ``make signoff`` (runs
+2026-12-25-signoff21 and 2026-12-25-signoff22).
 
 Not covered
 -----------

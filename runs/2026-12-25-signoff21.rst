@@ -239,7 +239,8 @@ and the event nets.
 Not checked
 -----------
 
-* A ``make signoff`` of the final commit in one piece has not run.
+* A ``make signoff`` of the final commit in one piece has not run. It ran
+  later as run 2026-12-25-signoff22, with the same final DEFs and figures.
 * The DRC deck judges a draw of windows; a window of the rerouted wiring
   that no draw reached was not judged.
 * The own hold account's tags of the patch stage's hold cells were seen only

@@ -25,7 +25,9 @@ From release 1.7 on ``make signoff`` runs the ECO of the sublink flit counters o
 the three layouts, whose rows name it in the stage (ECO). Runs flits1 to flits6 are recorded in
 2026-12-25-flits, run legalizer1 in 2026-12-25-legalizer, and runs signoff21 and release20
 to release25 in 2026-12-25-signoff21, whose rows of the start layouts equal those of
-signoff20.
+signoff20. Run signoff22 ran the final commit of 1.7 in one piece; it and release26 to
+release31 are recorded in 2026-12-25-signoff22, and their figures equal those of signoff21
+and release20 to release25.
 
 =======================  =============  ========  ========  =================  ========  =============  ==========
 run                      stage          WNS (ps)  TNS (ps)  hold (ps)          overflow  DRC            area (um2)
@@ -118,4 +120,13 @@ run                      stage          WNS (ps)  TNS (ps)  hold (ps)          o
 2026-12-25-release23     release c 850  +158.0    0         +3.37              0         0 / 0          5,419.9
 2026-12-25-release24     release 1 GHz  +35.9     0         +3.60              0         0 / 0          5,461.3
 2026-12-25-release25     release 850    +160.3    0         +3.60              0         0 / 0          5,461.3
+2026-12-25-signoff22     ram256 ECO     +21.3     0         +3.07              0         0 / 0          5,434.4
+2026-12-25-signoff22     compact ECO    +66.5     0         +3.37              0         0 / 0          5,419.9
+2026-12-25-signoff22     standard ECO   +35.9     0         +3.60              0         0 / 0          5,461.3
+2026-12-25-release26     release r 1G   +21.3     0         +3.07              0         0 / 0          5,434.4
+2026-12-25-release27     release r 850  +159.3    0         +3.07              0         0 / 0          5,434.4
+2026-12-25-release28     release c 1G   +66.5     0         +3.37              0         0 / 0          5,419.9
+2026-12-25-release29     release c 850  +158.0    0         +3.37              0         0 / 0          5,419.9
+2026-12-25-release30     release 1 GHz  +35.9     0         +3.60              0         0 / 0          5,461.3
+2026-12-25-release31     release 850    +160.3    0         +3.60              0         0 / 0          5,461.3
 =======================  =============  ========  ========  =================  ========  =============  ==========
