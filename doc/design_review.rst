@@ -1381,7 +1381,8 @@ flit counters found (rows 110 to 114), from an item of that plan found wrong
 (row 115), from the first ECO runs and their sign-off (rows 116 to 118 and
 120), from the cause of row 100 (row 119) and from the clean ``make
 signoff`` run 2026-12-25-signoff21 (rows 121 to 123), whose fixes the clean
-run 2026-12-25-signoff22 ran as committed. The first ECO runs are
+run 2026-12-25-signoff22 ran as committed, and from reading the block's hold
+margin against a top's flat timing (row 124). The first ECO runs are
 runs 2026-12-25-flits1 to flits6.
 
 .. list-table::
@@ -1589,3 +1590,18 @@ runs 2026-12-25-flits1 to flits6.
      - Sign-off's ``slack`` under the ECO configurations in run
        2026-12-25-signoff21 and release runs 2026-12-25-release20 to
        release25.
+   * - 124
+     - The least hold slack of each ECO layout at FF is +3.07 ps (ram256),
+       +3.37 ps (compact) and +3.60 ps (standard), and that of the 1.6
+       layouts +2.36 to +4.55 ps. A flat analysis at a top may read hold
+       inside a block a few ps worse than the block alone, which these
+       margins may not cover.
+     - moderate
+     - None in the block: the start layouts are held to their digests, and
+       the ECO's hold rounds kept the start cells locked. The integration
+       notes ask the top to time hold flat at FF through the block; a miss
+       there is mended on the block by hold cells in free sites, as the
+       ECO's hold rounds place them.
+     - Not checked: no top exists here. The block's own figures are
+       sign-off's ``slack`` under the twelve configurations in run
+       2026-12-25-signoff22.

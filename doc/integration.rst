@@ -349,6 +349,11 @@ The block's least hold slack at its ports at FF, which the top inherits, is
 given below (own reading on sign-off's parasitics, run 2026-12-24-signoff18).
 Flat timing at the top reads hold inside a block some ps worse than the block
 alone, so the top should keep that margin in its own budgets.
+Inside the block the margin is small as well: the least hold slack of each
+ECO layout at FF is +3.07 ps (ram256), +3.37 ps (compact) and +3.60 ps
+(standard), in sign-off's run 2026-12-25-signoff22. The top should time hold
+flat at FF through the block; a miss there is mended on the block by hold
+cells in free sites (*Kaimai-TXS design review*, row 124).
 
 =====  ==========================================================  ===============================
 mode   from the inputs                                             to the outputs

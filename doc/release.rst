@@ -134,6 +134,10 @@ Open or weak
   the limits of 350 and 80 ps. The rows around the copied cells are fuller:
   84.5%, 84.3% and 69.9% of the box of the copied cells (68.6%, 70.4% and
   58.3% in 1.6), with a densest 10 um tile of 97.3%, 99.5% and 94.6%.
+* The least hold slack at FF is +3.07, +3.37 and +3.60 ps, which a flat
+  analysis at a top, reading hold inside a block a few ps worse, may not
+  cover (design review row 124); it was not checked, since no top exists
+  here.
 * The bench's step for a clear at an event cannot give one open sublink a
   flit at every core_clk edge (design review row 115); it aims its clears at
   the edges that carry a FIFO write.
