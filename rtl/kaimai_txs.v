@@ -102,6 +102,7 @@ module kaimai_txs #(
   wire [15:0] cnt_replay;
   wire [15:0] cnt_timeout;
   wire [4:0]  cnt_clear;
+  wire [3:0]  flit_event;
 
   // GRANT AND REPLAY
   wire         grant_valid;
@@ -125,6 +126,9 @@ module kaimai_txs #(
   wire [255:0] fifo_wr_data;
   wire [3:0]   fifo_free;
   wire [3:0]   fifo_wr_rst;
+
+  assign flit_event = {4{fifo_wr_valid}} & {fifo_wr_sublink == 2'd3, fifo_wr_sublink == 2'd2,
+                                            fifo_wr_sublink == 2'd1, fifo_wr_sublink == 2'd0};
 
   // INGRESS AND VC QUEUES
   wire         enq_valid;
@@ -402,6 +406,7 @@ module kaimai_txs #(
     .cnt_replay       (cnt_replay),
     .cnt_timeout      (cnt_timeout),
     .cnt_clear        (cnt_clear),
+    .flit_event       (flit_event),
     .cfg_link_en      (cfg_link_en),
     .cfg_mask         (cfg_mask),
     .cfg_timeout      (cfg_timeout),

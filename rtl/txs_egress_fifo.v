@@ -33,14 +33,18 @@ module txs_egress_fifo #(
 
   // WRITE HALF RESET
   // The write half stays in reset for at least 8 cycles, longer than a flit
-  // takes from grant to FIFO write, so every flit in flight is dropped.
+  // takes from grant to FIFO write, so every flit in flight is dropped. It
+  // clears its pointer, and leaves reset, only once it has seen the read half
+  // held, so the read half never compares against a pointer that jumped.
   reg        write_hold;
   reg  [2:0] hold_count;
   wire       write_cause;
+  wire       write_clear;
   wire       rd_pin_rst_sync_n;
   wire       rd_hold_sync;
 
   assign write_cause = ~wr_rst_n | ~wr_rst_early_n | ~rd_pin_rst_sync_n;
+  assign write_clear = write_hold & rd_hold_sync;
 
   always @(posedge wr_clk) begin
     if (write_cause) begin
@@ -50,7 +54,7 @@ module txs_egress_fifo #(
       hold_count <= hold_count - 3'd1;
       write_hold <= 1'b1;
     end else begin
-      write_hold <= 1'b0;
+      write_hold <= write_hold & ~rd_hold_sync;
     end
   end
 
@@ -61,9 +65,10 @@ module txs_egress_fifo #(
     .q     (rd_pin_rst_sync_n)
   );
 
+  // Not reset: a core reset must not report the read half held before it is.
   txs_sync #(.WIDTH(1), .RESET_VALUE(1)) u_rd_hold_sync (
     .clk   (wr_clk),
-    .rst_n (wr_rst_n),
+    .rst_n (1'b1),
     .d     (read_hold),
     .q     (rd_hold_sync)
   );
@@ -79,7 +84,7 @@ module txs_egress_fifo #(
   assign write_enable = wr_valid & ~write_hold & ~full;
 
   always @(posedge wr_clk) begin
-    if (write_hold) begin
+    if (write_clear) begin
       write_ptr <= {D{1'b0}};
     end else if (write_enable) begin
       write_ptr <= {write_ptr[D-2:0], ~write_ptr[D-1]};
@@ -143,25 +148,33 @@ module txs_egress_fifo #(
   endgenerate
 
   // READ HALF RESET
+  // After a tx reset the read half stays held until it has seen the write
+  // half held, and it clears its pointer only then, so the write half never
+  // compares against a pointer that jumped.
   wire write_hold_sync;
   wire read_clear;
+  wire read_ptr_clear;
+  reg  read_wait;
 
+  // Not reset: a tx reset must not report the write half held before it is.
   txs_sync #(.WIDTH(1), .RESET_VALUE(1)) u_write_hold_sync (
     .clk   (rd_clk),
-    .rst_n (rd_rst_n),
+    .rst_n (1'b1),
     .d     (write_hold),
     .q     (write_hold_sync)
   );
 
   always @(posedge rd_clk) begin
-    read_hold <= ~rd_rst_n | write_hold_sync;
+    read_wait <= ~rd_rst_n | (read_wait & ~write_hold_sync);
+    read_hold <= ~rd_rst_n | write_hold_sync | read_wait;
   end
 
-  assign read_clear = read_hold | ~rd_rst_n;
+  assign read_clear     = read_hold | ~rd_rst_n;
+  assign read_ptr_clear = read_clear & write_hold_sync;
 
   // READ HALF
   always @(posedge rd_clk) begin
-    if (read_clear) begin
+    if (read_ptr_clear) begin
       read_ptr <= {D{1'b0}};
     end else if (rd_take && rd_valid) begin
       read_ptr <= {read_ptr[D-2:0], ~read_ptr[D-1]};

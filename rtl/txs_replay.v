@@ -56,8 +56,6 @@ module txs_replay (
     end
   end
 
-  assign nack_block = nack_valid;
-
   // WINDOW
   reg  [7:0] base;                // oldest unacknowledged tag
   reg  [8:0] count;               // outstanding flits
@@ -106,7 +104,13 @@ module txs_replay (
   wire fill = (count == 9'd0) & grant_valid;
   wire expire = ticking & (timer == 16'd1) & ~ack_ok;
   wire start = nack_ok | expire;
-  wire reload = fill | ack_ok | start | (timer == 16'd0);
+
+  // A registered NACK or a timer expiry blocks the grant of the next edge.
+  assign nack_block = nack_valid | expire;
+
+  // With the timeout off the timer is loaded with 0 and keeps no count, so a
+  // later non-zero timeout starts a full count.
+  wire reload = fill | ack_ok | start | (timer == 16'd0) | (cfg_timeout == 16'd0);
 
   always @(posedge clk) begin
     if (!rst_n) begin
