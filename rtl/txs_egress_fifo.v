@@ -65,10 +65,11 @@ module txs_egress_fifo #(
     .q     (rd_pin_rst_sync_n)
   );
 
-  // Not reset: a core reset must not report the read half held before it is.
-  txs_sync #(.WIDTH(1), .RESET_VALUE(1)) u_rd_hold_sync (
+  // Cleared, not preset, by the core reset, so it never reports the read
+  // half held before it is.
+  txs_sync #(.WIDTH(1), .RESET_VALUE(0)) u_rd_hold_sync (
     .clk   (wr_clk),
-    .rst_n (1'b1),
+    .rst_n (wr_rst_n),
     .d     (read_hold),
     .q     (rd_hold_sync)
   );
@@ -156,10 +157,11 @@ module txs_egress_fifo #(
   wire read_ptr_clear;
   reg  read_wait;
 
-  // Not reset: a tx reset must not report the write half held before it is.
-  txs_sync #(.WIDTH(1), .RESET_VALUE(1)) u_write_hold_sync (
+  // Cleared, not preset, by the tx reset, so it never reports the write half
+  // held before it is.
+  txs_sync #(.WIDTH(1), .RESET_VALUE(0)) u_write_hold_sync (
     .clk   (rd_clk),
-    .rst_n (1'b1),
+    .rst_n (rd_rst_n),
     .d     (write_hold),
     .q     (write_hold_sync)
   );
