@@ -102,11 +102,11 @@ clean:
 
 # SIGN-OFF GROUPS USED IN CI
 
-function:
+function: bench-sources
 	signoff run $(LAYOUT_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 
 # The bench of the 850 MHz grade, on the same RTL at that core_clk period.
-function-850:
+function-850: bench-sources
 	signoff run $(call grade_config,850) --only lock,design,bench --out $(BUILD)/signoff_function_850
 
 early: $(FLOW_RESULTS)/3_place.def

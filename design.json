@@ -56,8 +56,8 @@
   "bench": {
     "top": "kaimai_txs_tb",
     "files": [
-      "tb/kaimai_txs_model.sv",
-      "tb/kaimai_txs_tb.sv"
+      "build/bench/tb/kaimai_txs_model.sv",
+      "build/bench/tb/kaimai_txs_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -79,7 +79,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
-  "model": "tb/kaimai_txs_model.sv",
+  "model": "build/bench/tb/kaimai_txs_model.sv",
   "macros": [
     "fakeregfile_128x64",
     "fakeram_256x128"

@@ -4,7 +4,7 @@
 # whenever a source or a patch changes.
 FLITS_BUILD := $(BUILD)/flits
 FLITS_RTL_PATCH := eco/rtl.patch
-FLITS_TB_PATCHES := eco/model.patch eco/tb.patch
+FLITS_TB_PATCHES := tb/model.patch tb/bench.patch
 FLITS_RTL_SOURCES := $(RTL_FILES) $(sort $(wildcard rtl/models/*.v))
 FLITS_TB_SOURCES := tb/kaimai_txs_model.sv tb/kaimai_txs_tb.sv
 FLITS_RTL := $(FLITS_RTL_SOURCES:%=$(FLITS_BUILD)/%)
