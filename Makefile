@@ -24,16 +24,8 @@ LAYOUT       ?= standard
 LAYOUT_BUILD  = $(if $(filter standard,$(LAYOUT)),$(BUILD),$(BUILD)/$(LAYOUT))
 LAYOUT_SUFFIX = $(if $(filter standard,$(LAYOUT)),,_$(LAYOUT))
 
-# ECO
-# The sublink flit counters of release 1.7 are an ECO on each layout's routed
-# database (flow/flits.mk). FLOW_VARIANT=flits chooses the ECO layout, with
-# the patched RTL, its netlist, configurations, build folder and views.
-FLOW_VARIANT  ?= base
-FLITS          = $(filter flits,$(FLOW_VARIANT))
-VARIANT_SUFFIX = $(if $(FLITS),_flits)
-VARIANT_BUILD  = $(LAYOUT_BUILD)$(if $(FLITS),/flits)
-DESIGN_RTL_DIR = $(if $(FLITS),$(BUILD)/flits/rtl,rtl)
-DESIGN_RTL     = $(if $(FLITS),$(RTL_FILES:rtl/%=$(BUILD)/flits/rtl/%),$(RTL_FILES))
+# The flow keeps its results, reports and logs under the variant name base.
+FLOW_VARIANT = base
 
 # DESIGNS
 # The ram256 derivative keeps its replay buffer in one 256x256 RAM, which a
@@ -91,11 +83,8 @@ include tools/tools.mk
 -include flow/margin.mk
 -include flow/hold_compare.mk
 -include tools/points.mk
--include tools/flits_equivalence.mk
 -include flow/regions.mk
 -include flow/drop.mk
--include flow/flits.mk
--include eco/function.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -123,21 +112,11 @@ COMPACT_CI_STEPS = compact-place compact-check-spares compact-check-ports compac
 # placed netlist is proved against its RTL as well.
 RAM256_CI_STEPS = ram256-place ram256-check-spares ram256-check-ports ram256-equivalence ram256-early
 
-# The ECO of the sublink flit counters: the patch refused when it does not
-# apply, the sign-off command's function checks under the 1 GHz ECO
-# configuration of each netlist, and the patch, placement and scan steps on
-# the placed start of the standard block and the ram256 derivative, judged by
-# the command's frozen check, the chain trace and the proof of the patched
-# netlist against the patched RTL.
-FLITS_CI_STEPS = eco-sources-bad flits-function flits-function-ram256 \
-	flits-frozen-placed flits-placed-chains flits-placed-equivalence \
-	ram256-flits-frozen-placed ram256-flits-placed-equivalence
-
-CI_STEPS := function function-850 sdc-current check-grades check-grades-bad test \
+CI_STEPS := bench-sources-bad function function-850 sdc-current check-grades check-grades-bad test \
 	place place-checks place-checks-bad check-floorplan-bad check-spares check-spares-bad check-ports check-ports-bad \
 	equivalence early \
 	scan-sim scan-sim-bad \
-	$(COMPACT_CI_STEPS) $(RAM256_CI_STEPS) $(FLITS_CI_STEPS)
+	$(COMPACT_CI_STEPS) $(RAM256_CI_STEPS)
 
 compact-%:
 	$(MAKE) --no-print-directory LAYOUT=compact $*

@@ -4,9 +4,9 @@
 # make as arguments, because a variable given to this make on the command line
 # would override one set in the environment of the recipe.
 CHAINS_LOGS    = $(FLOW_LOGS)
-CHAINS_STAGES  = $(if $(filter base,$(FLOW_VARIANT)),4_cts 6_final,6_final)
+CHAINS_STAGES  = 4_cts 6_final
 CHAINS_VERDICT = ^Chain check: (PASS|FAIL)$$
-CHAINS_WORK   ?= $(VARIANT_BUILD)/chains_work
+CHAINS_WORK   ?= $(LAYOUT_BUILD)/chains_work
 CHAINS_ODB    ?= $(FLOW_RESULTS)/6_final.odb
 CHAINS_REPORT ?= chain_links
 

@@ -7,7 +7,7 @@ DROP_LIMIT_PCT = 0.5
 DROP_MAP       = $(SIGNOFF_OUT)/ir
 DROP_INSTANCES = $(SIGNOFF_OUT)/power/instances.tsv
 DROP_MACROS    = fakeregfile_128x64:4 $(REPLAY_MACRO):$(REPLAY_COUNT)
-DROP_WORK      = $(VARIANT_BUILD)/drop_cases/$(GRADE)
+DROP_WORK      = $(LAYOUT_BUILD)/drop_cases/$(GRADE)
 DROP_BAD_CASES = $(sort $(wildcard tests/cases/drop_bad_*.sed))
 
 .PHONY: check-drop-nodes check-drop-nodes-bad

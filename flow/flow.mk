@@ -7,22 +7,21 @@ FLOW_WORK     = $(abspath $(LAYOUT_BUILD))/flow
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/kaimai_txs/$(FLOW_VARIANT)
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/kaimai_txs/$(FLOW_VARIANT)
 FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/kaimai_txs/$(FLOW_VARIANT)
-FLOW_FINAL    = $(FLOW_WORK)/$(if $(FLITS),flits_final,final)
+FLOW_FINAL    = $(FLOW_WORK)/final
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 
 GRADES         = 1ghz 850
 GRADE         ?= 1ghz
-grade_config   = signoff/$(TOP)$(LAYOUT_SUFFIX)$(VARIANT_SUFFIX)$(if $(filter 850,$(1)),,_$(1)).toml
+grade_config   = signoff/$(TOP)$(LAYOUT_SUFFIX)$(if $(filter 850,$(1)),,_$(1)).toml
 LAYOUT_CONFIG  = $(call grade_config,1ghz)
 SIGNOFF_CONFIG = $(call grade_config,$(GRADE))
 FLOW_SDC     ?= $(LAYOUT_SDC)
 FLOW_SHIFT_SDC ?= $(LAYOUT_SHIFT_SDC)
 # The standard block and the compact derivative are built at 8 threads, which
 # their held DEF digests need, and the ram256 derivative at 7 beside one of
-# them, within 15 cores. Each ECO runs at 7, beside a start build or another
-# ECO.
-FLOW_THREADS = $(if $(or $(RAM256),$(FLITS)),7,8)
-VIEWS        = $(VARIANT_BUILD)/views
+# them, within 15 cores.
+FLOW_THREADS = $(if $(RAM256),7,8)
+VIEWS        = $(LAYOUT_BUILD)/views
 
 # The recipes below come from the router's make include. Without it they would
 # expand to nothing and pass, so each one checks for it first.
@@ -50,12 +49,12 @@ place: $(FLOW_RESULTS)/3_place.def check-floorplan
 
 # The stamp changes when another netlist or constraint file is named, which
 # their dates alone would not show.
-$(FLOW_WORK)/inputs$(VARIANT_SUFFIX): FORCE
+$(FLOW_WORK)/inputs: FORCE
 	@mkdir -p $(@D)
 	@echo "$(abspath $(FLOW_NETLIST)) $(abspath $(FLOW_SDC))" | cmp -s - $@ \
 	  || echo "$(abspath $(FLOW_NETLIST)) $(abspath $(FLOW_SDC))" > $@
 
-$(FLOW_RESULTS)/3_place.odb: $(call stamps,$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SOURCES) $(FLOW_WORK)/inputs$(VARIANT_SUFFIX))
+$(FLOW_RESULTS)/3_place.odb: $(call stamps,$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SOURCES) $(FLOW_WORK)/inputs)
 	$(flow_tools)
 	$(call flow_stages,do-1_synth do-floorplan do-place)
 
@@ -75,8 +74,7 @@ place-report:
 # PICTURES
 # One of the placement, and one of the routed layout from the final DEF.
 PICTURE        ?= doc/layout$(LAYOUT_SUFFIX)_placed.png
-ROUTED_PICTURE ?= doc/layout$(LAYOUT_SUFFIX)$(VARIANT_SUFFIX).png
-FLITS_MARKS     = $(VARIANT_BUILD)/new_cells.txt
+ROUTED_PICTURE ?= doc/layout$(LAYOUT_SUFFIX).png
 
 picture: $(PICTURE)
 
@@ -86,10 +84,9 @@ $(PICTURE): $(FLOW_RESULTS)/3_place.def flow/picture.tcl
 	$(flow_tools)
 	$(call flow_picture,$<,$@)
 
-# An ECO layout's picture marks its new cells.
-$(ROUTED_PICTURE): $(FLOW_FINAL)/kaimai_txs.def flow/picture.tcl $(if $(FLITS),$(FLITS_MARKS))
+$(ROUTED_PICTURE): $(FLOW_FINAL)/kaimai_txs.def flow/picture.tcl
 	$(flow_tools)
-	PICTURE_WIDTH=1000 $(if $(FLITS),PICTURE_MARK=$(abspath $(FLITS_MARKS))) $(call flow_picture,$<,$@)
+	PICTURE_WIDTH=1000 $(call flow_picture,$<,$@)
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
@@ -314,7 +311,7 @@ endef
 
 # A removal chosen with a margin of -30 ps must leave endpoints under the
 # margin on the path of a removed cell, which the verify step must find.
-TRIM_BAD_WORK    = $(abspath $(VARIANT_BUILD))/trim_bad
+TRIM_BAD_WORK    = $(abspath $(LAYOUT_BUILD))/trim_bad
 TRIM_BAD_RESULTS = $(TRIM_BAD_WORK)/results/asap7/kaimai_txs/$(FLOW_VARIANT)
 
 .PHONY: hold-trim-bad
@@ -339,8 +336,6 @@ hold-trim-bad: $(FLOW_RESULTS)/6_final.odb
 	if [ $$found -gt 0 ]; then echo "PASS trim_bad_margin: rejected: $$found new endpoints under the margin on removed cells"; \
 	else echo "FAIL trim_bad_margin: the verify step found no new miss on a removed cell"; exit 1; fi
 
-# The ECO layout has its own finish (flow/flits.mk).
-ifeq ($(FLITS),)
 $(FLOW_RESULTS)/6_final.odb: $(call stamps,$(FLOW_RESULTS)/5_route.odb $(ECO_SOURCES))
 	$(flow_tools)
 	$(call flow_stages,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc)
@@ -356,8 +351,6 @@ $(FLOW_RESULTS)/6_final.odb: $(call stamps,$(FLOW_RESULTS)/5_route.odb $(ECO_SOU
 	@grep -h "^Decaps:" $(ECO_LOGS)/6_5_decaps.log
 	cp $(FLOW_RESULTS)/6_5_decaps.odb $(FLOW_RESULTS)/6_1_fill.odb
 	$(call flow_stages,do-6_report)
-
-endif
 
 .PHONY: hold-eco
 hold-eco: $(FLOW_RESULTS)/6_final.odb
@@ -443,7 +436,7 @@ HOLD_ACCOUNT_RUN ?= 2026-12-23-signoff8
 
 # The account of the current release is a document; that of the base layout
 # stays in its build folder.
-HOLD_ACCOUNT_DOC ?= doc/hold_account$(LAYOUT_SUFFIX)$(VARIANT_SUFFIX).rst
+HOLD_ACCOUNT_DOC ?= doc/hold_account$(LAYOUT_SUFFIX).rst
 
 hold-account:
 	tclsh flow/hold_account.tcl $(HOLD_ACCOUNT_RUN) $(FLOW_REPORTS) $(FLOW_FINAL)/kaimai_txs.def \
@@ -469,67 +462,47 @@ SIGNOFF_LOGS = $(BUILD)/signoff_logs
 SIGNOFF_TURN = flock $(abspath $(BUILD))/signoff.lock
 SIGNOFF_CHECKS = check-grades own-checks check-chains check-spares-final check-ports-final check-via-pairs hold-compare \
 	equivalence-final equivalence-points check-models check-handoff-sdc check-abstract check-pins measure-margin check-drop-nodes
-# The bad cases of the chain, spare and port checks edit the placed and tree
-# databases, which an ECO layout shares with its start, whose lane meets them.
 SIGNOFF_BAD_CHECKS = check-grades-bad own-checks-bad check-via-pairs-bad hold-compare-bad equivalence-points-bad \
 	measure-margin-bad check-models-bad handoff-sdc-bad check-handoff-sdc-bad check-abstract-bad check-pins-bad \
-	check-drop-nodes-bad $(if $(FLITS),,check-chains-bad check-spares-bad check-ports-bad hold-trim-bad)
+	check-drop-nodes-bad check-chains-bad check-spares-bad check-ports-bad hold-trim-bad
 GRADE_SIGNOFF_CHECKS = hold-compare check-drop-nodes
 HELD_SIGNOFF_CHECKS = check-held-def check-held-def-bad
-FLITS_SIGNOFF_CHECKS = flits-equivalence flits-equivalence-bad flits-paths
 
-.PHONY: signoff signoff-build signoff-layout signoff-grade signoff-all $(LAYOUTS:%=signoff-%) $(LAYOUTS:%=signoff-%-flits)
+.PHONY: signoff signoff-build signoff-layout signoff-grade signoff-all $(LAYOUTS:%=signoff-%)
 signoff:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/signoff_parasitics $(BUILD)/compact $(BUILD)/ram256 \
-	  $(BUILD)/flits $(STAMPS) $(SIGNOFF_LOGS)
+	  $(BUILD)/bench $(STAMPS) $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory LAYOUT=ram256 synth
-	$(MAKE) --no-print-directory FLOW_VARIANT=flits synth
-	$(MAKE) --no-print-directory LAYOUT=ram256 FLOW_VARIANT=flits synth
-	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory bench-sources
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	$(MAKE) --no-print-directory -j 2 signoff-all || status=1; \
 	for layout in $(LAYOUTS); do \
-	  for log in $$layout $$layout-flits; do \
-	    echo "=== $$log"; cat $(SIGNOFF_LOGS)/$$log.log; \
-	    test "$$(cat $(SIGNOFF_LOGS)/$$log.status 2>/dev/null)" = 0 || status=1; \
-	  done; \
+	  echo "=== $$layout"; cat $(SIGNOFF_LOGS)/$$layout.log; \
+	  test "$$(cat $(SIGNOFF_LOGS)/$$layout.status 2>/dev/null)" = 0 || status=1; \
 	done; \
 	$(MAKE) --no-print-directory test || status=1; \
-	for check in eco-mutants eco-mutants-bad eco-sources-bad; do \
-	  echo "=== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
 	exit $$status
 
-# Two builds at a time: the standard block, the compact derivative and its
-# ECO at 8, 8 and 7 threads, beside the ram256 derivative, its ECO and the
-# standard block's ECO at 7. An ECO starts once its start's lane has ended,
-# and every lane runs whatever another's verdict: each leaves its exit status
-# beside its log, which the sign-off target reads at the end.
-signoff-all: $(LAYOUTS:%=signoff-%) $(LAYOUTS:%=signoff-%-flits)
+# Two builds at a time: the standard block and then the compact derivative at
+# 8 threads, beside the ram256 derivative at 7. Every lane runs whatever
+# another's verdict: each leaves its exit status beside its log, which the
+# sign-off target reads at the end.
+signoff-all: $(LAYOUTS:%=signoff-%)
 signoff-compact: | signoff-standard
-signoff-compact-flits: | signoff-compact
-signoff-ram256-flits: | signoff-ram256
-signoff-standard-flits: | signoff-standard signoff-ram256-flits
 
 $(LAYOUTS:%=signoff-%): signoff-%:
 	@$(MAKE) -j 1 --no-print-directory LAYOUT=$* signoff-build > $(SIGNOFF_LOGS)/$*.log 2>&1; \
 	status=$$?; echo $$status > $(SIGNOFF_LOGS)/$*.status; echo "$* layout: exit $$status"
 
-$(LAYOUTS:%=signoff-%-flits): signoff-%-flits:
-	@$(MAKE) -j 1 --no-print-directory LAYOUT=$* FLOW_VARIANT=flits signoff-build > $(SIGNOFF_LOGS)/$*-flits.log 2>&1; \
-	status=$$?; echo $$status > $(SIGNOFF_LOGS)/$*-flits.status; echo "$* layout, ECO: exit $$status"
-
-# The ECO starts only on a start database whose final DEF has its digest.
 signoff-build:
-	$(if $(FLITS),$(MAKE) --no-print-directory FLOW_VARIANT=base check-held-def)
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory views
 	@status=0; \
 	$(MAKE) --no-print-directory GRADE=1ghz signoff-layout || status=1; \
 	$(MAKE) --no-print-directory GRADE=850 signoff-grade || status=1; \
-	for check in $(if $(FLITS),$(FLITS_SIGNOFF_CHECKS),$(HELD_SIGNOFF_CHECKS)); do \
+	for check in $(HELD_SIGNOFF_CHECKS); do \
 	  echo "=== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -555,12 +528,10 @@ signoff-grade:
 	exit $$status
 
 # HELD LAYOUT DIGESTS
-# The standard block's final DEF stays the file of release 1.4, the compact
-# derivative's that of release 1.5 and the ram256 derivative's that of
-# release 1.6, each only at the flow's thread count for it (8, 8 and 7). They
-# are the start databases of the ECO of release 1.7. A flow change that moves
-# one needs a recorded reason, and that layout's two configurations must pass
-# again.
+# Each layout's final DEF stays the file of release 1.8, only at the flow's
+# thread count for it (8, 8 and 7), so that a later ECO starts from the
+# released database. A flow change that moves one needs a recorded reason,
+# and that layout's two configurations must pass again.
 HELD_DEF_DIGEST_standard = 49f57a2ed13819b9838069d95e18b80a
 HELD_DEF_DIGEST_compact  = 79af9b50b0c84feba7ca4a74bcfc775b
 HELD_DEF_DIGEST_ram256   = f0c80632fc231d74e5f11e774c2f84e5

@@ -184,12 +184,9 @@ check-abstract-bad: $(VIEWS)/kaimai_txs.lef $(ABSTRACT_LAYOUT)
 # abstract in views/ by the rules for a derivative of another width. The
 # ram256 derivative is held pin by pin to the compact derivative's abstract,
 # so that a top built on that changes only its views.
-#
-# An ECO layout's abstract must equal its start's, pin by pin.
-PINS_START     = views$(if $(filter standard,$(LAYOUT)),,/$(LAYOUT))/kaimai_txs.lef
-PINS_REFERENCE = $(if $(FLITS),$(PINS_START),$(or $(if $(filter standard,$(LAYOUT)),views/1.3/kaimai_txs.lef),$(if $(RAM256),views/compact/kaimai_txs.lef),views/kaimai_txs.lef))
-PINS_MODE      = $(if $(FLITS),,$(if $(filter compact,$(LAYOUT)),--derivative))
-PINS_BAD_CASES = $(sort $(wildcard tests/cases/pins$(if $(FLITS),_flits,$(LAYOUT_SUFFIX))_bad_*.sed))
+PINS_REFERENCE = $(or $(if $(filter standard,$(LAYOUT)),views/1.3/kaimai_txs.lef),$(if $(RAM256),views/compact/kaimai_txs.lef),views/kaimai_txs.lef)
+PINS_MODE      = $(if $(filter compact,$(LAYOUT)),--derivative)
+PINS_BAD_CASES = $(sort $(wildcard tests/cases/pins$(LAYOUT_SUFFIX)_bad_*.sed))
 
 .PHONY: check-pins check-pins-bad
 check-pins: $(VIEWS)/kaimai_txs.lef $(PINS_REFERENCE) flow/check_pins.py

@@ -3,7 +3,7 @@
 # from the report of its run, are timed again in the router as the own hold
 # account times them, one session a mode and corner. Differences over 1 ps are
 # counted; their causes stand in the run record.
-COMPARE_WORK   = $(abspath $(VARIANT_BUILD))/hold_compare/$(GRADE)
+COMPARE_WORK   = $(abspath $(LAYOUT_BUILD))/hold_compare/$(GRADE)
 COMPARE_REPORT ?= $(SIGNOFF_OUT)/report.json
 COMPARE_LOGS   = $(FLOW_LOGS)
 COMPARE_MODES  = func shift

@@ -2,7 +2,7 @@
 # Hold slack per endpoint of the final layout, in the view of each hold repair
 # and on sign-off's parasitics, at the fast and typical corners and in both
 # modes, one session each, and the report of how far each view flatters hold.
-MARGIN_WORK     ?= $(VARIANT_BUILD)/margin
+MARGIN_WORK     ?= $(LAYOUT_BUILD)/margin
 MARGIN_ODB      ?= $(FLOW_RESULTS)/6_final.odb
 MARGIN_SPEF_DIR ?= $(VIEWS)
 MARGIN_JOBS     ?= 3

@@ -2,7 +2,7 @@
 # The final DEF must hold no pin on which the router landed two vias
 # (flow/via_pairs.tcl); the flow's last routing stage mends them. The check
 # reads the DEF as text, and a copy of it with one such pair added must fail.
-VIAS_WORK = $(abspath $(VARIANT_BUILD))/via_pairs
+VIAS_WORK = $(abspath $(LAYOUT_BUILD))/via_pairs
 
 .PHONY: check-via-pairs check-via-pairs-bad
 

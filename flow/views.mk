@@ -19,7 +19,7 @@ models: $(VIEWS_MODELS)
 # SIGN-OFF PARASITICS
 # The models are timed on the parasitics that sign-off extracts from the final
 # layout, one file a corner. Its run takes about three minutes.
-VIEWS_PARASITICS = $(VARIANT_BUILD)/signoff_parasitics
+VIEWS_PARASITICS = $(LAYOUT_BUILD)/signoff_parasitics
 VIEWS_EXTRACTED  = $(addprefix $(VIEWS_PARASITICS)/parasitics/,SS.spef TT.spef FF.spef)
 
 $(VIEWS_EXTRACTED) &: $(FLOW_FINAL)/kaimai_txs.def $(SIGNOFF_CONFIG)
@@ -74,7 +74,7 @@ $(VIEWS)/kaimai_txs_shift_%.lib: $(VIEWS_SOURCES) $(VIEWS)/kaimai_txs_%.spef $(V
 # The views of the current release stand in views/, those of releases 1.2
 # and 1.3 in views/1.2 and views/1.3, and the compact derivative's in
 # views/compact.
-VIEWS_FOLDER    = $(patsubst _%,%,$(LAYOUT_SUFFIX)$(VARIANT_SUFFIX))
+VIEWS_FOLDER    = $(patsubst _%,%,$(LAYOUT_SUFFIX))
 VIEWS_COMMITTED = views$(if $(VIEWS_FOLDER),/$(VIEWS_FOLDER))
 
 views-commit: $(VIEWS)/kaimai_txs.lef $(VIEWS_MODELS) $(VIEWS)/kaimai_txs_spares.txt

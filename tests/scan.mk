@@ -3,7 +3,7 @@
 # the routed one once it exists.
 GATE_NETLIST ?= $(LAYOUT_BUILD)/flow/results/asap7/$(TOP)/base/3_place.v
 GATE_MACRO_MODELS := $(MACROS:%=rtl/models/%.v)
-SCAN_DIR := $(VARIANT_BUILD)/scan_sim
+SCAN_DIR := $(LAYOUT_BUILD)/scan_sim
 SCAN_BAD_CASES := enable chain
 
 include tools/sim.mk

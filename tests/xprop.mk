@@ -3,7 +3,7 @@
 # no unknown control output afterwards.
 GATE_NETLIST ?= $(LAYOUT_BUILD)/flow/results/asap7/$(TOP)/base/3_place.v
 GATE_MACRO_MODELS := $(MACROS:%=rtl/models/%.v)
-XPROP_DIR := $(VARIANT_BUILD)/xprop_sim
+XPROP_DIR := $(LAYOUT_BUILD)/xprop_sim
 
 include tools/sim.mk
 
