@@ -31,7 +31,7 @@ endif
 
 .PHONY: equivalence-final
 equivalence-final:
-	$(MAKE) --no-print-directory equivalence EQCHECK_NETLIST=$(FLOW_RESULTS)/6_final.v EQCHECK_DIR=$(VARIANT_BUILD)/eqcheck_final
+	$(MAKE) --no-print-directory equivalence EQCHECK_NETLIST=$(FLOW_RESULTS)/6_final.v EQCHECK_DIR=$(LAYOUT_BUILD)/eqcheck_final
 
 # Hand-off views are written by the router in sessions of their own, with their
 # logs under the views folder, so that the flow's folders stay untouched.

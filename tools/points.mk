@@ -5,8 +5,8 @@
 # and the pins of their clock gate. The netlist is not a prerequisite, so that
 # this target never starts the flow.
 POINTS_NETLIST ?= $(FLOW_RESULTS)/6_final.v
-POINTS_DIR = $(VARIANT_BUILD)/points
-POINTS_BAD_DIR = $(VARIANT_BUILD)/points_bad
+POINTS_DIR = $(LAYOUT_BUILD)/points
+POINTS_BAD_DIR = $(LAYOUT_BUILD)/points_bad
 POINTS_REGISTER := u_stamp.s3_flit
 POINTS_BITS := 16:31
 POINTS_WALL_S ?= 600

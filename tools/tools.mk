@@ -31,9 +31,9 @@ export SLOW_LIB_FILES
 
 # SYNTHESIS
 # build/synth is the design's netlist at FIFO_DEPTH; build/synth_dN are sizing runs.
-SYNTH_DIR := $(DESIGN_BUILD)$(if $(FLITS),/flits)/synth
+SYNTH_DIR := $(DESIGN_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-SYNTH_INPUTS := $(DESIGN_RTL) $(LAYOUT_SDC) tools/synth.tcl tools/cells_by_unit.py
+SYNTH_INPUTS := $(RTL_FILES) $(LAYOUT_SDC) tools/synth.tcl tools/cells_by_unit.py
 
 # The stamp changes only with FIFO_DEPTH, so a new depth rebuilds the netlist.
 SYNTH_DEPTH_STAMP := $(BUILD)/synth_depth.txt
@@ -53,7 +53,7 @@ endef
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(call stamps,$(SYNTH_INPUTS) $(SYNTH_DEPTH_STAMP))
-	$(call run_synthesis,$(FIFO_DEPTH),$(DESIGN_RTL_DIR))
+	$(call run_synthesis,$(FIFO_DEPTH),rtl)
 
 synth-depths: $(foreach depth,4 5 6 7,$(BUILD)/synth_d$(depth)/$(TOP).v)
 
@@ -68,7 +68,7 @@ $(BUILD)/synth_d%/$(TOP).v: $(call stamps,$(SYNTH_INPUTS))
 # both sides, and scan_en is held at 0.
 EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_DIR := $(DESIGN_BUILD)/eqcheck
-EQCHECK_RTL   = $(DESIGN_RTL)
+EQCHECK_RTL   = $(RTL_FILES)
 EQCHECK_SYNTH = $(SYNTH_NETLIST)
 EQCHECK_WALL_S ?= 3600
 EQCHECK_LIBS = $(subst $(space),$(comma)$(space),$(strip $(SLOW_LIB_FILES:%='%')))
