@@ -79,9 +79,11 @@ if {[lsearch -glob [lmap start $chain_starts {get_full_name $start}] */*] >= 0} 
 
 # CORE_CLK AND TX_CLK
 # The egress FIFO entries, their Johnson pointers and the FIFO reset handshake
-# cross here. A pointer moves one bit a step and an entry is read only after the
-# pointer that covers it has been synchronized, so one core_clk period both ways
-# keeps every bit within one step, and hold is not checked.
+# cross here. A pointer moves one bit a step while the other half reads it. A
+# reset clears it only once the other half has been seen held, which keeps that
+# half's synchronizer cleared. An entry is read only after the pointer that
+# covers it has been synchronized, so one core_clk period both ways keeps every
+# bit within one step, and hold is not checked.
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk] 1000
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks tx_clk] -to [get_clocks core_clk] 1000
