@@ -197,8 +197,9 @@ set tree_order {core_clk tx_clk pclk}
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
 
 # THE CHAINS OF THE PLACEMENT
-# Port buffers stand between the scan ports and the chains. The new chains are
-# joined where the old ones met them.
+# Port buffers stand between the scan ports and the chains, and the hold repair
+# after the tree can swap one for a hold buffer. The new chains are joined
+# where the old ones met them.
 set chain_inputs {}
 set chain_outputs {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -209,7 +210,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       if {[$iterm isOutputSignal]} continue
       set master [[[$iterm getInst] getMaster] getName]
       if {[string match SDFH* $master] || [string match DLL* $master]} { set next NULL; break }
-      if {[regexp {^BUF} $master]} { set next [[$iterm getInst] findITerm Y] }
+      if {[regexp {^(BUF|HB)} $master]} { set next [[$iterm getInst] findITerm Y] }
     }
     if {[sink_count $net] - [llength [$net getBTerms]] != 1} { set next NULL }
     if {$next eq "NULL"} break
@@ -222,7 +223,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set load $bterm
   set driver [driver_of [$bterm getNet]]
-  while {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]] &&
+  while {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]] &&
          [sink_count [$load getNet]] == 1} {
     set load [[$driver getInst] findITerm A]
     set driver [driver_of [$load getNet]]
