@@ -1,7 +1,8 @@
 // Replay latency and replay data through the scheduler, replay and stamp units.
 module tb_core;
 
-  parameter int TEST = 0;            // 0: NACK latency sweep, 1: ten-flit replay, 2: window limit
+  parameter int TEST = 0;            // 0: NACK latency sweep, 1: ten-flit replay, 2: window limit,
+                                     // 3: timer expiry in a grant stream, 4: timeout off and on
   parameter int OBSERVE_DELAY = 0;   // extra cycles in the FIFO stand-in
   parameter int LIMIT = 8;
   parameter bit CORRUPT = 1'b0;      // flip one bit of every replay read
@@ -263,7 +264,7 @@ module tb_core;
     #1;
   endtask
 
-  task automatic restart();
+  task automatic restart(input logic [9:0] credit = 10'd200);
     rst_n = 1'b0;
     rst_early_n = 1'b0;
     link_en = 1'b0;
@@ -287,7 +288,7 @@ module tb_core;
     for (int v = 0; v < 8; v++) begin
       crd_load_valid = 1'b1;
       crd_load_vc = 3'(v);
-      crd_load_value = 10'd200;
+      crd_load_value = credit;
       tick();
     end
     crd_load_valid = 1'b0;
@@ -495,14 +496,104 @@ module tb_core;
     check(window_full, "window not full with 192 outstanding");
   endtask
 
-  initial begin
-    if (TEST == 0) begin
-      nack_sweep();
-    end else if (TEST == 1) begin
-      replay_ten();
-    end else begin
-      window_limit();
+  // TIMER EXPIRY IN A GRANT STREAM
+  // Every credit at 1023 and every queue kept non-empty with no acknowledgment, so a grant is
+  // registered at every edge up to the expiry. The grant register must stay empty at the edge
+  // that starts the replay.
+  bit expired = 1'b0;
+  int expiries = 0;
+  int expiries_in_stream = 0;
+
+  always @(posedge clk) begin
+    if (expired && grant_valid) begin
+      $error("grant of tag %0d registered at the edge after the timer expiry, REPLAY_TIMEOUT %0d",
+             grant_seq, timeout);
+      errors++;
     end
+    expired = rst_n && u_replay.expire;
+    if (expired) begin
+      expiries++;
+      if (grant_valid) expiries_in_stream++;
+    end
+  end
+
+  task automatic timeout_grant_block();
+    for (int value = 10; value <= 40; value++) begin
+      int in_stream;
+      restart(10'd1023);
+      in_stream = expiries_in_stream;
+      link_en = 1'b0;
+      timeout = 16'(value);
+      for (int c = 0; c < 64; c++) begin
+        enqueue(3'(c % 8), 8'(c));
+        tick();
+      end
+      link_en = 1'b1;
+      for (int c = 0; c < value + 40; c++) begin
+        automatic int v = c % 8;
+        if (queue_tail[v] - queue_head[v] < 12) enqueue(3'(v), 8'(c));
+        else enq_valid = 1'b0;
+        tick();
+      end
+      enq_valid = 1'b0;
+      check(expiries_in_stream > in_stream,
+            $sformatf("REPLAY_TIMEOUT %0d: no expiry while grants were registered", value));
+      check(cnt_timeout != 16'd0, $sformatf("REPLAY_TIMEOUT %0d: timeout count 0", value));
+    end
+    $display("timer expiry in a grant stream: %0d expiries, %0d of them with a grant in their cycle",
+             expiries, expiries_in_stream);
+  endtask
+
+  // TIMEOUT OFF AND ON
+  // One flit stays unacknowledged. The timeout is turned off 80 cycles after the grant and set
+  // to 300 cycles 200 cycles later, which must start a full count.
+  localparam int LATER_TIMEOUT = 300;
+
+  task automatic timeout_off();
+    int first_edge;
+    int grant_edge;
+    int on_edge;
+    int start_edge = -1;
+    restart();
+    timeout = 16'd100;
+    enqueue(3'd2, 8'h3C);
+    tick();
+    enq_valid = 1'b0;
+    first_edge = edge_num;
+    while (!grant_valid && edge_num < first_edge + 10) tick();
+    check(grant_valid, "flit never granted");
+    grant_edge = edge_num;
+    on_edge = grant_edge + 281;
+
+    while (edge_num < on_edge + LATER_TIMEOUT + 20) begin
+      if (edge_num == grant_edge + 80) timeout = 16'd0;
+      if (edge_num == on_edge - 1) timeout = 16'(LATER_TIMEOUT);
+      tick();
+      if (stat_replay && start_edge < 0) start_edge = edge_num;
+    end
+    if (start_edge < 0) begin
+      $error("no replay within %0d cycles after REPLAY_TIMEOUT = %0d took effect",
+             LATER_TIMEOUT + 20, LATER_TIMEOUT);
+      errors++;
+    end else if (start_edge < on_edge + LATER_TIMEOUT || start_edge > on_edge + LATER_TIMEOUT + 2) begin
+      $error("replay started %0d cycles after REPLAY_TIMEOUT = %0d took effect, expected %0d",
+             start_edge - on_edge, LATER_TIMEOUT, LATER_TIMEOUT);
+      errors++;
+    end
+    check(cnt_replay == 16'd1 && cnt_timeout == 16'd1,
+          $sformatf("replay count %0d, timeout count %0d", cnt_replay, cnt_timeout));
+    $display("timeout off and on: replay started %0d cycles after REPLAY_TIMEOUT = %0d took effect",
+             start_edge - on_edge, LATER_TIMEOUT);
+  endtask
+
+  initial begin
+    case (TEST)
+      0: nack_sweep();
+      1: replay_ten();
+      2: window_limit();
+      3: timeout_grant_block();
+      default: timeout_off();
+    endcase
     if (errors != 0) begin
       $fatal(1, "tb_core: %0d errors", errors);
     end

@@ -1,7 +1,7 @@
 # UNIT TESTS
 # Each bench is built on its own. The *_slow, *_corrupt, *_near, *_stage1,
-# *_kept and sram_*conflict runs feed a deliberate bad input and pass only when the check
-# fails with the expected message.
+# *_kept, *_open, *_frozen and sram_*conflict runs feed a deliberate bad input and pass
+# only when the check fails with the expected message.
 TEST_DIR := $(BUILD)/tests
 TEST_TIMEOUT := 10
 TEST_RTL := rtl/txs_sched.v rtl/txs_wrr_arb.v rtl/txs_credit_pool.v \
@@ -52,9 +52,24 @@ clear_reset_kept_TOP := tb_clear_reset
 clear_reset_kept_ARGS := -GKEEP_COUNT=1
 clear_reset_kept_EXPECT := counter not cleared by the core reset
 
-UNIT_PASS := credit_latency nack_latency replay_data window_limit reset_meta clear_reset
+timeout_grant_block_TOP := tb_core
+timeout_grant_block_ARGS := -GTEST=3
+timeout_grant_block_open_TOP := tb_core
+timeout_grant_block_open_ARGS := -GTEST=3
+timeout_grant_block_open_RTL := $(filter-out rtl/txs_replay.v,$(TEST_RTL)) $(TEST_DIR)/cases/replay_bad_expiry_open.v
+timeout_grant_block_open_EXPECT := registered at the edge after the timer expiry
+
+timeout_off_TOP := tb_core
+timeout_off_ARGS := -GTEST=4
+timeout_off_frozen_TOP := tb_core
+timeout_off_frozen_ARGS := -GTEST=4
+timeout_off_frozen_RTL := $(filter-out rtl/txs_replay.v,$(TEST_RTL)) $(TEST_DIR)/cases/replay_bad_timer_freeze.v
+timeout_off_frozen_EXPECT := took effect, expected 300
+
+UNIT_PASS := credit_latency nack_latency replay_data window_limit reset_meta clear_reset \
+  timeout_grant_block timeout_off
 UNIT_FAIL := credit_latency_slow nack_latency_slow replay_data_corrupt window_limit_near sram_conflict sram_wide_conflict \
-  reset_meta_stage1 clear_reset_kept
+  reset_meta_stage1 clear_reset_kept timeout_grant_block_open timeout_off_frozen
 
 test: $(UNIT_PASS:%=$(TEST_DIR)/%/pass) $(UNIT_FAIL:%=$(TEST_DIR)/%/fail)
 	@grep -h "^LATENCY" $(UNIT_PASS:%=$(TEST_DIR)/%/run.log)
@@ -74,6 +89,15 @@ $(TEST_DIR)/cases/txs_replay_near.v: rtl/txs_replay.v tests/cases/replay_bad_nea
 	mkdir -p $(@D)
 	sed -f tests/cases/replay_bad_near_limit.sed $< > $@
 	! cmp -s $< $@ || { echo "replay_bad_near_limit: the case changes nothing"; exit 1; }
+
+# Replay unit copies with one timer fix reverted, from the sed cases.
+$(TEST_DIR)/timeout_grant_block_open/sim: $(TEST_DIR)/cases/replay_bad_expiry_open.v
+$(TEST_DIR)/timeout_off_frozen/sim: $(TEST_DIR)/cases/replay_bad_timer_freeze.v
+
+$(TEST_DIR)/cases/replay_bad_%.v: rtl/txs_replay.v tests/cases/replay_bad_%.sed
+	mkdir -p $(@D)
+	sed -f tests/cases/replay_bad_$*.sed $< > $@
+	! cmp -s $< $@ || { echo "replay_bad_$*: the case changes nothing"; exit 1; }
 
 $(TEST_DIR)/%/pass: $(TEST_DIR)/%/sim
 	rm -f $@
