@@ -1,15 +1,16 @@
 # UNIT TESTS
 # Each bench is built on its own. The *_slow, *_corrupt, *_near, *_stage1,
-# *_kept, *_open, *_frozen and sram_*conflict runs feed a deliberate bad input and pass
-# only when the check fails with the expected message.
+# *_kept, *_early, *_preset, *_read, *_open, *_frozen and sram_*conflict runs feed a
+# deliberate bad input and pass only when the check fails with the expected message.
 TEST_DIR := $(BUILD)/tests
 TEST_TIMEOUT := 10
 TEST_RTL := rtl/txs_sched.v rtl/txs_wrr_arb.v rtl/txs_credit_pool.v \
   rtl/txs_replay.v rtl/txs_sram_1p.v rtl/txs_sram_1p_wide.v rtl/txs_stamp.v rtl/txs_clock_gate.v \
   rtl/txs_reset_sync.v rtl/txs_ingress.v rtl/txs_apb_regs.v rtl/txs_sync.v \
+  rtl/txs_egress_fifo.v rtl/txs_gearbox.v \
   rtl/models/fakeram_256x128.v rtl/models/fakeram7_256x256.v tests/models/ICGx1_ASAP7_75t_L.v
 TEST_BENCHES := tests/tb_credit_latency.sv tests/tb_core.sv tests/tb_sram_conflict.sv \
-  tests/tb_reset_meta.sv tests/tb_clear_reset.sv
+  tests/tb_reset_meta.sv tests/tb_clear_reset.sv tests/tb_fifo_reset.sv
 TEST_FLAGS := --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-LATCH
 
 credit_latency_TOP := tb_credit_latency
@@ -66,10 +67,24 @@ timeout_off_frozen_ARGS := -GTEST=4
 timeout_off_frozen_RTL := $(filter-out rtl/txs_replay.v,$(TEST_RTL)) $(TEST_DIR)/cases/replay_bad_timer_freeze.v
 timeout_off_frozen_EXPECT := took effect, expected 300
 
+fifo_reset_TOP := tb_fifo_reset
+fifo_reset_1ghz_TOP := tb_fifo_reset
+fifo_reset_1ghz_ARGS := -GCORE_PERIOD=1000.0
+fifo_reset_early_TOP := tb_fifo_reset
+fifo_reset_early_RTL := $(filter-out rtl/txs_egress_fifo.v,$(TEST_RTL)) $(TEST_DIR)/cases/fifo_bad_early_clear.v
+fifo_reset_early_EXPECT := stale flit started on the idle sublink after the core reset
+fifo_reset_preset_TOP := tb_fifo_reset
+fifo_reset_preset_RTL := $(filter-out rtl/txs_egress_fifo.v,$(TEST_RTL)) $(TEST_DIR)/cases/fifo_bad_hold_preset.v
+fifo_reset_preset_EXPECT := stale flit started on the idle sublink after the core reset, tx_clk 3016.6 ps
+fifo_reset_read_TOP := tb_fifo_reset
+fifo_reset_read_RTL := $(filter-out rtl/txs_egress_fifo.v,$(TEST_RTL)) $(TEST_DIR)/cases/fifo_bad_read_clear.v
+fifo_reset_read_EXPECT := fifo_free pulse for a slot freed by the tx reset
+
 UNIT_PASS := credit_latency nack_latency replay_data window_limit reset_meta clear_reset \
-  timeout_grant_block timeout_off
+  timeout_grant_block timeout_off fifo_reset fifo_reset_1ghz
 UNIT_FAIL := credit_latency_slow nack_latency_slow replay_data_corrupt window_limit_near sram_conflict sram_wide_conflict \
-  reset_meta_stage1 clear_reset_kept timeout_grant_block_open timeout_off_frozen
+  reset_meta_stage1 clear_reset_kept timeout_grant_block_open timeout_off_frozen \
+  fifo_reset_early fifo_reset_preset fifo_reset_read
 
 test: $(UNIT_PASS:%=$(TEST_DIR)/%/pass) $(UNIT_FAIL:%=$(TEST_DIR)/%/fail)
 	@grep -h "^LATENCY" $(UNIT_PASS:%=$(TEST_DIR)/%/run.log)
@@ -98,6 +113,16 @@ $(TEST_DIR)/cases/replay_bad_%.v: rtl/txs_replay.v tests/cases/replay_bad_%.sed
 	mkdir -p $(@D)
 	sed -f tests/cases/replay_bad_$*.sed $< > $@
 	! cmp -s $< $@ || { echo "replay_bad_$*: the case changes nothing"; exit 1; }
+
+# Egress FIFO copies with one part of the pair rule reverted, from the sed cases.
+$(TEST_DIR)/fifo_reset_early/sim: $(TEST_DIR)/cases/fifo_bad_early_clear.v
+$(TEST_DIR)/fifo_reset_preset/sim: $(TEST_DIR)/cases/fifo_bad_hold_preset.v
+$(TEST_DIR)/fifo_reset_read/sim: $(TEST_DIR)/cases/fifo_bad_read_clear.v
+
+$(TEST_DIR)/cases/fifo_bad_%.v: rtl/txs_egress_fifo.v tests/cases/fifo_bad_%.sed
+	mkdir -p $(@D)
+	sed -f tests/cases/fifo_bad_$*.sed $< > $@
+	! cmp -s $< $@ || { echo "fifo_bad_$*: the case changes nothing"; exit 1; }
 
 $(TEST_DIR)/%/pass: $(TEST_DIR)/%/sim
 	rm -f $@
