@@ -151,7 +151,8 @@ module txs_egress_fifo #(
   // READ HALF RESET
   // After a tx reset the read half stays held until it has seen the write
   // half held, and it clears its pointer only then, so the write half never
-  // compares against a pointer that jumped.
+  // compares against a pointer that jumped. The hold that it reports leaves
+  // that wait out, so the write half stays held until it has been seen.
   wire write_hold_sync;
   wire read_clear;
   wire read_ptr_clear;
@@ -168,10 +169,10 @@ module txs_egress_fifo #(
 
   always @(posedge rd_clk) begin
     read_wait <= ~rd_rst_n | (read_wait & ~write_hold_sync);
-    read_hold <= ~rd_rst_n | write_hold_sync | read_wait;
+    read_hold <= ~rd_rst_n | write_hold_sync;
   end
 
-  assign read_clear     = read_hold | ~rd_rst_n;
+  assign read_clear     = read_hold | read_wait | ~rd_rst_n;
   assign read_ptr_clear = read_clear & write_hold_sync;
 
   // READ HALF

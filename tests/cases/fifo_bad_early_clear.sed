@@ -12,13 +12,12 @@ s/^      write_hold <= write_hold & ~rd_hold_sync;$/      write_hold <= 1'b0;/
 /^  \/\/ Cleared, not preset, by the core reset, so it never reports the read$/,/^  \/\/ half held before it is\.$/d
 s/^  txs_sync #(\.WIDTH(1), \.RESET_VALUE(0)) u_rd_hold_sync ($/  txs_sync #(.WIDTH(1), .RESET_VALUE(1)) u_rd_hold_sync (/
 s/^    if (write_clear) begin$/    if (write_hold) begin/
-/^  \/\/ After a tx reset the read half stays held until it has seen the write$/,/^  \/\/ compares against a pointer that jumped\.$/d
+/^  \/\/ After a tx reset the read half stays held until it has seen the write$/,/^  \/\/ that wait out, so the write half stays held until it has been seen\.$/d
 /^  wire read_ptr_clear;$/d
 /^  reg  read_wait;$/d
 /^  \/\/ Cleared, not preset, by the tx reset, so it never reports the write half$/,/^  \/\/ held before it is\.$/d
 s/^  txs_sync #(\.WIDTH(1), \.RESET_VALUE(0)) u_write_hold_sync ($/  txs_sync #(.WIDTH(1), .RESET_VALUE(1)) u_write_hold_sync (/
 /^    read_wait <= /d
-s/^    read_hold <= ~rd_rst_n | write_hold_sync | read_wait;$/    read_hold <= ~rd_rst_n | write_hold_sync;/
-s/^  assign read_clear     = read_hold | ~rd_rst_n;$/  assign read_clear = read_hold | ~rd_rst_n;/
+s/^  assign read_clear     = read_hold | read_wait | ~rd_rst_n;$/  assign read_clear = read_hold | ~rd_rst_n;/
 /^  assign read_ptr_clear = /d
 s/^    if (read_ptr_clear) begin$/    if (read_clear) begin/

@@ -4,6 +4,6 @@
 /^  reg  read_wait;$/d
 s/^  txs_sync #(\.WIDTH(1), \.RESET_VALUE(0)) u_write_hold_sync ($/  txs_sync #(.WIDTH(1), .RESET_VALUE(1)) u_write_hold_sync (/
 /^    read_wait <= /d
-s/^    read_hold <= ~rd_rst_n | write_hold_sync | read_wait;$/    read_hold <= ~rd_rst_n | write_hold_sync;/
+s/^  assign read_clear     = read_hold | read_wait | ~rd_rst_n;$/  assign read_clear     = read_hold | ~rd_rst_n;/
 /^  assign read_ptr_clear = /d
 s/^    if (read_ptr_clear) begin$/    if (read_clear) begin/
