@@ -1605,3 +1605,69 @@ runs 2026-12-25-flits1 to flits6.
      - Not checked: no top exists here. The block's own figures are
        sign-off's ``slack`` under the twelve configurations in run
        2026-12-25-signoff22.
+
+Release 1.8
+===========
+
+These rows come from three faults of the RTL of release 1.7, found after its
+release by simulating the cases that each row gives. Release 1.8 mends them
+in the RTL and lays the three layouts out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 30
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 125
+     - A core reset with every sublink idle, after a count of flits that is
+       not a multiple of twice the FIFO depth, leaves both pointers of each
+       FIFO at the same non-zero state. The write half cleared its pointer
+       at core edge 4 while the read half still compared against its
+       synchronized copy. When no tx_clk edge fell between core edges 3 and
+       4, the read half saw the cleared pointer one tx_clk edge before it
+       was held, and its gearbox, which a core reset does not reset, sent a
+       whole stale or never-written flit. The share of phases is about
+       1 - Tcore/Ttx. The same cause acts at a tx reset, where the read
+       pointer returned to 0 while the write half still sampled it, so the
+       write half could count a slot freed before its hold.
+     - severe
+     - Each half clears its pointer only once it has seen the other half
+       held, through a synchronizer that its own reset clears and never
+       presets. The write half leaves its hold only after that, and after a
+       tx reset the read half stays held until it has seen the write hold
+       (*Kaimai-TXS specification*, section Egress FIFO pair rule).
+     - Unit tests ``fifo_reset`` and ``fifo_reset_1ghz`` (a lone core reset
+       at every 5 ps of the tx_clk period and a lone tx reset at every 5 ps
+       of the core_clk period, depths 7 and 4, tx_clk at 781.25 MHz and at
+       0.39 and 3.95 times core_clk), with the bad runs
+       ``fifo_reset_early`` (the FIFO of release 1.7), ``fifo_reset_preset``
+       and ``fifo_reset_read``. The simulator resolves no synchronizer
+       metastably, so a late sample is covered only as far as the phase
+       sweep moves each crossing across the capture edge.
+   * - 126
+     - With a grant registered at every edge, a timer expiry in cycle n did
+       not block the grant of edge n+1, because the scheduler saw the
+       expiry only through the replay's busy flag from edge n+1. The flit
+       granted at n+1 went out fresh and again at once in the replay from
+       ``base``.
+     - moderate
+     - The grant block is the registered NACK or the expiry. The expiry
+       comes from the timer, the window count and the registered
+       acknowledgment, and the grant path keeps its period at 1 GHz.
+     - Unit test ``timeout_grant_block`` (``REPLAY_TIMEOUT`` 10 to 40, 31
+       expiries inside a stream of grants) and its bad run
+       ``timeout_grant_block_open``. Sign-off's ``slack`` under the 1 GHz
+       configuration of each layout.
+   * - 127
+     - A write of 0 to ``REPLAY_TIMEOUT`` froze a running count, and a later
+       non-zero value resumed it, so a replay started a few cycles after the
+       write took effect.
+     - moderate
+     - While ``REPLAY_TIMEOUT`` is 0 the timer is loaded with 0 at every
+       edge, so a later value starts a full count at the next reload.
+     - Unit test ``timeout_off`` (the replay starts exactly 300 cycles after
+       the value 300 takes effect) and its bad run ``timeout_off_frozen``.

@@ -200,7 +200,10 @@ all four hold.
 * **Expected tag reset.** The receive layer resets its expected tag to 0
   whenever ``core_rst_n`` resets the block. A core reset is a link reset, and
   the first flit after it carries tag 0. A receiver that kept its old expected
-  tag would take new flits for old ones.
+  tag would take new flits for old ones. Flits that start on the sublinks up
+  to the edge at which the read halves are held (*Kaimai-TXS specification*,
+  section Resets) belong to the link before the reset, and the receive layer
+  must not take them as new.
 * **Reorder window of 32 tags.** Flits on different sublinks overtake each
   other by up to 31 flits, so the receiver takes a tag as new when it lies in
   the 32 tags from its expected tag, and as a copy otherwise. It must not use

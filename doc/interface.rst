@@ -392,12 +392,16 @@ Acknowledgment and NACK in one cycle
 NACK during a replay
    A NACK inside the window restarts the replay from its tag, whether that is
    ahead of the replay pointer or behind it. A NACK outside the window is
-   counted as ignored and the replay goes on.
+   counted as ignored and the replay goes on. A replay read issued in the
+   cycle in which the NACK is registered still goes out, from the old
+   pointer.
 
 Acknowledgment during a replay
    The flits it covers are freed. If it passes the replay pointer, the pointer
    moves to the new oldest flit. If it frees all outstanding flits, the
-   replay ends and grants resume.
+   replay ends and grants resume. The replay read of the cycle in which the
+   acknowledgment is registered still goes out, even when the acknowledgment
+   frees that flit.
 
 Mask change with flits queued for that sublink
    Queued flits have no sublink until they are granted, so they simply go to
@@ -424,7 +428,9 @@ APB access to a domain in reset
 pclk reset in the middle of an access
    The access is abandoned and does not complete. A write that it carried is
    applied whole or not at all, depending on whether the core side had taken
-   the request before the reset reached it. A read has no effect. After the
+   the request before the reset reached it. The core side performs a request
+   one core_clk edge after it takes it, so a write taken at edge 3 of a pclk
+   reset still takes effect at edge 4. A read has no effect. After the
    release ``apb_ready`` stays low until the slave has seen the core side
    idle, so the first access after the release completes normally and is not
    answered by the handshake of the abandoned one. An access whose setup

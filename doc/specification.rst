@@ -98,6 +98,10 @@ core_rst_n
    it. The egress FIFO pairs are reset too (write halves directly, read halves
    through the pair rule below), so the FIFOs are emptied. The gearboxes are
    on tx_clk and not reset, so each sublink finishes the flit it is sending.
+   The read halves are held after the third tx_clk edge that follows core
+   edge 3 (the fourth with a metastable sample). Up to and including that
+   edge a sublink can start flits that its FIFO holds, and it sends each
+   whole.
    The core side of the APB handshake is not reset, and it answers accesses
    with an error while the core domain is in reset. The first flit after the
    reset carries tag 0, so the receive layer must reset its expected tag with
@@ -106,12 +110,16 @@ core_rst_n
 tx_rst_n
    A tx reset clears the FIFO read halves and the gearboxes and holds all
    ``slN_valid`` low, which cuts any flit that was on a sublink. On the core
-   side each write half enters reset through the pair rule, the scheduler
-   clears that sublink's reservations at once and its room flag one cycle
-   later. A flit granted in that cycle, or still in flight to the sublink, is
-   dropped at the FIFO. Its copy stays in the replay buffer, so the
-   receiver's NACK or the replay timeout recovers it. The queues, credits,
-   window and registers are untouched.
+   side each write half enters reset through the pair rule. The write hold
+   starts at core_clk edge 3 after tx edge 3 (edge 4 with a metastable
+   sample), edge 1 being the first core_clk edge after tx edge 3. The
+   scheduler grants that sublink nothing after that edge, and clears its
+   reservations and room flag at the next. Flits still in flight to it are
+   dropped at the FIFO. Their copies stay in the replay buffer, so the
+   receiver's NACK or the replay timeout recovers them. The queues, credits,
+   window and registers are untouched. The stripe and arbiter pointers keep
+   their values. Each sublink regains room on its own, so the four can
+   return at different edges.
 
 presetn
    A pclk reset clears the APB slave and the pclk side of the configuration
@@ -128,9 +136,14 @@ Egress FIFO pair rule
    from a grant to its FIFO write, so a flit granted before the reset is
    dropped rather than written into a FIFO that is coming out of reset. The
    read half is held while the tx reset is low or the synchronized write
-   hold is high. The write side reports no room until both halves are out
-   of reset, and the write half always leaves reset first, so the read
-   pointer is 0 when writing starts again. The scheme needs three tx
+   hold is high, and after a tx reset until it has seen the write hold. Each
+   half clears its pointer only once it has seen the other half held,
+   through a synchronizer that its own reset clears and never presets, and
+   the write half leaves its hold only after that. A pointer therefore never
+   jumps while the other half compares against it, and a reset neither
+   starts a stale flit nor frees a slot. The write side reports no room until
+   both halves are out of reset, and the write half always leaves reset
+   first, so the read pointer is 0 when writing starts again. The scheme needs three tx
    periods inside the 8-cycle hold, so tx_clk must be above 3/8 of core_clk
    (318.75 MHz). The free-slot pulse into core_clk needs tx_clk below four
    times core_clk, because it can report at most one freed slot per core_clk
@@ -149,11 +162,14 @@ edge R+3.
 reset          assertion                                    release
 ============== ============================================ ============================================
 core_rst_n     ``fab_ready``, room flags and FIFO write     logic runs from R+3, ``fab_ready`` high
-               hold after edge 3, logic in reset at edge 4  after R+3, first transfer at R+4, write
-                                                            halves out after R+10, room again near R+16
-tx_rst_n       FIFO read data gone after tx edge 3,         gearbox runs from tx R+3, sublink usable
-               ``slN_valid`` low after tx edge 4, write     again after about 15 core_clk plus 6 tx_clk
-               hold 3 to 4 core_clk cycles after tx edge 3  cycles (about 25 ns after R)
+               hold after edge 3, logic in reset at edge 4, after R+3, first transfer at R+4, write
+               read halves held after the third tx edge     halves out after R+12, room again after
+               after edge 3 (the fourth with a metastable   R+18 (850 MHz core_clk, 781.25 MHz
+               sample)                                      tx_clk)
+tx_rst_n       FIFO read data gone after tx edge 3,         gearbox runs from tx R+3, first grant to
+               ``slN_valid`` low after tx edge 4, write     the sublink registered from 12 core_clk
+               hold at core_clk edge 3 or 4 after tx edge 3 plus 4 tx_clk cycles after R, and by 16
+                                                            core_clk plus 7 tx_clk cycles
 presetn        core side of the handshake in reset at core  slave runs from pclk R+3, first access
                edge 4, APB slave in reset at pclk edge 4    starts at pclk R+5
 ============== ============================================ ============================================
@@ -181,10 +197,12 @@ core_rst_n     2 core_clk periods   the 8-cycle write hold (9.4 ns) covers the  
 tx_rst_n       3 tx_clk periods     stage 3 must stay low for 2 tx cycles so      20 ns    5x
                (3.9 ns)             that the core synchronizer sees it, and the
                                     flits in flight are left to the 8-cycle hold
-presetn        2 pclk periods       one reliable pclk sample clears the slave,    40 ns    2x
-               (20 ns)              the core side clears in one core cycle, and
-                                    neither side depends on when the other
-                                    leaves reset
+presetn        4 pclk periods less  the pclk side drops its request only at pclk  40 ns    1.1x
+               3 core_clk periods   edge 4 of the reset, and the core side, out
+               (about 37 ns)        of reset three core_clk edges after the
+                                    release, serves a request that it still sees
+                                    high, so a write raised just before a
+                                    shorter reset is performed after it
 ============== ==================== ============================================= ======== =======
 
 Resets applied together need nothing more. A core reset during a tx reset, or
@@ -263,12 +281,16 @@ replayed flit is not written back. Replay reads can then run back to back,
 and the single port does not see a read and a write in one cycle. The first
 replay read waits until no granted flit can still write the buffer (none in
 the grant register, none one cycle older and no fresh flit in S2), which
-puts it at edge 5 at the latest.
+puts it at edge 5 at the latest, and at edge 3 when no granted flit is in
+flight.
 
 Each grant and each replay read reserves one slot in the chosen sublink's
 FIFO at the edge that registers it, and the slot is freed when the read side
-has taken the flit and that fact has crossed back into core_clk. A flit in
-flight therefore always has room.
+has taken the flit and that fact has crossed back into core_clk. The
+scheduler counts the slot free at the third core_clk edge after the first
+core_clk edge that follows the flit's first beat (later with a metastable
+sample), and can grant into it from the next edge. A flit in flight
+therefore always has room.
 
 The credit loop closes in one cycle. The credit, queue-count and FIFO-room
 flags are registered, and each next value is computed for both outcomes of
@@ -383,8 +405,9 @@ Rules
 * A NACK during a replay restarts the replay from its tag. An acknowledgment
   during a replay that passes the replay pointer moves the pointer to the new
   ``base``. One that frees all outstanding flits ends the replay.
-* New grants stop while a replay runs and resume after the last replay read.
-  A timer expiry blocks the next grant in the same way as a NACK.
+* New grants stop while a replay runs and resume at the edge after the last
+  replay read. A timer expiry blocks the next grant in the same way as a
+  NACK.
 * The timer counts ``REPLAY_TIMEOUT`` core_clk cycles (1024 after reset, 0
   turns it off). It counts only while ``LINK_EN`` is 1 and the window is not
   empty. It reloads on the grant that makes the window non-empty, on an
@@ -392,7 +415,9 @@ Rules
   exactly ``REPLAY_TIMEOUT`` cycles after the last reload. The replay then
   starts from ``base`` and ``TIMEOUT_COUNT`` counts it. A timer loaded with
   0 reloads instead of expiring, so turning the timeout on later does not
-  start a replay at once.
+  start a replay at once. A value written while the timer counts takes
+  effect at its next reload. 0 turns the timer off at once, and a later
+  non-zero value starts a full count.
 * The window registers count a flit from the edge after its grant is
   registered. An acknowledgment or NACK of the tag still in the grant
   register (which the receiver cannot have seen) is outside the window.
@@ -911,13 +936,16 @@ highest tx_clk (free-slot pulse)         3.4 GHz      4 GHz        4 x core_clk
 ``core_rst_n`` sampled low reliably      2.35 ns      2.00 ns      2 cycles
 margin of the 40 ns ``core_rst_n``       17x          20x          40 ns over 2 cycles
 minimum
-sublink usable after ``tx_rst_n``        about 25 ns  about 23 ns  15 core_clk and 6
-release                                                            tx_clk cycles
+first grant to a sublink after           19.2 ns      17.1 ns      12 core_clk and 4
+``tx_rst_n`` release, earliest                                     tx_clk cycles
+first grant to a sublink after           27.8 ns      25.0 ns      16 core_clk and 7
+``tx_rst_n`` release, latest                                       tx_clk cycles
 default replay timeout                   1.20 us      1.02 us      1024 cycles
 ======================================== ============ ============ ======================
 
 The PHY's 781.25 MHz lies inside the tx_clk range of both grades, and the
-reset minimums at the pins (40, 20 and 40 ns) hold for both. The reset value
+first grants after ``tx_rst_n`` are given at that frequency. The reset
+minimums at the pins (40, 20 and 40 ns) hold for both grades. The reset value
 of ``REPLAY_TIMEOUT`` is the same in both grades, so software that wants the
 standard grade's timeout at 1 GHz writes 1205 in place of 1024.
 
