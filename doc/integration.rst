@@ -132,48 +132,34 @@ about half the pair's, because the model gives one access the energy of one
 256x128 access. The power and drop figures are sign-off's in run 2026-12-24-signoff20, at
 each grade's workload.
 
-Sublink flit counters (release 1.7)
-===================================
+Views of release 1.8
+====================
 
-Release 1.7 adds the four event counters ``SUBLINK_FLITS[0..3]`` at 0x024
-to 0x030 (*Kaimai-TXS interface*, section Sublink flit counters), which
-lane repair reads to see that a masked sublink has drained and that the
-others carry its share. They were added after the 1.6 views had gone to the
-top, as an ECO on each released routed database: every cell of the start
-stays where it was, and the pins, their order and the outline are those of
-1.6. A top that placed a 1.6 layout changes only the views it reads:
+Release 1.8 lays out the three layouts again from the mended RTL
+(*Kaimai-TXS release notes*, section Release 1.8). The pins, their order and
+the outline are those of releases 1.6 and 1.7, held pin by pin by ``make
+check-pins`` in each layout's sign-off lane, so a top that placed a 1.7
+layout changes only the views it reads:
 
 ================  ============================  ====================================  ===================================
 item              standard block                compact derivative                    ram256 derivative
 ================  ============================  ====================================  ===================================
-views folder      ``views/flits``               ``views/compact_flits``               ``views/ram256_flits``
-GDS               ``build/flow/flits_final``    ``build/compact/flow/flits_final``    ``build/ram256/flow/flits_final``
-configurations    ``kaimai_txs_flits``,         ``kaimai_txs_compact_flits``,         ``kaimai_txs_ram256_flits``,
-                  ``kaimai_txs_flits_1ghz``     ``kaimai_txs_compact_flits_1ghz``     ``kaimai_txs_ram256_flits_1ghz``
+views folder      ``views``                     ``views/compact``                     ``views/ram256``
+GDS               ``build/flow/final``          ``build/compact/flow/final``          ``build/ram256/flow/final``
+configurations    ``kaimai_txs``,               ``kaimai_txs_compact``,               ``kaimai_txs_ram256``,
+                  ``kaimai_txs_1ghz``           ``kaimai_txs_compact_1ghz``           ``kaimai_txs_ram256_1ghz``
 ================  ============================  ====================================  ===================================
 
 The views folder holds the abstract ``kaimai_txs.lef``, the timing models
 ``kaimai_txs_{func,shift}_{ss,tt,ff}.lib`` and the spare list
-``kaimai_txs_spares.txt``, and the configurations are in ``signoff/``.
+``kaimai_txs_spares.txt``, and the configurations are in ``signoff/``. The
+sublink flit counters of release 1.7 are at 0x024 to 0x030. Software that
+probed those offsets and took ``apb_slverr`` as the answer must be changed,
+because they read the counters. Every other offset keeps its meaning and
+latency.
 
-Each ECO abstract equals its start's shape for shape (``make
-FLOW_VARIANT=flits check-pins``), so the top's floorplan, pin access and
-routing stay. The hand-off SDCs of 1.6 still serve: checked against each ECO
-layout's netlist and parasitics at SS, TT and FF, all twelve files pass (run
-2026-12-25-signoff21, by hand with the project's hand-off check). The ECO's
-own hand-off SDCs differ from them only in the register clock pin that
-stands for the mean core_clk arrival, which moved by under 1 ps. Software that probed 0x024 to 0x030 and took
-``apb_slverr`` as the answer must be changed, because those offsets now read
-the counters. Every other offset keeps its meaning and latency.
-
-The ECO added 64 scan flops, four clock gates (ICGx8DC, one for each
-counter), the gates of the changed cones in SLVT cells, one lockup latch on
-chain 15, which passes the bank from ``scan_in`` to a tx_clk flop, and the
-buffers of the slew repair and the hold rounds. It removed the gates of the
-old read data, error flag and bank clock gate enable cones, which drove
-nothing afterwards. The 16 chains each took four of the new flops and stay
-within one flop of each other. No spare cell was used: the spare clusters of
-the 1.2 plan are whole in all three layouts.
+The spare clusters of the 1.2 plan are whole and unused in all three
+layouts:
 
 ===============  ==================  ==================  ==================
 spare type       standard block      compact             ram256

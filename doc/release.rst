@@ -2,6 +2,60 @@
 Kaimai-TXS release notes
 ==========================
 
+Release 1.8
+===========
+
+Release 1.8 mends three faults of the RTL of release 1.7 and lays out the
+three layouts of the level again from the mended RTL, the standard block,
+the compact derivative and the ram256 derivative. Registers, ports, pins,
+pin order and outline are those of 1.7, so a top changes only the views it
+reads (*Kaimai-TXS integration notes*, section Views of release 1.8).
+
+* A core reset could start a stale or never-written flit on an idle
+  sublink. The write half of each egress FIFO cleared its Johnson pointer in
+  one step while the read half still compared against its synchronized
+  copy, and the read half's gearbox, which a core reset does not reset, sent
+  the entry at its pointer whole. In the unit test ``fifo_reset`` on the
+  FIFO of 1.7 this followed 8% of the core resets with tx_clk at 781.25 MHz
+  and 61% with tx_clk at 0.39 times core_clk. A tx reset had the mirror
+  fault, a slot counted free before the write hold.
+* A timer expiry did not block the grant of the next edge, so with grants
+  at every edge one flit went out fresh and at once again in the replay.
+* A write of 0 to ``REPLAY_TIMEOUT`` froze a running count, and a later
+  non-zero value then started a replay within a few cycles.
+
+Release 1.7 stays buildable at commit 7d6af2a, 1.6 at 474b1eb, 1.5 at
+60d83ce, 1.4 at 8e46d0a, 1.3 at 273596a, 1.2 at 24fc99d, 1.1 at 3d0e47b and
+1.0 at 167870b. The ECO of release 1.7 (``eco/``, ``flow/flits*``,
+``tools/flits_equivalence.mk``, ``tests/eco_mutants.py`` and the six
+``*_flits`` configurations) is no longer part of the build or CI and runs at
+commit 7d6af2a.
+
+What changed and why
+--------------------
+
+* Each half of an egress FIFO pair clears its pointer only once it has seen
+  the other half held, through a synchronizer that its own reset clears and
+  never presets, and the write half leaves its hold only after that. After a
+  tx reset the read half stays held until it has seen the write hold, and
+  the hold that it reports leaves that wait out, so the write half cannot
+  leave its hold unseen at a slow tx_clk (*Kaimai-TXS specification*,
+  section Egress FIFO pair rule). One flop is added to each FIFO.
+* The scheduler's grant block is the registered NACK or the timer expiry.
+* While ``REPLAY_TIMEOUT`` is 0 the timer is loaded with 0 at every edge.
+* The sublink flit counters of 1.7 are part of ``rtl/``, and the bench
+  checks of the counters are patches to the locked bench
+  (``tb/model.patch`` and ``tb/bench.patch``) that every configuration's
+  bench runs. CI refuses a patch that does not apply.
+* Unit tests ``fifo_reset``, ``fifo_reset_1ghz``, ``timeout_grant_block``
+  and ``timeout_off`` each fail on the RTL of 1.7 and pass on 1.8, with bad
+  runs that revert each mend (*Kaimai-TXS verification*, section Unit tests).
+* The scan restitch passes a hold buffer at a scan port, which the chain
+  check's intact session needed once the tree's hold repair had swapped the
+  port buffer of ``scan_in[7]`` of the standard block.
+* The three final DEFs are held to the digests of this release.
+
+
 Release 1.7
 ===========
 

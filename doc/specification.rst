@@ -1328,13 +1328,10 @@ Own-check bands
 Sublink flit counters
 =====================
 
-Release 1.7 adds one counter for each sublink, ``SUBLINK_FLITS[0]`` to
+There is one counter for each sublink, ``SUBLINK_FLITS[0]`` to
 ``SUBLINK_FLITS[3]`` at offsets 0x024 to 0x030 (*Kaimai-TXS interface*,
-section Register map). The change came after the views of release 1.6 had
-gone to the top, so it is made as an ECO on the released routed database of
-each layout. Every start cell stays in place and the pins and the outline do
-not change, so a top changes only the views it reads. Every other register,
-offset, latency and port is as in release 1.6.
+section Register map). Lane repair reads them to see that a masked sublink
+has drained and that the others carry its share.
 
 Events
 ------
@@ -1377,185 +1374,29 @@ register bank next to its read mux. Each counter has its own clock gate,
 ``u_apb_regs.g_flits[N].u_flits_gate``, enabled by its event, its clear or
 the core reset, and the flops are scanned like every other register. Only the
 four event terms travel from the stamp column to the bank. The bank's index
-decode, clears and read mux take indexes 9 to 12. Three points of the 1.6
-logic change function:
+decode, clears and read mux take indexes 9 to 12.
 
-============================================ ==========================================
-point                                        change
-============================================ ==========================================
-``u_apb_regs.core_rdata[15:0]``              read data of indexes 9 to 12
-``u_apb_regs.core_error``                    indexes 9 to 12 are inside the map
-enable of ``u_apb_regs.u_regfile_gate``      the write strobe includes indexes 9 to 12
-============================================ ==========================================
-
-``rtl/`` and ``tb/`` stay byte for byte as in release 1.6. The change and its
-bench steps are patches in ``eco/`` (``rtl.patch``, ``model.patch`` and
-``tb.patch``), which make applies to copies in the build folder, as it did in
-release 1.3.
-
-The ECO
--------
-
-The start of each layout is its released routed database of 1.6, and the
-target is the synthesized netlist of the patched RTL. The patch stage works
-on the start in these steps:
-
-#. Every logic cell of the start is marked, so that no later stage moves it.
-#. Fill and decaps are taken out of the rows to free sites for the new cells.
-#. The cells to copy are the registers and clock gates of the target that
-   the start lacks, with the combinational cones of their data and enable
-   pins and of the changed points. A cone ends at a register, clock gate,
-   macro or port, and a register of the start is found by its name. New
-   registers keep their names, in the database's escaped form. New gates and
-   nets take the prefix ``flits_``, because the gate names of the two
-   netlists overlap.
-#. The changed points are connected to their new cones, and the dead gates
-   are swept. A gate whose outputs no longer drive anything is removed, and
-   so on up the old cone. Registers, macros, spares and dont_touch cells
-   stay.
-#. Each new cell is placed at the mean place of the cells it connects to, and
-   the new cells are legalized with every start cell locked.
-#. Each new clock gate is clocked from the nearest core_clk leaf net that no
-   clock gate drives.
-#. Each new flop and clock gate takes scan enable from the net of the
-   nearest start flop. The 64 flops go four to each of the 16 chains,
-   spliced into the link between the two core_clk flops nearest to the
-   group. A chain with no such link takes its group behind ``scan_in``, with
-   a lockup latch on the group's clock, as wherever a chain passes from one
-   tree to another. The chains stay within one flop of each other.
-#. The new logic goes in as SLVT cells, and slew is repaired on placement
-   estimates at the slow corner. Only the nets that the patch touched may
-   take new buffers, only new cells may be sized, and the start cells stay
-   locked. No setup repair runs on the estimates, which read the new paths
-   about 200 ps better than sign-off's extraction.
-#. The touched nets are routed incrementally and the rows are filled again.
-
-The layout is then finished as the start was, without the hold trim, which
-would remove start cells. The hold rounds run on sign-off's extraction of the
-patched layout with the start cells locked. The via-pair repair moves the
-nearest new cell on the net where the pair lies on a start cell. Decaps over
-signal M1 are swapped for fill as in release 1.6, and the report, GDS and
-views follow.
-
-There are six ECO configurations, one for each layout and grade
-(``signoff/kaimai_txs_flits.toml``, ``kaimai_txs_compact_flits.toml`` and
-``kaimai_txs_ram256_flits.toml``, each with a ``_1ghz`` twin). Each
-includes the locked limits file of its own name and the common file. Its
-frozen check compares the ECO layout with the start and keeps placement,
-pins, pin order and outline. The removed dead gates are the only exception,
-listed with their reason.
-
-Size estimate and goals
------------------------
-
-The patch lists of the first ECO runs (run 2026-12-25-flits1 on each layout)
-give:
-
-=============================== =========== =========== ===========
-figure                          standard    compact     ram256
-=============================== =========== =========== ===========
-cells copied                    670         670         663
-of which scan flops             64          64          64
-of which clock gates            4           4           4
-of which gates                  602         602         595
-lockup latches                  1           1           1
-dead gates removed              152         156         155
-nets touched by the patch       998         1,002       993
-=============================== =========== =========== ===========
-
-On the standard block the copy takes 84.5 um2 of cells (flops 23.3, gates
-60.1, clock gates 1.05 um2), 1.57% of its 5,394.0 um2 of standard cells. In
-every layout chain 15 has no link between two core_clk flops, and takes its
-four flops behind ``scan_in`` with one lockup latch.
-
-Sign-off's frozen check reports the figures below. Their goals follow from
-the estimate:
-
-=============== ============= ===========================================================
-figure          goal          derivation
-=============== ============= ===========================================================
-cells added     663 to 800    the copy (663 to 670), at most one lockup latch for each
-                              chain without a core_clk link, and repair and hold cells up
-                              to about a fifth of the copy
-cells removed   at most 160   the dead gates, 152 to 156
-cells moved     0             every start cell is locked in each stage
-cells resized   0             only new cells are sized
-nets rerouted   at most 8,000 about 1,000 touched nets, and the router reroutes their
-                              neighbours too. The first standard run rerouted 5.7 nets
-                              for each touched net, and the goal allows 8.
-=============== ============= ===========================================================
-
-The frozen check of the first standard run, under the 1 GHz ECO
-configuration, counted 719 cells added (the copy, the lockup latch and 48
-hold buffers, all of them on the scan inputs of the counters), 152
-removed, 14 moved (*Kaimai-TXS design review*, section Release 1.7), none
-resized and 5,725 nets rerouted. In the runs with the SLVT logic and the
-slew repair (run 2026-12-25-flits5) the repair added 6, 0 and 1 cells on
-the standard block, the compact and the ram256 derivative.
-
-Timing of the new paths
------------------------
-
-The functional paths take one core_clk cycle, so the 1 GHz grade binds. The
-scan links are timed in shift.
-
-=========== ========================================== ================================= ====================================
-path        from                                       to                                between
-=========== ========================================== ================================= ====================================
-event       ``fifo_wr_valid``, ``fifo_wr_sublink``     D pins of each counter and the    the sublink decode and the wire from
-            (S3 in ``u_stamp``)                        enable of its clock gate          the stamp column to the bank
-increment   a counter's flops                          its own D pins                    16-bit increment, saturation
-                                                                                         compare, clear and reset
-read        the counter flops                          ``core_rdata[15:0]``              the bank's read mux, four more
-                                                                                         entries
-scan        the flop before each splice                ``SI`` of the new flops           the chain link, long where a chain
-                                                                                         passes far from the bank
-=========== ========================================== ================================= ====================================
-
-The clock gates hang on leaves of the 1.6 tree, which the ECO does not
-rebuild, so the counters are clocked one gate later than the leaf. That delay
-eases setup on the event path and costs hold there and on the scan links into
-the counters, and it costs setup on the read path.
-
-The increment and saturation of a counter is a ripple of about 16 gates.
-Synthesized in LVT and RVT cells it missed setup by 90 ps at SS and 1 GHz
-after the first patch (``sublink_flits[16]`` to ``sublink_flits[31]``), and
-a setup repair on placement estimates left it at +12 to +15 ps, which would
-have made it the worst path of the layout. In SLVT cells it has about
-+300 ps (run 2026-12-25-flits5), and the new paths stay well clear of the
-replay counters and CRC adders, the worst paths of the start layouts. The
-SLVT share stays near 3% of the cells against the limit of 35%. Chain 15 on
-the standard block runs from ``scan_in`` to the bank and from there to its
-first flop in gearbox 0, 198 um away, and the slew at the first new flop's
-scan input was 0.52 ns against 0.32 ns before the slew repair.
+The increment and saturation of a counter is a ripple of about 16 gates in
+one core_clk cycle, so the 1 GHz grade binds.
 
 Test plan
 ---------
 
+The locked bench knows no counters, so their checks are patches to it and
+to its model (``tb/model.patch`` and ``tb/bench.patch``), which make applies
+to copies in the build folder and which every configuration's bench runs.
+
 ======================================= ============================================= ===============================
 check                                   shows                                         run by
 ======================================= ============================================= ===============================
-bench steps in ``masks``, ``resets``,   counts of each sublink against the model,     ``make eco-sim``, and sign-off's
-``counter_clear``, ``window`` and       a clear at an edge with a FIFO write exact    ``bench`` under each ECO
+bench steps in ``masks``, ``resets``,   counts of each sublink against the model,     ``make sim`` and sign-off's
+``counter_clear``, ``window`` and       a clear at an edge with a FIFO write exact    ``bench`` under each
 ``apb``                                 to the edge, saturation, accesses during a    configuration
                                         core reset, the new offsets
-own mutants of the added lines          every mutant fails a run, or is listed as     ``make eco-mutants`` and
-                                        equivalent with its reason                    ``eco-mutants-bad``
-own equivalence, start against ECO      every point outside the change equal to the   ``make flits-equivalence`` and
-                                        start, the changed and new points proved      ``flits-equivalence-bad`` in
-                                        against the patched RTL                       ``make signoff``
-frozen check                            start cells, pins, pin order and outline      sign-off under each ECO
-                                        kept, the figures within their goals          configuration, and in CI on the
-                                                                                      placed start
-chain check and scan shift simulation   the new flops in 16 chains within one flop,   ``make check-chains`` and
-                                        lockups where a chain changes tree, a         ``scan-sim`` in ``make
-                                        pattern shifted through every chain           signoff``, the chain trace of the
-                                                                                      placed ECO in CI
-CI                                      the patch refused when it does not apply,     ``make ci``
-                                        sign-off's function checks under the 1 GHz
-                                        ECO configuration of each netlist, and the
-                                        frozen check, chain trace and proof against
-                                        the patched RTL of the placed ECO
+sign-off's ``mutants``                  mutants of the RTL, the counters included,    sign-off under each
+                                        fail a run of the bench                       configuration
+bench patch refused                     a patch whose context does not match the      ``make bench-sources-bad`` in
+                                        bench stops the build and leaves no copy      CI
 ======================================= ============================================= ===============================
 
 The results are given in *Kaimai-TXS verification*, section Sublink flit

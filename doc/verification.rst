@@ -218,29 +218,59 @@ Not covered
 Unit tests
 ==========
 
-====================  ====================================================================
-test                  what it checks
-====================  ====================================================================
-``credit_latency``    a credit return sampled at edge 1 gives a grant at edge 3 (bound 4)
-``nack_latency``      a NACK in each phase of back-to-back grants reaches the first replayed
-                      FIFO write within 8 cycles (worst 8)
-``replay_data``       a NACK with 10 flits outstanding is replayed back to back with the
-                      stored data, and the replay port never sees a read and a write together
-``reset_meta``        late-resolving first stages of the core reset synchronizer, forced at
-                      random; no ``fab_ready`` is high while the ingress is held in reset
-``clear_reset``       a write to each event counter performed at each core_clk edge from -3
-                      to 7 of a core reset (edge 1 ends the cycle in which ``core_rst_n``
-                      falls). Writes up to edge 2 clear and complete normally, later ones
-                      end with ``apb_slverr``, every counter reads 0 after the reset, and
-                      reads performed from R+3 on complete normally
-====================  ====================================================================
+========================  ====================================================================
+test                      what it checks
+========================  ====================================================================
+``credit_latency``        a credit return sampled at edge 1 gives a grant at edge 3 (bound 4)
+``nack_latency``          a NACK in each phase of back-to-back grants reaches the first replayed
+                          FIFO write within 8 cycles (worst 8)
+``replay_data``           a NACK with 10 flits outstanding is replayed back to back with the
+                          stored data, and the replay port never sees a read and a write together
+``reset_meta``            late-resolving first stages of the core reset synchronizer, forced at
+                          random; no ``fab_ready`` is high while the ingress is held in reset
+``clear_reset``           a write to each event counter performed at each core_clk edge from -3
+                          to 7 of a core reset (edge 1 ends the cycle in which ``core_rst_n``
+                          falls). Writes up to edge 2 clear and complete normally, later ones
+                          end with ``apb_slverr``, every counter reads 0 after the reset, and
+                          reads performed from R+3 on complete normally
+``fifo_reset``            two egress FIFO pairs (depths 7 and 4) with their reset synchronizers
+                          and gearboxes, wired as in the top, with core_clk at 850 MHz and
+                          tx_clk at 781.25 MHz and at 0.39 and 3.95 times core_clk. After
+                          traffic that leaves both pointers at a non-zero state, a lone 40 ns
+                          core reset at every 5 ps of the tx_clk period starts no flit on the
+                          idle sublink, and a lone 20 ns tx reset at every 5 ps of the core_clk
+                          period frees no slot. The flits written after each reset arrive in
+                          order with every beat
+``fifo_reset_1ghz``       the same with core_clk at 1 GHz
+``timeout_grant_block``   every credit at 1023, every queue kept non-empty and no
+                          acknowledgment, ``REPLAY_TIMEOUT`` 10 to 40: no grant is registered
+                          at the edge after a timer expiry (31 expiries inside a grant stream)
+``timeout_off``           ``REPLAY_TIMEOUT`` 100, turned off 80 cycles after a grant and set to
+                          300 some 200 cycles later: the replay starts exactly 300 cycles after
+                          the 300 takes effect, and none before
+========================  ====================================================================
 
 Each has a variant that must fail with its own message: the credit return
 delayed two cycles, the FIFO write observed one cycle late, one bit of every
 replay read corrupted, the RAM wrapper driven with a read and a write in one
 cycle, the ready flags taken from the synchronizer's first stage, and the five
 counters forced to keep their value through the core reset
-(``clear_reset_kept``).
+(``clear_reset_kept``). The FIFO tests fail with the egress FIFO of release
+1.7 (``fifo_reset_early``, stale flits after 8% of the core resets at
+781.25 MHz and 61% at 0.39 times core_clk), with the read hold synchronizer
+preset by the core reset (``fifo_reset_preset``, at 0.39 times core_clk
+only) and with the read half of 1.7 (``fifo_reset_read``, a slot freed at
+3.95 times core_clk). The timer tests fail with the grant block taken from
+the NACK alone (``timeout_grant_block_open``) and with the timer holding its
+count while the timeout is 0 (``timeout_off_frozen``), as they do with the
+replay unit of release 1.7.
+
+The simulator samples every synchronizer ideally, so ``fifo_reset`` covers a
+late-resolving synchronizer only as far as the 5 ps sweep moves each crossing
+across the capture edge. Resets that fall together at controlled phases,
+pulses shorter than the minimum lengths and the depths 5 and 6 are not
+driven, and a model of the scheduler's room count stands in for the
+scheduler.
 
 ``clear_reset`` runs the register file, the reset synchronizers,
 ``txs_ingress`` and ``txs_replay`` at the specified clocks, with events of all
@@ -414,12 +444,11 @@ counterexample is a case in ``tests/cases/`` and a phase of the testbench.
 Sublink flit counters
 =====================
 
-Release 1.7 adds the four sublink flit counters by an ECO on each released
-layout (*Kaimai-TXS specification*, section Sublink flit counters). As in
-release 1.3, ``rtl/`` and ``tb/`` stay locked, and the change, the model and
-the bench steps are patches in ``eco/`` that make applies to copies in the
-build folder. ``make eco-sim`` builds the patched bench and runs the twelve
-runs of ``eco/design_flits.json`` at 850 MHz, judging each as sign-off does.
+The four sublink flit counters (*Kaimai-TXS specification*, section Sublink
+flit counters) are checked by steps that ``tb/model.patch`` and
+``tb/bench.patch`` add to the locked model and bench, which make applies to
+copies in the build folder. ``make sim`` builds the patched bench and runs
+its twelve runs at 850 MHz, and every configuration's ``bench`` runs them.
 No run is added, because the bench holds twelve (*Kaimai-TXS design review*,
 section Release 1.7).
 
@@ -487,27 +516,10 @@ clear that lost to the write, or that counted it, fits no offset.
 Own mutants
 -----------
 
-``make eco-mutants`` builds every mutant of the lines that ``eco/rtl.patch``
-adds into one bench and runs the twelve runs on each until one fails. A
-mutant that survives fails the step, unless it is listed as equivalent with
-its reason. ``make eco-mutants-bad`` runs the step with one mutant that
-changes nothing, which must survive and fail the step. ``make
-eco-sources-bad`` gives make a copy of the RTL patch whose context no longer
-matches the register file's write strobe, which must be refused without
-putting a patched copy in place.
-
-The three equivalent mutants are these:
-
-- The clear strobe without ``core_ready``. A write performed during a core
-  reset then clears, but the counters are in reset at that edge or the next,
-  so no port shows the clear. The access still ends with ``apb_slverr``,
-  because the error flag keeps its own ``core_ready`` term.
-- The counter's clock gate held open. The counters then take every core_clk
-  edge and hold their value where no case applies, which costs only power.
-- The event term removed from the counter's increment condition. The gate
-  passes only edges with an event, a clear or a core reset, and the first
-  two cases take the clear and the reset, so every other edge that reaches
-  the flops has an event.
+The counters came in release 1.7 as an ECO, whose own mutants of the lines
+that its RTL patch added (``make eco-mutants``, 157 of 160 killed and 3
+equivalent) run at commit 7d6af2a. Since release 1.8 the counters are part
+of the RTL, and sign-off's ``mutants`` judges them with the rest of it.
 
 Results
 -------

@@ -532,9 +532,9 @@ signoff-grade:
 # thread count for it (8, 8 and 7), so that a later ECO starts from the
 # released database. A flow change that moves one needs a recorded reason,
 # and that layout's two configurations must pass again.
-HELD_DEF_DIGEST_standard = 49f57a2ed13819b9838069d95e18b80a
-HELD_DEF_DIGEST_compact  = 79af9b50b0c84feba7ca4a74bcfc775b
-HELD_DEF_DIGEST_ram256   = f0c80632fc231d74e5f11e774c2f84e5
+HELD_DEF_DIGEST_standard = dfdeb70dd42ce713f52f26f368f71865
+HELD_DEF_DIGEST_compact  = 6056a624822c6ac01aa265e8d861e6fb
+HELD_DEF_DIGEST_ram256   = a1f3a1b6a1a61f45c678b592ce1d0380
 HELD_DEF                 = $(FLOW_FINAL)/kaimai_txs.def
 HELD_DEF_DIGEST          = $(HELD_DEF_DIGEST_$(LAYOUT))
 HELD_DEF_WORK            = $(LAYOUT_BUILD)/digest_cases
