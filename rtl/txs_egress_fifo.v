@@ -184,9 +184,11 @@ module txs_egress_fifo #(
     end
   end
 
+  // Cleared by the tx reset and the hold only, so that its clear comes from
+  // its own half's reset state. rd_valid stays low through the wait.
   txs_sync #(.WIDTH(D), .RESET_VALUE(0)) u_write_ptr_sync (
     .clk   (rd_clk),
-    .rst_n (~read_clear),
+    .rst_n (rd_rst_n & ~read_hold),
     .d     (write_ptr),
     .q     (write_ptr_sync)
   );
