@@ -55,6 +55,33 @@ What changed and why
   port buffer of ``scan_in[7]`` of the standard block.
 * The three final DEFs are held to the digests of this release.
 
+Results
+-------
+
+@RESULTS@
+
+Open or weak
+------------
+
+* The simulator samples every synchronizer ideally. ``fifo_reset`` sweeps
+  each reset across a whole clock period in 5 ps steps, which moves every
+  crossing to either side of its capture edge, but a synchronizer that
+  resolves late on its own is not modelled. Resets that fall together at
+  controlled phases, pulses shorter than the minimum lengths and the depths
+  5 and 6 are not driven, and a model of the scheduler's room count stands in
+  for the scheduler.
+* The ``presetn`` minimum of 40 ns has a margin of about 1.1 over its need
+  of about 37 ns (*Kaimai-TXS specification*, section Minimum lengths).
+* @HOLD@
+* The bench cannot give one sublink a flit at every core_clk edge (design
+  review row 115).
+* The DRC deck judges a draw of windows, so a window that no draw reached
+  was not judged.
+* The legalizer fix for the ram256 derivative (run record
+  2026-12-25-legalizer1) is still not applied: release 1.8 carries the three
+  RTL mends and no other change.
+* ``tb/pending`` is empty.
+
 
 Release 1.7
 ===========

@@ -105,6 +105,12 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Two free sites each side of a new buffer keep the M1 pins around it
+# reachable: a round that put two buffers beside the scan ports of the
+# standard block left an M1 pin that no route pass could reach.
+if {[llength $added] > 0} {
+  set_placement_padding -instances $added -left 2 -right 2
+}
 detailed_placement
 foreach inst [concat $locked $frozen_cells] {
   $inst setPlacementStatus PLACED

@@ -28,6 +28,10 @@ to release25 in 2026-12-25-signoff21, whose rows of the start layouts equal thos
 signoff20. Run signoff22 ran the final commit of 1.7 in one piece; it and release26 to
 release31 are recorded in 2026-12-25-signoff22, and their figures equal those of signoff21
 and release20 to release25.
+From release 1.8 on ``make signoff`` lays out the three layouts again from the RTL. Run fix1
+laid out the standard block and the ram256 derivative of an earlier state of the mended RTL
+as a trial and judged them; it and run signoff23 with its release runs are recorded in
+2026-12-25-signoff23.
 
 =======================  =============  ========  ========  =================  ========  =============  ==========
 run                      stage          WNS (ps)  TNS (ps)  hold (ps)          overflow  DRC            area (um2)
