@@ -1610,8 +1610,9 @@ Release 1.8
 ===========
 
 These rows come from three faults of the RTL of release 1.7, found after its
-release by simulating the cases that each row gives. Release 1.8 mends them
-in the RTL and lays the three layouts out again.
+release by simulating the cases that each row gives (rows 125 to 127), and
+from the runs of release 1.8 (rows 128 and 129). Release 1.8 mends them in
+the RTL and lays the three layouts out again.
 
 .. list-table::
    :header-rows: 1
@@ -1671,3 +1672,27 @@ in the RTL and lays the three layouts out again.
        edge, so a later value starts a full count at the next reload.
      - Unit test ``timeout_off`` (the replay starts exactly 300 cycles after
        the value 300 takes effect) and its bad run ``timeout_off_frozen``.
+   * - 128
+     - The first mend cleared the write pointer's synchronizer in the read
+       half with the whole read-side clear, the wait after a tx reset
+       included. Sign-off's ``crossings`` allows a pointer synchronizer to be
+       cleared only by the reset state of its own half (``gated_by`` the
+       holds), and failed it on the standard block in the first run of
+       ``make signoff`` of release 1.8.
+     - moderate
+     - The synchronizer is cleared by the tx reset and the read hold only.
+       ``rd_valid`` stays low through the wait, and the read hold is set at
+       the edge at which the wait ends, so the read half takes no entry on a
+       value sampled during the wait.
+     - Sign-off's ``crossings`` on the placed standard block (10 of 10) and
+       under every configuration in run 2026-12-25-signoff23, and the unit
+       tests ``fifo_reset`` and ``fifo_reset_1ghz``.
+   * - 129
+     - The second hold round of the standard block put two buffers on scan
+       input paths beside the scan ports, where the router left one M1 pin
+       open after three passes and 14 after the fourth, which takes out the
+       wires near the open.
+     - moderate
+     - Each new hold buffer is placed with two free sites on each side. The
+       same round then routed with no violation.
+     - Run 2026-12-25-signoff23, whose three layouts route clean.

@@ -122,6 +122,9 @@ for {set round 1} {$round <= 8 && ([llength $pairs] > 0 || [dict size $retry] > 
       lappend locked $inst
     }
   }
+  # Two free sites each side of a moved cell: in the standard block of
+  # release 1.8 every plain move of a cell by the west ports left M1 opens.
+  set_placement_padding -instances [dict values $moved] -left 2 -right 2
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
   set touched [dict create]
