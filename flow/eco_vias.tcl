@@ -5,7 +5,7 @@
 # cell's nets again, so that the router reaches the pin another way. Rerouting
 # the net alone gives the same pair again. A cell whose new place leaves a pair
 # or a routing violation on its nets is tried at the next place of the list,
-# on alternate sides and farther out. A pair or a violation left after the
+# on alternate sides, a row up or down and farther out. A pair or a violation left after the
 # last round stops the flow, because the final report would then extract an
 # open net.
 source [file join [file dirname [info script]] via_pairs.tcl]
@@ -14,6 +14,7 @@ source [file join [file dirname [info script]] route_clean.tcl]
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 set block [ord::get_db_block]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set scratch $::env(RESULTS_DIR)/6_4_vias_scratch.def
 
 proc current_pairs {scratch} {
@@ -72,12 +73,13 @@ proc nearest_free {block net_name x y owner} {
 set pairs [current_pairs $scratch]
 puts "Via pairs: [llength $pairs] found in the input"
 set fillers_removed 0
-set offsets {-2 2 4 -4 6 -6 8}
+# Places to try, in sites along the row and rows up or down.
+set offsets {{-2 0} {0 1} {0 -1} {2 0} {-2 1} {2 -1} {4 0} {-4 0} {0 2} {0 -2}}
 set origin [dict create]
 set tries [dict create]
 set retry [dict create]
 set violations [dict create]
-for {set round 1} {$round <= 8 && ([llength $pairs] > 0 || [dict size $retry] > 0)} {incr round} {
+for {set round 1} {$round <= 11 && ([llength $pairs] > 0 || [dict size $retry] > 0)} {incr round} {
   if {!$fillers_removed} {
     remove_fillers
     source $::env(FASTROUTE_TCL)
@@ -112,7 +114,8 @@ for {set round 1} {$round <= 8 && ([llength $pairs] > 0 || [dict size $retry] > 
     }
     dict set tries $name [expr {$try + 1}]
     lassign [dict get $origin $name] ix iy
-    $inst setLocation [expr {$ix + [lindex $offsets $try] * $site_width}] $iy
+    lassign [lindex $offsets $try] dx dy
+    $inst setLocation [expr {$ix + $dx * $site_width}] [expr {$iy + $dy * $row_height}]
     if {$try > 0} { puts "Via pairs: round $round, $name tried [lindex $offsets $try] sites from its start" }
   }
   set locked {}
