@@ -2,8 +2,10 @@
 # The last stage that changes the routing. Each via pair that the router left on
 # one pin (flow/via_pairs.tcl) is mended by moving the cell that owns the pin
 # two sites west, legalized with every other cell locked, and routing the
-# cell's nets again, so that the router reaches the pin another way. Rerouting
-# the net alone gives the same pair again. A cell whose new place leaves a pair
+# cell's nets again, with the signal nets around the cell, so that the router
+# reaches the pin another way. Rerouting the net alone gives the same pair
+# again, and rerouting only the cell's nets by the west ports of the standard
+# block left opens at every place tried. A cell whose new place leaves a pair
 # or a routing violation on its nets is tried at the next place of the list,
 # on alternate sides, a row up or down and farther out. A pair or a violation left after the
 # last round stops the flow, because the final report would then extract an
@@ -125,8 +127,7 @@ for {set round 1} {$round <= 11 && ([llength $pairs] > 0 || [dict size $retry] >
       lappend locked $inst
     }
   }
-  # Two free sites each side of a moved cell: in the standard block of
-  # release 1.8 every plain move of a cell by the west ports left M1 opens.
+  # Two free sites on each side of a moved cell.
   set_placement_padding -instances [dict values $moved] -left 2 -right 2
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
@@ -141,6 +142,16 @@ for {set round 1} {$round <= 11 && ([llength $pairs] > 0 || [dict size $retry] >
   if {[llength $crowded] > 0} {
     foreach net [nets_near $crowded 0.5 0.27] { dict set touched [$net getName] $net }
   }
+  # The signal nets around a moved cell are routed again with its own, which
+  # gives the router room to reach its pins.
+  set dbu_um [$block getDbUnitsPerMicron]
+  set boxes {}
+  dict for {name inst} $moved {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {double([$box xMin]) / $dbu_um}] [expr {double([$box yMin]) / $dbu_um}] \
+      [expr {double([$box xMax]) / $dbu_um}] [expr {double([$box yMax]) / $dbu_um}]]
+  }
+  foreach net [nets_near $boxes 1.0 0.54] { dict set touched [$net getName] $net }
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }

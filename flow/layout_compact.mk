@@ -29,8 +29,12 @@ export LAYOUT_PIN_MOVES     = north core_clk 0 north * -40.032
 # Placement density that the global placer aims at.
 export PLACE_DENSITY = 0.62
 
-# Grid: pitch of the M5 straps over each VC queue.
+# Grid: pitch of the M5 straps over each VC queue, and of the core's M5
+# straps. At 5.4 um the core straps left the row just above a VC queue's halo
+# fed from afar, and the clock buffer of that queue dropped 5.8 mV (0.83%) in
+# release 1.8's first layout. At 2.7 um it is 0.40% at 1 GHz.
 export LAYOUT_QUEUE_STRAP_PITCH = 1.08
+export LAYOUT_CORE_M5_PITCH = 2.7
 
 # Own checks: the band of core utilization after placement, 3 points under
 # and 5 over the 60.3% start as in the standard block, and the routed ceiling:
