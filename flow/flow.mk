@@ -534,7 +534,7 @@ signoff-grade:
 # and that layout's two configurations must pass again.
 HELD_DEF_DIGEST_standard = dfdeb70dd42ce713f52f26f368f71865
 HELD_DEF_DIGEST_compact  = 6056a624822c6ac01aa265e8d861e6fb
-HELD_DEF_DIGEST_ram256   = a1f3a1b6a1a61f45c678b592ce1d0380
+HELD_DEF_DIGEST_ram256   = ac4f2427006f9f9776ec216a630ae2fc
 HELD_DEF                 = $(FLOW_FINAL)/kaimai_txs.def
 HELD_DEF_DIGEST          = $(HELD_DEF_DIGEST_$(LAYOUT))
 HELD_DEF_WORK            = $(LAYOUT_BUILD)/digest_cases
