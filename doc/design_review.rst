@@ -1611,7 +1611,7 @@ Release 1.8
 
 These rows come from three faults of the RTL of release 1.7, found after its
 release by simulating the cases that each row gives (rows 125 to 127), and
-from the runs of release 1.8 (rows 128 and 129). Release 1.8 mends them in
+from the runs of release 1.8 (rows 128 to 130). Release 1.8 mends them in
 the RTL and lays the three layouts out again.
 
 .. list-table::
@@ -1685,14 +1685,31 @@ the RTL and lays the three layouts out again.
        the edge at which the wait ends, so the read half takes no entry on a
        value sampled during the wait.
      - Sign-off's ``crossings`` on the placed standard block (10 of 10) and
-       under every configuration in run 2026-12-25-signoff23, and the unit
+       under every configuration in run 2026-12-26-signoff23, and the unit
        tests ``fifo_reset`` and ``fifo_reset_1ghz``.
    * - 129
      - The second hold round of the standard block put two buffers on scan
        input paths beside the scan ports, where the router left one M1 pin
        open after three passes and 14 after the fourth, which takes out the
-       wires near the open.
+       wires near the open. The via pair repair that follows then found a
+       pair on an OAI21 of the ingress by the west ports, and every place
+       that it tried for the cell, along the row or a row up or down, left
+       two to four nets open.
      - moderate
-     - Each new hold buffer is placed with two free sites on each side. The
-       same round then routed with no violation.
-     - Run 2026-12-25-signoff23, whose three layouts route clean.
+     - Each new hold buffer is placed with two free sites on each side, and
+       the same round routes clean. The via pair repair places a moved cell
+       with the same padding and routes the signal nets within 1 um of it
+       again with its own, which cleared the pair at the first place (37
+       nets rerouted).
+     - Run 2026-12-26-signoff23, whose three layouts route clean.
+   * - 130
+     - In the compact derivative's first layout of release 1.8 the clock
+       buffer of the VC queue ``g_slice[3]``, placed just outside the
+       queue's halo at its pin, sat on a rail that the core's M5 straps at
+       5.4 um fed from afar, and dropped 5.8 mV (0.83%) against the 0.5%
+       share.
+     - moderate
+     - The compact derivative's core M5 straps stand at 2.7 um. The other
+       layouts, whose drop stays under the share, keep 5.4 um.
+     - Sign-off's ``ir`` under both configurations of the compact derivative
+       in run 2026-12-26-signoff23.

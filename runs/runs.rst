@@ -30,8 +30,9 @@ release31 are recorded in 2026-12-25-signoff22, and their figures equal those of
 and release20 to release25.
 From release 1.8 on ``make signoff`` lays out the three layouts again from the RTL. Run fix1
 laid out the standard block and the ram256 derivative of an earlier state of the mended RTL
-as a trial and judged them; it and run signoff23 with its release runs are recorded in
-2026-12-25-signoff23.
+as a trial and judged them. Two runs of ``make signoff`` on later states were stopped at
+failures that design review rows 128 to 130 give. Run signoff23 then ran the sign-off lane
+of each layout of the final state. All of them are recorded in 2026-12-26-signoff23.
 
 =======================  =============  ========  ========  =================  ========  =============  ==========
 run                      stage          WNS (ps)  TNS (ps)  hold (ps)          overflow  DRC            area (um2)
