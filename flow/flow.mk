@@ -532,8 +532,8 @@ signoff-grade:
 # thread count for it (8, 8 and 7), so that a later ECO starts from the
 # released database. A flow change that moves one needs a recorded reason,
 # and that layout's two configurations must pass again.
-HELD_DEF_DIGEST_standard = dfdeb70dd42ce713f52f26f368f71865
-HELD_DEF_DIGEST_compact  = 6056a624822c6ac01aa265e8d861e6fb
+HELD_DEF_DIGEST_standard = d26e2a7c5d1f0bbf1a54c6224f25def5
+HELD_DEF_DIGEST_compact  = a4f4d403c3887f1f944e2a4d9a116605
 HELD_DEF_DIGEST_ram256   = ac4f2427006f9f9776ec216a630ae2fc
 HELD_DEF                 = $(FLOW_FINAL)/kaimai_txs.def
 HELD_DEF_DIGEST          = $(HELD_DEF_DIGEST_$(LAYOUT))

@@ -1,64 +1,64 @@
 name,figure,value
 kaimai_txs,bench_grant_rate_pct,100
 kaimai_txs,bench_link_load_pct,100
-kaimai_txs,cell_area_um2,5393.96
+kaimai_txs,cell_area_um2,5487.23
 kaimai_txs,core_area_um2,16742.1
 kaimai_txs,die_area_um2,17907.6
-kaimai_txs,excepted_endpoints,12294
+kaimai_txs,excepted_endpoints,12366
 kaimai_txs,exceptions,14
-kaimai_txs,hold_slack_ns,0.004215
+kaimai_txs,hold_slack_ns,0.004236
 kaimai_txs,max_delays_ns,17.4565
 kaimai_txs,period_ns,1.17647
-kaimai_txs,power_mw,41.296
-kaimai_txs,setup_slack_ns,0.161168
-kaimai_txs,synth_cells,20968
-kaimai_txs,timed_endpoints,51466
-kaimai_txs,wire_length_um,311537
+kaimai_txs,power_mw,41.4359
+kaimai_txs,setup_slack_ns,0.158108
+kaimai_txs,synth_cells,21508
+kaimai_txs,timed_endpoints,51818
+kaimai_txs,wire_length_um,319500
 kaimai_txs_1ghz,bench_grant_rate_pct,100
 kaimai_txs_1ghz,bench_link_load_pct,100
-kaimai_txs_1ghz,cell_area_um2,5393.96
+kaimai_txs_1ghz,cell_area_um2,5487.23
 kaimai_txs_1ghz,core_area_um2,16742.1
 kaimai_txs_1ghz,die_area_um2,17907.6
-kaimai_txs_1ghz,excepted_endpoints,12294
+kaimai_txs_1ghz,excepted_endpoints,12366
 kaimai_txs_1ghz,exceptions,14
-kaimai_txs_1ghz,hold_slack_ns,0.004215
+kaimai_txs_1ghz,hold_slack_ns,0.004236
 kaimai_txs_1ghz,max_delays_ns,17.28
 kaimai_txs_1ghz,period_ns,1
-kaimai_txs_1ghz,power_mw,45.4126
-kaimai_txs_1ghz,setup_slack_ns,0.049301
-kaimai_txs_1ghz,synth_cells,20968
-kaimai_txs_1ghz,timed_endpoints,51466
-kaimai_txs_1ghz,wire_length_um,311537
+kaimai_txs_1ghz,power_mw,45.6131
+kaimai_txs_1ghz,setup_slack_ns,0.04948
+kaimai_txs_1ghz,synth_cells,21508
+kaimai_txs_1ghz,timed_endpoints,51818
+kaimai_txs_1ghz,wire_length_um,319500
 kaimai_txs_compact,bench_grant_rate_pct,100
 kaimai_txs_compact,bench_link_load_pct,100
-kaimai_txs_compact,cell_area_um2,5352.93
+kaimai_txs_compact,cell_area_um2,5427.94
 kaimai_txs_compact,core_area_um2,14480.9
 kaimai_txs_compact,die_area_um2,15551.6
-kaimai_txs_compact,excepted_endpoints,12294
+kaimai_txs_compact,excepted_endpoints,12366
 kaimai_txs_compact,exceptions,14
-kaimai_txs_compact,hold_slack_ns,0.004548
+kaimai_txs_compact,hold_slack_ns,0.002575
 kaimai_txs_compact,max_delays_ns,17.4565
 kaimai_txs_compact,period_ns,1.17647
-kaimai_txs_compact,power_mw,41.1635
-kaimai_txs_compact,setup_slack_ns,0.158019
-kaimai_txs_compact,synth_cells,20968
-kaimai_txs_compact,timed_endpoints,51466
-kaimai_txs_compact,wire_length_um,291616
+kaimai_txs_compact,power_mw,41.114
+kaimai_txs_compact,setup_slack_ns,0.145601
+kaimai_txs_compact,synth_cells,21508
+kaimai_txs_compact,timed_endpoints,51818
+kaimai_txs_compact,wire_length_um,289080
 kaimai_txs_compact_1ghz,bench_grant_rate_pct,100
 kaimai_txs_compact_1ghz,bench_link_load_pct,100
-kaimai_txs_compact_1ghz,cell_area_um2,5352.93
+kaimai_txs_compact_1ghz,cell_area_um2,5427.94
 kaimai_txs_compact_1ghz,core_area_um2,14480.9
 kaimai_txs_compact_1ghz,die_area_um2,15551.6
-kaimai_txs_compact_1ghz,excepted_endpoints,12294
+kaimai_txs_compact_1ghz,excepted_endpoints,12366
 kaimai_txs_compact_1ghz,exceptions,14
-kaimai_txs_compact_1ghz,hold_slack_ns,0.004548
+kaimai_txs_compact_1ghz,hold_slack_ns,0.002575
 kaimai_txs_compact_1ghz,max_delays_ns,17.28
 kaimai_txs_compact_1ghz,period_ns,1
-kaimai_txs_compact_1ghz,power_mw,45.2912
-kaimai_txs_compact_1ghz,setup_slack_ns,0.066532
-kaimai_txs_compact_1ghz,synth_cells,20968
-kaimai_txs_compact_1ghz,timed_endpoints,51466
-kaimai_txs_compact_1ghz,wire_length_um,291616
+kaimai_txs_compact_1ghz,power_mw,45.2525
+kaimai_txs_compact_1ghz,setup_slack_ns,0.06891
+kaimai_txs_compact_1ghz,synth_cells,21508
+kaimai_txs_compact_1ghz,timed_endpoints,51818
+kaimai_txs_compact_1ghz,wire_length_um,289080
 kaimai_txs_compact_flits,bench_grant_rate_pct,100
 kaimai_txs_compact_flits,bench_link_load_pct,100
 kaimai_txs_compact_flits,cell_area_um2,5419.94
@@ -136,34 +136,34 @@ kaimai_txs_flits_1ghz,timed_endpoints,51800
 kaimai_txs_flits_1ghz,wire_length_um,318699
 kaimai_txs_ram256,bench_grant_rate_pct,100
 kaimai_txs_ram256,bench_link_load_pct,100
-kaimai_txs_ram256,cell_area_um2,5367.34
+kaimai_txs_ram256,cell_area_um2,5434.87
 kaimai_txs_ram256,core_area_um2,14480.9
 kaimai_txs_ram256,die_area_um2,15551.6
-kaimai_txs_ram256,excepted_endpoints,12294
+kaimai_txs_ram256,excepted_endpoints,12366
 kaimai_txs_ram256,exceptions,14
-kaimai_txs_ram256,hold_slack_ns,0.002355
+kaimai_txs_ram256,hold_slack_ns,0.002784
 kaimai_txs_ram256,max_delays_ns,17.4565
 kaimai_txs_ram256,period_ns,1.17647
-kaimai_txs_ram256,power_mw,38.6515
-kaimai_txs_ram256,setup_slack_ns,0.159312
-kaimai_txs_ram256,synth_cells,20925
-kaimai_txs_ram256,timed_endpoints,51446
-kaimai_txs_ram256,wire_length_um,280499
+kaimai_txs_ram256,power_mw,38.7528
+kaimai_txs_ram256,setup_slack_ns,0.157915
+kaimai_txs_ram256,synth_cells,21547
+kaimai_txs_ram256,timed_endpoints,51798
+kaimai_txs_ram256,wire_length_um,278309
 kaimai_txs_ram256_1ghz,bench_grant_rate_pct,100
 kaimai_txs_ram256_1ghz,bench_link_load_pct,100
-kaimai_txs_ram256_1ghz,cell_area_um2,5367.34
+kaimai_txs_ram256_1ghz,cell_area_um2,5434.87
 kaimai_txs_ram256_1ghz,core_area_um2,14480.9
 kaimai_txs_ram256_1ghz,die_area_um2,15551.6
-kaimai_txs_ram256_1ghz,excepted_endpoints,12294
+kaimai_txs_ram256_1ghz,excepted_endpoints,12366
 kaimai_txs_ram256_1ghz,exceptions,14
-kaimai_txs_ram256_1ghz,hold_slack_ns,0.002355
+kaimai_txs_ram256_1ghz,hold_slack_ns,0.002784
 kaimai_txs_ram256_1ghz,max_delays_ns,17.28
 kaimai_txs_ram256_1ghz,period_ns,1
-kaimai_txs_ram256_1ghz,power_mw,42.3697
-kaimai_txs_ram256_1ghz,setup_slack_ns,0.041922
-kaimai_txs_ram256_1ghz,synth_cells,20925
-kaimai_txs_ram256_1ghz,timed_endpoints,51446
-kaimai_txs_ram256_1ghz,wire_length_um,280499
+kaimai_txs_ram256_1ghz,power_mw,42.5287
+kaimai_txs_ram256_1ghz,setup_slack_ns,0.031696
+kaimai_txs_ram256_1ghz,synth_cells,21547
+kaimai_txs_ram256_1ghz,timed_endpoints,51798
+kaimai_txs_ram256_1ghz,wire_length_um,278309
 kaimai_txs_ram256_flits,bench_grant_rate_pct,100
 kaimai_txs_ram256_flits,bench_link_load_pct,100
 kaimai_txs_ram256_flits,cell_area_um2,5434.42
