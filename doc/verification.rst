@@ -527,56 +527,18 @@ Results
 =================================== ==================================================================
 check                               result
 =================================== ==================================================================
-``make eco-sim``, 850 MHz           12 of 12 runs pass. The flit train ran on sublink 1 with 66,689
-                                    flits in 85,741 cycles, 10 reads agreed with offset 4, and 3 of 5
-                                    clears fell on an edge with a FIFO write. The ``counter_clear``
-                                    run ends at 240 us of its 300 us limit
-``make eco-mutants``                160 mutants, 157 killed (126 by ``masks``, 20 by
-                                    ``counter_clear``, 10 by ``apb``, 1 by ``resets``), 3 equivalent
-``make eco-mutants-bad``            the inert mutant survives and the step fails, as it must
-``make eco-sources-bad``            the bad patch is refused (one hunk of four fails at the write
-                                    strobe), and no patched copy is put in place
+``make sim``, 850 MHz               12 of 12 runs pass on the RTL of release 1.8
 sign-off function checks under      ``lock``, ``design`` (12 runs), ``bench`` (12 of 12, both goals at
-``kaimai_txs_flits_1ghz`` and       100%), ``coverage`` (lines 424 of 424, branches 195 of 196) and
-``kaimai_txs_ram256_flits_1ghz``    ``mutants`` (30 of 30 over all modules, 19 of 20 in control) pass
-                                    under both. The flit train ran on sublink 3 with 66,820 flits in
-                                    85,910 cycles and 5 of 5 clears on an edge with a FIFO write, and
-                                    the run ends at 213 us
-own equivalence, standard block,    41,154 points of the start proved equal in the ECO, 18 changed
-ECO netlist of run                  pins cut, 64 new registers and 4 new clock gates taken out, and
-2026-12-25-flits1                   96 changed and new points proved against the patched RTL. Both
-                                    bad cases fail for their own point (``sublink_flits[17]`` wrong,
-                                    ``cfg_mask[2]`` changed outside the ECO)
-frozen check on the placed start    671 cells added, 152 removed, 0 moved, 0 resized. The placement
-(CI step), standard block           item fails on the 152 removed gates, which the except list must
-                                    name
+every configuration of run          100%), ``coverage`` (lines 425 of 425, branches 195 of 196) and
+2026-12-26-signoff23                ``mutants`` (30 of 30 over all modules, 19 of 20 in control) pass
+``make bench-sources-bad``          a patch whose first context line is changed is refused, and no
+                                    patched copy is put in place
 =================================== ==================================================================
 
-The branch left uncovered is the register file's write condition again,
-whose clock gate opens only on a write. In the own equivalence the lockup
-latch of chain 15 is taken out with the new cells, and the 16 start scan
-inputs that the new flops drove are tied low. The proof holds ``scan_en`` at
-0, so the chains are judged by the chain check and the scan shift
-simulation.
-
-Under the ram256 configuration the survivor of release 1.6, ``near_limit &
-grant_valid`` held at 0 in ``window_full`` (the window closing one grant
-late), is now caught by ``window``, whose new step grants back to back into
-the limit. The one survivor left in both draws is number 103,
+The branch left uncovered is the register file's write condition, whose
+clock gate opens only on a write. The one survivor in control is number 103,
 ``u_apb_regs.start`` held at 1, the capture condition of the request address
-and the survivor of release 1.2 (section Top-level testbench). It lies
-outside the ECO logic, and the check passes with it.
-
-The full sign-off of the first standard run (run 2026-12-25-flits1, 1 GHz)
-passed the gate-level runs on the synthesized and final netlists from every
-start, ``equiv``, ``rtl`` (with the 16 CRC points of section CRC register
-points on random cycles, as before), ``parasitics`` and ``routing``. It
-failed ``frozen``, ``slack``, ``electrical``, ``clocks`` and ``drc``
-(*Kaimai-TXS design review*, rows 117, 118 and 120), and ``rebuilt`` and
-``record``, because the ECO views were not yet committed and the
-configuration had no recorded row. The chain check and the scan shift
-simulation of the ECO layouts run in ``make signoff`` (runs
-2026-12-25-signoff21 and 2026-12-25-signoff22).
+and the survivor of release 1.2 (section Top-level testbench).
 
 Not covered
 -----------
@@ -589,17 +551,10 @@ Not covered
 - Older checks of the locked bench fail at some other seeds and clock
   ratios, as they do on the unpatched RTL. The runs are judged at their
   listed seeds and clocks only.
-- ``make eco-sim`` and ``make eco-mutants`` cover the standard design only.
-  The ram256 design is covered only by the sign-off function checks under
-  its ECO configuration.
 - The clear at an edge with a FIFO write is checked at tx_clk four times
   core_clk, and saturation on the one sublink of the train.
 - The unit test ``clear_reset`` is not patched, so a clear of a flit counter
   in the cycle in which a core reset starts is not driven. The
   ``counter_clear`` step checks writes made entirely during the reset.
-- The bad cases of the chain, spare and port checks are not run on the ECO
-  layouts, because they edit the placed and tree databases that an ECO
-  layout shares with its start. They run on the start.
-- Sign-off's DRC judges its own draw of windows. The further draws over the
-  windows of rerouted wires that release 1.3 made are not made for this
-  ECO.
+- Sign-off's DRC judges its own draw of windows, so a window that no draw
+  reached was not judged.
