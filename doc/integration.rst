@@ -61,10 +61,10 @@ hand-off SDC            ``build/views/kaimai_txs*.sdc``             ``build/comp
 GDS                     ``build/flow/final/kaimai_txs.gds``         ``build/compact/flow/final/kaimai_txs.gds``
 configurations          ``signoff/kaimai_txs.toml``,                ``signoff/kaimai_txs_compact.toml``,
                         ``signoff/kaimai_txs_1ghz.toml``            ``signoff/kaimai_txs_compact_1ghz.toml``
-power, 1 GHz / 850 MHz  45.41 / 41.30 mW                            45.29 / 41.16 mW
-static drop, 1 GHz      0.398% (2.79 mV, a VC queue)                0.439% (3.07 mV, cells between the RAMs)
-static drop, 850 MHz    0.350% (2.45 mV)                            0.397% (2.78 mV)
-core_clk insertion, SS  281.5 ps                                    264.6 ps
+power, 1 GHz / 850 MHz  45.61 / 41.44 mW                            45.25 / 41.11 mW
+static drop, 1 GHz      0.398% (2.79 mV, a VC queue)                0.405% (2.83 mV, a VC queue)
+static drop, 850 MHz    0.350% (2.45 mV)                            0.356% (2.49 mV)
+core_clk insertion, SS  274.2 ps                                    264.8 ps
 ======================  ==========================================  ==========================================
 
 The hand-off SDC files have the same names in both layouts, one for each
@@ -74,13 +74,15 @@ their y, so the top's fabric and PHY routes are the same for both layouts
 once the east edge is moved. core_clk stays at the northwest corner, the
 other north pins move 40.032 um west in their order, and the south pins stay
 (*Kaimai-TXS interface*, section Compact derivative). The derivative's
-core_clk tree is 17 ps shorter at SS, which its timing models carry, so a top
+core_clk tree is 9 ps shorter at SS, which its timing models carry, so a top
 balances its own tree to the models of the layout that it places.
 
-The derivative's worst drop is on the cells in the 12 um channel between
-the replay RAMs, 0.43 mV under the block's 0.5% share at 1 GHz, where the
-standard block's is a VC queue macro. The power and drop figures are
-sign-off's in run 2026-12-24-signoff19, at each grade's workload.
+The worst drop of both layouts is on a VC queue macro. The derivative's core
+M5 straps stand at 2.7 um, against 5.4 um in the standard block, because at
+5.4 um the clock buffer of one VC queue, on the row above the queue's halo,
+dropped 0.83% (*Kaimai-TXS design review*, row 130). The power and drop
+figures are sign-off's in run 2026-12-26-signoff23, at each grade's
+workload.
 
 Ram256 derivative
 =================
@@ -104,10 +106,10 @@ hand-off SDC            ``build/compact/views/kaimai_txs*.sdc``          ``build
 GDS                     ``build/compact/flow/final/kaimai_txs.gds``      ``build/ram256/flow/final/kaimai_txs.gds``
 configurations          ``signoff/kaimai_txs_compact.toml``,             ``signoff/kaimai_txs_ram256.toml``,
                         ``signoff/kaimai_txs_compact_1ghz.toml``         ``signoff/kaimai_txs_ram256_1ghz.toml``
-power, 1 GHz / 850 MHz  45.29 / 41.16 mW                                 42.37 / 38.65 mW
-static drop, 1 GHz      0.439% (3.07 mV, cells between the RAMs)         0.427% (2.99 mV, cells west of the RAM)
-static drop, 850 MHz    0.397% (2.78 mV)                                 0.377% (2.64 mV)
-core_clk insertion, SS  264.6 ps                                         266.1 ps
+power, 1 GHz / 850 MHz  45.25 / 41.11 mW                                 42.53 / 38.75 mW
+static drop, 1 GHz      0.405% (2.83 mV, a VC queue)                     0.405% (2.84 mV, a VC queue)
+static drop, 850 MHz    0.356% (2.49 mV)                                 0.357% (2.50 mV)
+core_clk insertion, SS  264.8 ps                                         283.7 ps
 ======================  ===============================================  ==============================================
 
 The hand-off SDC files of the derivative carry its name
@@ -129,7 +131,7 @@ Liberty view is typical-only, and its timing, power and the drop rest on that
 model and are estimates: the drop takes 4.0 mW for it, the power of the pair
 that it replaces, while the sign-off power of the RAM itself (2.83 mW at 1 GHz and 2.42 mW at 850 MHz, against 5.65 and 4.84 mW for the pair) is
 about half the pair's, because the model gives one access the energy of one
-256x128 access. The power and drop figures are sign-off's in run 2026-12-24-signoff20, at
+256x128 access. The power and drop figures are sign-off's in run 2026-12-26-signoff23, at
 each grade's workload.
 
 Views of release 1.8
@@ -227,8 +229,8 @@ pclk             APB, north edge                         none beyond the 5 ns bu
 The fabric and return budgets count from the mean core_clk arrival at the
 block's port registers, because the top balances core_clk from the spine.
 The Liberty models carry the block's insertion delay of each clock pin so that
-the top can account for it (281.5 ps at most at SS for core_clk, 248.0 ps for
-tx_clk, run 2026-12-24-signoff18). The sublink outputs count from the ``tx_clk`` pin, because the
+the top can account for it (274.2 ps at most at SS for core_clk, 258.8 ps for
+tx_clk in the standard block, run 2026-12-26-signoff23). The sublink outputs count from the ``tx_clk`` pin, because the
 PHY captures them on its PLL clock, which the block's tree does not
 delay. Inside the block tx_clk and pclk are padded at their roots to about the
 insertion of core_clk, which the scan shift mode needs (see Scan).
@@ -284,10 +286,10 @@ block          0.5%    3.5 mV              0.398% (2.79 mV) at 1 GHz,
 GPU top grid   1.5%    10.5 mV             the top's to hold
 ============== ======= =================== ==========================
 
-The block's figures are sign-off's static drop in run 2026-12-24-signoff18,
+The block's figures are sign-off's static drop in run 2026-12-26-signoff23,
 fed over all 45 pin shapes of each rail on M9, at each grade's workload:
-45.41 mW at TT at 1 GHz and 41.30 mW at 850 MHz (the whole block's leakage is
-0.79 mW and its switching 3.49 mW). Of that, 36.59 and 32.54 mW are the
+45.61 mW at TT at 1 GHz and 41.44 mW at 850 MHz (the whole block's leakage is
+0.79 mW and its switching 3.50 mW). Of that, 36.58 and 32.54 mW are the
 macros', which rest on their Liberty and the stated 2.0 mW for each 256x128
 macro and 1.2 mW for each 128x64 macro, so power and drop are estimates
 there. The worst node is a VC queue macro at both grades; the grid over the
@@ -297,18 +299,18 @@ drop to the M9 straps of each instance within 1.5%.
 Scan
 ====
 
-* 16 chains of 619 or 620 flops at depth 7, with ``scan_in[15:0]`` and
+* 16 chains of 623 or 624 flops at depth 7, with ``scan_in[15:0]`` and
   ``scan_out[15:0]`` on the south edge. The chains are stitched at placement
-  and stitched again after the clock tree, leaf by leaf, so that 9,369 of the
-  9,898 links join flops of one clock leaf, 527 join leaves of one tree and 2
-  pass between trees (run 2026-12-24-signoff18). The order is in the build's
+  and stitched again after the clock tree, leaf by leaf, so that 9,427 of the
+  9,966 links join flops of one clock leaf, 537 join leaves of one tree and 2
+  pass between trees (standard block, run 2026-12-26-signoff23). The order is in the build's
   ``4_scan_chains.rpt``, and the scan shift run on the routed netlist shifts
   a pattern through each chain.
 * In shift mode the test controller drives one 100 MHz clock (shift_clk) onto
   ``core_clk``, ``tx_clk`` and ``pclk`` together, and holds ``scan_en`` at 1.
   The pins must be driven from one source with matched delay, because the
   block's skew limit of 80 ps applies to shift_clk over all three trees
-  (40.9 ps at SS in run 2026-12-24-signoff18).
+  (39.4 ps at SS in the standard block in run 2026-12-26-signoff23).
 * ``scan_en`` opens every clock gate and selects the scan path. It must be 0
   in functional mode.
 * Chains are ordered by clock tree and pass a lockup latch (``DLLx1``,
@@ -322,9 +324,9 @@ Scan
 Hold buffers
 ============
 
-The routed block holds 689 hold cells, 54.82 um2 or 1.03% of its 5,305.8 um2
-of standard-cell area without the spares, against a budget of 8%
-(``doc/hold_account.rst``, run 2026-12-24-signoff18, on sign-off's parasitics
+The routed standard block holds 660 hold cells, 52.25 um2 or 0.97% of its
+5,399.0 um2 of standard-cell area without the spares, against a budget of 8%
+(``doc/hold_account.rst``, run 2026-12-26-signoff23, on sign-off's parasitics
 at SS, TT and FF in both modes). Hold is the same at both grades, because the
 grades' constraints differ only in setup figures. The trim and the hold ECO judged every
 layout on sign-off's own extraction, so the block's own reading and
@@ -335,20 +337,21 @@ The top must keep the port budgets'
 minimum delays, because the port hold buffers were sized for them.
 
 The block's least hold slack at its ports at FF, which the top inherits, is
-given below (own reading on sign-off's parasitics, run 2026-12-24-signoff18).
+given below for the standard block (own reading on sign-off's parasitics, run
+2026-12-26-signoff23).
 Flat timing at the top reads hold inside a block some ps worse than the block
 alone, so the top should keep that margin in its own budgets.
 Inside the block the margin is small as well: the least hold slack of each
-ECO layout at FF is +3.07 ps (ram256), +3.37 ps (compact) and +3.60 ps
-(standard), in sign-off's run 2026-12-25-signoff22. The top should time hold
+layout at FF is +2.78 ps (ram256), +2.58 ps (compact) and +4.24 ps
+(standard), in sign-off's run 2026-12-26-signoff23. The top should time hold
 flat at FF through the block; a miss there is mended on the block by hold
 cells in free sites (*Kaimai-TXS design review*, row 124).
 
 =====  ==========================================================  ===============================
 mode   from the inputs                                             to the outputs
 =====  ==========================================================  ===============================
-func   +4.35 ps, ``fab_data[33]`` to ``u_ingress.in_data[33]``     +39.24 ps, ``fab_ready[0]``
-shift  +4.02 ps, ``fab_data[33]`` to ``u_ingress.in_data[33]``     +23.24 ps, ``sl1_data[52]``
+func   +7.96 ps, ``fab_data[54]`` to ``u_ingress.in_data[54]``     +39.70 ps, ``fab_ready[7]``
+shift  +4.43 ps, ``apb_write`` to ``u_apb_regs.request_write``     +28.12 ps, ``sl2_data[37]``
 =====  ==========================================================  ===============================
 
 Spare cells
@@ -357,7 +360,7 @@ Spare cells
 The base layers hold 63 clusters of spare cells for metal-only fixes, laid
 out as *Kaimai-TXS specification*, section Floorplan, describes. Every
 register lies within 20 um of every cell of some cluster (the farthest at
-17.3 um in run 2026-12-24-signoff18).
+17.1 um in the standard block in run 2026-12-26-signoff23).
 
 ============  =====================  =====  ========
 type          cell                   count  area_um2
@@ -450,7 +453,7 @@ name, direction, layer, edge and position, the supply pins and straps, and
 every wire of the DEF under the obstructions. A second part reads the GDS with
 KLayout and finds each pin's shape with its label, the M9 straps and every
 shape on M1 to M9 under the obstructions. Both parts pass in run
-2026-12-24-signoff18 (698 signal pins, 15 M9 straps of each rail). ``make
+2026-12-26-signoff23 for the standard block (698 signal pins, 15 M9 straps of each rail). ``make
 check-pins`` holds the abstract to that of release 1.3 in ``views/1.3``, pin
 by pin and in size; the two files are the same. ``make check-abstract-bad`` sees both parts fail on a
 pin moved, a pin removed, the M6 obstruction removed and a file cut off.
@@ -503,21 +506,21 @@ difference beyond the tolerance, which is the sum of two parts:
   wire's resistance shields part of it. We bound that part at one half; the
   largest share seen was 0.37.
 
-Results in run 2026-12-24-signoff18, at 1 GHz (each row is the largest
-difference of any figure):
+Results for the standard block in run 2026-12-26-signoff23, at 1 GHz (each
+row is the largest difference of any figure):
 
 =====  ======  ========  ========================  ======================================
 mode   corner  largest   where                     closest to its tolerance
 =====  ======  ========  ========================  ======================================
-func   SS      0.79 ps   ``sl0_data[20]`` setup    ``sl0_data[20]`` setup, 0.79 of 1.00
-func   TT      0.43 ps   ``fab_ready[3]`` setup    ``fab_ready[3]`` setup, 0.43 of 1.00
-func   FF      0.39 ps   ``sl3_data[63]`` setup    ``sl3_data[63]`` setup, 0.39 of 1.00
-shift  SS      0.88 ps   ``scan_out[10]`` setup    ``scan_out[10]`` setup, 0.88 of 1.00
-shift  TT      0.50 ps   ``scan_out[3]`` setup     ``scan_out[3]`` setup, 0.50 of 1.00
-shift  FF      0.46 ps   ``scan_out[7]`` setup     ``scan_out[7]`` setup, 0.46 of 1.00
+func   SS      0.76 ps   ``sl1_data[59]`` setup    ``sl1_data[59]`` setup, 0.76 of 1.00
+func   TT      0.45 ps   ``sl3_data[47]`` setup    ``sl3_data[47]`` setup, 0.45 of 1.00
+func   FF      0.40 ps   ``sl2_data[47]`` setup    ``sl2_data[47]`` setup, 0.40 of 1.00
+shift  SS      0.85 ps   ``scan_out[11]`` setup    ``scan_out[11]`` setup, 0.85 of 1.00
+shift  TT      0.50 ps   ``scan_out[10]`` setup    ``scan_out[10]`` setup, 0.50 of 1.00
+shift  FF      0.42 ps   ``scan_out[12]`` setup    ``scan_out[12]`` setup, 0.42 of 1.00
 =====  ======  ========  ========================  ======================================
 
-All six pass, and no figure is more than 0.88 ps from the flat block. Every
+All six pass, and no figure is more than 0.85 ps from the flat block. Every
 signal port meets one buffer beside its pin (*Kaimai-TXS specification*,
 section Floorplan, Port buffers), so an input's pin capacitance is that
 buffer's input and at most 10 um of wire, and an output is driven by its
@@ -572,7 +575,7 @@ unclocked register or loop (``check_setup``), an endpoint that ``check_setup
 -unconstrained_endpoints`` lists and no timed path reaches, and a port without
 a timed setup or hold path. Only the spare flops may be unclocked, each on a
 tie net of its cluster. All twelve sessions, the ``func`` and ``shift`` files
-of both grades, pass in run 2026-12-24-signoff18;
+of both grades, pass for each layout in run 2026-12-26-signoff23;
 in ``func`` 640 ports are timed against a clock and 36 are bounded only, in
 ``shift`` 675 are timed, and the 19 inputs that the block does not read are
 listed. ``make check-handoff-sdc-bad`` sees seven bad copies fail and ``make
@@ -581,7 +584,7 @@ handoff-sdc-bad`` two bad inputs of the build.
 What was checked and what was not
 ---------------------------------
 
-* Checked in run 2026-12-24-signoff18, on the views of release 1.4: the
+* Checked in run 2026-12-26-signoff23, on the views of release 1.8: the
   models against the flat block at 1 GHz (all six pass), the
   SDC read with the hand-off views, the abstract against the DEF and GDS, the
   committed views against the rebuilt ones (sign-off ``rebuilt``). The

@@ -58,7 +58,24 @@ What changed and why
 Results
 -------
 
-@RESULTS@
+Figures are sign-off's in run 2026-12-26-signoff23 and own-check figures
+those of its lanes (the README gives every target against its limit):
+
+* The three layouts are signed off at both grades: SIGNOFF PASS with 29
+  passed under each of the six configurations, and every own and hand-off
+  check of the lanes passed with its bad inputs.
+* Worst setup at func SS, 1 GHz: ram256 +31.7 ps, compact +68.9 ps,
+  standard +49.5 ps (1.7: +21.3, +66.5 and +35.9 ps). Hold +2.78, +2.58 and
+  +4.24 ps.
+* core_clk insertion 283.7, 264.8 and 274.2 ps at SS, skew 30.1, 37.6 and
+  39.4 ps; tx_clk insertion 281.5, 265.1 and 258.8 ps. SLVT 0.6%, 1.1% and
+  0.6%. Hold buffers 0.95%, 0.95% and 0.97% of the cell area.
+* Power at 1 GHz 42.53, 45.25 and 45.61 mW, at 850 MHz 38.75, 41.11 and
+  41.44 mW; static drop at 1 GHz 0.405%, 0.405% and 0.398%. Standard-cell
+  area 5,434.9, 5,427.9 and 5,487.2 um2, placed instances 26,353, 26,365 and
+  26,604, routed wire 278,309, 289,080 and 319,500 um.
+* The abstracts equal those of 1.6 and 1.7. The 16 chains hold 623 or 624
+  flops each, and the router left no violation.
 
 Open or weak
 ------------
@@ -72,7 +89,12 @@ Open or weak
   for the scheduler.
 * The ``presetn`` minimum of 40 ns has a margin of about 1.1 over its need
   of about 37 ns (*Kaimai-TXS specification*, section Minimum lengths).
-* @HOLD@
+* The least hold slack at FF is +2.78 ps (ram256), +2.58 ps (compact) and
+  +4.24 ps (standard). A flat analysis at a top, reading hold inside a block
+  a few ps worse, may not cover it (design review row 124); it was not
+  checked, since no top exists here.
+* Release 1.8 was judged lane by lane on a build of the committed files, not
+  in one ``make signoff`` from a fresh clone.
 * The bench cannot give one sublink a flit at every core_clk edge (design
   review row 115).
 * The DRC deck judges a draw of windows, so a window that no draw reached

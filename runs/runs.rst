@@ -134,4 +134,12 @@ run                      stage          WNS (ps)  TNS (ps)  hold (ps)          o
 2026-12-25-release29     release c 850  +158.0    0         +3.37              0         0 / 0          5,419.9
 2026-12-25-release30     release 1 GHz  +35.9     0         +3.60              0         0 / 0          5,461.3
 2026-12-25-release31     release 850    +160.3    0         +3.60              0         0 / 0          5,461.3
+2026-12-25-fix1          r, trial 1 GHz +43.2     0         +3.48              0         0 / 0          5,421.6
+2026-12-25-fix1          trial 1 GHz    +43.2     0         +3.90              0         0 / 0          5,481.9
+2026-12-26-signoff23     ram256 1 GHz   +31.7     0         +2.78              0         0 / 0          5,434.9
+2026-12-26-signoff23     ram256 850     +157.9    0         +2.78              0         0 / 0          5,434.9
+2026-12-26-signoff23     compact 1 GHz  +68.9     0         +2.58              0         0 / 0          5,427.9
+2026-12-26-signoff23     compact 850    +145.6    0         +2.58              0         0 / 0          5,427.9
+2026-12-26-signoff23     standard 1 GHz +49.5     0         +4.24              0         0 / 0          5,487.2
+2026-12-26-signoff23     standard 850   +158.1    0         +4.24              0         0 / 0          5,487.2
 =======================  =============  ========  ========  =================  ========  =============  ==========
