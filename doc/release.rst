@@ -63,7 +63,9 @@ those of its lanes (the README gives every target against its limit):
 
 * The three layouts are signed off at both grades: SIGNOFF PASS with 29
   passed under each of the six configurations, and every own and hand-off
-  check of the lanes passed with its bad inputs.
+  check of the lanes passed with its bad inputs. The release runs
+  2026-12-26-release32 to release37 on the same builds ended in SIGNOFF PASS
+  with 30 passed each.
 * Worst setup at func SS, 1 GHz: ram256 +31.7 ps, compact +68.9 ps,
   standard +49.5 ps (1.7: +21.3, +66.5 and +35.9 ps). Hold +2.78, +2.58 and
   +4.24 ps.

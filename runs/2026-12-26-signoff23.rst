@@ -56,8 +56,14 @@ configuration                  sign-off                   final DEF (md5)
 =============================  =========================  ==================
 
 ``frozen`` (no ECO), ``antenna`` (the kit has no antenna rules), ``levels``,
-``faults`` and ``record`` are not applicable without ``--release``. No
-release run (``signoff run --release``) was made for release 1.8.
+``faults`` and ``record`` are not applicable without ``--release``. The
+release runs ``signoff run --release`` on the same builds, from checkouts of
+commit 6c66f0c, then judged each configuration again, with ``record``
+against the figures that the lanes had recorded: release32 and release33
+(ram256, 1 GHz and 850 MHz), release34 and release35 (compact) and
+release36 and release37 (standard), all SIGNOFF PASS with 30 passed. Their
+check lines are in ``runs/2026-12-26-release32-report.txt`` to
+``release37-report.txt``.
 
 Figures
 -------

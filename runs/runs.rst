@@ -32,7 +32,8 @@ From release 1.8 on ``make signoff`` lays out the three layouts again from the R
 laid out the standard block and the ram256 derivative of an earlier state of the mended RTL
 as a trial and judged them. Two runs of ``make signoff`` on later states were stopped at
 failures that design review rows 128 to 130 give. Run signoff23 then ran the sign-off lane
-of each layout of the final state. All of them are recorded in 2026-12-26-signoff23.
+of each layout of the final state, and release32 to release37 judged its builds again. All of
+them are recorded in 2026-12-26-signoff23.
 
 =======================  =============  ========  ========  =================  ========  =============  ==========
 run                      stage          WNS (ps)  TNS (ps)  hold (ps)          overflow  DRC            area (um2)
@@ -134,12 +135,18 @@ run                      stage          WNS (ps)  TNS (ps)  hold (ps)          o
 2026-12-25-release29     release c 850  +158.0    0         +3.37              0         0 / 0          5,419.9
 2026-12-25-release30     release 1 GHz  +35.9     0         +3.60              0         0 / 0          5,461.3
 2026-12-25-release31     release 850    +160.3    0         +3.60              0         0 / 0          5,461.3
-2026-12-25-fix1          r, trial 1 GHz +43.2     0         +3.48              0         0 / 0          5,421.6
+2026-12-25-fix1          r, trial 1G    +43.2     0         +3.48              0         0 / 0          5,421.6
 2026-12-25-fix1          trial 1 GHz    +43.2     0         +3.90              0         0 / 0          5,481.9
-2026-12-26-signoff23     ram256 1 GHz   +31.7     0         +2.78              0         0 / 0          5,434.9
+2026-12-26-signoff23     ram256 1G      +31.7     0         +2.78              0         0 / 0          5,434.9
 2026-12-26-signoff23     ram256 850     +157.9    0         +2.78              0         0 / 0          5,434.9
-2026-12-26-signoff23     compact 1 GHz  +68.9     0         +2.58              0         0 / 0          5,427.9
+2026-12-26-signoff23     compact 1G     +68.9     0         +2.58              0         0 / 0          5,427.9
 2026-12-26-signoff23     compact 850    +145.6    0         +2.58              0         0 / 0          5,427.9
-2026-12-26-signoff23     standard 1 GHz +49.5     0         +4.24              0         0 / 0          5,487.2
+2026-12-26-signoff23     standard 1G    +49.5     0         +4.24              0         0 / 0          5,487.2
 2026-12-26-signoff23     standard 850   +158.1    0         +4.24              0         0 / 0          5,487.2
+2026-12-26-release32     release r 1G   +31.7     0         +2.78              0         0 / 0          5,434.9
+2026-12-26-release33     release r 850  +157.9    0         +2.78              0         0 / 0          5,434.9
+2026-12-26-release34     release c 1G   +68.9     0         +2.58              0         0 / 0          5,427.9
+2026-12-26-release35     release c 850  +145.6    0         +2.58              0         0 / 0          5,427.9
+2026-12-26-release36     release 1 GHz  +49.5     0         +4.24              0         0 / 0          5,487.2
+2026-12-26-release37     release 850    +158.1    0         +4.24              0         0 / 0          5,487.2
 =======================  =============  ========  ========  =================  ========  =============  ==========
