@@ -112,8 +112,11 @@ tx_rst_n
    ``slN_valid`` low, which cuts any flit that was on a sublink. On the core
    side each write half enters reset through the pair rule. The write hold
    starts at core_clk edge 3 after tx edge 3 (edge 4 with a metastable
-   sample), edge 1 being the first core_clk edge after tx edge 3. The
-   scheduler grants that sublink nothing after that edge, and clears its
+   sample), edge 1 being the first core_clk edge after tx edge 3. The read
+   half is held from tx edge 4, and the write side sees that at the second
+   core_clk edge after tx edge 4 (the third with a metastable sample). The
+   scheduler grants that sublink nothing after the earlier of the two edges,
+   which is edge 2 when tx edge 4 comes before edge 1, and clears its
    reservations and room flag at the next. Flits still in flight to it are
    dropped at the FIFO. Their copies stay in the replay buffer, so the
    receiver's NACK or the replay timeout recovers them. The queues, credits,
@@ -163,13 +166,18 @@ reset          assertion                                    release
 ============== ============================================ ============================================
 core_rst_n     ``fab_ready``, room flags and FIFO write     logic runs from R+3, ``fab_ready`` high
                hold after edge 3, logic in reset at edge 4, after R+3, first transfer at R+4, write
-               read halves held after the third tx edge     halves out after R+12, room again after
-               after edge 3 (the fourth with a metastable   R+18 (850 MHz core_clk, 781.25 MHz
-               sample)                                      tx_clk)
+               read halves held after the third tx edge     halves out after R+12, room again two
+               after edge 3 (the fourth with a metastable   core_clk edges after the first core_clk
+               sample)                                      edge that follows the third tx_clk edge
+                                                            after R+12 (later with a metastable
+                                                            sample), which is after R+17 or R+18 at
+                                                            850 MHz core_clk and 781.25 MHz tx_clk
 tx_rst_n       FIFO read data gone after tx edge 3,         gearbox runs from tx R+3, first grant to
                ``slN_valid`` low after tx edge 4, write     the sublink registered from 12 core_clk
-               hold at core_clk edge 3 or 4 after tx edge 3 plus 4 tx_clk cycles after R, and by 16
-                                                            core_clk plus 7 tx_clk cycles
+               hold at core_clk edge 3 or 4 after tx edge   plus 4 tx_clk cycles after R, and by 16
+               3, no grant to the sublink after that edge,  core_clk plus 7 tx_clk cycles
+               or after edge 2 when tx edge 4 comes before
+               edge 1
 presetn        core side of the handshake in reset at core  slave runs from pclk R+3, first access
                edge 4, APB slave in reset at pclk edge 4    starts at pclk R+5
 ============== ============================================ ============================================
