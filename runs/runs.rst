@@ -34,6 +34,9 @@ as a trial and judged them. Two runs of ``make signoff`` on later states were st
 failures that design review rows 128 to 130 give. Run signoff23 then ran the sign-off lane
 of each layout of the final state, and release32 to release37 judged its builds again. All of
 them are recorded in 2026-12-26-signoff23.
+Run signoff24 ran ``make signoff`` of commit 8362751 in one piece from a fresh clone; it and
+release38 to release43 on its builds are recorded in 2026-12-26-signoff24, and their figures
+equal those of signoff23 and release32 to release37.
 
 =======================  =============  ========  ========  =================  ========  =============  ==========
 run                      stage          WNS (ps)  TNS (ps)  hold (ps)          overflow  DRC            area (um2)
@@ -149,4 +152,16 @@ run                      stage          WNS (ps)  TNS (ps)  hold (ps)          o
 2026-12-26-release35     release c 850  +145.6    0         +2.58              0         0 / 0          5,427.9
 2026-12-26-release36     release 1 GHz  +49.5     0         +4.24              0         0 / 0          5,487.2
 2026-12-26-release37     release 850    +158.1    0         +4.24              0         0 / 0          5,487.2
+2026-12-26-signoff24     ram256 1G      +31.7     0         +2.78              0         0 / 0          5,434.9
+2026-12-26-signoff24     ram256 850     +157.9    0         +2.78              0         0 / 0          5,434.9
+2026-12-26-signoff24     compact 1G     +68.9     0         +2.58              0         0 / 0          5,427.9
+2026-12-26-signoff24     compact 850    +145.6    0         +2.58              0         0 / 0          5,427.9
+2026-12-26-signoff24     standard 1G    +49.5     0         +4.24              0         0 / 0          5,487.2
+2026-12-26-signoff24     standard 850   +158.1    0         +4.24              0         0 / 0          5,487.2
+2026-12-26-release38     release r 1G   +31.7     0         +2.78              0         0 / 0          5,434.9
+2026-12-26-release39     release r 850  +157.9    0         +2.78              0         0 / 0          5,434.9
+2026-12-26-release40     release c 1G   +68.9     0         +2.58              0         0 / 0          5,427.9
+2026-12-26-release41     release c 850  +145.6    0         +2.58              0         0 / 0          5,427.9
+2026-12-26-release42     release 1 GHz  +49.5     0         +4.24              0         0 / 0          5,487.2
+2026-12-26-release43     release 850    +158.1    0         +4.24              0         0 / 0          5,487.2
 =======================  =============  ========  ========  =================  ========  =============  ==========
