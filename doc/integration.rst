@@ -326,7 +326,7 @@ Hold buffers
 
 The routed standard block holds 660 hold cells, 52.25 um2 or 0.97% of its
 5,399.0 um2 of standard-cell area without the spares, against a budget of 8%
-(``doc/hold_account.rst``, run 2026-12-26-signoff23, on sign-off's parasitics
+(``doc/hold_account.rst``, run 2026-12-26-signoff24, on sign-off's parasitics
 at SS, TT and FF in both modes). Hold is the same at both grades, because the
 grades' constraints differ only in setup figures. The trim and the hold ECO judged every
 layout on sign-off's own extraction, so the block's own reading and

@@ -58,14 +58,16 @@ What changed and why
 Results
 -------
 
-Figures are sign-off's in run 2026-12-26-signoff23 and own-check figures
-those of its lanes (the README gives every target against its limit):
+Figures are those of run 2026-12-26-signoff24, one ``make signoff`` of
+commit 8362751 from a fresh clone with an empty build folder, sign-off's and
+the project's own (the README gives every target against its limit):
 
 * The three layouts are signed off at both grades: SIGNOFF PASS with 29
-  passed under each of the six configurations, and every own and hand-off
-  check of the lanes passed with its bad inputs. The release runs
-  2026-12-26-release32 to release37 on the same builds ended in SIGNOFF PASS
-  with 30 passed each.
+  passed under each of the six configurations, every own and hand-off check
+  of each layout passed with its bad inputs, the three final DEFs have their
+  held digests and the unit tests passed. The release runs
+  2026-12-26-release38 to release43 on its builds ended in SIGNOFF PASS with
+  30 passed each.
 * Worst setup at func SS, 1 GHz: ram256 +31.7 ps, compact +68.9 ps,
   standard +49.5 ps (1.7: +21.3, +66.5 and +35.9 ps). Hold +2.78, +2.58 and
   +4.24 ps.
@@ -95,8 +97,6 @@ Open or weak
   +4.24 ps (standard). A flat analysis at a top, reading hold inside a block
   a few ps worse, may not cover it (design review row 124); it was not
   checked, since no top exists here.
-* Release 1.8 was judged lane by lane on a build of the committed files, not
-  in one ``make signoff`` from a fresh clone.
 * The bench cannot give one sublink a flit at every core_clk edge (design
   review row 115).
 * The DRC deck judges a draw of windows, so a window that no draw reached
