@@ -1612,7 +1612,10 @@ Release 1.8
 These rows come from three faults of the RTL of release 1.7, found after its
 release by simulating the cases that each row gives (rows 125 to 127), and
 from the runs of release 1.8 (rows 128 to 130). Release 1.8 mends them in
-the RTL and lays the three layouts out again.
+the RTL and lays the three layouts out again. Row 131 is a gap in the tests
+of release 1.8, found after its release with a one-line fault of the RTL
+that passed every test in CI. It is closed by a test; the RTL is
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -1713,3 +1716,23 @@ the RTL and lays the three layouts out again.
        layouts, whose drop stays under the share, keep 5.4 um.
      - Sign-off's ``ir`` under both configurations of the compact derivative
        in run 2026-12-26-signoff23.
+   * - 131
+     - With the reset condition of ``u_replay.grant_late`` inverted, the
+       register holds 0 outside reset, and the first replay read no longer
+       waits for a grant one cycle older. After a lone grant with the NACK or
+       timer expiry at the edge that registers it, the replay read the buffer
+       two cycles early and its first copy left 1 cycle after the fresh flit
+       instead of 3. Every test in CI passed: ``nack_latency`` bounds the
+       latency from above only, and its back-to-back grants put a fresh flit
+       in S2 in the same cycle, which holds the read anyway. The early read
+       does not address the tag still in flight, which the window does not
+       hold yet, so the replayed data stay right and only the timing shows
+       the fault.
+     - moderate
+     - Unit test ``replay_wait`` at the block's ports: a lone grant and a
+       replay started by a NACK or a timer expiry at each edge around it,
+       with the exact gap between the fresh flit and the replayed copy, and
+       the replay reads back to back.
+     - Unit test ``replay_wait`` and its bad run ``replay_wait_late``, which
+       applies that fault to a copy of the replay unit and fails with the
+       copy 1 cycle after the fresh flit, expected 3.

@@ -565,7 +565,11 @@ first replayed FIFO write        write 4, replay read 5, S2 6,
 ================================ ============================== ===== ======== =================
 
 The unit tests use back-to-back grants and a NACK in each phase of the
-pipeline, and each has a variant with one more cycle that must fail.
+pipeline, and each has a variant with one more cycle that must fail. The
+unit test ``replay_wait`` times the first replay read after a lone grant, at
+the block's ports: with the NACK or timer expiry at the edge that registers
+the grant, or one edge later, the replayed copy follows the fresh flit by 3
+cycles, as section Grant pipeline gives.
 
 Memories
 ========

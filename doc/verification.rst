@@ -6,7 +6,8 @@ The block is verified at three levels. A self-checking top-level testbench,
 written from *Kaimai-TXS specification* and *Kaimai-TXS interface* against a
 transaction-level reference model, drives every port. Unit tests in
 ``tests/`` measure the two latency bounds and the properties that the ports
-cannot show. Two Murphi models check the replay protocol and its pipeline.
+cannot show, and one of them times the first replay read after a lone grant
+at the block's ports. Two Murphi models check the replay protocol and its pipeline.
 The netlists are then checked by equivalence, by a scan shift simulation
 through every chain and by a four-state reset simulation.
 
@@ -248,6 +249,13 @@ test                      what it checks
 ``timeout_off``           ``REPLAY_TIMEOUT`` 100, turned off 80 cycles after a grant and set to
                           300 some 200 cycles later: the replay starts exactly 300 cycles after
                           the 300 takes effect, and none before
+``replay_wait``           the whole block, tx_clk at the core_clk period: flit A alone, then flit
+                          B alone, and a replay of A started by a NACK at each edge from B's
+                          ``fab_valid`` on (15 trials) or by a timer expiry at each edge around
+                          B's grant (``REPLAY_TIMEOUT`` 12 to 30). From the first trial in which
+                          B leaves first, d edges after its grant, A's copy starts at the
+                          sublink ports max(3, d + 1) cycles after B and B's copy one cycle
+                          after A's; in the earlier trials B leaves after the replay
 ========================  ====================================================================
 
 Each has a variant that must fail with its own message: the credit return
@@ -263,7 +271,11 @@ only) and with the read half of 1.7 (``fifo_reset_read``, a slot freed at
 3.95 times core_clk). The timer tests fail with the grant block taken from
 the NACK alone (``timeout_grant_block_open``) and with the timer holding its
 count while the timeout is 0 (``timeout_off_frozen``), as they do with the
-replay unit of release 1.7.
+replay unit of release 1.7. The replay wait test fails with the register of
+the previous cycle's grant taking its reset value whenever the core reset is
+off (``replay_wait_late``): with the NACK or the expiry at the edge of B's
+grant, A's copy starts 1 cycle after B instead of 3, and B's copy 2 cycles
+after A's.
 
 The simulator samples every synchronizer ideally, so ``fifo_reset`` covers a
 late-resolving synchronizer only as far as the 5 ps sweep moves each crossing

@@ -1,6 +1,6 @@
 # UNIT TESTS
 # Each bench is built on its own. The *_slow, *_corrupt, *_near, *_stage1,
-# *_kept, *_early, *_preset, *_read, *_open, *_frozen and sram_*conflict runs feed a
+# *_kept, *_early, *_preset, *_read, *_open, *_frozen, *_late and sram_*conflict runs feed a
 # deliberate bad input and pass only when the check fails with the expected message.
 TEST_DIR := $(BUILD)/tests
 TEST_TIMEOUT := 10
@@ -10,7 +10,10 @@ TEST_RTL := rtl/txs_sched.v rtl/txs_wrr_arb.v rtl/txs_credit_pool.v \
   rtl/txs_egress_fifo.v rtl/txs_gearbox.v \
   rtl/models/fakeram_256x128.v rtl/models/fakeram7_256x256.v tests/models/ICGx1_ASAP7_75t_L.v
 TEST_BENCHES := tests/tb_credit_latency.sv tests/tb_core.sv tests/tb_sram_conflict.sv \
-  tests/tb_reset_meta.sv tests/tb_clear_reset.sv tests/tb_fifo_reset.sv
+  tests/tb_reset_meta.sv tests/tb_clear_reset.sv tests/tb_fifo_reset.sv tests/tb_replay_wait.sv
+# The whole block, for the benches at its ports.
+BLOCK_RTL := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard rtl/models/*.v)) \
+  tests/models/ICGx1_ASAP7_75t_L.v
 TEST_FLAGS := --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-LATCH
 
 credit_latency_TOP := tb_credit_latency
@@ -80,11 +83,17 @@ fifo_reset_read_TOP := tb_fifo_reset
 fifo_reset_read_RTL := $(filter-out rtl/txs_egress_fifo.v,$(TEST_RTL)) $(TEST_DIR)/cases/fifo_bad_read_clear.v
 fifo_reset_read_EXPECT := fifo_free pulse for a slot freed by the tx reset
 
+replay_wait_TOP := tb_replay_wait
+replay_wait_RTL := $(BLOCK_RTL)
+replay_wait_late_TOP := tb_replay_wait
+replay_wait_late_RTL := $(filter-out rtl/txs_replay.v,$(BLOCK_RTL)) $(TEST_DIR)/cases/replay_bad_late_reset.v
+replay_wait_late_EXPECT := cycles after the lone fresh flit, expected 3
+
 UNIT_PASS := credit_latency nack_latency replay_data window_limit reset_meta clear_reset \
-  timeout_grant_block timeout_off fifo_reset fifo_reset_1ghz
+  timeout_grant_block timeout_off fifo_reset fifo_reset_1ghz replay_wait
 UNIT_FAIL := credit_latency_slow nack_latency_slow replay_data_corrupt window_limit_near sram_conflict sram_wide_conflict \
   reset_meta_stage1 clear_reset_kept timeout_grant_block_open timeout_off_frozen \
-  fifo_reset_early fifo_reset_preset fifo_reset_read
+  fifo_reset_early fifo_reset_preset fifo_reset_read replay_wait_late
 
 test: $(UNIT_PASS:%=$(TEST_DIR)/%/pass) $(UNIT_FAIL:%=$(TEST_DIR)/%/fail)
 	@grep -h "^LATENCY" $(UNIT_PASS:%=$(TEST_DIR)/%/run.log)
@@ -108,6 +117,12 @@ $(TEST_DIR)/cases/txs_replay_near.v: rtl/txs_replay.v tests/cases/replay_bad_nea
 # Replay unit copies with one timer fix reverted, from the sed cases.
 $(TEST_DIR)/timeout_grant_block_open/sim: $(TEST_DIR)/cases/replay_bad_expiry_open.v
 $(TEST_DIR)/timeout_off_frozen/sim: $(TEST_DIR)/cases/replay_bad_timer_freeze.v
+
+# A replay unit copy whose first read no longer waits for a grant one cycle older.
+$(TEST_DIR)/replay_wait_late/sim: $(TEST_DIR)/cases/replay_bad_late_reset.v
+
+# The benches at the block's ports read every RTL file.
+$(TEST_DIR)/replay_wait/sim $(TEST_DIR)/replay_wait_late/sim: $(BLOCK_RTL)
 
 $(TEST_DIR)/cases/replay_bad_%.v: rtl/txs_replay.v tests/cases/replay_bad_%.sed
 	mkdir -p $(@D)
